@@ -1,0 +1,179 @@
+Adrift-DEMAP interface
+======================
+
+This page gives everything that is seen at the ports and registers of the top
+level ``demap``. The behaviour behind it is in *Adrift-DEMAP specification*.
+
+Ports
+-----
+
+=================================  ===  =====  =========  ==========================================
+port                               dir  width  clock      use
+=================================  ===  =====  =========  ==========================================
+clk_core                           in   1                 datapath clock, 1.05 GHz
+clk_reg                            in   1                 register clock, 200 MHz
+rst_core_n                         in   1      async      core reset, active low
+rst_reg_n                          in   1      async      register reset, active low
+smp_i0 .. smp_i3                   in   32     clk_core   I samples of chains 0 to 3
+smp_q0 .. smp_q3                   in   32     clk_core   Q samples of chains 0 to 3
+smp_tag                            in   12     clk_core   transfer tag
+smp_valid                          in   1      clk_core   transfer valid, no ready
+llr_data                           out  128    clk_core   LLRs of two REs
+llr_tag                            out  16     clk_core   rebuilt tag
+llr_valid                          out  1      clk_core   LLR transfer valid
+llr_ready                          in   1      clk_core   framer ready
+reg_req                            in   1      clk_reg    register request
+reg_we                             in   1      clk_reg    write when high
+reg_addr                           in   16     clk_reg    register number
+reg_wdata                          in   32     clk_reg    write data
+reg_rdata                          out  32     clk_reg    read data
+reg_ack                            out  1      clk_reg    acknowledge
+scan_en                            in   1                 scan shift enable
+scan_in                            in   9                 chains 0 to 7 on clk_core, 8 on clk_reg
+scan_out                           out  9                 tied low until the chains are stitched
+=================================  ===  =====  =========  ==========================================
+
+Samples
+-------
+
+Bits ``[15:0]`` of ``smp_i<c>`` and ``smp_q<c>`` are the I and Q of lane 0
+(RE slot 0, the even subcarrier), and bits ``[31:16]`` those of lane 1. Each
+is a signed 16-bit number with its LSB at 2^-11. A transfer is taken in every
+cycle in which ``smp_valid`` is high, and there is no way to hold it off.
+
+============  ========================================================
+smp_tag bits  field
+============  ========================================================
+[11:10]       carrier (not used, since the segment gives it)
+[9:6]         symbol in the slot, 0 to 13
+[5]           pilot: a DMRS symbol of this carrier
+[4:0]         segment, 0 to 31
+============  ========================================================
+
+A DMRS symbol uses TS 38.211, clause 6.4.1.1.3, configuration type 1, CDM
+group 0, with the DMRS 3 dB above the data and no data on the odd
+subcarriers.
+
+LLR output
+----------
+
+A transfer is passed in every cycle in which ``llr_valid`` and ``llr_ready``
+are both high. While ``llr_valid`` is high and ``llr_ready`` is low, the
+outputs hold. ``llr_valid`` never falls without a transfer.
+
+Lane 0 (the even subcarrier) is in ``llr_data[63:0]`` and lane 1 in
+``llr_data[127:64]``. LLR *k* of a lane (bit ``b(k)`` of TS 38.211, clause
+5.1) sits in bits ``[8k + 7 : 8k]`` of that lane, as a signed 8-bit number.
+A positive value favours a bit of 0.
+
+============  ========================================================
+llr_tag bits  field
+============  ========================================================
+[15:13]       slot number, bits [2:0]
+[12]          first transfer of its symbol
+[11:10]       carrier (``segment >> 3``)
+[9:6]         symbol in the slot
+[5]           pilot bit of the carrier, as taken at its first transfer
+[4:0]         segment
+============  ========================================================
+
+LLR transfers leave in the order in which their samples were accepted. A
+symbol whose tail was dropped by the buffer ends early, and its kept
+transfers are always its first ones.
+
+Register port
+-------------
+
+A request is made by holding ``reg_req`` high with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` for
+exactly one clk_reg cycle, and in that cycle ``reg_rdata`` holds the read
+data of a read (zero for a write). The request has completed in that cycle,
+and the master drops ``reg_req`` or presents the next request in the cycle
+after it. ``reg_ack`` is never high in two cycles in a row, so a request that
+is still high in the cycle after an acknowledge counts as a new request.
+
+While ``rst_reg_n`` is low, or within its synchronizer delay after it rises,
+no request is acknowledged. A request that is pending when the reset starts
+stays pending and is served after the reset with the default register
+values. A request in the first cycle after the reset ends is served
+normally.
+
+Registers
+---------
+
+Registers are numbered in ``reg_addr``. A read of an unlisted number returns
+zero, and a write there is acknowledged and ignored. Fields not listed read
+as zero.
+
+======  ===========  ======  ===================================================  ==================
+number  name         access  fields                                               reset
+======  ===========  ======  ===================================================  ==================
+0x0000  ID           RO      [31:8] 0x44454D, [7:0] lane count                    0x44454D02
+0x0001  MOD          RW      [2c+1:2c] modulation of carrier c (0 QPSK, 1 16-QAM, 0x00000000
+                             2 64-QAM, 3 256-QAM)
+0x0002  WEIGHTS      RW      [8:0] W_TIME, [24:16] W_FREQ (LSB 2^-8)              0x0066009A
+0x0003  NOISE        RW      [7:0] Q_LOG, [15:8] NOISE_DEFAULT                    0x00009880
+0x0004  LLR          RW      [3:0] LLR_SHIFT                                      0x00000002
+0x0005  DMRS         RW      [15:0] N_ID, [16] N_SCID                             0x00000000
+0x0006  CRB01        RW      [8:0] first CRB of carrier 0, [24:16] of carrier 1   0x00000000
+0x0007  CRB23        RW      [8:0] first CRB of carrier 2, [24:16] of carrier 3   0x00000000
+0x0008  SLOT         RW      write [6:0] slot to load at the next symbol 0;       0x00000000
+                             read [6:0] slot counter, [8] slot loaded,
+                             [9] load pending
+0x0009  STATUS       RO/W1C  [3:0] carrier valid flags, [4] overflow (W1C),       0x00000000
+                             [5] sequence error (W1C), [6] configuration busy
+0x000A  SEQ_ERRORS   RO      [15:0] sequence errors, wraps                        0x00000000
+0x000B  DROPS        RO      [15:0] dropped transfers, wraps                      0x00000000
+0x000C  LOOP_CYCLES  RO      [5:0] decision loop length in cycles                 0x00000000
+0x000D  NOISE_LOG    RO      [8c+7:8c] noise log ``L_N`` of carrier c             0x98989898
+======  ===========  ======  ===================================================  ==================
+
+Configuration registers (MOD to CRB23) read back what was written. A write
+to any of them marks the configuration busy. The register file then sends
+all of them to the core, which captures them into its spare bank and switches
+to it at the next symbol start. STATUS[6] stays high from the write until the
+core has captured the values. Writes made while a transfer is under way are
+sent in a further transfer.
+
+A SLOT write with a value up to 79 is sent to the core with the next
+configuration transfer and loads the slot counter at the next symbol start
+with symbol field 0. Writes of 1 to STATUS[4] or STATUS[5] clear those flags
+in the core with the next configuration transfer.
+
+Status registers (SLOT read fields, STATUS, SEQ_ERRORS, DROPS, LOOP_CYCLES,
+NOISE_LOG) are copied from the core continuously. A read returns a copy at
+most 40 clk_reg cycles old. During a core reset they read their reset values.
+
+Requests that meet
+------------------
+
+* A status flag that the core sets in the same cycle as a W1C clear is
+  captured stays set, because the set wins.
+* A configuration write during a transfer to the core is not lost: the busy
+  flag stays high and a further transfer follows.
+* A SLOT write that is still pending when a second SLOT write arrives is
+  replaced by the second value.
+* In the estimate store a read and a write can fall in one cycle. The read
+  goes first and the write waits in the write queue. The two never address
+  the same word, so the order is not visible.
+* A register read and a core update of the value read can meet. The read
+  returns either the old or the new value.
+
+Resets
+------
+
+=================  ===============================================================
+reset              effect
+=================  ===============================================================
+rst_core_n alone   samples dropped, ``llr_valid`` low, buffer emptied, tracker,
+                   slot counter, valid flags and noise estimates cleared;
+                   registers kept and sent again to the core
+rst_reg_n alone    registers to their defaults, ``reg_ack`` low; the core keeps
+                   running and takes the defaults at its next symbol start
+both               both of the above
+=================  ===============================================================
+
+Each reset must be held low for at least 16 cycles of its own clock, and
+``rst_core_n`` for at least 2 clk_reg cycles as well. After ``rst_core_n``
+rises, samples are dropped until the core holds the register values (about 20
+clk_reg cycles) and the next symbol start has arrived.

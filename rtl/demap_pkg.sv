@@ -1,0 +1,85 @@
+// Demapper constants and bus layouts
+
+package demap_pkg;
+
+  // Sizing
+  localparam int LANES = 2;
+  localparam int CHAINS = 4;
+  localparam int CARRIERS = 4;
+  localparam int SEGMENTS = 32;
+  localparam int VISITS = 198;
+  localparam int WORDS = 3168;
+  localparam int STORE_MACROS = 13;
+  localparam int SCAN_ANT = 8;
+  localparam int SCAN_TOP = 9;
+
+  // Sample and estimate formats
+  localparam int Y_W = 16;
+  localparam int H_W = 12;
+  localparam int L_W = 8;
+  localparam int X_W = 10;
+  localparam int W_W = 9;
+  localparam int MF_FIELD_W = 20;
+
+  // Fixed distances between the levels, in clk_core cycles
+  localparam int CTL_LAG = 3;
+  localparam int MF_LAG = 7;
+  localparam int DEC_LAG = 7;
+  localparam int ERR_LAG = 13;
+
+  // Top-level unit latencies, in clk_core cycles
+  localparam int COMB_LAT = 2;
+  localparam int SLICE_LAT = 3;
+  localparam int NORM_LAT = 6;
+  localparam int LLR_LAT = 4;
+  localparam int DMRS_LAT = 11;
+
+  // Control word, top to partitions, one per transfer
+  localparam int CTL_W = 24;
+
+  typedef struct packed {
+    logic        bank;
+    logic [1:0]  carrier;
+    logic        chvalid;
+    logic        pilot;
+    logic        first;
+    logic [4:0]  segment;
+    logic [11:0] addr;
+    logic        valid;
+  } ctl_t;
+
+  // Configuration, top to partitions, changes only at bank boundaries and noise commits
+  localparam int BANK_W = 26;
+  localparam int CFG_W = 2 * BANK_W + CARRIERS * L_W;
+
+  typedef struct packed {
+    logic [L_W-1:0] q_log;
+    logic [W_W-1:0] w_freq;
+    logic [W_W-1:0] w_time;
+  } bank_t;
+
+  typedef struct packed {
+    logic [CARRIERS-1:0][L_W-1:0] noise_log;
+    bank_t                        bank1;
+    bank_t                        bank0;
+  } cfg_t;
+
+  // Decision word, top to partitions, DEC_LAG cycles after the matching mf word
+  localparam int DEC_W = LANES * 2 * X_W;
+
+  typedef struct packed {
+    logic signed [X_W-1:0] x_q;
+    logic signed [X_W-1:0] x_i;
+  } decision_t;
+
+  // Matched filter word, partitions to top; err belongs to the transfer ERR_LAG cycles earlier
+  localparam int MF_W = LANES * 4 * MF_FIELD_W;
+
+  typedef struct packed {
+    logic        [MF_FIELD_W-1:0] err;
+    logic        [MF_FIELD_W-1:0] power;
+    logic signed [MF_FIELD_W-1:0] mf_q;
+    logic signed [MF_FIELD_W-1:0] mf_i;
+  } mf_lane_t;
+
+endpackage

@@ -1,0 +1,88 @@
+# Demapper top level: four antenna partitions, chain combiner, slicer, LLR path and register file.
+kind = "block"
+kit = "asap7"
+
+# Planned size of the top level's own logic is 35,000 cells.
+cells = 70000
+
+[limits]
+# Static drop budget of 3% per rail is shared: 2.5% in the top level, 0.5% inside each partition.
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# Each 256x128 SRAM is taken at full access for the power map.
+macro_mw.fakeram_256x128 = 4.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "llr_ready"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "llr_*"
+modes = ["func"]
+output_ns = [0.0, 0.475]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Two resource elements per cycle with the framer always ready.
+[[goal]]
+figure = "bench_res_per_cycle"
+min = 2.0
+
+# Sample in to LLR out, without back-pressure.
+[[goal]]
+figure = "bench_latency_cycles"
+max = 40
+
+# From a lane's prediction to the next prediction of the same segment.
+[[goal]]
+figure = "bench_loop_cycles"
+max = 32
