@@ -109,8 +109,8 @@ as zero.
 number  name         access  fields                                               reset
 ======  ===========  ======  ===================================================  ==================
 0x0000  ID           RO      [31:8] 0x44454D, [7:0] lane count                    0x44454D02
-0x0001  MOD          RW      [2c+1:2c] modulation of carrier c (0 QPSK, 1 16-QAM, 0x00000000
-                             2 64-QAM, 3 256-QAM)
+0x0001  MOD          RW      [2c+1:2c] modulation of carrier c: 0 QPSK,           0x00000000
+                             1 16-QAM, 2 64-QAM, 3 256-QAM
 0x0002  WEIGHTS      RW      [8:0] W_TIME, [24:16] W_FREQ (LSB 2^-8)              0x0066009A
 0x0003  NOISE        RW      [7:0] Q_LOG, [15:8] NOISE_DEFAULT                    0x00009880
 0x0004  LLR          RW      [3:0] LLR_SHIFT                                      0x00000002
@@ -135,10 +135,19 @@ to it at the next symbol start. STATUS[6] stays high from the write until the
 core has captured the values. Writes made while a transfer is under way are
 sent in a further transfer.
 
-A SLOT write with a value up to 79 is sent to the core with the next
-configuration transfer and loads the slot counter at the next symbol start
-with symbol field 0. Writes of 1 to STATUS[4] or STATUS[5] clear those flags
-in the core with the next configuration transfer.
+The core captures a write within 300 clk_core cycles of the start of its
+request, provided that the write starts at least 200 clk_core cycles after
+the last bank switch. A write therefore takes effect at the first symbol
+start that comes 300 or more cycles after it. A symbol start less than 300
+cycles after a write may or may not take it, so you should avoid that. The
+same holds for SLOT, for the W1C bits of STATUS and for the defaults sent
+after a register reset.
+
+A SLOT write with a value up to 79 in bits [6:0] is sent to the core with the
+next configuration transfer and loads the slot counter at the next symbol
+start with symbol field 0. A write of a larger value is ignored, and the
+other bits are not used. Writes of 1 to STATUS[4] or STATUS[5] clear those
+flags in the core with the next configuration transfer.
 
 Status registers (SLOT read fields, STATUS, SEQ_ERRORS, DROPS, LOOP_CYCLES,
 NOISE_LOG) are copied from the core continuously. A read returns a copy at
@@ -166,8 +175,9 @@ Resets
 reset              effect
 =================  ===============================================================
 rst_core_n alone   samples dropped, ``llr_valid`` low, buffer emptied, tracker,
-                   slot counter, valid flags and noise estimates cleared;
-                   registers kept and sent again to the core
+                   slot counter, valid flags, noise estimates, counters and
+                   sticky flags cleared; registers kept and sent again to the
+                   core
 rst_reg_n alone    registers to their defaults, ``reg_ack`` low; the core keeps
                    running and takes the defaults at its next symbol start
 both               both of the above

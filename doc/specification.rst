@@ -47,14 +47,19 @@ visit count. Each transfer with ``smp_valid`` high is handled as follows.
 1. It is a *symbol start* when its segment is 0 and its symbol field differs
    from the current symbol number. The current symbol number is 15 after a
    core reset, so the first transfer with segment 0 always starts a symbol.
-   When the previous symbol had not received all 6,336 transfers, one
-   sequence error is counted. The transfer is accepted as transfer 0.
-2. Otherwise, while a symbol is open and incomplete, a transfer whose segment
-   is the expected one and whose symbol field equals the current symbol is
-   accepted.
-3. Any other transfer is dropped. If a symbol was open, one sequence error is
-   counted and the symbol is closed. Transfers are then dropped without
+   When the previous symbol is still open, one sequence error is counted. The
+   transfer is accepted as transfer 0.
+2. Otherwise, while a symbol is open, a transfer whose segment is the
+   expected one and whose symbol field equals the current symbol is accepted.
+3. Any other transfer is dropped. The first dropped transfer after a symbol
+   start counts one sequence error and closes the symbol, whether or not the
+   symbol had received all its transfers. Transfers are then dropped without
    further counting until the next symbol start.
+
+A symbol is open from its start until its 6,336th transfer is accepted or an
+error closes it. A symbol closed by an error is not counted again at the next
+symbol start. Transfers that arrive after a core reset and before the first
+symbol start are dropped without counting.
 
 The carrier field of the tag is not used, because the carrier follows from
 the segment. The pilot bit of a carrier must be the same on all its transfers
@@ -79,10 +84,11 @@ Carrier valid flags
 
 Each carrier has a valid flag, cleared by a core reset. It is set when the
 last transfer (visit 197, segment ``8c + 7``) of a pilot symbol of that
-carrier is accepted, provided the slot loaded flag was set at that symbol's
-start and the symbol had no sequence error. The flag therefore takes effect
-from the next symbol on. The flag of the transfer's carrier travels with every
-transfer as ``chvalid``.
+carrier is accepted, provided the slot loaded flag was set once that
+symbol's start had been handled and the symbol had no sequence error. A
+symbol 0 that loads the slot therefore counts. The pilot bit is that of the
+last transfer itself. The flag takes effect from the next symbol on. The flag
+of the transfer's carrier travels with every transfer as ``chvalid``.
 
 While the flag is clear the time term of the prediction is forced to zero,
 the carrier's error power is kept out of the noise estimator and the
@@ -162,6 +168,9 @@ bits ``[32k + 31 : 32k]`` as ``{L[7:0], h_q[11:0], h_i[11:0]}``. SRAM
 
 The word is read once per symbol, on the transfer of the even segment, before
 the prediction needs it. It is written once, after the odd segment's update.
+When the odd segment's transfer of that visit is never accepted (a sequence
+error or a core reset falls between the two), the word is not written and
+the even segment's update of that visit is lost.
 Reads have priority. A two-entry write queue absorbs a write that meets a
 read. Because reads and writes each come at most every other cycle, the queue
 never overflows. The same word is read again only one symbol later, so there
@@ -202,8 +211,8 @@ Matched filter and channel power
 * ``mf_q = sat_20(rnd(h_i y_q - h_q y_i, 6))``
 * ``power = (h_i^2 + h_q^2) >> 4``
 
-These go to the top level for every accepted transfer, whatever ``chvalid``
-is.
+Here ``h`` is ``h_pred``, as it is in the error below. These go to the top
+level for every accepted transfer, whatever ``chvalid`` is.
 
 Error
 ~~~~~
@@ -222,7 +231,7 @@ Update on a data symbol
 * ``u_i = sat_18(rnd(e_i x_i + e_q x_q, 8))`` and
   ``u_q = sat_18(rnd(e_q x_i - e_i x_q, 8))`` (``e`` times ``conj(x)``)
 * ``h_new = sat_12(h_pred + rnd(gain * u, 12))``, each of I and Q
-* ``L_new = max(0, L_pred - SHRINK[d + 64])`` when ``d < 0``, else
+* ``L_new = max(0, L_pred - SHRINK[max(d, -64) + 64])`` when ``d < 0``, else
   ``L_new = max(0, L_N - SHRINK[64 - min(d, 64)])``
 
 The update takes the constellation's unit mean energy in place of
@@ -349,7 +358,10 @@ A symbol cut short by a sequence error never reaches its last transfer and
 commits nothing.
 
 At the carrier's first transfer of a symbol whose ``chvalid`` is clear,
-``L_N`` is loaded with NOISE_DEFAULT. A core reset also loads the default.
+``L_N`` is loaded with NOISE_DEFAULT from the symbol's own bank. A core reset
+loads 0x98, the reset value of NOISE_DEFAULT, because the banks hold the
+reset values at that time. The pilot bit that decides whether a transfer is
+added is the transfer's own.
 
 Every transfer of carrier *c* in symbol *k* uses one ``L_N``: the value left
 by all commits and loads made by transfers of earlier symbols, and by the
@@ -457,9 +469,9 @@ signal from the top. Clock gates take the reset into their enable, so gated
 registers see it.
 
 A core reset alone clears the pipelines, the LLR buffer, the symbol tracker,
-the slot counter, the valid flags and the noise estimates. It holds
-``llr_valid`` low and drops samples, and it leaves the register file as it
-is. A register reset alone returns every register to its default and holds
+the slot counter, the valid flags, the noise estimates, the sequence error
+and drop counters and both sticky flags. It holds ``llr_valid`` low and drops
+samples, and it leaves the register file as it is. A register reset alone returns every register to its default and holds
 ``reg_ack`` low. The register file then sends the defaults to the core, which
 takes them at its next symbol start.
 

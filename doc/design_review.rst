@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through the plan and reported only faults that
+they could show. A second reading of the plan added the cases S1 to S6. The
+table keeps each failing case, its severity, the fix now in the
+specification, and the test or run that covers it. The bench runs are
+listed in the testbench's own README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The LLR buffer waited for a full row before writing and reading it,
+       so an input gap inside a row pushed sample-to-LLR past 40 cycles and
+       a row open at the end of a burst never left.
+     - high
+     - A transfer passes through a register FIFO straight to the output
+       station while no older data is stored. Only the backlog goes through
+       the SRAMs, and reads do not wait for input.
+     - bench run ``gaps`` (gaps of 1 to 64 cycles at every row position, a
+       stream ending mid-row) and the latency figure of ``workload``
+   * - R2
+     - The DMRS seed needs the slot number, which the tag does not carry, so
+       after any reset every pilot reference was wrong.
+     - high
+     - SLOT register written after every reset and loaded at the next symbol
+       0. The counter wraps at 80 and reads back.
+     - bench runs ``slot_wrap`` and ``core_reset``
+   * - R3
+     - The plan gave every subcarrier its own DMRS element and cited the
+       downlink clause.
+     - high
+     - Type 1 mapping, CDM group 0, element ``k/2`` on even subcarriers
+       counted from CRB 0, with a first-CRB register per carrier. Odd
+       subcarriers give zero LLRs.
+     - model self-test of the Gold sequence, bench run ``pilot_some`` with
+       different first CRBs
+   * - R4
+     - On overflow, tags rebuilt from position labelled every later transfer
+       of the symbol wrongly.
+     - high
+     - Once a transfer is dropped, the rest of its symbol is dropped, and the
+       header counts the kept transfers.
+     - bench run ``overflow`` (several row and segment positions, every tag,
+       DROPS and STATUS[4] checked)
+   * - R5
+     - A configuration change at a symbol start hit the previous symbol's
+       transfers still in the pipeline.
+     - medium
+     - Two configuration banks, with a bank bit carried by every transfer.
+     - bench run ``config_change``
+   * - R6
+     - On a carrier's first pilot symbol the undefined previous estimate made
+       the noise estimate and every later LLR unknown.
+     - medium
+     - While the valid flag is clear the time term is zero, the error power
+       is left out of the noise estimator, and the estimator starts from
+       NOISE_DEFAULT.
+     - four-state reset simulation through the first pilot symbol
+   * - R7
+     - Registers behind a clock gate enabled by their traffic never saw the
+       synchronous reset.
+     - medium
+     - The gate's enable includes the reset, and the minimum reset length
+       counts the gate's latency.
+     - bench run ``reset_sweep`` (reads of every register after a register
+       reset alone) and the four-state reset simulation
+   * - R8
+     - At one lane a row held only four REs.
+     - medium
+     - A row holds 8 REs at either lane count. Only ``LANES = 2`` is built,
+       so the one-lane case is not tested.
+     - buffer capacity checked in ``overflow``; one lane not built
+   * - R9
+     - Thirteen SRAMs with 267 pins on one edge could not line two edges of
+       the planned partition, and scattered SRAMs ran hold repair out of
+       buffers.
+     - medium
+     - One cluster of upright columns of two, back to back, sharing pin
+       channels, with the outline derived from synthesis.
+     - placement and global route of the partition, hold at the fast corner
+   * - R10
+     - The top grid fed at one point per bump dropped over 3%.
+     - medium
+     - 0.5% to the partition and 2.5% to the top, bumps at most 40 um apart
+       per rail.
+     - sign-off ir at both levels
+   * - R11
+     - The locked planned sizes are twice the estimates, so an oversized
+       netlist would pass the size check.
+     - medium, not adopted
+     - Kept, because synthesis settings alone move the count by half. The
+       cell count at the first synthesis is recorded for each level.
+     - cell counts in the runs table
+   * - S1
+     - With two lanes, odd subcarriers of a pilot symbol kept a prediction
+       whose only frequency term was also odd, so every odd estimate started
+       at zero and a wrong phase persisted.
+     - high
+     - On a pilot symbol lane 1 takes lane 0's new estimate and variance,
+       into the SRAM word and the last-update store.
+     - bench run ``workload`` (data symbol after the first pilot, checked
+       against the model)
+   * - S2
+     - The DMRS is 3 dB above the data (TS 38.214, 6.2.2) but was taken at
+       unit amplitude, so data was sliced at the wrong scale.
+     - high
+     - The pilot decision is ``+-1 +-j`` (``sqrt(2)`` times the QPSK
+       reference) and the pilot estimate divides by ``|x|^2 = 2``. The
+       stimulus sends boosted DMRS.
+     - bench run ``workload`` with 64-QAM and 256-QAM carriers
+   * - S3
+     - The first visit of a segment used the weighted time term alone, so a
+       steady channel was predicted at ``w_t h``.
+     - high
+     - With one term present its weight is one.
+     - bench run ``workload`` with the default weights 0.6 and 0.4
+   * - S4
+     - After a core reset a pilot correlated with the wrong DMRS seed set
+       the valid flag.
+     - high
+     - A slot loaded flag, cleared by a core reset and set when a SLOT value
+       written after it loads, gates the setting of valid flags.
+     - bench run ``core_reset``
+   * - S5
+     - Partial rows written at every input pause cut the buffer to half or a
+       quarter of its capacity.
+     - medium
+     - Only full rows are written. An incomplete row stays in the packing
+       register and is read from there.
+     - bench run ``overflow`` (two transfers then one idle cycle with
+       ``llr_ready`` low)
+   * - S6
+     - A configuration write right after a bank switch overwrote the bank
+       that the old symbol's last transfers still used.
+     - medium
+     - The core captures no configuration until 64 cycles after a switch.
+     - bench run ``config_change`` (second write right after the switch)

@@ -1,0 +1,1 @@
+# Adrift-DEMAP reference model

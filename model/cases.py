@@ -1,0 +1,242 @@
+# Test case definitions
+
+from .core import (MOD, WEIGHTS, NOISE, LLR, DMRS, CRB01, CRB23, ID, SLOT, STATUS,
+                   SEQ_ERRORS, DROPS, LOOP_CYCLES, NOISE_LOG)
+from .stimulus import Scenario, pair
+
+ALL = range(4)
+FLAG_PREFIX = 1
+FLAG_RESET = 2
+FLAG_WORKLOAD = 4
+
+
+def mod_value(mods):
+    return sum(m << (2 * c) for c, m in enumerate(mods))
+
+
+def spread_gaps(rng, transfers, count):
+    # Place gaps at every position modulo 4, half of them short
+    positions = rng.choice(transfers // 4 - 1, size=count, replace=False) * 4
+    positions = positions + [index % 4 for index in range(count)]
+    lengths = [int(rng.integers(1, 65)) if index % 2 else int(rng.integers(1, 9))
+               for index in range(count)]
+    lengths[:4] = [1, 64, 2, 63]
+    return {int(position): length for position, length in zip(positions, lengths)}
+
+
+def workload():
+    case = Scenario("workload", seed=101, snr_db=28, junk=False)
+    case.flags = FLAG_WORKLOAD
+    case.setup(mods=(0, 1, 2, 3), crbs=(3, 270, 37, 411), n_id=11101, slot=17)
+    case.send(case.symbol(0, 17, pilots=ALL))
+    start = case.cycle
+    for offset, register in zip(range(2000, 2500, 100), (STATUS, SEQ_ERRORS, SLOT, NOISE_LOG, DROPS)):
+        case.read(register, cycle=start + offset)
+    case.read(LOOP_CYCLES, mask=0, cycle=start + 6000)
+    case.send(case.symbol(1, 17))
+    return case, "pilot then data at full rate on all four modulations, llr_ready always high"
+
+
+def gaps():
+    case = Scenario("gaps", seed=202, snr_db=24)
+    case.setup(mods=(3, 2, 1, 0), crbs=(0, 99, 198, 297), n_id=500, n_scid=1, slot=41,
+               llr_shift=3)
+    pilot = case.symbol(0, 41, pilots=ALL)
+    case.send(pilot, spread_gaps(case.rng, len(pilot), 48))
+    data = case.symbol(1, 41, count=3002)
+    case.send(data, spread_gaps(case.rng, len(data), 48))
+    case.idle(400)
+    case.reads([STATUS, SEQ_ERRORS, DROPS, NOISE_LOG])
+    return case, "input gaps of 1 to 64 cycles at every row position, stream ends mid-row"
+
+
+def overflow():
+    case = Scenario("overflow", seed=303, snr_db=26)
+    case.flags = FLAG_PREFIX
+    case.setup(mods=(2, 3, 0, 1), crbs=(17, 160, 305, 450), n_id=31337, slot=66)
+    start = case.cycle
+    case.send(case.symbol(0, 66, pilots=ALL))
+    case.hold_ready(start + 2003, 1150)
+    for symbol, offset, count in ((1, 40, 1400), (2, 101, 1350), (3, 266, 1500)):
+        start = case.cycle
+        case.send(case.symbol(symbol, 66, count=count))
+        case.hold_ready(start + offset, 1200)
+        case.idle(1200)
+    case.read(STATUS, mask=0x7F, override=(0x10, 0x10))
+    case.idle(100)
+    case.reads([SEQ_ERRORS, (DROPS,)])
+    return case, ("llr_ready low for over 1,024 transfers at four positions, so symbols "
+                  "lose their tails")
+
+
+def config_change():
+    case = Scenario("config_change", seed=404, snr_db=27)
+    case.setup(mods=(1, 2, 3, 0), crbs=(8, 90, 172, 254), n_id=4242, slot=9,
+               weights=(0x9A, 0x66), noise=(0x80, 0x98))
+    case.send(case.symbol(0, 9, pilots=ALL))
+
+    # Change modulation, noise and weights for the next symbol
+    start = case.cycle
+    first = case.symbol(1, 9)
+    case.write(MOD, mod_value((3, 0, 1, 2)), cycle=start + 3000)
+    case.write(NOISE, 0x9070, cycle=start + 3100)
+    case.write(WEIGHTS, pair(0xB0, 0x50), cycle=start + 3200)
+    case.read(NOISE, cycle=start + 3300)
+    case.send(first)
+
+    # Write again soon after the switch, taking effect one symbol later
+    start = case.cycle
+    case.air["mods"] = [3, 0, 1, 2]
+    second = case.symbol(2, 9, count=2000)
+    case.write(MOD, mod_value((0, 3, 2, 1)), cycle=start + 200)
+    case.write(LLR, 5, cycle=start + 300)
+    case.write(NOISE, 0x9060, cycle=start + 400)
+    case.write(WEIGHTS, pair(0x1FF, 0x1FF), cycle=start + 500)
+    case.read(MOD, cycle=start + 600)
+    case.send(second)
+    case.air["mods"] = [0, 3, 2, 1]
+    case.send(case.symbol(3, 9, count=800))
+    case.idle(300)
+    case.reads([SEQ_ERRORS, STATUS])
+    return case, ("MOD, NOISE and WEIGHTS change between back-to-back symbols, and a write "
+                  "soon after the switch applies one symbol later")
+
+
+def slot_wrap():
+    case = Scenario("slot_wrap", seed=505, snr_db=26)
+    case.setup(mods=(2, 2, 3, 3), crbs=(40, 41, 300, 301), n_id=65535, n_scid=1, slot=79)
+    case.idle(200)
+    case.reads([SLOT], spacing=300)
+    case.send(case.symbol(0, 79, count=300))
+    case.send(case.symbol(13, 79, count=400))
+    case.read(SLOT, cycle=case.cycle - 250)
+
+    # Wrap to slot 0 on a pilot, then ignore a slot above 79
+    start = case.cycle
+    case.write(SLOT, 100, cycle=start + 1000)
+    case.read(SLOT, cycle=start + 2000)
+    case.send(case.symbol(0, 0, pilots=ALL))
+
+    # Leave a slot load pending
+    start = case.cycle
+    case.write(SLOT, 5, cycle=start + 300)
+    case.read(SLOT, cycle=start + 1000)
+    case.read(STATUS, cycle=start + 1100)
+    case.read(SEQ_ERRORS, cycle=start + 1200)
+    case.send(case.symbol(1, 0, count=2500))
+    return case, "slot 79 wraps to 0 at a pilot symbol 0, a slot above 79 is ignored"
+
+
+def pilot_some():
+    case = Scenario("pilot_some", seed=606, snr_db=22)
+    case.setup(mods=(1, 3, 0, 2), crbs=(5, 130, 260, 511), n_id=1000, slot=22,
+               noise=(0x78, 0x90))
+    case.send(case.symbol(0, 22, pilots=(0, 2)))
+    start = case.cycle
+    case.send(case.symbol(1, 22, pilots=(0, 1, 3)))
+    case.read(NOISE_LOG, cycle=case.cycle + 400)
+    case.read(STATUS, cycle=case.cycle + 500)
+    case.send(case.symbol(2, 22, count=1600))
+
+    # Back-pressure in short bursts, far below the buffer size
+    for _ in range(14):
+        case.hold_ready(start + int(case.rng.integers(0, 7800)), int(case.rng.integers(1, 50)))
+    case.idle(300)
+    return case, ("pilots on some carriers only, a second pilot commits a noise estimate, "
+                  "short llr_ready bursts")
+
+
+def seq_error():
+    case = Scenario("seq_error", seed=707, snr_db=25)
+    case.setup(mods=(0, 1, 2, 3), crbs=(60, 61, 62, 63), n_id=77, slot=0, llr_shift=1)
+    pilot = case.symbol(0, 0, pilots=ALL)
+    case.send(pilot)
+
+    # Stray transfer after a complete symbol
+    case.send([pilot[9]])
+    case.idle(50)
+
+    # Skipped segment
+    first = case.symbol(1, 0, count=900)
+    case.send(first[:700] + first[701:])
+    case.idle(20)
+
+    # Repeated transfer
+    second = case.symbol(2, 0, count=600)
+    case.send(second[:500] + second[499:])
+
+    # Wrong symbol field inside a symbol
+    third = case.symbol(3, 0, count=601)
+    case.send(third[:600] + [third[600].retagged(third[600].tag & ~0x3C0 | 9 << 6)])
+
+    # Symbol start before the previous symbol ended
+    case.send(case.symbol(4, 0, count=400))
+    start = case.cycle
+    case.read(SEQ_ERRORS, cycle=start + 400)
+    case.read(STATUS, cycle=start + 500)
+    case.write(STATUS, 0x10, cycle=start + 700)
+    case.read(STATUS, cycle=start + 1300)
+    case.write(STATUS, 0x20, cycle=start + 1450)
+    case.read(STATUS, cycle=start + 2100)
+    case.read(SEQ_ERRORS, cycle=start + 2200)
+    case.send(case.symbol(5, 0, count=2500))
+    case.idle(200)
+    return case, ("stray transfer after a complete symbol, skipped segment, repeated transfer, "
+                  "wrong symbol field, early symbol start, then W1C clears")
+
+
+def core_reset():
+    case = Scenario("core_reset", seed=808, snr_db=26)
+    case.flags = FLAG_RESET
+    case.setup(mods=(3, 1, 2, 0), crbs=(11, 111, 211, 311), n_id=2024, slot=33)
+    case.send(case.symbol(0, 33, count=1200))
+    start = case.cycle
+    case.read(SEQ_ERRORS, cycle=start + 400)
+    case.read(SLOT, cycle=start + 500)
+    case.send(case.symbol(1, 33, count=1316))
+
+    # Reset in mid-traffic, then load a new slot. Traffic stops at the release, because
+    # a segment 0 soon after it would start a symbol while the core may still drop samples.
+    case.pull_reset(start + 1300, 16)
+    release = start + 1316
+    case.write(SLOT, 61, cycle=release + 250)
+    case.read(SLOT, cycle=release + 900)
+    case.read(STATUS, cycle=release + 1000)
+    case.read(SEQ_ERRORS, cycle=release + 1100)
+    case.read(NOISE_LOG, cycle=release + 1200)
+    case.idle(release + 1400 - case.cycle)
+    case.send(case.symbol(0, 61, pilots=ALL))
+    case.send(case.symbol(1, 61, count=2000))
+    case.idle(300)
+    case.reads([STATUS, SLOT])
+    return case, ("core reset in mid-traffic, SLOT written again, pilot and data after it. "
+                  "Output of the symbol in progress when rst_core_n falls may be cut to any "
+                  "prefix, every other symbol is exact")
+
+
+def reg_reset():
+    case = Scenario("reg_reset", seed=909, snr_db=30, channel_gain=2.9)
+    case.setup(mods=(3, 3, 2, 1), weights=(0xC0, 0x40), noise=(0x00, 0x00), llr_shift=4,
+               n_id=777, n_scid=1, crbs=(10, 20, 30, 40), slot=3)
+    start = case.cycle
+    registers = (ID, MOD, WEIGHTS, NOISE, LLR, DMRS, CRB01, CRB23)
+    for index, register in enumerate(registers):
+        case.read(register, cycle=start + 1200 + 100 * index)
+    for index, register in enumerate((STATUS, SLOT, NOISE_LOG)):
+        case.read(register, cycle=start + 2400 + 100 * index)
+    pilot = case.symbol(0, 3, pilots=ALL)
+    case.send(pilot[:1000])
+    case.register_reset()
+    case.send(pilot[1000:])
+
+    # Defaults from the next symbol on
+    case.air["mods"] = [0, 0, 0, 0]
+    case.send(case.symbol(1, 3, count=2500))
+    case.idle(300)
+    case.reads([STATUS])
+    return case, ("register reset during a pilot symbol, defaults read back and taken at the "
+                  "next symbol start, noise log 0 and a strong channel")
+
+
+CASES = (workload, gaps, overflow, config_change, slot_wrap, pilot_some, seq_error,
+         core_reset, reg_reset)
