@@ -92,8 +92,9 @@ and the master drops ``reg_req`` or presents the next request in the cycle
 after it. ``reg_ack`` is never high in two cycles in a row, so a request that
 is still high in the cycle after an acknowledge counts as a new request.
 
-While ``rst_reg_n`` is low, or within its synchronizer delay after it rises,
-no request is acknowledged. A request that is pending when the reset starts
+The register reset takes effect two clk_reg cycles after ``rst_reg_n`` falls,
+and a request acknowledged before that completes normally. From then until
+two cycles after ``rst_reg_n`` rises, no request is acknowledged. A request that is pending when the reset starts
 stays pending and is served after the reset with the default register
 values. A request in the first cycle after the reset ends is served
 normally.
@@ -133,7 +134,8 @@ to any of them marks the configuration busy. The register file then sends
 all of them to the core, which captures them into its spare bank and switches
 to it at the next symbol start. STATUS[6] stays high from the write until the
 core has captured the values. Writes made while a transfer is under way are
-sent in a further transfer.
+sent in a further transfer. STATUS[6] also reads 1 after a reset of either
+domain until the core holds the register values again.
 
 The core captures a write within 300 clk_core cycles of the start of its
 request, provided that the write starts at least 200 clk_core cycles after
@@ -147,11 +149,15 @@ A SLOT write with a value up to 79 in bits [6:0] is sent to the core with the
 next configuration transfer and loads the slot counter at the next symbol
 start with symbol field 0. A write of a larger value is ignored, and the
 other bits are not used. Writes of 1 to STATUS[4] or STATUS[5] clear those
-flags in the core with the next configuration transfer.
+flags in the core with the next configuration transfer. SLOT and STATUS writes start
+such a transfer themselves. SLOT[9] reads 1 and the cleared flags read 0 from
+the write on, so a read straight after the write already shows it.
 
 Status registers (SLOT read fields, STATUS, SEQ_ERRORS, DROPS, LOOP_CYCLES,
 NOISE_LOG) are copied from the core continuously. A read returns a copy at
-most 40 clk_reg cycles old. During a core reset they read their reset values.
+most 40 clk_reg cycles old. During a core reset they read their reset values,
+and a register reset does not interrupt the copies. LOOP_CYCLES holds the
+largest count of the four partitions.
 
 Requests that meet
 ------------------

@@ -387,6 +387,13 @@ samples until the register file has sent its current values and they have
 been captured. The first symbol processed after a core reset therefore uses
 the registers as written.
 
+A configuration captured in the same cycle as a switch lands in the bank that
+becomes active, so the new symbol already uses it. Every transfer from the
+register file carries the whole configuration, including one made only for a
+SLOT write or a flag clear. The core takes no transfer in the first 64 cycles
+after a core reset, because the register file only sees the reset through its
+synchronizer and must first drop any request from before it.
+
 LLR elastic buffer
 ~~~~~~~~~~~~~~~~~~
 
@@ -404,7 +411,10 @@ rebuilds each tag from the header and the segment rotation.
 
 When a transfer finds 1,024 or more transfers stored behind the LLR port (or
 four headers waiting, at a symbol start), it and the rest of its symbol are
-dropped. The kept transfers of a symbol are therefore always its first ones.
+dropped. The decision is taken at the buffer's input register (edge 24). A
+transfer counts as stored from that decision until it passes the LLR port, so
+the output station is included. A header waits from its symbol's first kept
+transfer until the last kept one has moved into the buffer's output register. The kept transfers of a symbol are therefore always its first ones.
 Each dropped transfer is counted, and the overflow sticky flag is set.
 
 An output station with a two-entry skid buffer drives the LLR port.
@@ -478,6 +488,15 @@ takes them at its next symbol start.
 Each reset must be held low for at least 16 cycles of its own clock. The
 core reset must also last at least 2 clk_reg cycles, so that a configuration
 handshake in flight is seen to restart.
+
+Configuration and status cross between the clocks by four-phase
+request/acknowledge handshakes. The data is held in registers of the sending
+side for the whole handshake, and only the request and acknowledge pass
+through synchronizers. After a reset the sending side of the status crossing
+and the receiving side of the configuration crossing wait 64 clk_core cycles
+before they act, which assumes that a clk_reg period is at most 20 clk_core
+periods. Both status sides are reset by the core reset, so the status copies
+keep running through a register reset.
 
 Scan
 ----
