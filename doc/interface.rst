@@ -133,7 +133,8 @@ Configuration registers (MOD to CRB23) read back what was written. A write
 to any of them marks the configuration busy. The register file then sends
 all of them to the core, which captures them into its spare bank and switches
 to it at the next symbol start. STATUS[6] stays high from the write until the
-core has captured the values. Writes made while a transfer is under way are
+core has captured the values. SLOT writes and STATUS clears also travel to
+the core, and STATUS[6] covers them in the same way. Writes made while a transfer is under way are
 sent in a further transfer. STATUS[6] also reads 1 after a reset of either
 domain until the core holds the register values again.
 

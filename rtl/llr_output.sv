@@ -33,9 +33,18 @@ module llr_output #(
     end
   end
 
+  // Drive zero tag and data while idle, so the port never shows an unwritten value
   always_ff @(posedge clk) begin
-    if (advance) begin
-      out_data <= skid_valid ? skid_data : in_data;
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (advance) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else if (in_valid) begin
+        out_data <= in_data;
+      end else begin
+        out_data <= '0;
+      end
     end
     if (!advance && in_valid && !skid_valid) begin
       skid_data <= in_data;

@@ -290,7 +290,7 @@ module register_file
         read_value[3:0] = copy.carrier_valid;
         read_value[4] = copy.overflow && !clear_pending[0] && !clear_flight[0];
         read_value[5] = copy.seq_error && !clear_pending[1] && !clear_flight[1];
-        read_value[6] = config_dirty || config_flight;
+        read_value[6] = config_dirty || config_flight || slot_pending || slot_flight || (clear_pending != 2'b00) || (clear_flight != 2'b00);
       end
       SEQ_ERRORS: begin
         read_value[15:0] = copy.seq_errors;

@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# Build and run the top-level testbench with Verilator and the simulator
+#
+# Usage: tests/run_bench.sh [verilator|poppy|both] [run ...]
+# A run is a plusargs string such as "+case=workload"; with none, every run is taken.
+
+set -u
+cd "$(dirname "$0")/.."
+
+sims=${1:-both}
+shift || true
+period_ns=0.952
+build=build/tb
+mkdir -p "$build/logs"
+
+if [ $# -gt 0 ]; then
+  runs=("$@")
+else
+  runs=(
+    "+case=workload"
+    "+case=gaps"
+    "+case=overflow"
+    "+case=config_change"
+    "+case=slot_wrap"
+    "+case=pilot_some"
+    "+case=seq_error"
+    "+case=core_reset"
+    "+case=reg_reset"
+    "+test=reset_core"
+    "+test=reset_reg"
+    "+test=reset_both"
+  )
+fi
+
+# List the sources, packages first
+{
+  echo rtl/demap_pkg.sv
+  echo rtl/demap_tables_pkg.sv
+  ls rtl/*.sv | grep -v -e '^rtl/demap_pkg.sv$' -e '^rtl/demap_tables_pkg.sv$'
+  echo tb/models/fakeram_256x128.sv
+  echo tb/models/ICGx1_ASAP7_75t_R.sv
+  echo tb/demap_tb.sv
+} > "$build/files.f"
+
+passed=0
+failed=0
+
+# Judge a log by its last bench line
+check_log() {
+  local name=$1 log=$2 seconds=$3
+  local last
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    echo "PASS  $name (${seconds}s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (${seconds}s): $(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '^Error' "$log" || echo "$last")"
+    failed=$((failed + 1))
+  fi
+}
+
+run_name() {
+  echo "$1" | sed -e 's/^+//' -e 's/ +/,/g' -e 's/[^A-Za-z0-9_=,.-]/_/g'
+}
+
+if [ "$sims" = verilator ] || [ "$sims" = both ]; then
+  echo "verilator: building"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+      --top-module demap_tb -Mdir "$build/verilator" -o demap_tb \
+      -f "$build/files.f" > "$build/logs/verilator_build.log" 2>&1; then
+    echo "FAIL  verilator build, see $build/logs/verilator_build.log"
+    failed=$((failed + ${#runs[@]}))
+  else
+    total_start=$(date +%s.%N)
+    for run in "${runs[@]}"; do
+      name=$(run_name "$run")
+      log="$build/logs/verilator_$name.log"
+      start=$(date +%s.%N)
+      # shellcheck disable=SC2086
+      "$build/verilator/demap_tb" $run +period_ns=$period_ns > "$log" 2>&1
+      seconds=$(echo "$(date +%s.%N) - $start" | bc | xargs printf '%.1f')
+      check_log "verilator $name" "$log" "$seconds"
+    done
+    echo "verilator: all runs took $(echo "$(date +%s.%N) - $total_start" | bc | xargs printf '%.1f')s"
+  fi
+fi
+
+if [ "$sims" = poppy ] || [ "$sims" = both ]; then
+  for run in "${runs[@]}"; do
+    name=$(run_name "$run")
+    log="$build/logs/poppy_$name.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    poppy sim -f "$build/files.f" --top demap_tb --threads 4 --build-threads 4 \
+      --cache "$build/poppy" $run +period_ns=$period_ns > "$log" 2>&1
+    seconds=$(echo "$(date +%s.%N) - $start" | bc | xargs printf '%.1f')
+    check_log "poppy $name" "$log" "$seconds"
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
