@@ -1,0 +1,119 @@
+// Estimate store with read-ahead and write queue
+
+module estimate_store
+  import demap_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 data_clk,
+  input  logic                 rst_n,
+  input  logic                 request,
+  input  logic [11:0]          request_address,
+  input  logic                 lookup_valid,
+  input  logic                 lookup_odd,
+  output logic [63:0]          previous,
+  input  logic                 update_valid,
+  input  logic                 update_odd,
+  input  logic [11:0]          update_address,
+  input  logic [63:0]          update_lanes,
+  output logic                 write_pending
+);
+
+  localparam int ENTRY_W = 12 + 128;
+
+  logic                        read;
+  logic [11:0]                 read_address;
+  logic                        queue_valid;
+  logic [ENTRY_W-1:0]          queue_head;
+  logic [11:0]                 write_address;
+  logic [127:0]                write_data;
+  logic                        write;
+  logic [STORE_MACROS-1:0]     enable;
+  logic [7:0]                  row;
+  logic [STORE_MACROS-1:0][127:0] read_data;
+  logic [3:0]                  read_macro;
+  logic [127:0]                read_word;
+  logic [63:0]                 upper_half;
+  logic [63:0]                 even_half;
+  logic                        push;
+
+  // Take the read request at the port, beside the control register, so the macros are driven from a local register
+  always_ff @(posedge clk) begin
+    read_address <= request_address;
+    if (!rst_n) begin
+      read <= 1'b0;
+    end else begin
+      read <= request;
+    end
+  end
+
+  assign write_address = queue_head[ENTRY_W-1:128];
+  assign write_data = queue_head[127:0];
+
+  // Reads win, a queued write takes any other cycle
+  assign write = queue_valid & ~read;
+  assign row = read ? read_address[7:0] : write_address[7:0];
+
+  for (genvar i = 0; i < STORE_MACROS; i++) begin : gen_store
+    assign enable[i] = (read & (read_address[11:8] == 4'(i))) | (write & (write_address[11:8] == 4'(i)));
+
+    sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (enable[i]),
+      .we    (write),
+      .addr  (row),
+      .wdata (write_data),
+      .rdata (read_data[i])
+    );
+  end
+
+  // Select the macro read in the previous cycle
+  always_ff @(posedge data_clk) begin
+    read_macro <= read_address[11:8];
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < STORE_MACROS; i++) begin
+      read_word = read_word | ({128{read_macro == 4'(i)}} & read_data[i]);
+    end
+  end
+
+  // Hand the even half on at once and keep the odd half for the next transfer
+  always_ff @(posedge data_clk) begin
+    if (lookup_odd) begin
+      previous <= upper_half;
+    end else begin
+      previous <= read_word[63:0];
+    end
+    if (lookup_valid && !lookup_odd) begin
+      upper_half <= read_word[127:64];
+    end
+  end
+
+  // Assemble the word from the even and odd updates
+  always_ff @(posedge data_clk) begin
+    if (update_valid && !update_odd) begin
+      even_half <= update_lanes;
+    end
+  end
+
+  assign push = update_valid & update_odd;
+
+  write_queue #(
+    .WIDTH (ENTRY_W)
+  ) u_write_queue (
+    .clk        (clk),
+    .data_clk   (data_clk),
+    .rst_n      (rst_n),
+    .push       (push),
+    .push_data  ({update_address, update_lanes, even_half}),
+    .pop        (write),
+    .head_valid (queue_valid),
+    .head_data  (queue_head)
+  );
+
+  assign write_pending = queue_valid;
+
+  single_access: assert property (@(posedge clk) $onehot0(enable));
+
+endmodule

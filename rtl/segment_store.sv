@@ -1,0 +1,28 @@
+// Last-update store per segment
+
+module segment_store
+  import demap_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          write,
+  input  logic [4:0]                    write_segment,
+  input  logic [2*H_W+L_W-1:0]          write_data,
+  input  logic [4:0]                    read_segment,
+  output logic [2*H_W+L_W-1:0]          read_data
+);
+
+  logic [SEGMENTS-1:0][2*H_W+L_W-1:0] entries;
+
+  // Write the latest lane-1 update
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entries[write_segment] <= write_data;
+    end
+  end
+
+  // Read for the prediction
+  always_ff @(posedge clk) begin
+    read_data <= entries[read_segment];
+  end
+
+endmodule

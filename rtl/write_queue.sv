@@ -1,0 +1,50 @@
+// Two-entry estimate write queue
+
+module write_queue #(
+  parameter int WIDTH = 140
+) (
+  input  logic             clk,
+  input  logic             data_clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  logic [1:0]             count;
+  logic                   read_pointer;
+  logic                   write_pointer;
+  logic [1:0][WIDTH-1:0]  entries;
+
+  // Pointers and occupancy; a pop moves one flop, not the data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
+    end else begin
+      count <= count + 2'(push) - 2'(pop);
+      if (pop) begin
+        read_pointer <= ~read_pointer;
+      end
+      if (push) begin
+        write_pointer <= ~write_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  assign head_valid = count != 2'd0;
+  assign head_data = entries[read_pointer];
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != 2'd2 || pop));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+
+endmodule
