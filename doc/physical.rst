@@ -1,0 +1,184 @@
+Physical design
+===============
+
+The antenna partition is hardened once and placed four times in the top
+level. This guide explains how its outline, SRAM cluster, pins and port
+budgets are derived, and how you run the flow that builds them. The tools that
+run each step are listed in ``tools/README.rst``.
+
+Running the flow
+----------------
+
+Each level is built by make, one stage at a time, into ``build/antenna`` or
+``build/demap``. A stage saves a database and a DEF, and runs again only when
+the content of one of its inputs or settings changes. Every stage keeps a
+stamp file (``STAGE.sum``) with the checksums of its inputs, and that file is
+rewritten only when a checksum differs, so a new date alone never restarts
+the flow.
+
+=================  ===============================================  ======================
+Target             Step                                             Result
+=================  ===============================================  ======================
+``LEVEL-synth``    synthesis at the slow corner                     ``synth.v``
+``LEVEL-floorplan`` outline, rows and tracks                        ``1_floorplan.odb``
+``LEVEL-macros``   SRAM placement                                   ``2_macros.odb``
+``LEVEL-pins``     pin placement                                    ``3_pins.odb``
+``LEVEL-scan``     scan flop swap                                   ``4_scan.odb``
+``LEVEL-grid``     taps and power grid                              ``5_grid.odb``
+``LEVEL-place``    global placement, repair and placed timing       ``6_place.odb``, picture
+``LEVEL-early``    constraint check on the synthesized netlist      sign-off report
+=================  ===============================================  ======================
+
+``LEVEL`` is ``antenna`` or ``demap``. The stage logs print their main
+figures on lines that start with ``report:``, and make repeats them. Runs use
+four threads pinned to cores 0 to 3 (``THREADS`` and ``CPUS``).
+
+Synthesis
+---------
+
+Synthesis reads the slow corner (SS, 0.63 V, 100 C) in RVT, LVT and SLVT,
+with the SRAM view last. Registers are kept as the RTL writes them, with the
+stored polarity of their source, and the clock gates of the ``clock_gate``
+wrapper stay as instantiated. The top level reads ``antenna`` as a black
+box.
+
+The following cells are never used by synthesis:
+
+==========================  ==============================================
+Cells                       Reason
+==========================  ==============================================
+``DFFHQx4``, ``DFFLQx4``    no scan twin with the same output
+``DFFLQN*``, ``DFFASRHQN*`` low-phase and set/reset flops, no scan twin
+``DHL*``, ``DLL*``          latches
+``*x1p*``, ``*xp*``         fractional drives, which crowd the pins
+``SDF*``, ``ICG*``          added only by the scan swap and the RTL
+==========================  ==============================================
+
+SLVT may make up at most 32% of the cells of a level. Synthesis prices the
+leakiest threshold above the others, and the flow tries rising prices until
+the netlist meets that share. ``synth_report.txt`` gives the cell count,
+area, flop count and the share of each threshold.
+
+Antenna floorplan
+-----------------
+
+SRAM cluster
+~~~~~~~~~~~~
+
+The 13 SRAMs (16.72 x 84 um, pins on one edge on M4) form one cluster on
+the west side of the partition. They stand in upright columns of two.
+Columns alternate between mirrored (pins east) and upright (pins west), so
+that each pin edge faces another across a shared channel, and the columns
+between two channels stand back to back.
+
+======================  ========  =================================================
+Column                  Facing    Channel
+======================  ========  =================================================
+0                       east      1
+1, 2                    west, east 1, 2
+3, 4                    west, east 2, 3
+5, 6                    west, east 3, then the logic
+======================  ========  =================================================
+
+Column 6 holds one SRAM, and the free slot above it joins the logic area.
+Each channel is 18 um from pin edge to pin edge (``SRAM_CHANNEL``), which
+leaves 14 um of rows inside the 2 um halos. The channels hold the SRAM
+interface registers and the hold buffers that the SRAM inputs need (about
+five per input). The two SRAMs of a column stand 84.24 um apart, so that
+both sit on the 2.16 um grid on which rows and M4 tracks meet and every SRAM
+pin lies on an M4 track. The cluster then ends 176.2 um from the west edge
+and 174.6 um from the south edge.
+
+Outline
+~~~~~~~
+
+The core height is set by the SRAM columns (177.12 um die height with a
+1.08 um margin). The width follows from the utilization of 62%, taken as
+the standard-cell area of the scan netlist over the core area less the
+SRAMs and their halos:
+
+.. math::
+
+   W_{core} = \frac{A_{scan} / 0.62 + A_{SRAM+halo}}{H_{core}}
+
+Here ``A_scan`` is the synthesized cell area with every flop counted as its
+scan twin, and ``A_SRAM+halo`` is the union of the SRAM outlines grown by
+their halos (21,515 um2). The width is rounded up to 0.432 um, and at least
+20 um of logic is kept east of the cluster. ``flow/floorplan.py`` computes
+both from ``synth.v`` and writes ``floorplan.txt``.
+
+Pins
+~~~~
+
+The sample pins (``smp_i``, then ``smp_q``, bit 0 first) lie on the south
+edge on M5 and end 4 um from the east corner, below the lane datapath. All
+other pins lie on the east edge on M4, the edge that faces the top's column
+(the east copies are mirrored). From south to north the order is ``mf``,
+``dec``, ``ctl``, ``rst_n``, ``clk_core``, ``cfg``, ``loop_cycles``,
+``scan_en``, ``scan_in`` and ``scan_out``, at a pitch of 0.48 um.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 follow the rows, M5 straps (0.12 um every 5.4 um) and M6 straps
+(0.288 um every 5.4 um) cover the whole partition, and the M6 straps are its
+supply pins. The M5 straps also cross the SRAMs and join their M4 rails.
+Signals are routed on M2 to M6.
+
+Scan
+~~~~
+
+Every flop is swapped for the scan flop of the same drive and threshold
+after the floorplan (``DFFHQNx1`` to ``SDFHx1`` and so on). Until the
+chains are stitched after placement, each scan input takes the flop's own
+data net, and the scan enable reaches every flop through the buffer tree
+that placement repair builds.
+
+Port budgets
+------------
+
+The top level's port budgets come from the specification. The partition's
+budgets are derived here from the clk_core period of 952 ps, the setup
+uncertainty of 30 ps and the position of its port registers. Every budget
+counts from the mean clock arrival at the registers.
+
+=======================================  =========  =========  ===============
+Ports                                    Direction  Delay      Inside
+=======================================  =========  =========  ===============
+``smp_i``, ``smp_q``                     in         700 ps     222 ps
+``rst_n``, ``ctl``, ``cfg``, ``dec``     in         570 ps     352 ps
+``mf``, ``loop_cycles``                  out        570 ps     352 ps
+``scan_in``, ``scan_out``                in, out    476 ps     446 ps
+every port in shift mode                 in, out    3 ns       6.97 ns
+=======================================  =========  =========  ===============
+
+The samples reach the partition from the top's pins over top wiring alone.
+The specification gives the outside 380 ps at the top pin, and up to 320 ps
+is allowed for the top's buffered wire to the partition edge. That covers a
+north partition, whose samples ride M7 about 190 um across the south
+partition. The ingress registers must therefore sit next to the sample pins.
+
+The control, configuration and decision buses, the registered reset and the
+matched-filter and loop-count outputs have a port register at both ends.
+Their path holds only clock-to-output delay, wire and buffers. The top gets
+60% of the period (570 ps), since its wire runs from the middle of the
+column to the partition edge, and the partition keeps the rest for the short
+wire from its east edge to the port register beside it.
+
+All minimum delays are 0, so every hold check at a port is kept.
+
+Top-level constraints
+---------------------
+
+``constraints/demap.sdc`` holds the specification's budgets for the top
+level. The resets are asynchronous and each feeds a synchronizer, so their
+paths are bounded to one period of the receiving clock by
+``set_max_delay -ignore_clock_latency`` and their hold checks are waived.
+Crossings between clk_reg and clk_core are bounded the same way to one
+clk_core period, because the register handshake holds its data until it is
+acknowledged.
+
+Both constraint files serve both modes. The mode comes from the environment
+variable ``SIGNOFF_MODE`` (``func`` when it is unset). In shift mode
+``scan_en`` is held at 1, both clocks run at 10 ns and every port has 3 ns
+each way.

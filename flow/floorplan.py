@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Partition outline and SRAM cluster from the synthesized netlist"""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cell_report  # noqa: E402
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+WIDTH_GRID = 0.432
+HEIGHT_GRID = 2.16
+SRAM = "fakeram_256x128"
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def lef_size(path, macro):
+    text = open(path).read()
+    found = re.search(rf"MACRO {macro}\b.*?SIZE ([\d.]+) BY ([\d.]+)", text, flags=re.S)
+    return float(found.group(1)), float(found.group(2))
+
+
+def scan_area(netlist, areas):
+    area = 0.0
+    for master in cell_report.netlist_cells(netlist, areas):
+        if cell_report.SKIP.match(master) or master.startswith("fakeram"):
+            continue
+        swapped = re.sub(r"^DFFHQN(x\d)", r"SDFH\1", master)
+        area += areas.get(swapped, areas[master])
+    return area
+
+
+def union_area(rects):
+    xs = sorted({x for r in rects for x in (r[0], r[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right)
+        covered, top = 0.0, -math.inf
+        for bottom, upper in spans:
+            if upper <= top:
+                continue
+            covered += upper - max(bottom, top)
+            top = upper
+        total += covered * (right - left)
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--channel", type=float, required=True)
+    parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    libs = [os.path.join(args.platform, "lib/NLDM", name) for name in os.listdir(os.path.join(args.platform, "lib/NLDM"))
+            if "_SS_nldm_" in name or name.startswith("fakeram")]
+    areas = cell_report.liberty_areas(sorted(libs))
+    cell_area = scan_area(args.netlist, areas)
+    sram_count = sum(1 for master in cell_report.netlist_cells(args.netlist, areas) if master == SRAM)
+    width, height = lef_size(os.path.join(args.platform, "lef", SRAM + ".lef"), SRAM)
+
+    # Place columns of two from the west, pin edges facing across each channel
+    # Even columns are mirrored (pins east) and odd ones upright (pins west), so each
+    # odd column backs onto the next even one.
+    columns = math.ceil(sram_count / 2)
+    bottom = snap_up(args.margin + args.halo, HEIGHT_GRID)
+    pitch_y = snap_up(height, HEIGHT_GRID)
+    x = snap_up(args.margin + args.halo, SITE_WIDTH)
+    slots = []
+    for column in range(columns):
+        if column > 0:
+            x += width + (args.channel if column % 2 else 0.0)
+            x = snap_up(x, SITE_WIDTH)
+        orient = "MY" if column % 2 == 0 else "R0"
+        for level in range(2):
+            slots.append((round(x, 3), round(bottom + level * pitch_y, 3), orient))
+    slots = slots[:sram_count]
+    cluster_east = x + width + args.halo
+    cluster_north = bottom + pitch_y + height + args.halo
+
+    # Size the core for the utilization over the area left by the macros and halos
+    die_height = snap_up(cluster_north + args.margin, HEIGHT_GRID)
+    core_height = die_height - 2 * args.margin
+    halos = [(sx - args.halo, sy - args.halo, sx + width + args.halo, sy + height + args.halo) for sx, sy, _ in slots]
+    blocked = union_area(halos)
+    needed = cell_area / (args.utilization / 100.0)
+    core_width = (needed + blocked) / core_height
+    least_width = cluster_east - args.margin + 20.0
+    die_width = snap_up(max(core_width, least_width) + 2 * args.margin, WIDTH_GRID)
+    core = (args.margin, args.margin, die_width - args.margin, die_height - args.margin)
+    free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
+    utilization = 100.0 * cell_area / free
+
+    with open(args.tcl, "w") as handle:
+        handle.write("# Floorplan derived from synthesis\n")
+        handle.write(f"set die_area {{0 0 {die_width:.3f} {die_height:.3f}}}\n")
+        handle.write(f"set core_area {{{core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}}}\n")
+        handle.write(f"set sram_halo {args.halo}\n")
+        handle.write("set sram_slots {\n")
+        for sx, sy, orient in slots:
+            handle.write(f"  {{{sx:.3f} {sy:.3f} {orient}}}\n")
+        handle.write("}\n")
+        handle.write(f"set logic_west {cluster_east:.3f}\n")
+
+    rows = [
+        ("standard-cell area of the scan netlist (um2)", f"{cell_area:.1f}"),
+        ("SRAMs", f"{sram_count}"),
+        ("SRAM area with halos (um2)", f"{blocked:.1f}"),
+        ("target utilization (%)", f"{args.utilization:.1f}"),
+        ("die (um)", f"{die_width:.3f} x {die_height:.3f}"),
+        ("core (um)", f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f}"),
+        ("SRAM cluster east edge (um)", f"{cluster_east:.3f}"),
+        ("utilization (%)", f"{utilization:.1f}"),
+    ]
+    width_name = max(len(name) for name, _ in rows)
+    with open(args.report, "w") as handle:
+        for name, value in rows:
+            handle.write(f"{name:<{width_name}}  {value}\n")
+    for name, value in rows:
+        print(f"report: {name}: {value}")
+
+
+if __name__ == "__main__":
+    main()

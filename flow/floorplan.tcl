@@ -1,0 +1,15 @@
+# Partition floorplan
+
+source $::env(FLOW_DIR)/load.tcl
+
+# Derive the outline and SRAM slots from synthesis
+exec $::env(PYTHON) $::env(FLOW_DIR)/floorplan.py synth.v --platform $platform \
+  --utilization $::env(UTILIZATION) --channel $::env(SRAM_CHANNEL) --halo $::env(SRAM_HALO) \
+  --margin $::env(CORE_MARGIN) --tcl plan.tcl --report floorplan.txt >@ stdout
+source plan.tcl
+
+# Rows and tracks
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+save_stage

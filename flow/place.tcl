@@ -1,0 +1,24 @@
+# Global placement and placed timing
+
+source $::env(FLOW_DIR)/load.tcl
+
+# Place
+set_routing_layers -signal M2-M6 -clock M4-M6
+global_placement -timing_driven -routability_driven -density 0.72
+
+# Repair slew, load and fanout, the scan enable tree among them
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Report the slow corner with derates and uncertainty
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > place_paths.txt
+report_checks -path_delay min -group_path_count 5 > place_hold.txt
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+puts [format "report: setup WNS %.1f ps, TNS %.1f ps" [expr {min($wns, 0) * 1e12}] [expr {$tns * 1e12}]]
+report_design_area
+
+save_stage
