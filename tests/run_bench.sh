@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Build and run the top-level testbench with Verilator and the simulator
+# Build and run the top-level testbench in two simulators
 #
-# Usage: tests/run_bench.sh [verilator|poppy|both] [run ...]
+# Usage: tests/run_bench.sh [verilator|4state|both] [run ...]
+# The four-state simulator is called through tools/sim4.sh.
 # A run is a plusargs string such as "+case=workload"; with none, every run is taken.
 
 set -u
@@ -78,23 +79,22 @@ if [ "$sims" = verilator ] || [ "$sims" = both ]; then
       start=$(date +%s.%N)
       # shellcheck disable=SC2086
       "$build/verilator/demap_tb" $run +period_ns=$period_ns > "$log" 2>&1
-      seconds=$(echo "$(date +%s.%N) - $start" | bc | xargs printf '%.1f')
+      seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
       check_log "verilator $name" "$log" "$seconds"
     done
-    echo "verilator: all runs took $(echo "$(date +%s.%N) - $total_start" | bc | xargs printf '%.1f')s"
+    echo "verilator: all runs took $(awk -v a="$total_start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')s"
   fi
 fi
 
-if [ "$sims" = poppy ] || [ "$sims" = both ]; then
+if [ "$sims" = 4state ] || [ "$sims" = both ]; then
   for run in "${runs[@]}"; do
     name=$(run_name "$run")
-    log="$build/logs/poppy_$name.log"
+    log="$build/logs/4state_$name.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    poppy sim -f "$build/files.f" --top demap_tb --threads 4 --build-threads 4 \
-      --cache "$build/poppy" $run +period_ns=$period_ns > "$log" 2>&1
-    seconds=$(echo "$(date +%s.%N) - $start" | bc | xargs printf '%.1f')
-    check_log "poppy $name" "$log" "$seconds"
+    tools/sim4.sh "$build/files.f" "$build" $run +period_ns=$period_ns > "$log" 2>&1
+    seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
+    check_log "4state $name" "$log" "$seconds"
   done
 fi
 
