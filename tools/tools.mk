@@ -29,14 +29,15 @@ $(1)-synth: $$($(1)_DIR)/synth.v
 
 # Layout stages
 $$($(1)_DIR)/1_floorplan.sum: $$($(1)_DIR)/synth.v $(3) flow/load.tcl flow/floorplan.tcl flow/floorplan.py flow/cell_report.py FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),UTILIZATION SRAM_CHANNEL SRAM_HALO CORE_MARGIN)
-$$($(1)_DIR)/2_macros.sum: $$($(1)_DIR)/1_floorplan.odb flow/load.tcl flow/macros.tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),UTILIZATION SRAM_HOLD_BUFFERS CHANNEL_DENSITY SRAM_HALO CORE_MARGIN $$($(1)_SETTINGS))
+$$($(1)_DIR)/plan.tcl: $$($(1)_DIR)/1_floorplan.odb ;
+$$($(1)_DIR)/2_macros.sum: $$($(1)_DIR)/1_floorplan.odb $$($(1)_DIR)/plan.tcl flow/load.tcl flow/macros.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$($(1)_DIR)/3_pins.sum: $$($(1)_DIR)/2_macros.odb flow/load.tcl flow/pins.tcl flow/pins.py FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$($(1)_DIR)/4_scan.sum: $$($(1)_DIR)/3_pins.odb flow/load.tcl flow/scan.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
-$$($(1)_DIR)/5_grid.sum: $$($(1)_DIR)/4_scan.odb flow/load.tcl flow/grid.tcl FORCE
+$$($(1)_DIR)/5_grid.sum: $$($(1)_DIR)/4_scan.odb $$($(1)_DIR)/plan.tcl flow/load.tcl flow/grid.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$($(1)_DIR)/6_place.sum: $$($(1)_DIR)/5_grid.odb $(3) flow/load.tcl flow/place.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),THREADS)
@@ -45,8 +46,8 @@ $$($(1)_DIR)/%.odb: $$($(1)_DIR)/%.sum
 	@echo "layout stage $$*: $(1)"
 	@cd $$($(1)_DIR) && LEVEL=$(1) STAGE=$$* SDC=$(CURDIR)/$(3) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  FLOW_DIR=$(CURDIR)/flow PYTHON=$$(PYTHON) THREADS=$$(THREADS) UTILIZATION=$$(UTILIZATION) \
-	  SRAM_CHANNEL=$$(SRAM_CHANNEL) SRAM_HALO=$$(SRAM_HALO) CORE_MARGIN=$$(CORE_MARGIN) \
-	  $$(PINNED) $$(LAYPNR) -exit $(CURDIR)/flow/$$(word 2,$$(subst _, ,$$*)).tcl > $$*.log 2>&1 \
+	  SRAM_HOLD_BUFFERS=$$(SRAM_HOLD_BUFFERS) CHANNEL_DENSITY=$$(CHANNEL_DENSITY) SRAM_HALO=$$(SRAM_HALO) CORE_MARGIN=$$(CORE_MARGIN) \
+	  $$(PINNED) $$(LAYPNR) -exit $(CURDIR)/flow/$$($(1)_PREFIX)$$(word 2,$$(subst _, ,$$*)).tcl > $$*.log 2>&1 \
 	  || { tail -30 $$*.log; exit 1; }
 	@grep -h "^report:" $$($(1)_DIR)/$$*.log | sed 's/^report: /  /' || true
 
@@ -72,4 +73,28 @@ $(1)-early: $$($(1)_DIR)/synth.v
 endef
 
 $(eval $(call level_rules,antenna,$(ANTENNA_RTL),$(ANTENNA_SDC),))
+
+# Antenna global route
+$(antenna_DIR)/7_groute.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/load.tcl flow/groute.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS)
+
+antenna-groute: $(antenna_DIR)/7_groute.odb
+
+# Antenna abstract for the top level, one session a corner
+ANTENNA_ABSTRACT = $(antenna_DIR)/abstract
+$(ANTENNA_ABSTRACT)/abstract.sum: $(antenna_DIR)/7_groute.odb $(ANTENNA_SDC) flow/abstract.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),ABSTRACT_CORNERS)
+
+$(ANTENNA_ABSTRACT)/antenna.lef: $(ANTENNA_ABSTRACT)/abstract.sum
+	@for corner in $(ABSTRACT_CORNERS); do \
+	  echo "abstract: antenna $$corner"; \
+	  ( cd $(antenna_DIR) && LEVEL=antenna CORNER=$$corner SDC=$(CURDIR)/$(ANTENNA_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    THREADS=$(THREADS) $(PINNED) $(LAYPNR) -exit $(CURDIR)/flow/abstract.tcl > abstract/$$corner.log 2>&1 ) \
+	    || { tail -30 $(ANTENNA_ABSTRACT)/$$corner.log; exit 1; }; \
+	  grep -h "^report:" $(ANTENNA_ABSTRACT)/$$corner.log | sed 's/^report: /  /'; \
+	done
+
+antenna-abstract: $(ANTENNA_ABSTRACT)/antenna.lef
+
+.PHONY: antenna-groute antenna-abstract
 $(eval $(call level_rules,demap,$(DEMAP_RTL),$(DEMAP_SDC),$(DEMAP_BLACKBOX)))
