@@ -16,18 +16,20 @@ stamp file (``STAGE.sum``) with the checksums of its inputs, and that file is
 rewritten only when a checksum differs, so a new date alone never restarts
 the flow.
 
-=================  ===============================================  ======================
-Target             Step                                             Result
-=================  ===============================================  ======================
-``LEVEL-synth``    synthesis at the slow corner                     ``synth.v``
-``LEVEL-floorplan`` outline, rows and tracks                        ``1_floorplan.odb``
-``LEVEL-macros``   SRAM placement                                   ``2_macros.odb``
-``LEVEL-pins``     pin placement                                    ``3_pins.odb``
-``LEVEL-scan``     scan flop swap                                   ``4_scan.odb``
-``LEVEL-grid``     taps and power grid                              ``5_grid.odb``
-``LEVEL-place``    global placement, repair and placed timing       ``6_place.odb``, picture
-``LEVEL-early``    constraint check on the synthesized netlist      sign-off report
-=================  ===============================================  ======================
+====================  ===========================================  ========================
+Target                Step                                         Result
+====================  ===========================================  ========================
+``LEVEL-synth``       synthesis at the slow corner                 ``synth.v``
+``LEVEL-floorplan``   outline, rows and tracks                     ``1_floorplan.odb``
+``LEVEL-macros``      SRAM placement                               ``2_macros.odb``
+``LEVEL-pins``        pin placement                                ``3_pins.odb``
+``LEVEL-scan``        scan flop swap                               ``4_scan.odb``
+``LEVEL-grid``        taps and power grid                          ``5_grid.odb``
+``LEVEL-place``       global placement, repair and placed timing   ``6_place.odb``, picture
+``antenna-groute``    global route and its timing                  ``7_groute.odb``
+``antenna-abstract``  LEF and Liberty views for the top level      ``abstract/``
+``LEVEL-early``       constraint check on the synthesized netlist  sign-off report
+====================  ===========================================  ========================
 
 ``LEVEL`` is ``antenna`` or ``demap``. The stage logs print their main
 figures on lines that start with ``report:``, and make repeats them. Runs use
@@ -81,13 +83,39 @@ Column                  Facing    Channel
 ======================  ========  =================================================
 
 Column 6 holds one SRAM, and the free slot above it joins the logic area.
-Each channel is 18 um from pin edge to pin edge (``SRAM_CHANNEL``), which
-leaves 14 um of rows inside the 2 um halos. The channels hold the SRAM
-interface registers and the hold buffers that the SRAM inputs need (about
-five per input). The two SRAMs of a column stand 84.24 um apart, so that
+The two SRAMs of a column stand 84.24 um apart, so that
 both sit on the 2.16 um grid on which rows and M4 tracks meet and every SRAM
 pin lies on an M4 track. The cluster then ends 176.2 um from the west edge
 and 174.6 um from the south edge.
+
+SRAM channels
+~~~~~~~~~~~~~
+
+The SRAM interface of the RTL is shared by all 13 SRAMs. They take one write
+word, one row address and one write enable from the write queue and the read
+address register, and their read outputs meet in a 13 to 1 AND-OR mux ahead
+of the one read capture register. The registers of this interface therefore
+sit with the datapath, and a channel holds what belongs to each SRAM: the
+hold buffers of its inputs and the first level of the read mux. Each input
+needs about five buffers of hold at every corner, and the floorplan script
+counts the input pins and the mux cells in ``synth.v``.
+
+=====================================  ===========  ====================
+Item                                   Per SRAM     Setting
+=====================================  ===========  ====================
+inputs (write data, row, enables)      138
+hold buffers (BUFx2, 0.0729 um2)       50.3 um2     ``SRAM_HOLD_BUFFERS``
+first read mux level                   7.4 um2
+=====================================  ===========  ====================
+
+Four SRAMs face a channel, so its rows must hold 231 um2 over the core
+height of 174.96 um. At a density of 30% (``CHANNEL_DENSITY``) that needs
+4.4 um of rows, and with the two 2 um halos the channel is 8.424 um from pin
+edge to pin edge. The density is kept low because the placer also fills the
+channel rows with fan-out buffers and datapath cells before the hold buffers
+exist. Each SRAM has 267 pins on M4 at a pitch of 0.288 um. The SRAMs block
+M1 to M4 only, so wires leave the pins on M4 and climb to M5 and M6 over
+the macros.
 
 Outline
 ~~~~~~~
@@ -103,9 +131,38 @@ SRAMs and their halos:
 
 Here ``A_scan`` is the synthesized cell area with every flop counted as its
 scan twin, and ``A_SRAM+halo`` is the union of the SRAM outlines grown by
-their halos (21,515 um2). The width is rounded up to 0.432 um, and at least
-20 um of logic is kept east of the cluster. ``flow/floorplan.py`` computes
-both from ``synth.v`` and writes ``floorplan.txt``.
+their halos (21,515 um2). The width is rounded up to 0.432 um.
+``flow/floorplan.py`` computes the channels and the outline from ``synth.v``
+and writes ``floorplan.txt``. The logic strip east of the cluster is what
+the width leaves after the channels. It holds the lane datapath, between the
+sample pins at its south end and the east edge that faces the top's column,
+together with the free slot above column 6.
+
+=======================================  ====================
+Figure                                   Value
+=======================================  ====================
+scan netlist cell area                   5,083.0 um2
+SRAM channel                             8.424 um
+SRAM cluster, west core edge to halo     146.484 um
+logic strip                              23.724 um
+die                                      172.368 x 177.120 um
+utilization                              61.5%
+=======================================  ====================
+
+Because the channels and the strip share one width, a narrower channel only
+widens the strip, and the die stays the same. The utilization falls 0.5
+points short of 62% from the rounding of the width.
+
+Global route
+~~~~~~~~~~~~
+
+``antenna-groute`` routes the placed partition on M2 to M6 (clock on M4 to
+M6), with 25% of every layer kept for the detailed router, and writes
+``groute_congestion.rpt``. The route still has 51 gcell edges one track over
+that capacity, 40 of them on M6 just inside the SRAM pin edges. Synthesis
+builds the read mux from AO332 cells that take outputs from SRAMs in
+different channels, and M6 is the only horizontal layer over the macros, so
+those wires crowd there. The reserve is not used up at any of these edges.
 
 Pins
 ~~~~
@@ -133,6 +190,33 @@ after the floorplan (``DFFHQNx1`` to ``SDFHx1`` and so on). Until the
 chains are stitched after placement, each scan input takes the flop's own
 data net, and the scan enable reaches every flop through the buffer tree
 that placement repair builds.
+
+Abstract
+~~~~~~~~
+
+``antenna-abstract`` writes the views that the top level reads, in
+``build/antenna/abstract``:
+
+=======================  ==================================================
+File                     Content
+=======================  ==================================================
+``antenna.lef``          outline, signal pins, supply pins on M6 (the
+                         straps), and obstructions over the whole partition
+                         on M1 to M6
+``antenna_ss.lib``       slow corner, SS libraries
+``antenna_tt.lib``       typical corner, TT libraries
+``antenna_ff.lib``       fast corner, FF libraries
+=======================  ==================================================
+
+Each Liberty view is written in a session with its corner alone, because
+with several corners loaded every view gets the slow clock-to-output. The
+constraints are read without ``set_driving_cell``, which would otherwise be
+counted into every arc. Wires are estimated from the global route.
+
+The partition has no clock tree yet, so its clock arrives ideal at every
+register and SRAM. The views are estimates until the routed partition
+replaces them. Its internal slack at the slow corner on routed estimates is
+about -90 ps.
 
 Port budgets
 ------------

@@ -15,6 +15,7 @@ ROW_HEIGHT = 0.27
 WIDTH_GRID = 0.432
 HEIGHT_GRID = 2.16
 SRAM = "fakeram_256x128"
+HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 
 
 def snap_up(value, grid):
@@ -37,6 +38,33 @@ def scan_area(netlist, areas):
     return area
 
 
+def connections(netlist):
+    text = open(netlist).read()
+    instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*?)\);", text, flags=re.M | re.S)
+    for master, name, body in instances:
+        pins = {}
+        for pin, nets in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+            pins[pin] = [net.strip() for net in nets.strip("{} ").split(",") if net.strip()]
+        yield master, name, pins
+
+
+def sram_interface(netlist, areas):
+    sram_inputs, read_nets = 0, set()
+    cells = []
+    for master, name, pins in connections(netlist):
+        if master == SRAM:
+            for pin, nets in pins.items():
+                if pin == "rd_out":
+                    read_nets.update(nets)
+                elif pin != "clk":
+                    sram_inputs += len(nets)
+        elif master in areas:
+            cells.append((master, pins))
+    read_mux = sum(areas[master] for master, pins in cells
+                   if any(net in read_nets for pin, nets in pins.items() if pin != "Y" for net in nets))
+    return sram_inputs, read_mux
+
+
 def union_area(rects):
     xs = sorted({x for r in rects for x in (r[0], r[2])})
     total = 0.0
@@ -57,7 +85,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--utilization", type=float, required=True)
-    parser.add_argument("--channel", type=float, required=True)
+    parser.add_argument("--hold-buffers", type=int, required=True, help="hold buffers per SRAM input")
+    parser.add_argument("--channel-density", type=float, required=True, help="percent")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--tcl", required=True)
@@ -70,35 +99,44 @@ def main():
     cell_area = scan_area(args.netlist, areas)
     sram_count = sum(1 for master in cell_report.netlist_cells(args.netlist, areas) if master == SRAM)
     width, height = lef_size(os.path.join(args.platform, "lef", SRAM + ".lef"), SRAM)
+    bottom = snap_up(args.margin + args.halo, HEIGHT_GRID)
+    pitch_y = snap_up(height, HEIGHT_GRID)
+    cluster_north = bottom + pitch_y + height + args.halo
+    die_height = snap_up(cluster_north + args.margin, HEIGHT_GRID)
+    core_height = die_height - 2 * args.margin
+
+    # Size the channels for the SRAM interface of the four SRAMs that face each one
+    # Each SRAM input gets its hold buffers there, and each read output its first mux level.
+    sram_inputs, read_mux = sram_interface(args.netlist, areas)
+    hold_area = args.hold_buffers * sram_inputs / sram_count * areas[HOLD_BUFFER]
+    interface_area = hold_area + read_mux / sram_count
+    channel_rows = 4 * interface_area / (args.channel_density / 100.0 * core_height)
+    channel = snap_up(channel_rows + 2 * args.halo, SITE_WIDTH)
 
     # Place columns of two from the west, pin edges facing across each channel
     # Even columns are mirrored (pins east) and odd ones upright (pins west), so each
     # odd column backs onto the next even one.
     columns = math.ceil(sram_count / 2)
-    bottom = snap_up(args.margin + args.halo, HEIGHT_GRID)
-    pitch_y = snap_up(height, HEIGHT_GRID)
     x = snap_up(args.margin + args.halo, SITE_WIDTH)
     slots = []
     for column in range(columns):
         if column > 0:
-            x += width + (args.channel if column % 2 else 0.0)
+            x += width + (channel if column % 2 else 0.0)
             x = snap_up(x, SITE_WIDTH)
         orient = "MY" if column % 2 == 0 else "R0"
         for level in range(2):
             slots.append((round(x, 3), round(bottom + level * pitch_y, 3), orient))
     slots = slots[:sram_count]
     cluster_east = x + width + args.halo
-    cluster_north = bottom + pitch_y + height + args.halo
 
-    # Size the core for the utilization over the area left by the macros and halos
-    die_height = snap_up(cluster_north + args.margin, HEIGHT_GRID)
-    core_height = die_height - 2 * args.margin
+    # Size the logic strip east of the cluster for the utilization over the area left by the macros and halos
     halos = [(sx - args.halo, sy - args.halo, sx + width + args.halo, sy + height + args.halo) for sx, sy, _ in slots]
     blocked = union_area(halos)
     needed = cell_area / (args.utilization / 100.0)
     core_width = (needed + blocked) / core_height
-    least_width = cluster_east - args.margin + 20.0
-    die_width = snap_up(max(core_width, least_width) + 2 * args.margin, WIDTH_GRID)
+    if core_width <= cluster_east - args.margin:
+        raise SystemExit(f"the cluster alone is {cluster_east:.1f} um wide, over the {core_width:.1f} um of core")
+    die_width = snap_up(core_width + 2 * args.margin, WIDTH_GRID)
     core = (args.margin, args.margin, die_width - args.margin, die_height - args.margin)
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     utilization = 100.0 * cell_area / free
@@ -121,7 +159,12 @@ def main():
         ("target utilization (%)", f"{args.utilization:.1f}"),
         ("die (um)", f"{die_width:.3f} x {die_height:.3f}"),
         ("core (um)", f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f}"),
+        ("SRAM input pins", f"{sram_inputs}"),
+        ("hold buffers per SRAM (um2)", f"{hold_area:.1f}"),
+        ("first read mux level (um2)", f"{read_mux:.1f}"),
+        ("SRAM channel, pin edge to pin edge (um)", f"{channel:.3f}"),
         ("SRAM cluster east edge (um)", f"{cluster_east:.3f}"),
+        ("logic strip (um)", f"{core[2] - cluster_east:.3f}"),
         ("utilization (%)", f"{utilization:.1f}"),
     ]
     width_name = max(len(name) for name, _ in rows)

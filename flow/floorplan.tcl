@@ -4,7 +4,8 @@ source $::env(FLOW_DIR)/load.tcl
 
 # Derive the outline and SRAM slots from synthesis
 exec $::env(PYTHON) $::env(FLOW_DIR)/floorplan.py synth.v --platform $platform \
-  --utilization $::env(UTILIZATION) --channel $::env(SRAM_CHANNEL) --halo $::env(SRAM_HALO) \
+  --utilization $::env(UTILIZATION) --hold-buffers $::env(SRAM_HOLD_BUFFERS) \
+  --channel-density $::env(CHANNEL_DENSITY) --halo $::env(SRAM_HALO) \
   --margin $::env(CORE_MARGIN) --tcl plan.tcl --report floorplan.txt >@ stdout
 source plan.tcl
 

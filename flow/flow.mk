@@ -22,12 +22,40 @@ LEAK_PRICES = 0.04 0.2 0.6 2
 
 # Floorplan
 UTILIZATION = 62
-SRAM_CHANNEL = 18
+# Each SRAM input gets this many hold buffers in its channel, and the channels are sized to hold
+# them and the first read mux level at this density (percent).
+SRAM_HOLD_BUFFERS = 5
+CHANNEL_DENSITY = 30
 SRAM_HALO = 2
 CORE_MARGIN = 1.08
 
+# Abstract
+# The slow corner comes first, and its session also writes the LEF.
+ABSTRACT_CORNERS = ss tt ff
+
+# Top level
+# The top runs its own stage scripts (flow/top_*) on the partition's LEF and Liberty views.
+# Its column is sized for TOP_UTILIZATION, and the channels and the south strip are TOP_CHANNEL
+# wide, at most 12 um.
+TOP_UTILIZATION = 60
+TOP_CHANNEL = 10.8
+TOP_ASPECT = 1.2
+PARTITION_VIEWS ?= $(BUILD)/antenna/abstract
+demap_PREFIX = top_
+demap_SETTINGS = TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT PARTITION_VIEWS
+export TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT
+export TOP_PARTITION_VIEWS = $(abspath $(PARTITION_VIEWS))
+
+$(BUILD)/demap/1_floorplan.sum: flow/top_load.tcl flow/top_floorplan.tcl flow/top_floorplan.py $(PARTITION_VIEWS)/antenna.lef
+$(BUILD)/demap/2_macros.sum: flow/top_load.tcl flow/top_macros.tcl
+$(BUILD)/demap/3_pins.sum: flow/top_load.tcl flow/top_pins.tcl flow/top_pins.txt
+$(BUILD)/demap/4_scan.sum: flow/top_load.tcl flow/top_scan.tcl
+$(BUILD)/demap/5_grid.sum: flow/top_load.tcl flow/top_grid.tcl
+$(BUILD)/demap/6_place.sum: flow/top_load.tcl flow/top_place.tcl $(PARTITION_VIEWS)/antenna_ss.lib
+$(BUILD)/demap/demap_place.png: export BLOCK_LEFS = $(TOP_PARTITION_VIEWS)/antenna.lef
+
 # Stages after synthesis, in order
-STAGES = 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_place
+STAGES = 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_place 7_groute
 
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and settings. It is rewritten only when they

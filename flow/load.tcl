@@ -20,7 +20,7 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # Open the previous stage
-set stages {synth 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_place}
+set stages {synth 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_place 7_groute}
 set previous [lindex $stages [expr {[lsearch $stages $stage] - 1}]]
 if {$previous eq "synth"} {
   read_verilog synth.v

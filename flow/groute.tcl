@@ -1,0 +1,18 @@
+# Global route
+
+source $::env(FLOW_DIR)/load.tcl
+
+# Route signals on M2 to M6 and the clock on M4 to M6
+# M1 holds the cell pins and rails only. A quarter of every layer is kept back for the detailed router.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_report_file groute_congestion.rpt -verbose
+
+# Report the slow corner on routed wire estimates
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > groute_paths.txt
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+puts [format "report: setup WNS %.1f ps, TNS %.1f ps" [expr {min($wns, 0) * 1e12}] [expr {$tns * 1e12}]]
+
+save_stage
