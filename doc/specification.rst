@@ -411,7 +411,7 @@ rebuilds each tag from the header and the segment rotation.
 
 When a transfer finds 1,024 or more transfers stored behind the LLR port (or
 four headers waiting, at a symbol start), it and the rest of its symbol are
-dropped. The decision is taken at the buffer's input register (edge 24). A
+dropped. The decision is taken at the buffer's input register (edge 25). A
 transfer counts as stored from that decision until it passes the LLR port, so
 the output station is included. A header waits from its symbol's first kept
 transfer until the last kept one has moved into the buffer's output register. The kept transfers of a symbol are therefore always its first ones.
@@ -451,12 +451,12 @@ edge   event
 17     decision output register; the decision is at the partition port in
        cycle 17 (``DEC_LAG = 7`` after the mf word)
 19     normalizer output (``NORM_LAT = 6``)
-23     LLR unit output (``LLR_LAT = 4``); the error power of the transfer is
-       at the partition's mf port in cycle 23 (``ERR_LAG = 13`` after its mf
-       word)
-24     error power input register in the top
-27     LLR output register with an empty buffer; ``llr_valid`` rises in
-       cycle 27
+23     the error power of the transfer is at the partition's mf port in
+       cycle 23 (``ERR_LAG = 13`` after its mf word)
+24     error power input register in the top, LLR unit output
+       (``LLR_LAT = 5``)
+28     LLR output register with an empty buffer; ``llr_valid`` rises in
+       cycle 28
 =====  ==================================================================
 
 The partition schedules its own stages between edges 4 and 10 and after the

@@ -17,7 +17,11 @@ module config_banks #(
   output logic [CONFIG_W-1:0] config1
 );
 
+  localparam int GROUPS = 8;
+  localparam int GROUP_W = (CONFIG_W + GROUPS - 1) / GROUPS;
+
   logic pending;
+  logic [GROUPS-1:0] bank_copy;
   logic switch_bank;
   logic [$clog2(HOLDOFF+1)-1:0] holdoff;
 
@@ -30,12 +34,14 @@ module config_banks #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank <= 1'b0;
+      bank_copy <= '0;
       pending <= 1'b0;
       configured <= 1'b0;
       holdoff <= '0;
     end else begin
       if (switch_bank) begin
         bank <= !bank;
+        bank_copy <= ~bank_copy;
         holdoff <= ($bits(holdoff))'(HOLDOFF);
       end else if (holdoff != '0) begin
         holdoff <= holdoff - 1'b1;
@@ -50,17 +56,23 @@ module config_banks #(
   end
 
   // Capture into the spare bank
+  // Each group of bits takes its own copy of the bank bit, so the capture pulse
+  // and the bank bit drive a few enables instead of every configuration register.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      config0 <= DEFAULTS;
-      config1 <= DEFAULTS;
-    end else if (capture) begin
-      if (bank) begin
-        config0 <= held;
-      end else begin
-        config1 <= held;
+    for (int b = 0; b < CONFIG_W; b++) begin
+      if (!rst_n) begin
+        config0[b] <= DEFAULTS[b];
+        config1[b] <= DEFAULTS[b];
+      end else if (capture) begin
+        if (bank_copy[b / GROUP_W]) begin
+          config0[b] <= held[b];
+        end else begin
+          config1[b] <= held[b];
+        end
       end
     end
   end
+
+  copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_copy == {GROUPS{bank}});
 
 endmodule

@@ -85,7 +85,7 @@ module demap
   localparam int LLR_TAP = SLICE_TAP + NORM_LAT;
   localparam int BUFFER_TAP = LLR_TAP + LLR_LAT;
   localparam int ERROR_TAP = CTL_LAG + MF_LAG + ERR_LAG + 1 - 2;
-  localparam int DEPTH = ERROR_TAP;
+  localparam int DEPTH = ERROR_TAP > BUFFER_TAP ? ERROR_TAP : BUFFER_TAP;
 
   // Resets
   logic core_rst_n;
@@ -332,6 +332,7 @@ module demap
   // Context delay line
   logic [DEPTH:1]     line_valid;
   context_t [DEPTH:1] line;
+  logic               line_clk;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -341,7 +342,15 @@ module demap
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // Gate the line while no transfer is in it
+  clock_gate u_line_gate (
+    .clk         (clk_core),
+    .enable      (tr_valid || (|line_valid[DEPTH-1:1]) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     line[1] <= now;
     for (int d = 2; d <= DEPTH; d++) begin
       line[d] <= line[d-1];
@@ -427,13 +436,50 @@ module demap
     loop_q <= loop_port;
   end
 
+  // Datapath clock gates
+  // Each unit runs while a transfer is in one of its stages. A transfer at line
+  // position d is captured by the edge that ends cycle d + 2, so a unit whose
+  // registers take edges a to b needs line positions a - 3 to b - 3.
+  logic comb_clk;
+  logic slice_clk;
+  logic norm_clk;
+  logic llr_clk;
+
+  clock_gate u_comb_gate (
+    .clk         (clk_core),
+    .enable      ((|line_valid[SLICE_TAP-1:SLICE_TAP-COMB_LAT]) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (comb_clk)
+  );
+
+  clock_gate u_slice_gate (
+    .clk         (clk_core),
+    .enable      ((|line_valid[SLICE_TAP+SLICE_LAT-1:SLICE_TAP]) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  clock_gate u_norm_gate (
+    .clk         (clk_core),
+    .enable      ((|line_valid[LLR_TAP-1:SLICE_TAP]) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  clock_gate u_llr_gate (
+    .clk         (clk_core),
+    .enable      ((|line_valid[BUFFER_TAP-1:LLR_TAP-1]) || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (llr_clk)
+  );
+
   // Combiner
   logic [LANES-1:0][21:0] sum_i;
   logic [LANES-1:0][21:0] sum_q;
   logic [LANES-1:0][21:0] sum_power;
 
   combiner u_combiner (
-    .clk      (clk_core),
+    .clk      (comb_clk),
     .rst_n    (core_rst_n),
     .mf_words (mf_q),
     .sum_i    (sum_i),
@@ -474,7 +520,7 @@ module demap
   end
 
   slicer u_slicer (
-    .clk        (clk_core),
+    .clk        (slice_clk),
     .rst_n      (core_rst_n),
     .sum_i      (sum_i),
     .sum_q      (sum_q),
@@ -496,7 +542,7 @@ module demap
   logic [LANES-1:0][21:0] z_power;
 
   normalizer u_normalizer (
-    .clk       (clk_core),
+    .clk       (norm_clk),
     .rst_n     (core_rst_n),
     .sum_i     (sum_i),
     .sum_q     (sum_q),
@@ -514,17 +560,15 @@ module demap
   logic               llr_zero;
   logic [LANES*64-1:0] llr;
 
+  // Settings of the transfer one cycle ahead of its normalized values, for the unit's own registers
   assign llr_config = line[LLR_TAP-1].bank ? bank1 : bank0;
-
-  always_ff @(posedge clk_core) begin
-    llr_modulation <= llr_config.modulation[2*line[LLR_TAP-1].carrier +: 2];
-    llr_shift <= llr_config.llr_shift;
-    llr_noise <= noise_log[line[LLR_TAP-1].carrier];
-    llr_zero <= !line[LLR_TAP-1].chvalid || line[LLR_TAP-1].pilot;
-  end
+  assign llr_modulation = llr_config.modulation[2*line[LLR_TAP-1].carrier +: 2];
+  assign llr_shift = llr_config.llr_shift;
+  assign llr_noise = noise_log[line[LLR_TAP-1].carrier];
+  assign llr_zero = !line[LLR_TAP-1].chvalid || line[LLR_TAP-1].pilot;
 
   llr_unit u_llr (
-    .clk        (clk_core),
+    .clk        (llr_clk),
     .rst_n      (core_rst_n),
     .z_i        (z_i),
     .z_q        (z_q),

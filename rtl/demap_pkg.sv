@@ -31,7 +31,7 @@ package demap_pkg;
   localparam int COMB_LAT = 2;
   localparam int SLICE_LAT = 3;
   localparam int NORM_LAT = 6;
-  localparam int LLR_LAT = 4;
+  localparam int LLR_LAT = 5;
   localparam int DMRS_LAT = 11;
 
   // Control word, top to partitions, one per transfer

@@ -50,16 +50,14 @@ module error_unit
     y_q_aligned <= y_q_delayed;
   end
 
-  // Subtract with the rounding half folded into the shifted sample
-  logic signed [PRODUCT_W+1:0] difference_i;
-  logic signed [PRODUCT_W+1:0] difference_q;
+  // Subtract from the sample and saturate
+  // The rounded difference is the sample less the bits of g above 6, and one less
+  // again when the six bits below exceed the rounding half, so the subtract is 18 bits wide.
   logic signed [ROUNDED_W-1:0] rounded_i;
   logic signed [ROUNDED_W-1:0] rounded_q;
 
-  assign difference_i = (PRODUCT_W+2)'($signed({y_i_aligned, 6'b100000})) - (PRODUCT_W+2)'(g_i);
-  assign difference_q = (PRODUCT_W+2)'($signed({y_q_aligned, 6'b100000})) - (PRODUCT_W+2)'(g_q);
-  assign rounded_i = difference_i[PRODUCT_W+1:6];
-  assign rounded_q = difference_q[PRODUCT_W+1:6];
+  assign rounded_i = ROUNDED_W'(y_i_aligned) - ROUNDED_W'($signed(g_i[PRODUCT_W:6])) - ROUNDED_W'(g_i[5:0] > 6'd32);
+  assign rounded_q = ROUNDED_W'(y_q_aligned) - ROUNDED_W'($signed(g_q[PRODUCT_W:6])) - ROUNDED_W'(g_q[5:0] > 6'd32);
 
   always_ff @(posedge clk) begin
     if (rounded_i[ROUNDED_W-1:E_W-1] == {(ROUNDED_W-E_W+1){rounded_i[ROUNDED_W-1]}}) begin

@@ -21,13 +21,21 @@ module estimate_store
   localparam int ENTRY_W = 12 + 128;
 
   logic                        read;
+  logic                        read_row;
   logic [11:0]                 read_address;
+  logic [STORE_MACROS-1:0]     read_enable;
+  logic [STORE_MACROS-1:0]     read_block;
   logic                        queue_valid;
   logic [ENTRY_W-1:0]          queue_head;
-  logic [11:0]                 write_address;
+  logic                        next_valid;
+  logic [ENTRY_W-1:0]          next_head;
+  logic [11:0]                 next_address;
+  logic [STORE_MACROS-1:0]     write_select;
+  logic [7:0]                  write_row;
   logic [127:0]                write_data;
   logic                        write;
   logic [STORE_MACROS-1:0]     enable;
+  logic [STORE_MACROS-1:0]     write_enable;
   logic [7:0]                  row;
   logic [STORE_MACROS-1:0][127:0] read_data;
   logic [3:0]                  read_macro;
@@ -36,9 +44,12 @@ module estimate_store
   logic [63:0]                 even_half;
   logic                        push;
 
-  // Take the read request at the port, beside the control register, so the macros are driven from a local register
+  // Take the read request at the port, beside the control register
+  // The request is decoded into one enable and one blocking copy per macro, so that
+  // no single register drives the macros, the row select and the queue. The copies
+  // and the head decode take no reset, because their inputs are already idle during
+  // a reset and a reset on them overloaded the partition's reset input.
   always_ff @(posedge clk) begin
-    read_address <= request_address;
     if (!rst_n) begin
       read <= 1'b0;
     end else begin
@@ -46,20 +57,39 @@ module estimate_store
     end
   end
 
-  assign write_address = queue_head[ENTRY_W-1:128];
+  always_ff @(posedge clk) begin
+    read_address <= request_address;
+    read_row <= request;
+    for (int i = 0; i < STORE_MACROS; i++) begin
+      read_enable[i] <= request && (request_address[11:8] == 4'(i));
+      read_block[i] <= request;
+    end
+  end
+
+  // Decode the queue head one cycle ahead
+  assign next_address = next_head[ENTRY_W-1:128];
+
+  always_ff @(posedge clk) begin
+    write_row <= next_address[7:0];
+    for (int i = 0; i < STORE_MACROS; i++) begin
+      write_select[i] <= next_valid && (next_address[11:8] == 4'(i));
+    end
+  end
+
   assign write_data = queue_head[127:0];
 
   // Reads win, a queued write takes any other cycle
   assign write = queue_valid & ~read;
-  assign row = read ? read_address[7:0] : write_address[7:0];
+  assign row = read_row ? read_address[7:0] : write_row;
 
   for (genvar i = 0; i < STORE_MACROS; i++) begin : gen_store
-    assign enable[i] = (read & (read_address[11:8] == 4'(i))) | (write & (write_address[11:8] == 4'(i)));
+    assign write_enable[i] = write_select[i] & ~read_block[i];
+    assign enable[i] = read_enable[i] | write_enable[i];
 
     sram_256x128 u_sram (
       .clk   (clk),
       .ce    (enable[i]),
-      .we    (write),
+      .we    (write_enable[i]),
       .addr  (row),
       .wdata (write_data),
       .rdata (read_data[i])
@@ -109,11 +139,15 @@ module estimate_store
     .push_data  ({update_address, update_lanes, even_half}),
     .pop        (write),
     .head_valid (queue_valid),
-    .head_data  (queue_head)
+    .head_data  (queue_head),
+    .next_valid (next_valid),
+    .next_data  (next_head)
   );
 
   assign write_pending = queue_valid;
 
   single_access: assert property (@(posedge clk) $onehot0(enable));
+  head_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    write_select == (queue_valid ? STORE_MACROS'(1) << queue_head[ENTRY_W-1:136] : '0));
 
 endmodule

@@ -67,6 +67,8 @@ module llr_buffer
   logic [1:0]                   pk_w;
   logic [1:0]                   pk_r;
   logic                         wr_pending;
+  logic                         wr_pending_ram;
+  logic                         wr_pending_out;
   logic [1:0]                   next_skip;
   logic [7:0]                   wr_row;
   logic [7:0]                   rd_row;
@@ -153,11 +155,11 @@ module llr_buffer
   end
 
   // Pick the output source
-  assign backlog_empty = (rows == '0) && !wr_pending && !rd_inflight && (rb_count == '0) && (pk_r == pk_w);
+  assign backlog_empty = (rows == '0) && !wr_pending_out && !rd_inflight && (rb_count == '0) && (pk_r == pk_w);
   assign o_free = !out_valid || out_ready;
   assign src_byp = (byp_count != '0);
   assign src_rb = !src_byp && (rb_count != '0);
-  assign src_pk = !src_byp && !src_rb && (rows == '0) && !wr_pending && !rd_inflight && (pk_r != pk_w);
+  assign src_pk = !src_byp && !src_rb && (rows == '0) && !wr_pending_out && !rd_inflight && (pk_r != pk_w);
   assign take = o_free && (src_byp || src_rb || src_pk);
   assign to_bypass = backlog_empty && ((byp_count != 2'(BYPASS)) || (take && src_byp));
 
@@ -262,14 +264,20 @@ module llr_buffer
   // Pack the backlog into rows
   // A row that fills after part of it was sent from the packing register is
   // still written whole, and the read side skips the part already sent.
+  // The write flag is held three times, for the row counters, the SRAM pins and
+  // the output side, because one register could not drive all of them in time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pk_w <= '0;
       pk_r <= '0;
       wr_pending <= 1'b0;
+      wr_pending_ram <= 1'b0;
+      wr_pending_out <= 1'b0;
       next_skip <= '0;
     end else begin
       wr_pending <= keep && !to_bypass && (pk_w == 2'd3);
+      wr_pending_ram <= keep && !to_bypass && (pk_w == 2'd3);
+      wr_pending_out <= keep && !to_bypass && (pk_w == 2'd3);
       if (keep && !to_bypass && (pk_w == 2'd3)) begin
         pk_w <= '0;
         pk_r <= '0;
@@ -296,9 +304,9 @@ module llr_buffer
 
   // Write full rows, read rows ahead of the output
   assign rd_issue = !wr_pending && (rows != '0) && ((2'(rd_inflight) + rb_count) < 2'd2);
-  assign ram_ce = wr_pending || rd_issue;
-  assign ram_we = wr_pending;
-  assign ram_addr = wr_pending ? wr_row : rd_row;
+  assign ram_ce = wr_pending_ram || rd_issue;
+  assign ram_we = wr_pending_ram;
+  assign ram_addr = wr_pending_ram ? wr_row : rd_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -10,7 +10,9 @@ module write_queue #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic             next_valid,
+  output logic [WIDTH-1:0] next_data
 );
 
   logic [1:0]             count;
@@ -43,6 +45,13 @@ module write_queue #(
 
   assign head_valid = count != 2'd0;
   assign head_data = entries[read_pointer];
+
+  // Head after this edge
+  logic next_pointer;
+
+  assign next_pointer = read_pointer ^ pop;
+  assign next_valid = (count + 2'(push) - 2'(pop)) != 2'd0;
+  assign next_data = (push && (write_pointer == next_pointer)) ? push_data : entries[next_pointer];
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != 2'd2 || pop));
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);

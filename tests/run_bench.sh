@@ -48,14 +48,14 @@ failed=0
 
 # Judge a log by its last bench line
 check_log() {
-  local name=$1 log=$2 seconds=$3
+  local name=$1 log=$2 seconds=$3 status=$4
   local last
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     echo "PASS  $name (${seconds}s)"
     passed=$((passed + 1))
   else
-    echo "FAIL  $name (${seconds}s): $(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '^Error' "$log" || echo "$last")"
+    echo "FAIL  $name (${seconds}s, exit $status): $(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '^Error' "$log" || echo "$last")"
     failed=$((failed + 1))
   fi
 }
@@ -79,8 +79,9 @@ if [ "$sims" = verilator ] || [ "$sims" = both ]; then
       start=$(date +%s.%N)
       # shellcheck disable=SC2086
       "$build/verilator/demap_tb" $run +period_ns=$period_ns > "$log" 2>&1
+      status=$?
       seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
-      check_log "verilator $name" "$log" "$seconds"
+      check_log "verilator $name" "$log" "$seconds" "$status"
     done
     echo "verilator: all runs took $(awk -v a="$total_start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')s"
   fi
@@ -93,8 +94,9 @@ if [ "$sims" = 4state ] || [ "$sims" = both ]; then
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
     tools/sim4.sh "$build/files.f" "$build" $run +period_ns=$period_ns > "$log" 2>&1
+    status=$?
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
-    check_log "4state $name" "$log" "$seconds"
+    check_log "4state $name" "$log" "$seconds" "$status"
   done
 fi
 
