@@ -98,3 +98,11 @@ antenna-abstract: $(ANTENNA_ABSTRACT)/antenna.lef
 
 .PHONY: antenna-groute antenna-abstract
 $(eval $(call level_rules,demap,$(DEMAP_RTL),$(DEMAP_SDC),$(DEMAP_BLACKBOX)))
+
+# Top global route
+$(demap_DIR)/7_groute.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) flow/top_load.tcl flow/top_groute.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS)
+
+demap-groute: $(demap_DIR)/7_groute.odb
+
+.PHONY: demap-groute
