@@ -266,3 +266,173 @@ Both constraint files serve both modes. The mode comes from the environment
 variable ``SIGNOFF_MODE`` (``func`` when it is unset). In shift mode
 ``scan_en`` is held at 1, both clocks run at 10 ns and every port has 3 ns
 each way.
+
+Top-level floorplan
+-------------------
+
+The top level places the four partition copies around a central column that
+holds the top logic and the four SRAMs of the LLR buffer. The west copies
+stand upright and the east copies are mirrored, so that the pin edge of every
+copy (loop, control, reset, clock and scan) faces the column. Only the
+partition's LEF and Liberty views are read. By default they come from
+``build/antenna/abstract``, and ``PARTITION_VIEWS`` points the top at another
+set of views.
+
+Outline
+~~~~~~~
+
+``flow/top_floorplan.py`` derives the outline from the partition's LEF size
+and the scan netlist of the top, so a new partition size reaches the top on
+its next run. The south strip and the channel between the two rows of
+partitions are ``TOP_CHANNEL`` wide (10.8 um, at most 12 um). The column is
+sized for ``TOP_UTILIZATION`` (60%), taken like the partition's utilization,
+over the column less the SRAMs and all halos:
+
+.. math::
+
+   W_{column} = \frac{A_{scan} / 0.60 + A_{SRAM+halo}}{H_{core}} + 2 h
+
+It is widened where needed, so that the die is at least ``TOP_ASPECT`` (1.2)
+times as wide as it is high. With the partition at 172.368 x 177.120 um the
+aspect ratio decides. The die is 452.304 x 376.920 um, and the column is
+105.0 um wide, at 33% utilization. A column at 60% would be 68.7 um wide and
+give a die of 1.10:1.
+
+=========  ================  ===========  ===========
+Copy       Origin (um)       Orientation  Place
+=========  ================  ===========  ===========
+u_ant0     1.296, 10.800     R0           south-west
+u_ant1     1.296, 198.720    R0           north-west
+u_ant2     278.664, 10.800   MY           south-east
+u_ant3     278.664, 198.720  MY           north-east
+=========  ================  ===========  ===========
+
+An upright copy stands on a multiple of the M5 pitch (0.048 um) and a
+mirrored one half a pitch off it, so that the sample pins of every copy lie
+on the top's M5 tracks. Rows are cut 2 um around every macro
+(``SRAM_HALO``).
+
+The four SRAMs are mirrored (pins east) and stand on the column's axis, two
+above the south strip and two below the north edge. The 20 um between the
+two stacks, at the height of the channel, hold the combiner at the same
+distance from all four partitions. Every SRAM sits on the 2.16 um grid, so
+that its M4 pins are on track.
+
+Pins
+~~~~
+
+The pin file ``flow/top_pins.txt`` lists every pin with its edge, layer and
+position. The pin stage writes it afresh from ``flow/pins.py`` and stops if
+it differs from the committed file, because the neighbours' floorplans are
+frozen. If you change the outline on purpose, compare the two and copy
+``build/demap/pins.txt`` over the committed file.
+
+The south pins keep the fixed order from the west corner on M5, at a pitch of
+0.48 um. A chain's pins cannot all lie under its own partition, because the
+two chains of a column of partitions follow each other in that order. The
+north chains therefore get the places right under the partition pins and run
+straight north on M7 over the south partitions, which stop at M6. The south
+chains take the places just west of them and jog east in the south strip.
+
+=====================  =====  ===============  ==========================================
+Group                  Pins   From (um)        Route
+=====================  =====  ===============  ==========================================
+smp_i0, smp_q0         64     108.684          east in the strip, up into u_ant0
+smp_i1, smp_q1         64     139.404          under u_ant1's pins, M7 over u_ant0
+smp_i2, smp_q2         64     251.964          east in the strip, up into u_ant2
+smp_i3, smp_q3         64     282.684          under u_ant3's pins, M7 over u_ant2
+smp_tag, smp_valid     13     313.404          west in the strip to the column
+llr_data to llr_ready  146    319.644          from the LLR station above them
+=====================  =====  ===============  ==========================================
+
+The east copies are mirrored, so their sample pins run in the opposite order
+to the top's pins: ``smp_i[0]`` of ``u_ant2`` is the most eastern of its
+pins, while ``smp_i2[0]`` is the most western pin of chain 2. The top's
+wiring makes this crossing. Chain 2 crosses in the south strip on its way
+east, and chain 3 in the east channel before it drops into ``u_ant3``. The
+pin order of the top and of the partition stays as it is.
+
+The 106 pins of the register port, the resets, the clocks and scan lie on the
+west edge on M4, at a pitch of 0.096 um, centred on the west channel
+(188.3 to 198.4 um), through which they reach the column.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Signals use M2 to M7, and M8 and M9 carry power only.
+
+=====  ==========  =====================  ========================================
+Layer  Width (um)  Pitch (um)             Cover
+=====  ==========  =====================  ========================================
+M1/M2  0.018       rows                   column, channels and strip
+M5     0.12        5.4                    column, channels and strip
+M6     0.288       5.4                    column, channels and strip
+M7     0.544       10.8 (pair)            everywhere outside the bus bands
+M8     1.6         40 (each net)          whole die, horizontal
+M9     1.6         40 (each net)          whole die, vertical
+=====  ==========  =====================  ========================================
+
+The M7 straps land on the partitions' M6 supply pins. No M7 strap stands over
+the sample pins of chain 1 (138.4 to 170.6 um) or over those of chain 3, the
+tag and the LLR bus (281.7 to 390.2 um), so the buses that run north over the
+south partitions keep their tracks. The vias between M6 and M7 and between M7
+and M8 have a cut pitch of 0.078 um, and those between M8 and M9 one of
+0.114 um, because the default arrays break the cut spacing rules. The SRAMs'
+M4 rails are joined by M5 straps over each SRAM, as in the partition.
+
+The supply enters at bumps on the M9 straps. VDD bumps stand on the VDD
+straps (x = 31.08 + 40k um) every 40 um from y = 20 um, and VSS bumps on the
+VSS straps (x = 11.08 + 40k um) every 40 um from y = 40 um, so every bump has
+a neighbour of its rail within 40 um. The grid stage writes the 207 bumps to
+``build/demap/bumps.txt`` and, as ``sources.VDD`` and ``sources.VSS`` for
+sign-off's ``[power]`` table, to ``build/demap/power_sources.toml``. The
+stage's grid check joins every shape without terminals, since the bumps are
+not terminals of the database.
+
+Placement
+~~~~~~~~~
+
+Every flop of the top is swapped for its scan twin as in the partition.
+Placement is timing driven, followed by slew and load repair and a setup
+repair at the slow corner, and the placed timing includes the scan flops,
+the clock gate, the derates and the uncertainty of the constraints, with
+ideal clocks.
+
+The registers of the LLR output station are held by a region in the south
+strip over the LLR pins (315.6 to 393.3 um). Their port paths leave under
+half a period inside the top, and no buffer can stand over ``u_ant2`` on the
+way down from the east channel, so the station stands next to its pins and
+the long wire from the buffer gets a whole cycle. The placement and the
+global route are run by ``make demap-place`` and ``make demap-groute``.
+
+==========================  ==========================================
+Figure                      Value
+==========================  ==========================================
+die (um)                    452.304 x 376.920
+column utilization          33.2% (scan netlist), 1.5 points of repair buffers
+placed setup WNS, TNS       0.0 ps, 0.0 ps
+routed-estimate WNS, TNS    -31.0 ps, -456.4 ps
+global route                928 edges over the 25% reserve, all with free tracks
+==========================  ==========================================
+
+These figures rest on the partition's views, which come from its placed and
+globally routed layout, and on the typical-only SRAM model, so they are
+estimates.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``flow/check_floorplan.py`` holds a placed DEF of either level to the
+floorplan targets, and exits with 1 when one is missed:
+
+.. code-block:: sh
+
+   python3 flow/check_floorplan.py build/antenna/6_place.def
+   python3 flow/check_floorplan.py build/demap/6_place.def --lef build/antenna/abstract/antenna.lef
+
+It checks the utilization of the scan netlist (62% +- 2 in the partition, at
+most ``TOP_UTILIZATION`` + 2 in the top's column), the top's aspect ratio,
+the orientation of the SRAMs and partitions, the halos, the side, layer and
+order of every pin (and at the top, the committed pin file), the widths of
+the channels and the south strip (at most 12 um), and the routing layers (no
+signal pin or wire above M6 in the partition or above M7 in the top).

@@ -6,6 +6,11 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(DEF)
 
 save_image -resolution 0.25 $::env(IMAGE)

@@ -53,26 +53,52 @@ def main():
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--south-end", type=float, default=None, help="east end of the south pins")
     parser.add_argument("--pitch", type=float, default=0.48)
+    parser.add_argument("--edge-pitch", action="append", default=[], metavar="EDGE=PITCH",
+                        help="pin pitch of one edge")
+    parser.add_argument("--edge-center", action="append", default=[], metavar="EDGE=POSITION",
+                        help="centre of one edge's pins")
+    parser.add_argument("--start", action="append", default=[], metavar="BUS=POSITION",
+                        help="position of a bus's first pin; the buses after it follow on")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--list", help="pin file: name, edge, layer and position, one pin a line")
     args = parser.parse_args()
+    edge_pitch = {edge: float(value) for edge, value in (item.split("=") for item in args.edge_pitch)}
+    edge_center = {edge: float(value) for edge, value in (item.split("=") for item in args.edge_center)}
+    starts = {bus: float(value) for bus, value in (item.split("=") for item in args.start)}
 
     widths = ports(args.netlist, args.level)
     die_width, die_height = args.die
     placed = set()
     lines = []
+    table = []
     for edge, layer, buses in PLANS[args.level]:
         names = [bit for bus in buses for bit in bits(bus, widths[bus])]
         placed.update(bus for bus in buses)
-        span = args.pitch * (len(names) - 1)
+        pitch = edge_pitch.get(edge, args.pitch)
+        span = pitch * (len(names) - 1)
         length = max(die_width if edge == "south" else die_height, 1.0)
         if edge == "south" and args.south_end is not None:
             start = args.south_end - span
+        elif edge in edge_center:
+            start = edge_center[edge] - span / 2
         else:
             start = (length - span) / 2
+
+        # Walk the buses in order, jumping ahead to a bus's own start where one is given
+        positions = []
+        for bus in buses:
+            for bit in bits(bus, widths[bus]):
+                if bit == bits(bus, widths[bus])[0] and bus in starts:
+                    if positions and starts[bus] < positions[-1] + pitch - 1e-6:
+                        raise SystemExit(f"{bus} starts at {starts[bus]:.3f} um, over the pins before it")
+                    positions.append(starts[bus])
+                else:
+                    positions.append(positions[-1] + pitch if positions else start)
+        start, span = positions[0], positions[-1] - positions[0]
         if start < 1.0 or start + span > length - 1.0:
-            raise SystemExit(f"{len(names)} pins do not fit the {edge} edge at a pitch of {args.pitch}")
-        for index, name in enumerate(names):
-            along = on_track(start + index * args.pitch, layer)
+            raise SystemExit(f"{len(names)} pins do not fit the {edge} edge at a pitch of {pitch}")
+        for name, position in zip(names, positions):
+            along = on_track(position, layer)
             if edge == "south":
                 x, y, size = along, 0.0, (0.024, 0.24)
             elif edge == "east":
@@ -81,6 +107,7 @@ def main():
                 x, y, size = 0.0, along, (0.24, 0.024)
             lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
                          f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary")
+            table.append(f"{name} {edge} {layer} {x:.3f} {y:.3f}")
         print(f"report: {edge} edge: {len(names)} pins on {layer}, {start:.1f} to {start + span:.1f} um")
 
     missing = sorted(set(widths) - placed)
@@ -88,6 +115,10 @@ def main():
         raise SystemExit(f"ports without a side: {' '.join(missing)}")
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if args.list:
+        with open(args.list, "w") as handle:
+            handle.write("# pin edge layer x y\n")
+            handle.write("\n".join(table) + "\n")
 
 
 if __name__ == "__main__":

@@ -5,3 +5,12 @@ antenna-place-00,antenna,placement,-35.1,-943.1,,,,5083,40.2,31449,first placeme
 antenna-place-01,antenna,6_place,-2.4,-6.2,-8.2,,,5083,61.5,39542,channels 8.424 um from SRAM interface at 30% density; strip 23.724 um; die 172.368 x 177.120; was 40.2% with 18 um channels
 antenna-place-01,antenna,7_groute,-97.5,-3124.0,,51,,5083,61.5,39542,global route M2-M6 with 25% reserve; 51 edges one track over on M6 at SRAM pin edges; WNS on routed estimates
 antenna-abstract-01,antenna,abstract,-89.9,,,,,5083,61.5,,LEF and SS/TT/FF Liberty from 7_groute; one corner a session; no set_driving_cell; ideal clock
+demap-place-01,demap,6_place,-130.6,-26196.2,0.0,,,10686,60.0,,provisional 197.4 um abstract; station free; llr_ready to station
+demap-place-01,demap,6_place,-51.5,-1291.0,0.0,,,10571,60.0,,station region in the south strip; worst u_llr scale_2 to low_3
+demap-place-01,demap,7_groute,-72.8,-2689.4,,5752,,10571,60.0,,station in the strip; overflow in the strip at the LLR pins and column south end
+demap-place-01,demap,6_place,-304.2,-32449.5,,4527,,,60.0,,station region in the east channel; outputs miss over u_ant2; rejected
+demap-place-01,demap,7_groute,-164.2,-24075.1,,18561,,10561,60.0,,soft blockages over the rest of the strip; channels overflow; rejected
+demap-place-02,demap,6_place,-108.9,-5766.9,-0.3,,,10503,33.2,67562,partition views 172.4 um; die 452.3 x 376.9 at 1.2:1; column 105 um
+demap-place-02,demap,7_groute,-122.5,-18898.0,,1233,,10503,33.2,67562,946 edges over the 25% reserve
+demap-place-03,demap,6_place,0.0,0.0,0.4,,,10503,33.2,67562,setup repair at placement; SLVT 8.8%
+demap-place-03,demap,7_groute,-31.0,-456.4,,1226,,10503,33.2,67562,928 edges over the 25% reserve in the south strip; worst u_llr unit_1 to scale_2
