@@ -72,7 +72,7 @@ def overflow():
 def config_change():
     case = Scenario("config_change", seed=404, snr_db=27)
     case.setup(mods=(1, 2, 3, 0), crbs=(8, 90, 172, 254), n_id=4242, slot=9,
-               weights=(0x9A, 0x66), noise=(0x80, 0x98))
+               weights=(0x9A, 0x46), noise=(0x80, 0x98))
     case.send(case.symbol(0, 9, pilots=ALL))
 
     # Change modulation, noise and weights for the next symbol
@@ -129,8 +129,12 @@ def slot_wrap():
 
 def pilot_some():
     case = Scenario("pilot_some", seed=606, snr_db=22)
-    case.setup(mods=(1, 3, 0, 2), crbs=(5, 130, 260, 511), n_id=1000, slot=22,
-               noise=(0x78, 0x90))
+    case.setup(mods=(1, 0, 3, 2), crbs=(5, 130, 260, 511), n_id=1000, slot=22,
+               noise=(0x78, 0x06))
+
+    # Start from a noise log below 8, so that the second pilot clamps its step at zero
+    start = case.cycle
+    case.write(NOISE, 0x9078, cycle=start + 1000)
     case.send(case.symbol(0, 22, pilots=(0, 2)))
     start = case.cycle
     case.send(case.symbol(1, 22, pilots=(0, 1, 3)))
@@ -142,8 +146,8 @@ def pilot_some():
     for _ in range(14):
         case.hold_ready(start + int(case.rng.integers(0, 7800)), int(case.rng.integers(1, 50)))
     case.idle(300)
-    return case, ("pilots on some carriers only, a second pilot commits a noise estimate, "
-                  "short llr_ready bursts")
+    return case, ("pilots on some carriers only, a noise default below 8 at the first pilot, "
+                  "a second pilot commits a noise estimate, short llr_ready bursts")
 
 
 def seq_error():
@@ -169,8 +173,8 @@ def seq_error():
     third = case.symbol(3, 0, count=601)
     case.send(third[:600] + [third[600].retagged(third[600].tag & ~0x3C0 | 9 << 6)])
 
-    # Symbol start before the previous symbol ended
-    case.send(case.symbol(4, 0, count=400))
+    # Symbol start straight after an even segment, with a read and a write in one cycle
+    case.send(case.symbol(4, 0, count=401), {390: 1})
     start = case.cycle
     case.read(SEQ_ERRORS, cycle=start + 400)
     case.read(STATUS, cycle=start + 500)
@@ -179,10 +183,29 @@ def seq_error():
     case.write(STATUS, 0x20, cycle=start + 1450)
     case.read(STATUS, cycle=start + 2100)
     case.read(SEQ_ERRORS, cycle=start + 2200)
-    case.send(case.symbol(5, 0, count=2500))
+    case.send(case.symbol(5, 0, count=2501))
+
+    # Same again at the other cycle parity, read back at visit 78
+    case.send(case.symbol(6, 0, count=2540))
+
+    # One-transfer symbols fill the four headers under back-pressure. The last symbol
+    # start reaches the buffer in the cycle after the oldest header has left, so it must
+    # be kept. One cycle earlier it would be dropped, so retune the distance when the
+    # LLR path changes length. The idle stretch first lets the estimate writes drain,
+    # because back-to-back symbol starts leave the write queue no free cycle.
+    case.idle(64)
+    single = case.symbol(7, 0, count=1)[0]
+    start = case.cycle
+    for index in range(8):
+        if index == 7:
+            case.idle(start + 57 - case.cycle)
+        case.send([single.retagged(single.tag & ~0x3C0 | (7 + index % 2) << 6)])
     case.idle(200)
+    case.hold_ready(start + 20, 60)
     return case, ("stray transfer after a complete symbol, skipped segment, repeated transfer, "
-                  "wrong symbol field, early symbol start, then W1C clears")
+                  "wrong symbol field, early symbol starts after an even segment at both "
+                  "cycle parities, W1C clears, then one-transfer symbols that fill the "
+                  "header FIFO under back-pressure")
 
 
 def core_reset():
@@ -215,7 +238,7 @@ def core_reset():
 
 
 def reg_reset():
-    case = Scenario("reg_reset", seed=909, snr_db=30, channel_gain=2.9)
+    case = Scenario("reg_reset", seed=909, snr_db=30, channel_gain=4.0)
     case.setup(mods=(3, 3, 2, 1), weights=(0xC0, 0x40), noise=(0x00, 0x00), llr_shift=4,
                n_id=777, n_scid=1, crbs=(10, 20, 30, 40), slot=3)
     start = case.cycle
@@ -230,12 +253,18 @@ def reg_reset():
     case.send(pilot[1000:])
 
     # Defaults from the next symbol on
-    case.air["mods"] = [0, 0, 0, 0]
+    case.air.update(mods=[0, 0, 0, 0], crbs=[0, 0, 0, 0], n_id=0, n_scid=0)
     case.send(case.symbol(1, 3, count=2500))
+
+    # Commit a noise estimate from the saturated pilot estimates left beyond visit 78
+    case.send(case.symbol(2, 3, pilots=ALL))
+    case.read(NOISE_LOG, cycle=case.cycle + 400)
+    case.send(case.symbol(3, 3, count=900))
     case.idle(300)
     case.reads([STATUS])
     return case, ("register reset during a pilot symbol, defaults read back and taken at the "
-                  "next symbol start, noise log 0 and a strong channel")
+                  "next symbol start, noise log 0 and a strong channel that saturates pilot "
+                  "estimates, then a pilot symbol with the reset DMRS values commits a noise log")
 
 
 CASES = (workload, gaps, overflow, config_change, slot_wrap, pilot_some, seq_error,

@@ -843,7 +843,7 @@ module demap_tb;
   // Valid flags need a pilot symbol that started with the slot loaded
   task automatic slot_and_flags();
     logic [31:0] rdata;
-    int unsigned polls;
+    int unsigned slot;
     $display("phase: pilot symbol before SLOT is written");
     core_reset_pulse();
     start_burst(TRANSFERS_PER_SYMBOL, new_symbol(), 4'hF);
@@ -852,20 +852,29 @@ module demap_tb;
     reg_check(R_STATUS, 32'h0, 32'h0000000F, "valid flags after a pilot symbol without SLOT");
     reg_check(R_SLOT, 32'h0, 32'h000003FF, "SLOT after a pilot symbol without SLOT");
 
-    $display("phase: SLOT load at symbol 0, then a pilot symbol");
-    reg_write(R_SLOT, 32'd77);
-    wait_config_idle("SLOT write");
-    polls = 0;
-    do begin
-      reg_read(R_SLOT, rdata);
-      polls++;
-      if (polls > 40) fail("SLOT load pending never read back");
-    end while (rdata[9] !== 1'b1 && !failed);
-    burst_slot = 3'(77 % 8);
-    start_burst(64, 4'd0, 4'h0);
-    wait_burst_out("symbol 0 after a SLOT write");
-    reg_edges(50);
-    reg_check(R_SLOT, 32'h100 | 32'd77, 32'h000003FF, "SLOT after symbol 0");
+    $display("phase: SLOT loads at symbol 0, then a pilot symbol");
+    for (int unsigned round = 0; round < 8 && !failed; round++) begin
+      slot = 70 + round;
+      if (round != 0) begin
+        start_burst(64, new_symbol(), 4'h0);
+        wait_burst_out("symbol between SLOT loads");
+      end
+      reg_write(R_SLOT, slot);
+
+      // Read back to back from the write on, because the load pending bit may never drop
+      // before symbol 0, also not while the status copies catch up with the core.
+      for (int unsigned poll = 0; poll < 24 && !failed; poll++) begin
+        reg_read(R_SLOT, rdata);
+        if (rdata[9] !== 1'b1)
+          fail($sformatf("SLOT read %08h in read %0d after writing %0d, load pending bit clear",
+                         rdata, poll, slot));
+      end
+      burst_slot = 3'(slot % 8);
+      start_burst(64, 4'd0, 4'h0);
+      wait_burst_out("symbol 0 after a SLOT write");
+      reg_edges(50);
+      reg_check(R_SLOT, 32'h100 | slot, 32'h000003FF, "SLOT after symbol 0");
+    end
     start_burst(TRANSFERS_PER_SYMBOL, 4'd1, 4'hF);
     wait_burst_out("pilot symbol with SLOT loaded");
     reg_edges(50);
