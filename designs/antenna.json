@@ -7,6 +7,7 @@
     "rtl/ant_ingress.sv",
     "rtl/clock_gate.sv",
     "rtl/error_unit.sv",
+    "rtl/store_read_group.sv",
     "rtl/estimate_store.sv",
     "rtl/gain_unit.sv",
     "rtl/loop_counter.sv",

@@ -137,6 +137,7 @@ module antenna
     .request_address (control_port.addr),
     .lookup_valid    (valid[5]),
     .lookup_odd      (ctl5.segment[0]),
+    .lookup_time     (ctl5.chvalid),
     .previous        (previous),
     .update_valid    (valid[25]),
     .update_odd      (context25.segment[0]),
@@ -154,6 +155,7 @@ module antenna
     .write_segment (context25.segment),
     .write_data    (updated[1]),
     .read_segment  (ctl5.segment),
+    .read_enable   (~ctl5.first),
     .read_data     (frequency)
   );
 
@@ -161,8 +163,11 @@ module antenna
   bank_t bank6;
   bank_t bank7;
 
-  assign bank6 = ctl6.bank ? configuration.bank1 : configuration.bank0;
-  assign bank7 = ctl7.bank ? configuration.bank1 : configuration.bank0;
+  // Select the bank a cycle ahead, so that the weight multiplies start from registers
+  always_ff @(posedge gated_clk) begin
+    bank6 <= ctl5.bank ? configuration.bank1 : configuration.bank0;
+    bank7 <= bank6;
+  end
 
   // Lane datapaths
   logic [LANES-1:0][H_W-1:0]        h_pred_i;

@@ -10,6 +10,7 @@ module estimate_store
   input  logic [11:0]          request_address,
   input  logic                 lookup_valid,
   input  logic                 lookup_odd,
+  input  logic                 lookup_time,
   output logic [63:0]          previous,
   input  logic                 update_valid,
   input  logic                 update_odd,
@@ -38,7 +39,8 @@ module estimate_store
   logic [STORE_MACROS-1:0]     write_enable;
   logic [7:0]                  row;
   logic [STORE_MACROS-1:0][127:0] read_data;
-  logic [3:0]                  read_macro;
+  logic [STORE_MACROS-1:0]     read_select;
+  logic [3:0][127:0]           group_word;
   logic [127:0]                read_word;
   logic [63:0]                 upper_half;
   logic [63:0]                 even_half;
@@ -98,19 +100,42 @@ module estimate_store
 
   // Select the macro read in the previous cycle
   always_ff @(posedge data_clk) begin
-    read_macro <= read_address[11:8];
-  end
-
-  always_comb begin
-    read_word = '0;
     for (int i = 0; i < STORE_MACROS; i++) begin
-      read_word = read_word | ({128{read_macro == 4'(i)}} & read_data[i]);
+      read_select[i] <= read_address[11:8] == 4'(i);
     end
   end
 
+  // Merge the read data channel by channel before the final OR
+  // Macros 4g to 4g+3 face channel g of the SRAM cluster and macro 12 faces the logic,
+  // so each group's selection stays in its own channel and no bit crosses between
+  // channels before it is narrowed to one word.
+  for (genvar g = 0; g < 3; g++) begin : gen_channel
+    store_read_group #(
+      .SIZE (4)
+    ) u_read_group (
+      .read_data (read_data[4*g +: 4]),
+      .select    (read_select[4*g +: 4]),
+      .word      (group_word[g])
+    );
+  end
+
+  store_read_group #(
+    .SIZE (1)
+  ) u_read_last (
+    .read_data (read_data[12 +: 1]),
+    .select    (read_select[12 +: 1]),
+    .word      (group_word[3])
+  );
+
+  assign read_word = group_word[0] | group_word[1] | group_word[2] | group_word[3];
+
   // Hand the even half on at once and keep the odd half for the next transfer
+  // Zero the word when the carrier has no valid estimate yet, so the prediction's
+  // multipliers start from registers and an unwritten word never reaches them.
   always_ff @(posedge data_clk) begin
-    if (lookup_odd) begin
+    if (!lookup_time) begin
+      previous <= '0;
+    end else if (lookup_odd) begin
       previous <= upper_half;
     end else begin
       previous <= read_word[63:0];

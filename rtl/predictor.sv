@@ -36,11 +36,11 @@ module predictor
   logic                        neither;
   logic        [L_W-1:0]       L_base;
 
-  // Force absent terms to zero ahead of the multipliers
-  assign time_i = time_present ? h_prev_i : '0;
-  assign time_q = time_present ? h_prev_q : '0;
-  assign freq_i = freq_present ? h_freq_i : '0;
-  assign freq_q = freq_present ? h_freq_q : '0;
+  // Absent terms arrive as zero from the stores' output registers
+  assign time_i = h_prev_i;
+  assign time_q = h_prev_q;
+  assign freq_i = h_freq_i;
+  assign freq_q = h_freq_q;
 
   // Weight both terms
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module segment_store
   input  logic [4:0]                    write_segment,
   input  logic [2*H_W+L_W-1:0]          write_data,
   input  logic [4:0]                    read_segment,
+  input  logic                          read_enable,
   output logic [2*H_W+L_W-1:0]          read_data
 );
 
@@ -20,9 +21,13 @@ module segment_store
     end
   end
 
-  // Read for the prediction
+  // Read for the prediction, zero on a segment's first visit
   always_ff @(posedge clk) begin
-    read_data <= entries[read_segment];
+    if (read_enable) begin
+      read_data <= entries[read_segment];
+    end else begin
+      read_data <= '0;
+    end
   end
 
 endmodule
