@@ -9,6 +9,11 @@ global_placement -timing_driven -routability_driven -density 0.72
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design
+
+# Repair setup at the slow corner
+# The weight multiplies of the prediction are a full stage of carry-save adders, and the
+# placer alone leaves them on slow cells across the lane strip.
+repair_timing -setup
 detailed_placement
 check_placement
 
