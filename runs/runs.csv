@@ -14,3 +14,5 @@ demap-place-02,demap,6_place,-108.9,-5766.9,-0.3,,,10503,33.2,67562,partition vi
 demap-place-02,demap,7_groute,-122.5,-18898.0,,1233,,10503,33.2,67562,946 edges over the 25% reserve
 demap-place-03,demap,6_place,0.0,0.0,0.4,,,10503,33.2,67562,setup repair at placement; SLVT 8.8%
 demap-place-03,demap,7_groute,-31.0,-456.4,,1226,,10503,33.2,67562,928 edges over the 25% reserve in the south strip; worst u_llr unit_1 to scale_2
+antenna-place-02,antenna,6_place,-23.4,-47.1,,,,,61.7,,stores mask absent terms; banks registered early; read mux grouped by channel; setup repair at placement (trial in a separate build folder)
+antenna-place-02,antenna,7_groute,-102.3,-767.4,,14,,,61.7,,overflow 51 to 14 edges (7 before repair was added)
