@@ -80,9 +80,43 @@ $(antenna_DIR)/7_groute.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/load
 
 antenna-groute: $(antenna_DIR)/7_groute.odb
 
+# Antenna back end: scan stitching, clock tree, route and fill
+$(antenna_DIR)/7_stitch.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/backend.tcl flow/stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS)
+$(antenna_DIR)/8_cts.sum: $(antenna_DIR)/7_stitch.odb $(ANTENNA_SDC) flow/backend.tcl flow/cts.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN)
+$(antenna_DIR)/9_route.sum: $(antenna_DIR)/8_cts.odb $(ANTENNA_SDC) flow/backend.tcl flow/route.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN HOLD_MARGIN)
+$(antenna_DIR)/10_finish.sum: $(antenna_DIR)/9_route.odb $(ANTENNA_SDC) flow/backend.tcl flow/finish.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS)
+$(antenna_DIR)/scan_chains.txt: $(antenna_DIR)/7_stitch.odb ;
+$(antenna_DIR)/final.def: $(antenna_DIR)/10_finish.odb ;
+
+# Final GDS, merged by KLayout from the DEF and the cell layouts as the stock flow merges it
+# The .lyt finds its LEFs relative to the DEF's folder, so both are written there.
+ANTENNA_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+ANTENNA_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+KLAYOUT ?= klayout
+$(antenna_DIR)/final.gds: $(antenna_DIR)/final.def
+	@echo "gds: antenna"
+	@cd $(antenna_DIR) && $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output klayout.lyt --lef-files $(ANTENNA_LEFS) --reference-dir .
+	@cd $(antenna_DIR) && GDS_ALLOW_EMPTY='fakeram.*' $(PINNED) $(KLAYOUT) -zz -rd design_name=antenna -rd in_def=final.def \
+	  -rd in_files="$(ANTENNA_GDS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > merge.log 2>&1 || { tail -20 merge.log; exit 1; }
+	@grep -h "ERROR\|WARNING" $(antenna_DIR)/merge.log | sed 's/^/  /' || true
+
+antenna-stitch: $(antenna_DIR)/7_stitch.odb $(antenna_DIR)/scan_chains.txt
+antenna-cts: $(antenna_DIR)/8_cts.odb
+antenna-route: $(antenna_DIR)/9_route.odb
+antenna-finish: $(antenna_DIR)/final.def $(antenna_DIR)/final.gds
+
+.PHONY: antenna-stitch antenna-cts antenna-route antenna-finish
+
 # Antenna abstract for the top level, one session a corner
 ANTENNA_ABSTRACT = $(antenna_DIR)/abstract
-$(ANTENNA_ABSTRACT)/abstract.sum: $(antenna_DIR)/7_groute.odb $(ANTENNA_SDC) flow/abstract.tcl FORCE
+$(ANTENNA_ABSTRACT)/abstract.sum: $(antenna_DIR)/10_finish.odb $(ANTENNA_SDC) flow/abstract.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),ABSTRACT_CORNERS)
 
 $(ANTENNA_ABSTRACT)/antenna.lef: $(ANTENNA_ABSTRACT)/abstract.sum
