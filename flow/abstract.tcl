@@ -13,12 +13,13 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 foreach vt {RVT LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${library_corner}_nldm_*.lib*] {
-    read_liberty $lib
+  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_${version}.lib.gz
   }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_db 7_groute.odb
+read_db 10_finish.odb
 
 # Read the constraints without the port drivers
 # write_timing_model counts a driving cell's delay into every arc, and the top times its own drivers.
@@ -31,14 +32,12 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 close $output
-read_sdc abstract/abstract.sdc
 source $platform/setRC.tcl
 
-# Time the routed wire estimates
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# Time the extracted wires, with the port budgets on the built tree
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set clock_tree_built 1
+read_sdc abstract/abstract.sdc
 set wns [sta::worst_slack_cmd max]
 puts [format "report: %s setup WNS %.1f ps" $corner [expr {min($wns, 0) * 1e12}]]
 

@@ -29,6 +29,15 @@ CHANNEL_DENSITY = 30
 SRAM_HALO = 2
 CORE_MARGIN = 1.08
 
+# Clock tree and repair, in ps
+# The skew limit covers the registers. The hold margin is kept at both corners for the wires
+# that detailed routing adds.
+CTS_MAX_SKEW = 30
+CTS_MAX_SLEW = 60
+SETUP_MARGIN = 0
+HOLD_MARGIN = 10
+export CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+
 # Abstract
 # The slow corner comes first, and its session also writes the LEF.
 ABSTRACT_CORNERS = ss tt ff

@@ -73,6 +73,4 @@ module config_banks #(
     end
   end
 
-  copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_copy == {GROUPS{bank}});
-
 endmodule

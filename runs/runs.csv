@@ -16,3 +16,4 @@ demap-place-03,demap,6_place,0.0,0.0,0.4,,,10503,33.2,67562,setup repair at plac
 demap-place-03,demap,7_groute,-31.0,-456.4,,1226,,10503,33.2,67562,928 edges over the 25% reserve in the south strip; worst u_llr unit_1 to scale_2
 antenna-place-02,antenna,6_place,-23.4,-47.1,,,,,61.7,,stores mask absent terms; banks registered early; read mux grouped by channel; setup repair at placement (trial in a separate build folder)
 antenna-place-02,antenna,7_groute,-102.3,-767.4,,14,,,61.7,,overflow 51 to 14 edges (7 before repair was added)
+antenna-signoff-01,antenna,10_finish,24.0,0.0,8.7,0,0,5504,80.3,36248,stitched 8x843 chains; tree on M5 with SRAMs on own buffers; reserve 20% M3 and 10% M6; netlist older than RTL; fails rtl gatesim ir electrical record

@@ -22,3 +22,69 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Partition port budgets, derived in the physical design guide
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ctl*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dec*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mf*"
+modes = ["func"]
+output_ns = [0.0, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "loop_cycles*"
+modes = ["func"]
+output_ns = [0.0, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
