@@ -1,0 +1,55 @@
+# Adrift-DEMAP build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 6
+LEVELS = antenna demap
+
+.PHONY: help cases model-check bench function place early floorplan-check check clean-signoff
+
+help:
+	@echo "make check             everything that CI runs"
+	@echo "make cases             regenerate the model's tables and test cases"
+	@echo "make bench             every bench run in both simulators"
+	@echo "make function          sign-off lock, design, bench, coverage and mutants at both levels"
+	@echo "make LEVEL-place       one level through placement (LEVEL is antenna or demap)"
+	@echo "make early             sign-off's early checks on each placed level"
+
+# Reference model
+cases:
+	$(PYTHON) -m model.generate
+
+model-check:
+	$(PYTHON) -m model.selftest
+	$(PYTHON) -m model.generate
+	git diff --exit-code --stat -- tests/cases rtl/demap_tables_pkg.sv
+
+# Testbench in both simulators
+bench:
+	tests/run_bench.sh both
+
+# Sign-off function checks, one output folder per level
+function:
+	$(SIGNOFF) run signoff/antenna.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/antenna-function
+	$(SIGNOFF) run signoff/demap.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/demap-function
+
+# Both levels through placement
+place: antenna-place demap-place
+
+# Constraints and taps on each placed level
+early: place
+	$(SIGNOFF) run signoff/antenna.toml --early $(BUILD)/antenna/6_place.def --out $(BUILD)/signoff/antenna-early
+	$(SIGNOFF) run signoff/demap.toml --early $(BUILD)/demap/6_place.def --out $(BUILD)/signoff/demap-early
+
+# Floorplan, pin and scan targets of the placed levels, and placed slack against the open list
+floorplan-check: place
+	$(PYTHON) flow/check_floorplan.py antenna $(BUILD)/antenna/6_place.def
+	$(PYTHON) flow/check_floorplan.py demap $(BUILD)/demap/6_place.def
+	$(PYTHON) tests/check_placed.py $(BUILD) signoff/pending
+
+# Everything that CI runs
+check:
+	tests/ci.sh

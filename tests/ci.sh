@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+#
+# Each step runs even when an earlier one failed, unless it needs that step's
+# result. The last line counts the steps.
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_steps=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    echo "ci: $name passed in $((SECONDS - start)) s"
+    passed=$((passed + 1))
+    return 0
+  fi
+  echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+  tail -n 25 "$log_dir/$name.log" | sed 's/^/  /'
+  failed=$((failed + 1))
+  failed_steps+=("$name")
+  return 1
+}
+
+# Show the verdict lines of a sign-off step
+verdicts() {
+  grep -h -e '^PASS' -e '^FAIL' -e '^SIGNOFF' -e '^figures' "$log_dir/$1.log" | sed 's/^/  /' || true
+}
+
+step model make model-check
+step bench tests/run_bench.sh both && grep -h 'FIGURE' build/tb/logs/verilator_case=workload.log | sed 's/^/  /'
+step function-antenna signoff run signoff/antenna.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/antenna-function
+verdicts function-antenna
+step function-demap signoff run signoff/demap.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/demap-function
+verdicts function-demap
+
+if step place-antenna make antenna-place; then
+  step early-antenna signoff run signoff/antenna.toml --early build/antenna/6_place.def --out build/signoff/antenna-early
+  verdicts early-antenna
+fi
+if step place-demap make demap-place; then
+  step early-demap signoff run signoff/demap.toml --early build/demap/6_place.def --out build/signoff/demap-early
+  verdicts early-demap
+  step floorplan-antenna python3 flow/check_floorplan.py antenna build/antenna/6_place.def
+  step floorplan-demap python3 flow/check_floorplan.py demap build/demap/6_place.def
+fi
+step placed-slack python3 tests/check_placed.py build signoff/pending
+cat "$log_dir/placed-slack.log" | sed 's/^/  /'
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
