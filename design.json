@@ -87,7 +87,8 @@
   "spec": "doc/specification.rst",
   "model": "model/core.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "antenna"
   ],
   "platform": "asap7",
   "flow": {

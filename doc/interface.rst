@@ -54,6 +54,12 @@ A DMRS symbol uses TS 38.211, clause 6.4.1.1.3, configuration type 1, CDM
 group 0, with the DMRS 3 dB above the data and no data on the odd
 subcarriers.
 
+A transfer that breaks the segment order, or a symbol start before the
+previous symbol is complete, counts as a sequence error (*Adrift-DEMAP
+specification*, Symbol tracking). The error is counted in SEQ_ERRORS, sets
+STATUS[5] and clears every carrier valid flag in STATUS[3:0], so the LLRs stay
+zero until each carrier's next complete pilot symbol.
+
 LLR output
 ----------
 
@@ -170,8 +176,10 @@ Requests that meet
 * A SLOT write that is still pending when a second SLOT write arrives is
   replaced by the second value.
 * In the estimate store a read and a write can fall in one cycle. The read
-  goes first and the write waits in the write queue. The two never address
-  the same word, so the order is not visible.
+  goes first and the write waits in the write queue. After a sequence error
+  the queue can be full, and the write is then dropped. Neither case is
+  visible, because a word is used only after a complete pilot symbol has
+  rewritten it.
 * A register read and a core update of the value read can meet. The read
   returns either the old or the new value.
 

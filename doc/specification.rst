@@ -61,6 +61,10 @@ error closes it. A symbol closed by an error is not counted again at the next
 symbol start. Transfers that arrive after a core reset and before the first
 symbol start are dropped without counting.
 
+Every sequence error clears the valid flags of all four carriers (see Carrier
+valid flags). When a symbol start counts the error, its own transfer already
+sees the flags clear.
+
 The carrier field of the tag is not used, because the carrier follows from
 the segment. The pilot bit of a carrier must be the same on all its transfers
 of one symbol. The datapath uses each transfer's own bit. The rebuilt LLR tag
@@ -82,18 +86,27 @@ a symbol is the counter value after its symbol start has been handled.
 Carrier valid flags
 ~~~~~~~~~~~~~~~~~~~
 
-Each carrier has a valid flag, cleared by a core reset. It is set when the
-last transfer (visit 197, segment ``8c + 7``) of a pilot symbol of that
-carrier is accepted, provided the slot loaded flag was set once that
-symbol's start had been handled and the symbol had no sequence error. A
-symbol 0 that loads the slot therefore counts. The pilot bit is that of the
-last transfer itself. The flag takes effect from the next symbol on. The flag
-of the transfer's carrier travels with every transfer as ``chvalid``.
+Each carrier has a valid flag, cleared by a core reset and by every sequence
+error. It is set when the last transfer (visit 197, segment ``8c + 7``) of a
+pilot symbol of that carrier is accepted, provided the slot loaded flag was
+set once that symbol's start had been handled and the symbol had no sequence
+error. A symbol 0 that loads the slot therefore counts. The pilot bit is that
+of the last transfer itself. The flag takes effect from the next symbol on.
+The flag of the transfer's carrier travels with every transfer as
+``chvalid``.
 
 While the flag is clear the time term of the prediction is forced to zero,
 the carrier's error power is kept out of the noise estimator and the
-carrier's LLRs are zero. The estimate store holds no defined value after
-power-up, and this rule keeps an unwritten word from ever reaching an output.
+carrier's LLRs are zero. After a sequence error the flag stays clear until
+the carrier's next complete pilot symbol with the slot loaded, and until then
+the carrier's first transfer of every symbol loads the noise default (see
+Noise estimator).
+
+The estimate store holds no defined value after power-up, and a word can
+keep a stale value when its write is dropped at a sequence error (see
+Estimate store). The flag is set only by a complete pilot symbol, which
+rewrites every word of its carrier, so neither kind of word ever reaches an
+output.
 
 Number formats
 --------------
@@ -171,10 +184,23 @@ the prediction needs it. It is written once, after the odd segment's update.
 When the odd segment's transfer of that visit is never accepted (a sequence
 error or a core reset falls between the two), the word is not written and
 the even segment's update of that visit is lost.
-Reads have priority. A two-entry write queue absorbs a write that meets a
-read. Because reads and writes each come at most every other cycle, the queue
-never overflows. The same word is read again only one symbol later, so there
-is no read-after-write hazard.
+
+Reads have priority, and a two-entry write queue holds a write that meets a
+read. Two odd segments are never accepted in a row, so writes come at most
+every other cycle. Reads do the same while the segments follow the rotation.
+A symbol start that counts a sequence error can follow an even segment,
+though, and then two reads come in a row. A run of one-transfer symbols reads
+in every cycle and holds the queued writes for as long as it lasts.
+
+A write that meets a read while the queue is full is dropped, and its word
+keeps the old value. This can happen only in the read of such a symbol start.
+In every other case the cycle before had neither a read nor a write, and the
+queue emptied one entry in it. The error has already cleared every valid
+flag, so the word is not used before the next pilot symbol rewrites it.
+
+In a run of complete symbols a word is read again one symbol after its write.
+Short symbols can read a word before its write has landed, but only while the
+flags are clear, so the value read is never used.
 
 Last-update store
 ~~~~~~~~~~~~~~~~~

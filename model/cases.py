@@ -1,7 +1,7 @@
 # Test case definitions
 
 from .core import (MOD, WEIGHTS, NOISE, LLR, DMRS, CRB01, CRB23, ID, SLOT, STATUS,
-                   SEQ_ERRORS, DROPS, LOOP_CYCLES, NOISE_LOG)
+                   SEQ_ERRORS, DROPS, LOOP_CYCLES, NOISE_LOG, SYMBOL_TRANSFERS)
 from .stimulus import Scenario, pair
 
 ALL = range(4)
@@ -57,7 +57,8 @@ def overflow():
     start = case.cycle
     case.send(case.symbol(0, 66, pilots=ALL))
     case.hold_ready(start + 2003, 1150)
-    for symbol, offset, count in ((1, 40, 1400), (2, 101, 1350), (3, 266, 1500)):
+    # Send the first data symbol whole, so that the next one keeps its valid flags
+    for symbol, offset, count in ((1, 40, SYMBOL_TRANSFERS), (2, 101, 1350), (3, 266, 1500)):
         start = case.cycle
         case.send(case.symbol(symbol, 66, count=count))
         case.hold_ready(start + offset, 1200)
@@ -84,10 +85,11 @@ def config_change():
     case.read(NOISE, cycle=start + 3300)
     case.send(first)
 
-    # Write again soon after the switch, taking effect one symbol later
+    # Write again soon after the switch, taking effect one symbol later. The symbol is sent
+    # whole, because a symbol cut short ends in a sequence error that clears the flags.
     start = case.cycle
     case.air["mods"] = [3, 0, 1, 2]
-    second = case.symbol(2, 9, count=2000)
+    second = case.symbol(2, 9)
     case.write(MOD, mod_value((0, 3, 2, 1)), cycle=start + 200)
     case.write(LLR, 5, cycle=start + 300)
     case.write(NOISE, 0x9060, cycle=start + 400)
@@ -155,8 +157,10 @@ def seq_error():
     case.setup(mods=(0, 1, 2, 3), crbs=(60, 61, 62, 63), n_id=77, slot=0, llr_shift=1)
     pilot = case.symbol(0, 0, pilots=ALL)
     case.send(pilot)
+    case.idle(500)
+    case.read(STATUS, cycle=case.cycle - 150)
 
-    # Stray transfer after a complete symbol
+    # Stray transfer after a complete symbol, which clears every valid flag
     case.send([pilot[9]])
     case.idle(50)
 
@@ -173,8 +177,15 @@ def seq_error():
     third = case.symbol(3, 0, count=601)
     case.send(third[:600] + [third[600].retagged(third[600].tag & ~0x3C0 | 9 << 6)])
 
-    # Symbol start straight after an even segment, with a read and a write in one cycle
+    # Symbol start straight after an even segment, then one-transfer symbols that read in
+    # every cycle while the writes of the full-rate stretch are still queued. The queue
+    # fills and drops writes, and the pilot symbol after it must rewrite every word.
     case.send(case.symbol(4, 0, count=401), {390: 1})
+    single = case.symbol(10, 0, count=1)[0]
+    case.send([single.retagged(single.tag & ~0x3C0 | (10 + index % 2) << 6)
+               for index in range(16)])
+
+    # Pilot symbol with the flags clear, W1C clears during it
     start = case.cycle
     case.read(SEQ_ERRORS, cycle=start + 400)
     case.read(STATUS, cycle=start + 500)
@@ -183,16 +194,18 @@ def seq_error():
     case.write(STATUS, 0x20, cycle=start + 1450)
     case.read(STATUS, cycle=start + 2100)
     case.read(SEQ_ERRORS, cycle=start + 2200)
-    case.send(case.symbol(5, 0, count=2501))
+    case.send(case.symbol(5, 0, pilots=ALL))
 
-    # Same again at the other cycle parity, read back at visit 78
+    # Data again with every flag set
+    start = case.cycle
+    case.read(STATUS, cycle=start + 400)
     case.send(case.symbol(6, 0, count=2540))
 
     # One-transfer symbols fill the four headers under back-pressure. The last symbol
     # start reaches the buffer in the cycle after the oldest header has left, so it must
     # be kept. One cycle earlier it would be dropped, so retune the distance when the
-    # LLR path changes length. The idle stretch first lets the estimate writes drain,
-    # because back-to-back symbol starts leave the write queue no free cycle.
+    # LLR path changes length. The idle stretch first empties the buffer and the
+    # header FIFO.
     case.idle(64)
     single = case.symbol(7, 0, count=1)[0]
     start = case.cycle
@@ -203,9 +216,10 @@ def seq_error():
     case.idle(200)
     case.hold_ready(start + 20, 60)
     return case, ("stray transfer after a complete symbol, skipped segment, repeated transfer, "
-                  "wrong symbol field, early symbol starts after an even segment at both "
-                  "cycle parities, W1C clears, then one-transfer symbols that fill the "
-                  "header FIFO under back-pressure")
+                  "wrong symbol field, early symbol starts that overfill the estimate write "
+                  "queue, zero LLRs until a pilot symbol sets the valid flags again, W1C "
+                  "clears, then one-transfer symbols that fill the header FIFO under "
+                  "back-pressure")
 
 
 def core_reset():
@@ -252,11 +266,9 @@ def reg_reset():
     case.register_reset()
     case.send(pilot[1000:])
 
-    # Defaults from the next symbol on
+    # Defaults from the next symbol on, which commits a noise estimate from the saturated
+    # estimates of the first pilot symbol
     case.air.update(mods=[0, 0, 0, 0], crbs=[0, 0, 0, 0], n_id=0, n_scid=0)
-    case.send(case.symbol(1, 3, count=2500))
-
-    # Commit a noise estimate from the saturated pilot estimates left beyond visit 78
     case.send(case.symbol(2, 3, pilots=ALL))
     case.read(NOISE_LOG, cycle=case.cycle + 400)
     case.send(case.symbol(3, 3, count=900))

@@ -96,6 +96,10 @@ class Antenna:
         self.word = None
         self.word_address = None
 
+    def forget(self):
+        # Writes in flight at a sequence error or a core reset may be dropped
+        self.store = [None] * WORDS
+
     def forward(self, address, segment, visit, chvalid, samples, config):
         if segment % 2 == 0:
             stored = self.store[address]
@@ -174,6 +178,8 @@ class Demapper:
         self.symbol_loaded = False
         self.sequence = None
         self.carrier_valid = [False] * CARRIERS
+        for antenna in self.antennas:
+            antenna.forget()
         self.header_pilot = [0] * CARRIERS
         self.noise_log = [NOISE_LOG_RESET] * CARRIERS
         self.noise_energy = [0] * CARRIERS
@@ -270,6 +276,9 @@ class Demapper:
     def _count_error(self):
         self.sequence_errors += 1
         self.sequence_flag = True
+        self.carrier_valid = [False] * CARRIERS
+        for antenna in self.antennas:
+            antenna.forget()
 
     def _close_output(self):
         if self.outputs and self.outputs[-1].ordinal == self.ordinal:

@@ -139,9 +139,11 @@ module tag_control
     end
   end
 
-  // Set a carrier's valid flag at the end of its pilot symbol
+  // Set a carrier's valid flag at the end of its pilot symbol, clear all on an error
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      carrier_valid <= '0;
+    end else if (error) begin
       carrier_valid <= '0;
     end else if (follow && pilot && last_of_carrier && symbol_ok) begin
       carrier_valid[carrier] <= 1'b1;
@@ -149,6 +151,8 @@ module tag_control
   end
 
   // Register the transfer context
+  // An early symbol start clears the flags in its own edge, so its transfer takes the
+  // cleared value here and not the old one from the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -163,7 +167,7 @@ module tag_control
     out_segment <= segment;
     out_visit <= visit;
     out_pilot <= pilot;
-    out_chvalid <= carrier_valid[carrier];
+    out_chvalid <= carrier_valid[carrier] && !error;
   end
 
 endmodule

@@ -19,6 +19,13 @@ module write_queue #(
   logic                   read_pointer;
   logic                   write_pointer;
   logic [1:0][WIDTH-1:0]  entries;
+  logic                   take;
+
+  // Drop the newest write when the queue is full and the head is held
+  // Only back-to-back reads at a symbol start that counts a sequence error can fill the
+  // queue. The error has cleared every valid flag, so the word that keeps its old value
+  // is not used before the next pilot symbol rewrites it.
+  assign take = push && (count != 2'd2 || pop);
 
   // Pointers and occupancy; a pop moves one flop, not the data
   always_ff @(posedge clk) begin
@@ -27,18 +34,18 @@ module write_queue #(
       read_pointer <= 1'b0;
       write_pointer <= 1'b0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + 2'(take) - 2'(pop);
       if (pop) begin
         read_pointer <= ~read_pointer;
       end
-      if (push) begin
+      if (take) begin
         write_pointer <= ~write_pointer;
       end
     end
   end
 
   always_ff @(posedge data_clk) begin
-    if (push) begin
+    if (take) begin
       entries[write_pointer] <= push_data;
     end
   end
@@ -50,10 +57,10 @@ module write_queue #(
   logic next_pointer;
 
   assign next_pointer = read_pointer ^ pop;
-  assign next_valid = (count + 2'(push) - 2'(pop)) != 2'd0;
-  assign next_data = (push && (write_pointer == next_pointer)) ? push_data : entries[next_pointer];
+  assign next_valid = (count + 2'(take) - 2'(pop)) != 2'd0;
+  assign next_data = (take && (write_pointer == next_pointer)) ? push_data : entries[next_pointer];
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != 2'd2 || pop));
+  bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count != 2'd3);
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
 
 endmodule
