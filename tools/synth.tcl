@@ -28,8 +28,10 @@ set_design_rules -same_polarity
 # Price the leakiest threshold to hold the SLVT share
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-# Keep each SRAM channel's read selection apart, so no bit crosses between channels
-set_keep_hierarchy store_read_group
+# Keep the modules that the level names apart, such as each SRAM channel's read selection
+foreach module $::env(SYNTH_KEEP) {
+  set_keep_hierarchy $module
+}
 
 # Read the design
 foreach box $::env(SYNTH_BLACKBOX) {

@@ -13,14 +13,14 @@ $(1)_DIR = $(BUILD)/$(1)
 
 # Synthesis
 $$($(1)_DIR)/synth.sum: $(2) $(3) tools/synth.tcl flow/cell_report.py FORCE
-	$$(call stamp,$(2) $(3) tools/synth.tcl flow/cell_report.py,SLVT_MAX_PCT LEAK_PRICES)
+	$$(call stamp,$(2) $(3) tools/synth.tcl flow/cell_report.py,SLVT_MAX_PCT LEAK_PRICES $(1)_KEEP)
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.sum
 	@echo "synthesis: $(1)"
 	@for price in $$(LEAK_PRICES); do \
 	  echo "  leakage price $$$$price"; \
 	  SYNTH_TOP=$(1) SYNTH_DIR=$$($(1)_DIR) SYNTH_THREADS=$$(THREADS) SYNTH_LEAK_PRICE=$$$$price \
-	  SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" \
+	  SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" SYNTH_KEEP="$$($(1)_KEEP)" \
 	  $$(PINNED) $$(GATESYN) tools/synth.tcl > $$($(1)_DIR)/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/synth.log; exit 1; }; \
 	  if $$(PYTHON) flow/cell_report.py $$@ --slvt-max $$(SLVT_MAX_PCT) --output $$($(1)_DIR)/synth_report.txt; then exit 0; fi; \
 	done; rm -f $$@; echo "no leakage price kept SLVT under $$(SLVT_MAX_PCT)%"; exit 1
@@ -140,3 +140,38 @@ $(demap_DIR)/7_groute.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) flow/top_load.t
 demap-groute: $(demap_DIR)/7_groute.odb
 
 .PHONY: demap-groute
+
+# Top back end: scan stitching, clock tree, route and fill, on the partition's views
+DEMAP_VIEWS = $(PARTITION_VIEWS)/antenna_ss.lib $(PARTITION_VIEWS)/antenna_ff.lib
+$(demap_DIR)/7_stitch.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/top_backend.tcl flow/top_stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS)
+$(demap_DIR)/8_cts.sum: $(demap_DIR)/7_stitch.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/top_backend.tcl flow/top_cts.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN)
+$(demap_DIR)/9_route.sum: $(demap_DIR)/8_cts.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/top_backend.tcl flow/top_route.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN HOLD_MARGIN)
+$(demap_DIR)/10_finish.sum: $(demap_DIR)/9_route.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/top_backend.tcl flow/top_finish.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS)
+$(demap_DIR)/scan_chains.txt: $(demap_DIR)/7_stitch.odb ;
+$(demap_DIR)/final.def: $(demap_DIR)/10_finish.odb ;
+
+# Final GDS with the partition's layout merged in
+# The partition's GDS is no prerequisite, so that make never rebuilds the partition from here, but
+# its checksum is stamped.
+DEMAP_LEFS = $(ANTENNA_LEFS) $(abspath $(PARTITION_VIEWS))/antenna.lef
+$(demap_DIR)/final_gds.sum: $(demap_DIR)/final.def FORCE
+	$(call stamp,$(demap_DIR)/final.def $(PARTITION_VIEWS)/antenna.lef $(PARTITION_GDS),)
+$(demap_DIR)/final.gds: $(demap_DIR)/final_gds.sum
+	@echo "gds: demap"
+	@cd $(demap_DIR) && $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output klayout.lyt --lef-files $(DEMAP_LEFS) --reference-dir .
+	@cd $(demap_DIR) && GDS_ALLOW_EMPTY='fakeram.*' $(PINNED) $(KLAYOUT) -zz -rd design_name=demap -rd in_def=final.def \
+	  -rd in_files="$(ANTENNA_GDS) $(abspath $(PARTITION_GDS))" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > merge.log 2>&1 || { tail -20 merge.log; exit 1; }
+	@grep -h "ERROR\|WARNING" $(demap_DIR)/merge.log | sed 's/^/  /' || true
+
+demap-stitch: $(demap_DIR)/7_stitch.odb $(demap_DIR)/scan_chains.txt
+demap-cts: $(demap_DIR)/8_cts.odb
+demap-route: $(demap_DIR)/9_route.odb
+demap-finish: $(demap_DIR)/final.def $(demap_DIR)/final.gds
+
+.PHONY: demap-stitch demap-cts demap-route demap-finish
