@@ -1,6 +1,7 @@
 # Adrift-DEMAP build
 
 include tools/tools.mk
+include tests/checks.mk
 
 .DEFAULT_GOAL := help
 

@@ -15,6 +15,11 @@ ANTENNA_SDC = constraints/antenna.sdc
 DEMAP_SDC = constraints/demap.sdc
 DEMAP_BLACKBOX = antenna
 
+# Modules kept as their own hierarchy in synthesis
+# Each SRAM channel's read selection stays apart, so no read bit crosses between channels.
+antenna_KEEP = store_read_group
+demap_KEEP =
+
 # Synthesis
 # SLVT may take at most this share of a level's cells. Each try raises the price of leakage.
 SLVT_MAX_PCT = 32
@@ -50,6 +55,8 @@ TOP_UTILIZATION = 60
 TOP_CHANNEL = 10.8
 TOP_ASPECT = 1.2
 PARTITION_VIEWS ?= $(BUILD)/antenna/abstract
+# The routed partition's layout, merged into the top's GDS
+PARTITION_GDS ?= $(BUILD)/antenna/final.gds
 demap_PREFIX = top_
 demap_SETTINGS = TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT PARTITION_VIEWS
 export TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT

@@ -38,6 +38,7 @@ verdicts() {
 
 step model make model-check
 step bench tests/run_bench.sh both && grep -h 'FIGURE' build/tb/logs/verilator_case=workload.log | sed 's/^/  /'
+step reset-4state python3 tests/reset_4state.py
 step function-antenna signoff run signoff/antenna.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/antenna-function
 verdicts function-antenna
 step function-demap signoff run signoff/demap.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/demap-function
@@ -46,6 +47,7 @@ verdicts function-demap
 if step place-antenna make antenna-place; then
   step early-antenna signoff run signoff/antenna.toml --early build/antenna/6_place.def --out build/signoff/antenna-early
   verdicts early-antenna
+  step equivalence-antenna tests/equivalence.sh antenna synth
 fi
 if step place-demap make demap-place; then
   step early-demap signoff run signoff/demap.toml --early build/demap/6_place.def --out build/signoff/demap-early

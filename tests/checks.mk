@@ -1,0 +1,24 @@
+# Checks outside sign-off: scan shift, four-state reset and equivalence
+
+PYTHON ?= python3
+BUILD ?= build
+RESET_4STATE_NETLIST ?= $(BUILD)/antenna/final.v
+EQUIVALENCE_RTL_REV ?=
+
+.PHONY: scan-shift-antenna scan-shift-demap reset-4state equivalence-antenna
+
+# Shift through every chain of a routed level
+scan-shift-antenna:
+	$(PYTHON) tests/scan_shift.py antenna
+
+scan-shift-demap:
+	$(PYTHON) tests/scan_shift.py demap
+
+# Both resets from an unknown state, on the RTL and with the routed partition
+reset-4state:
+	$(PYTHON) tests/reset_4state.py
+	$(PYTHON) tests/reset_4state.py --netlist $(RESET_4STATE_NETLIST)
+
+# Synthesized and routed partition against the RTL
+equivalence-antenna:
+	tests/equivalence.sh antenna $(if $(EQUIVALENCE_RTL_REV),--rtl-rev $(EQUIVALENCE_RTL_REV))

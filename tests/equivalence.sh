@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Equivalence of a level's netlists with the RTL
+#
+# Usage: tests/equivalence.sh LEVEL [--rtl-rev REV] [--budget SECONDS] [NETLIST ...]
+# NETLIST is "synth", "final" or a path. Without any, the level's synth.v and final.v are checked.
+# With --rtl-rev the RTL is taken from that git revision, else from the working tree.
+set -u
+cd "$(dirname "$0")/.."
+
+level=${1:-}
+shift || true
+rtl_rev=
+budget=1800
+netlists=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl-rev) rtl_rev=$2; shift 2 ;;
+    --budget) budget=$2; shift 2 ;;
+    *) netlists+=("$1"); shift ;;
+  esac
+done
+if [ "$level" != antenna ] && [ "$level" != demap ]; then
+  echo "usage: tests/equivalence.sh antenna|demap [--rtl-rev REV] [--budget SECONDS] [synth|final|PATH ...]"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+[ ${#netlists[@]} -gt 0 ] || netlists=(synth final)
+build=build/checks/equivalence_$level
+mkdir -p "$build"
+
+passed=0
+failed=0
+result() {
+  if [ "$1" -eq 0 ]; then
+    echo "PASS  $2"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $2"
+    failed=$((failed + 1))
+  fi
+}
+
+# Collect the RTL, packages first
+rtl_dir=rtl
+if [ -n "$rtl_rev" ]; then
+  rtl_dir=$build/rtl_$rtl_rev
+  rm -rf "$rtl_dir"
+  mkdir -p "$rtl_dir"
+  if ! files=$(git ls-tree --name-only "$rtl_rev" rtl/); then
+    result 1 "RTL of revision $rtl_rev"
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+  for file in $files; do
+    git show "$rtl_rev:$file" > "$rtl_dir/$(basename "$file")"
+  done
+  echo "RTL taken from revision $rtl_rev"
+fi
+rtl=("$rtl_dir/demap_pkg.sv" "$rtl_dir/demap_tables_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  case $(basename "$file") in
+    demap_pkg.sv | demap_tables_pkg.sv) ;;
+    demap.sv) [ "$level" = demap ] && rtl+=("$file") ;;
+    *) rtl+=("$file") ;;
+  esac
+done
+
+# Check each netlist
+for netlist in "${netlists[@]}"; do
+  scan=stitched
+  case $netlist in
+    synth) path=build/$level/synth.v; scan=none ;;
+    final) path=build/$level/final.v ;;
+    *) path=$netlist; grep -q 'SDFH' "$path" 2>/dev/null || scan=none ;;
+  esac
+  name=$(basename "$path" .v)
+  if [ ! -f "$path" ]; then
+    result 1 "$level $name: no netlist at $path"
+    continue
+  fi
+
+  # Tell where synthesis read other RTL than the one compared
+  stamp=build/$level/synth.sum
+  if [ "$path" = "build/$level/synth.v" ] && [ -f "$stamp" ]; then
+    changed=$(grep ' rtl/' "$stamp" | while read -r sum file; do
+      [ "$(sha256sum < "$rtl_dir/$(basename "$file")" 2>/dev/null | cut -d' ' -f1)" = "$sum" ] || echo "$(basename "$file")"
+    done | tr '\n' ' ')
+    [ -z "$changed" ] || echo "note: $stamp lists other versions of: $changed"
+  fi
+
+  # Copy the netlist, since the flow may rewrite it during the check
+  work=$build/$name
+  mkdir -p "$work"
+  cp "$path" "$work/netlist.v"
+  echo "$level $name: $path, scan $scan, budget $budget s"
+  start=$SECONDS
+  timeout $((budget + 120)) tools/equivalence.sh "$level" "$work/netlist.v" "$work/proof" "$budget" "$scan" "${rtl[@]}" \
+    > "$work/equivalence.log" 2>&1
+  status=$?
+  verdict=$(grep -h '^result: ' "$work/equivalence.log" | tail -n 1 | cut -c9-200)
+  [ -n "$verdict" ] || verdict=$(tail -n 3 "$work/equivalence.log" | tr '\n' ' ' | cut -c1-160)
+  result "$status" "$level $name ($((SECONDS - start)) s, exit $status): $verdict"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

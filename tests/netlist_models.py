@@ -1,0 +1,104 @@
+"""Cell models for simulating a routed netlist"""
+
+import os
+import re
+from pathlib import Path
+
+KIT_FILES = (
+    "asap7sc7p5t_AO_RVT_TT_201020.v",
+    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+    "asap7sc7p5t_OA_RVT_TT_201020.v",
+    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+)
+CLOCK_GATE_MODEL = Path("tb/models/ICGx1_ASAP7_75t_R.sv")
+SRAM_MODEL = Path("tb/models/fakeram_256x128.sv")
+FILL_CELL = re.compile(r"^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
+CELL_LINE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s+\S")
+SCAN_CELL = re.compile(r"^\s*SDF[HL]\w*_ASAP7_75t_(?:R|L|SL)\s")
+
+# Flops as clocked assignments: the kit's table models update in the active region, so in a
+# zero-delay run a flop on a short clock branch shifts into one on a longer branch in the same
+# edge and a scan chain reads short.
+FLOP_MODELS = (
+    (re.compile(r"^SDFH"), "output reg QN; input D, SE, SI, CLK;", "always @(posedge CLK) QN <= ~(SE ? SI : D);"),
+    (re.compile(r"^SDFL"), "output reg QN; input D, SE, SI, CLK;", "always @(negedge CLK) QN <= ~(SE ? SI : D);"),
+    (re.compile(r"^DFFHQN"), "output reg QN; input D, CLK;", "always @(posedge CLK) QN <= ~D;"),
+    (re.compile(r"^DFFLQN"), "output reg QN; input D, CLK;", "always @(negedge CLK) QN <= ~D;"),
+    (re.compile(r"^DFFHQx"), "output reg Q; input D, CLK;", "always @(posedge CLK) Q <= D;"),
+    (re.compile(r"^DFFLQx"), "output reg Q; input D, CLK;", "always @(negedge CLK) Q <= D;"),
+)
+
+
+def kit_folder():
+    return Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
+
+
+def split_modules(text, keyword):
+    """Return {name: text} of every module or primitive in a file"""
+    found = {}
+    pattern = re.compile(rf"^\s*{keyword}\s+(\w+)\b.*?^\s*end{keyword}\b", re.S | re.M)
+    for match in pattern.finditer(text):
+        found[match.group(1)] = match.group(0)
+    return found
+
+
+def scan_netlist(path):
+    """Return the cells that a netlist uses and its count of scan flops"""
+    cells = set()
+    scan_flops = 0
+    with open(path) as netlist:
+        for line in netlist:
+            match = CELL_LINE.match(line)
+            if match:
+                cells.add(match.group(1))
+                if SCAN_CELL.match(line):
+                    scan_flops += 1
+    return cells, scan_flops
+
+
+def copy_without_fill(source, target):
+    """Copy a netlist without its fill and tap cells, which have no pins"""
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if not FILL_CELL.match(line):
+                writer.write(line)
+
+
+def write_cells(cells, target):
+    """Write a model for each used cell, the kit's RVT model under each threshold's name
+
+    Returns the cells that have no model.
+    """
+    kit = kit_folder()
+    modules = {}
+    primitives = {}
+    for name in KIT_FILES:
+        text = (kit / name).read_text()
+        modules.update(split_modules(text, "module"))
+        primitives.update(split_modules(text, "primitive"))
+    gate_text = CLOCK_GATE_MODEL.read_text()
+    missing = []
+    with open(target, "w") as writer:
+        writer.write("`timescale 1ns/1ps\n\n")
+        for text in primitives.values():
+            writer.write(text + "\n\n")
+        for cell in sorted(cells):
+            if FILL_CELL.match(f"{cell} x ();"):
+                continue
+            base = re.sub(r"_ASAP7_75t_(R|L|SL)$", "_ASAP7_75t_R", cell)
+            flop = next((model for model in FLOP_MODELS if model[0].match(base)), None)
+
+            # Use the bench's clock gate model for every size
+            if base.startswith("ICG"):
+                text = re.sub(r"\bmodule\s+ICGx1_ASAP7_75t_R\b", f"module {cell}", gate_text)
+            elif flop:
+                pins = ", ".join(re.findall(r"\b(QN|Q|D|SE|SI|CLK)\b", flop[1]))
+                text = f"module {cell} ({pins});\n  {flop[1]}\n  {flop[2]}\nendmodule"
+            elif base in modules:
+                text = re.sub(rf"\bmodule\s+{base}\b", f"module {cell}", modules[base], count=1)
+            else:
+                missing.append(cell)
+                continue
+            writer.write(text + "\n\n")
+    return missing

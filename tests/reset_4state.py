@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Four-state reset simulation of the whole design"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_models import CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, scan_netlist, write_cells  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = Path("tests/reset_4state_tb.sv")
+SIMULATOR = Path("tools/sim4_top.sh")
+PACKAGES = ("rtl/demap_pkg.sv", "rtl/demap_tables_pkg.sv")
+
+passed = 0
+failed = 0
+
+
+def check(ok, text):
+    global passed, failed
+    if ok:
+        passed += 1
+        print(f"PASS  {text}", flush=True)
+    else:
+        failed += 1
+        print(f"FAIL  {text}", flush=True)
+    return ok
+
+
+def finish():
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(0 if failed == 0 and passed > 0 else 1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Resets from an unknown state, then the first pilot symbols, in four states")
+    parser.add_argument("--netlist", help="routed partition netlist to take the place of its RTL (e.g. build/antenna/final.v)")
+    parser.add_argument("--build", help="build folder (default build/checks/reset_4state_rtl or _netlist)")
+    parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
+                        help="simulate FILE in place of an RTL file, such as a changed copy")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    os.chdir(ROOT)
+
+    kind = "netlist" if args.netlist else "rtl"
+    build = Path(args.build or f"build/checks/reset_4state_{kind}")
+    replaced = dict(item.split("=", 1) for item in args.replace)
+    inputs = [BENCH, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, *map(Path, PACKAGES), *map(Path, replaced.values())]
+    if args.netlist:
+        inputs.append(Path(args.netlist))
+    missing = [str(path) for path in inputs if not path.exists()]
+    if not check(not missing, "inputs present" + (f" (missing: {', '.join(missing)})" if missing else "")):
+        finish()
+    build.mkdir(parents=True, exist_ok=True)
+
+    # List the sources, packages first, with the netlist in place of the partition's top module
+    modules = [path for path in sorted(Path("rtl").glob("*.sv")) if str(path) not in PACKAGES]
+    sources = [*PACKAGES]
+    if args.netlist:
+        print(f"copying {args.netlist} to {build}", flush=True)
+        copy_without_fill(args.netlist, build / "partition.v")
+        cells, flops = scan_netlist(build / "partition.v")
+        missing = write_cells(cells, build / "cells.v")
+        if not check(not missing, f"a model for each of {len(cells)} cells"
+                     + (f" (none for {', '.join(missing)})" if missing else "")):
+            finish()
+        sources += [str(path) for path in modules if path.name != "antenna.sv"]
+        sources += [str(build / "cells.v"), str(build / "partition.v")]
+        print(f"partition netlist: {len(cells)} cell types, {flops} scan flops", flush=True)
+    else:
+        sources += [str(path) for path in modules]
+    sources += [str(SRAM_MODEL), str(CLOCK_GATE_MODEL), str(BENCH)]
+    for original, copy in replaced.items():
+        if not check(original in sources, f"{original} replaced by {copy}"):
+            finish()
+        sources[sources.index(original)] = copy
+    file_list = build / "files.f"
+    file_list.write_text("\n".join(sources) + "\n")
+
+    # Simulate
+    log = build / "sim.log"
+    command = [str(SIMULATOR), "reset_4state_tb", str(file_list), str(build), kind, f"+seed={args.seed}"]
+    (build / "sim.cmd").write_text(" ".join(command) + "\n")
+    print(f"simulating the {kind} in four states, log {log}", flush=True)
+    start = time.time()
+    with open(log, "w") as writer:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            writer.write(line)
+            if line.startswith(("phase:", "STATUS", "NOISE_LOG", "RESET4")):
+                print("  " + line.rstrip(), flush=True)
+        status = process.wait()
+    seconds = time.time() - start
+    text = log.read_text()
+    check(status == 0, f"simulation ended normally ({seconds:.0f} s, exit {status})")
+
+    # Judge the run
+    failures = re.findall(r"^RESET4 FAIL .*$", text, re.M)
+    summary = re.search(r"^RESET4 transfers (\d+) nonzero (\d+) errors (\d+)", text, re.M)
+    check(summary is not None, "bench reached its end")
+    check(not failures, f"no unknown control output and no failed step ({len(failures)} reported)")
+    for line in failures[:10]:
+        print(f"  {line}")
+    check(re.search(r"^RESET4 PASS\s*$", text, re.M) is not None, "bench verdict")
+    finish()
+
+
+if __name__ == "__main__":
+    main()
