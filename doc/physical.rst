@@ -27,6 +27,10 @@ Target                Step                                         Result
 ``LEVEL-grid``        taps and power grid                          ``5_grid.odb``
 ``LEVEL-place``       global placement, repair and placed timing   ``6_place.odb``, picture
 ``antenna-groute``    global route and its timing                  ``7_groute.odb``
+``antenna-stitch``    scan chains                                  ``7_stitch.odb``, ``scan_chains.txt``
+``antenna-cts``       clock tree, port buffers and repair          ``8_cts.odb``
+``antenna-route``     global and detailed route, repair            ``9_route.odb``
+``antenna-finish``    fill, final timing and the merged GDS        ``final.def``, ``final.gds``
 ``antenna-abstract``  LEF and Liberty views for the top level      ``abstract/``
 ``LEVEL-early``       constraint check on the synthesized netlist  sign-off report
 ====================  ===========================================  ========================
@@ -34,6 +38,9 @@ Target                Step                                         Result
 ``LEVEL`` is ``antenna`` or ``demap``. The stage logs print their main
 figures on lines that start with ``report:``, and make repeats them. Runs use
 four threads pinned to cores 0 to 3 (``THREADS`` and ``CPUS``).
+``make antenna-finish antenna-abstract`` takes the partition from synthesis
+to its GDS and views in about two minutes. ``antenna-groute`` is a check of
+the placement alone, and the back end starts again from ``6_place.odb``.
 
 Synthesis
 ---------
@@ -177,10 +184,36 @@ other pins lie on the east edge on M4, the edge that faces the top's column
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 follow the rows, M5 straps (0.12 um every 5.4 um) and M6 straps
-(0.288 um every 5.4 um) cover the whole partition, and the M6 straps are its
-supply pins. The M5 straps also cross the SRAMs and join their M4 rails.
-Signals are routed on M2 to M6.
+The partition is fed over its M6 straps, which are its supply pins, and
+its share of the static drop is 0.5% of the supply. M1 and M2 follow the
+rows, M5 straps (0.12 um) run north over the logic and the channels, and M6
+straps (0.288 um every 5.4 um) run east over the whole partition.
+
+==============  ===========  ===============  ==================================
+Layer           Width (um)   Pitch (um)       Cover
+==============  ===========  ===============  ==================================
+M1, M2          0.018        rows             every row
+M5, core        0.12         2.4 to 2.88      logic, channels and margins
+M5, SRAM        0.12         same as core     7 pairs over each SRAM, centred
+M6              0.288        5.4              whole partition, supply pins
+==============  ===========  ===============  ==================================
+
+Most of the drop lies in the rails between two M2 to M5 via stacks, and in
+those stacks. A channel row is only 4.5 um long and is fed by the M5 straps
+that cross it. With one strap at one end of a channel, as in the first
+routed run, the far cells of its rows dropped 0.89%. ``flow/grid.tcl``
+therefore picks the M5 pitch and offset from the SRAM positions, so that a
+VDD and a VSS strap stand near both ends of every channel and near the west
+edge of the logic, and reports the longest rail run from a strap (1.26 um
+at a pitch of 2.472 um). The SRAM straps use the same pitch, centred so
+that every pair lands on the full length of the M4 rails. The SRAMs draw
+about four fifths of the partition's power. The routed partition drops
+0.25% on VDD and 0.29% on VSS, at a clock buffer in the westmost channel.
+When the SRAMs or the channels move, the grid stage finds a new pitch on its
+next run, and you should check that its longest rail run stays near 1.3 um.
+
+Signals are routed on M2 to M6, and the M5 straps block about 15% of the
+M5 tracks.
 
 Scan
 ~~~~
@@ -190,6 +223,43 @@ after the floorplan (``DFFHQNx1`` to ``SDFHx1`` and so on). Until the
 chains are stitched after placement, each scan input takes the flop's own
 data net, and the scan enable reaches every flop through the buffer tree
 that placement repair builds.
+
+Back end
+~~~~~~~~
+
+The back end runs on both the slow and the fast corner, and from the clock
+tree on it reads the constraints again on each new tree or wire estimate,
+because the port budgets count from the tree's mean arrival. ``scan_en`` is
+left free, so that the shift paths also get hold repair.
+
+=============  ==============================================================
+Stage          What it does
+=============  ==============================================================
+``7_stitch``   orders the scan flops in a serpentine over bands of 20 rows,
+               cuts the order into 8 chains, and writes ``scan_chains.txt``
+``8_cts``      builds one tree over the registers and the SRAMs, buffers the
+               inputs that reach logic, and repairs setup and hold
+``9_route``    global route, repair on its wires, detailed route, and timing
+               on extracted wires
+``10_finish``  fill cells, a last route check, final timing, ``final.def``
+=============  ==============================================================
+
+The clock tree aims at a skew of ``CTS_MAX_SKEW`` (30 ps) and a slew of
+``CTS_MAX_SLEW`` (60 ps), with the clock wire estimated on M5, the layer it
+is routed on. The SRAM clock pins stay on the clock net and the tree builder
+balances them with the registers. The stage reports their arrival against
+the registers' mean at the slow corner. Hold is repaired with a margin of
+``HOLD_MARGIN`` (10 ps) at both corners for the wires that detailed routing
+adds.
+
+Every input that drives logic or more than one cell gets a ``BUFx2`` of its
+own, because sign-off wants a buffer at each switching port. Global routing
+keeps 25% of each layer for the detailed router, 20% on M3 and 10% on M6.
+ASAP7's technology LEF has no antenna rules, so the antenna check finds
+nothing.
+
+``final.gds`` is merged by KLayout from ``final.def`` and the cell layouts.
+The SRAMs have no layout, so their cells stay empty in the GDS.
 
 Abstract
 ~~~~~~~~
@@ -211,12 +281,9 @@ File                     Content
 Each Liberty view is written in a session with its corner alone, because
 with several corners loaded every view gets the slow clock-to-output. The
 constraints are read without ``set_driving_cell``, which would otherwise be
-counted into every arc. Wires are estimated from the global route.
-
-The partition has no clock tree yet, so its clock arrives ideal at every
-register and SRAM. The views are estimates until the routed partition
-replaces them. Its internal slack at the slow corner on routed estimates is
-about -90 ps.
+counted into every arc. The views are written from ``10_finish.odb`` with
+extracted wires and the built clock tree, so the clock latency inside the
+partition is part of every arc.
 
 Port budgets
 ------------

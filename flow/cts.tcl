@@ -5,106 +5,11 @@ source $::env(FLOW_DIR)/backend.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off the clock
-# The tree builder would give the SRAMs a tree of their own, clocked well before the registers.
-# They join the register tree once it is built.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set clock_pin [$inst findITerm clk]
-    dict set srams $inst [$clock_pin getNet]
-    $clock_pin disconnect
-  }
-}
-puts "report: [dict size $srams] SRAM clock pins taken off the clock"
-
-# Build the register tree
+# Build the tree over the registers and the SRAMs
+# The tree builder balances the SRAM clock pins with the registers. Hung on the register tree
+# by hand after it was built, they came about 90 ps after the registers' mean.
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_gate_clones
 set_propagated_clock [all_clocks]
-
-# Find the leaf buffers on the free-running part of the tree
-# Leaves behind the lane clock gate are left out, because the SRAMs run on the ungated clock.
-proc free_leaf_buffers {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      lappend nets $output
-      foreach load [$output getITerms] {
-        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          lappend leaves $inst
-          break
-        }
-      }
-    }
-  }
-  return [lsort -unique $leaves]
-}
-
-# Group the SRAM clock pins that face each other across a channel
-set dbu [$block getDbUnitsPerMicron]
-set groups {}
-dict for {sram old_net} $srams {
-  lassign [[$sram findITerm clk] getAvgXY] found x y
-  set key {}
-  dict for {other members} $groups {
-    lassign $other other_x other_y
-    if {abs($other_x - $x) < 10 * $dbu && $other_y == $y} {
-      set key $other
-    }
-  }
-  if {$key eq ""} {
-    set key [list $x $y]
-  }
-  dict lappend groups $key $sram
-}
-
-# Give each group a buffer of its own at the level of the leaf buffers
-# The buffer takes its input from the net that drives the nearest free-running leaf buffer, so
-# the SRAMs are clocked through as many stages as the registers.
-set leaves [free_leaf_buffers [$block findNet clk_core]]
-puts "report: [llength $leaves] free-running leaf buffers"
-set group_index 0
-dict for {key members} $groups {
-  set x [expr {round([tcl::mathop::+ {*}[lmap sram $members {lindex [[$sram findITerm clk] getAvgXY] 1}]] / double([llength $members]))}]
-  set y [lindex $key 1]
-  set nearest {}
-  set nearest_distance inf
-  foreach leaf $leaves {
-    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$group_index]
-  set net [odb::dbNet_create $block sram_clock_$group_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach sram $members {
-    [$sram findITerm clk] connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "report: %s clocks %d SRAMs, from %s, %.1f um from the leaf it stands beside" \
-    [$buffer getName] [llength $members] [[[$nearest findITerm A] getNet] getName] [expr {$nearest_distance / double($dbu)}]]
-  incr group_index
-}
-global_connect
-detailed_placement
-
-# Even out the tree with the SRAMs on it
-estimate_parasitics -placement
-repair_clock_tree -max_skew $::env(CTS_MAX_SKEW)
-detailed_placement
 
 # Report the tree at both corners
 estimate_parasitics -placement
@@ -114,6 +19,19 @@ foreach corner {ss ff} {
   report_clock_latency -scenes $corner -digits 1 -include_internal_latency
 }
 report_corners tree
+
+# Compare the SRAM clock pins with the registers at the slow corner
+set register_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "name == clk"]
+set sram_arrivals [lmap pin $sram_pins {get_property $pin arrival_max_rise}]
+puts [format "report: SRAM clock %.1f to %.1f ps, registers' mean %.1f ps" \
+  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
+  [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]]
 
 # Buffer the inputs that reach logic or more than one cell
 # Every switching port needs a buffer of its own. An input into a single register or buffer has one.

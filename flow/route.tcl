@@ -35,9 +35,14 @@ if {$antennas > 0} {
 }
 
 # Route in detail
+# finish_route leaves out the markers between abutting macros, so those are counted from the
+# router's report as well.
 detailed_route -output_drc route_drc.rpt -verbose 1
 set violations [finish_route]
-puts "report: $violations detailed route violations"
+set input [open route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $input]]
+close $input
+puts "report: $violations detailed route violations, $markers markers in route_drc.rpt"
 puts "report: [check_wiring] wiring faults"
 
 # Time the extracted wires

@@ -17,3 +17,4 @@ demap-place-03,demap,7_groute,-31.0,-456.4,,1226,,10503,33.2,67562,928 edges ove
 antenna-place-02,antenna,6_place,-23.4,-47.1,,,,,61.7,,stores mask absent terms; banks registered early; read mux grouped by channel; setup repair at placement (trial in a separate build folder)
 antenna-place-02,antenna,7_groute,-102.3,-767.4,,14,,,61.7,,overflow 51 to 14 edges (7 before repair was added)
 antenna-signoff-01,antenna,10_finish,24.0,0.0,8.7,0,0,5504,80.3,36248,stitched 8x843 chains; tree on M5 with SRAMs on own buffers; reserve 20% M3 and 10% M6; netlist older than RTL; fails rtl gatesim ir electrical record
+antenna-signoff-02,antenna,10_finish,21.2,0.0,10.1,24,0,5444,80.1,35595,M5 straps at 2.472 um placed by the channel ends; SRAMs on the register tree; static drop 0.29%; SIGNOFF PASS
