@@ -53,15 +53,15 @@ box.
 
 The following cells are never used by synthesis:
 
-==========================  ==============================================
-Cells                       Reason
-==========================  ==============================================
-``DFFHQx4``, ``DFFLQx4``    no scan twin with the same output
-``DFFLQN*``, ``DFFASRHQN*`` low-phase and set/reset flops, no scan twin
-``DHL*``, ``DLL*``          latches
-``*x1p*``, ``*xp*``         fractional drives, which crowd the pins
-``SDF*``, ``ICG*``          added only by the scan swap and the RTL
-==========================  ==============================================
+============================  ==============================================
+Cells                         Reason
+============================  ==============================================
+``DFFHQx4``, ``DFFLQx4``      no scan twin with the same output
+``DFFLQN*``, ``DFFASRHQN*``   low-phase and set/reset flops, no scan twin
+``DHL*``, ``DLL*``            latches
+``*x1p*``, ``*xp*``           fractional drives, which crowd the pins
+``SDF*``, ``ICG*``            added only by the scan swap and the RTL
+============================  ==============================================
 
 SLVT may make up at most 32% of the cells of a level. Synthesis prices the
 leakiest threshold above the others, and the flow tries rising prices until
@@ -80,14 +80,14 @@ Columns alternate between mirrored (pins east) and upright (pins west), so
 that each pin edge faces another across a shared channel, and the columns
 between two channels stand back to back.
 
-======================  ========  =================================================
-Column                  Facing    Channel
-======================  ========  =================================================
-0                       east      1
-1, 2                    west, east 1, 2
-3, 4                    west, east 2, 3
-5, 6                    west, east 3, then the logic
-======================  ========  =================================================
+======================  ===========  ==============================================
+Column                  Facing       Channel
+======================  ===========  ==============================================
+0                       east         1
+1, 2                    west, east   1, 2
+3, 4                    west, east   2, 3
+5, 6                    west, east   3, then the logic
+======================  ===========  ==============================================
 
 Column 6 holds one SRAM, and the free slot above it joins the logic area.
 The two SRAMs of a column stand 84.24 um apart, so that
