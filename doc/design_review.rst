@@ -136,11 +136,14 @@ listed in the testbench's own README.
      - medium
      - Only full rows are written. An incomplete row stays in the packing
        register and is read from there.
-     - bench run ``overflow`` (two transfers then one idle cycle with
-       ``llr_ready`` low)
+     - bench run ``overflow`` (one stall fed two transfers then one idle
+       cycle in turn), where every cut must find at least 1,020 transfers
+       stored behind the LLR port
    * - S6
      - A configuration write right after a bank switch overwrote the bank
        that the old symbol's last transfers still used.
      - medium
      - The core captures no configuration until 64 cycles after a switch.
-     - bench run ``config_change`` (second write right after the switch)
+     - bench run ``config_change`` (a MOD write 8 cycles and an LLR write 4
+       cycles before a switching symbol start, captured after the switch and
+       applied one symbol later)

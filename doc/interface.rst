@@ -152,6 +152,11 @@ cycles after a write may or may not take it, so you should avoid that. The
 same holds for SLOT, for the W1C bits of STATUS and for the defaults sent
 after a register reset.
 
+A write that starts between 8 cycles before and 200 cycles after a bank
+switch is captured only once the 64-cycle hold-off after the switch has
+ended. It never reaches the previous symbol's transfers, and it takes effect
+at the next symbol start that comes 300 or more cycles after it.
+
 A SLOT write with a value up to 79 in bits [6:0] is sent to the core with the
 next configuration transfer and loads the slot counter at the next symbol
 start with symbol field 0. A write of a larger value is ignored, and the

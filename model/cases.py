@@ -57,17 +57,21 @@ def overflow():
     start = case.cycle
     case.send(case.symbol(0, 66, pilots=ALL))
     case.hold_ready(start + 2003, 1150)
-    # Send the first data symbol whole, so that the next one keeps its valid flags
-    for symbol, offset, count in ((1, 40, SYMBOL_TRANSFERS), (2, 101, 1350), (3, 266, 1500)):
+    # Send the first data symbol whole, so that the next one keeps its valid flags. The
+    # last symbol comes as two transfers and one idle cycle, so that most stored rows are
+    # completed across an input pause.
+    stalls = ((1, 40, SYMBOL_TRANSFERS, 1200, 0), (2, 101, 1350, 1200, 0), (3, 266, 1500, 1700, 2))
+    for symbol, offset, count, length, burst in stalls:
         start = case.cycle
-        case.send(case.symbol(symbol, 66, count=count))
-        case.hold_ready(start + offset, 1200)
+        gaps = {index: 1 for index in range(burst - 1, count, burst)} if burst else None
+        case.send(case.symbol(symbol, 66, count=count), gaps)
+        case.hold_ready(start + offset, length)
         case.idle(1200)
     case.read(STATUS, mask=0x7F, override=(0x10, 0x10))
     case.idle(100)
     case.reads([SEQ_ERRORS, (DROPS,)])
-    return case, ("llr_ready low for over 1,024 transfers at four positions, so symbols "
-                  "lose their tails")
+    return case, ("llr_ready low for over 1,024 transfers at four positions, one of them "
+                  "with two transfers and one idle cycle in turn, so symbols lose their tails")
 
 
 def config_change():
@@ -85,23 +89,30 @@ def config_change():
     case.read(NOISE, cycle=start + 3300)
     case.send(first)
 
-    # Write again soon after the switch, taking effect one symbol later. The symbol is sent
+    # Write again around the switch, taking effect one symbol later. The symbol is sent
     # whole, because a symbol cut short ends in a sequence error that clears the flags.
+    # MOD starts 8 cycles before this symbol and LLR 4 cycles before the next one. Without
+    # the hold-off each would be captured 13 to 16 cycles after its switch, while the old
+    # symbol's last transfers still take their bank in the LLR unit. A write from the
+    # start on is captured at least 17 cycles after it, too late to show the hazard, so
+    # retune both when the register path or the LLR path changes length.
     start = case.cycle
     case.air["mods"] = [3, 0, 1, 2]
     second = case.symbol(2, 9)
-    case.write(MOD, mod_value((0, 3, 2, 1)), cycle=start + 200)
+    case.write(MOD, mod_value((0, 3, 2, 1)), cycle=start - 8)
     case.write(LLR, 5, cycle=start + 300)
     case.write(NOISE, 0x9060, cycle=start + 400)
     case.write(WEIGHTS, pair(0x1FF, 0x1FF), cycle=start + 500)
     case.read(MOD, cycle=start + 600)
     case.send(second)
+    start = case.cycle
     case.air["mods"] = [0, 3, 2, 1]
+    case.write(LLR, 7, cycle=start - 4)
     case.send(case.symbol(3, 9, count=800))
     case.idle(300)
     case.reads([SEQ_ERRORS, STATUS])
-    return case, ("MOD, NOISE and WEIGHTS change between back-to-back symbols, and a write "
-                  "soon after the switch applies one symbol later")
+    return case, ("MOD, NOISE and WEIGHTS change between back-to-back symbols, and MOD and LLR "
+                  "writes that are captured just after a switch apply one symbol later")
 
 
 def slot_wrap():

@@ -29,6 +29,8 @@ NOISE_LOG_RESET = 0x98
 CONFIG_DELAY = 300
 REGISTER_RESET_DELAY = 600
 WRITE_AFTER_START = 200
+WRITE_BEFORE_SWITCH = 8
+WRITE_AFTER_SWITCH = 24
 START_AFTER_CORE_RESET = 400
 READ_BEFORE = 300
 READ_AFTER = 100
@@ -154,6 +156,7 @@ class Demapper:
         self.trace = [] if trace else None
         self.events = []
         self.symbol_starts = []
+        self.switch_starts = []
         self.operation_cycles = []
         self.status_log = {register: [] for register in STATUS_REGISTERS}
         self.uncertain = {register: [] for register in STATUS_REGISTERS}
@@ -222,9 +225,10 @@ class Demapper:
                 operation.expected = (operation.expected & ~bits) | value
             return
         if not setup:
-            if self.symbol_starts and cycle - self.symbol_starts[-1] < WRITE_AFTER_START:
+            if (self.symbol_starts and cycle - self.symbol_starts[-1] < WRITE_AFTER_START
+                    and not self._near_switch(operation)):
                 raise CaseError(f"operation at {cycle} too soon after a symbol start")
-            self.operation_cycles.append((cycle, operation.kind))
+            self.operation_cycles.append((cycle, operation.kind, operation))
             self._mark_uncertain(operation)
         if operation.kind == "reset":
             self.registers = dict(RESET_VALUES)
@@ -239,6 +243,15 @@ class Demapper:
                 self._schedule(cycle, "slot", data & 0x7F, setup)
         elif register == STATUS:
             self._schedule(cycle, "clear", data & 0x30, setup)
+
+    def _near_switch(self, operation, start=None):
+        # A configuration write that starts just before or after a bank switch is captured
+        # after the switch, because the crossing takes two clk_reg and two clk_core edges,
+        # and the hold-off then keeps it out of the old bank until the next symbol start.
+        start = self.switch_starts[-1] if start is None and self.switch_starts else start
+        return (start is not None and operation.kind == "write"
+                and operation.register in CONFIG_REGISTERS
+                and -WRITE_BEFORE_SWITCH <= operation.cycle - start <= WRITE_AFTER_SWITCH)
 
     def _mark_uncertain(self, operation):
         # A status copy may show the old or the new value until the core has the write.
@@ -287,8 +300,11 @@ class Demapper:
     def _start_symbol(self, cycle, symbol):
         if self.release_cycle is not None and cycle - self.release_cycle < START_AFTER_CORE_RESET:
             raise CaseError(f"symbol start at {cycle} too soon after a core reset")
-        for written, kind in self.operation_cycles:
+        switching = self.captured is not None
+        for written, kind, operation in self.operation_cycles:
             delay = REGISTER_RESET_DELAY if kind == "reset" else CONFIG_DELAY
+            if switching and self._near_switch(operation, cycle):
+                continue
             if written <= cycle < written + delay:
                 raise CaseError(f"symbol start at {cycle} inside the window of the write at {written}")
         if self.open:
@@ -312,6 +328,8 @@ class Demapper:
         self.symbol_loaded = self.slot_loaded
         self.ordinal += 1
         self.symbol_starts.append(cycle)
+        if switching:
+            self.switch_starts.append(cycle)
         self.sequence = None
 
     def _track(self, cycle, tag):

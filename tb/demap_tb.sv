@@ -10,6 +10,11 @@ module demap_tb;
   localparam int MAX_REGS = 4096;
   localparam int TRANSFERS_PER_SYMBOL = 6336;
 
+  // LLR buffer capacity, and the cycle of the drop decision after a transfer's input cycle
+  localparam int BUFFER_CAPACITY = 1024;
+  localparam int DECISION_LAG = 24;
+  localparam int CAPACITY_MARGIN = 4;
+
   // Register clock, offset so that its edges drift against the core clock
   localparam real REG_PERIOD_NS = 5.0;
   localparam real REG_OFFSET_NS = 1.37;
@@ -150,6 +155,7 @@ module demap_tb;
   // Expected transfer checks
   int unsigned exp_ptr = 0;
   int out_cycle [0:MAX_EXP-1];
+  bit arrived [0:MAX_EXP-1];
   bit exp_dont_care [0:MAX_EXP-1];
   int unsigned dropped = 0;
   int unsigned cut_symbols = 0;
@@ -207,6 +213,28 @@ module demap_tb;
     return stop;
   endfunction
 
+  // Check that a symbol was cut only with the buffer full
+  // Transfers leave in order, so every transfer ahead of the cut has arrived or been cut,
+  // and those still at the port in the decision cycle of the first cut one were stored.
+  // A cut at a symbol's first transfer can also come from the header limit and is skipped.
+  task automatic check_room(input int unsigned index);
+    int decision;
+    int unsigned stored;
+    if (!cut_anywhere || exp_mem[index][140]) return;
+    decision = int'(exp_mem[index][191:160]) + DECISION_LAG;
+    stored = 0;
+    for (int j = int'(index) - 1; j >= 0; j--) begin
+      if (!arrived[j]) continue;
+      if (out_cycle[j] < decision) break;
+      stored++;
+    end
+    $display("symbol %0d cut from stim cycle %0d with %0d transfers stored",
+             exp_mem[index][159:152], exp_mem[index][191:160], stored);
+    if (stored + CAPACITY_MARGIN < BUFFER_CAPACITY)
+      fail($sformatf("symbol %0d cut from stim cycle %0d with only %0d transfers stored behind the LLR port",
+                     exp_mem[index][159:152], exp_mem[index][191:160], stored));
+  endtask
+
   task automatic take_transfer(input logic [15:0] tag, input logic [127:0] data);
     int unsigned probe;
     logic [191:0] line;
@@ -218,6 +246,7 @@ module demap_tb;
     end
     if (transfer_match(exp_ptr, tag, data)) begin
       out_cycle[exp_ptr] = int'(cur);
+      arrived[exp_ptr] = 1'b1;
       exp_ptr++;
       transfers++;
       return;
@@ -231,8 +260,12 @@ module demap_tb;
       if (probe < n_exp && transfer_match(probe, tag, data)) found = 1'b1;
     end
     if (found) begin
-      while (exp_ptr < probe) exp_ptr = cut_tail(exp_ptr);
+      while (exp_ptr < probe) begin
+        check_room(exp_ptr);
+        exp_ptr = cut_tail(exp_ptr);
+      end
       out_cycle[exp_ptr] = int'(cur);
+      arrived[exp_ptr] = 1'b1;
       exp_ptr++;
       transfers++;
       return;
@@ -554,7 +587,10 @@ module demap_tb;
     if (n_stim != 0) $readmemh({dir, "stim.hex"}, stim_mem, 0, n_stim - 1);
     $readmemh({dir, "regs.hex"}, regs_mem, 0, n_regs - 1);
     if (n_exp != 0) $readmemh({dir, "expect.hex"}, exp_mem, 0, n_exp - 1);
-    for (int unsigned i = 0; i < n_exp; i++) exp_dont_care[i] = 1'b0;
+    for (int unsigned i = 0; i < n_exp; i++) begin
+      exp_dont_care[i] = 1'b0;
+      arrived[i] = 1'b0;
+    end
     prefix_mode = case_flags[0] | case_flags[1];
     cut_anywhere = case_flags[0];
     reset_mode = case_flags[1];
@@ -625,6 +661,7 @@ module demap_tb;
                          exp_ptr, n_exp, exp_ptr, exp_mem[exp_ptr][143:128], exp_mem[exp_ptr][191:160]));
           return;
         end
+        check_room(exp_ptr);
         exp_ptr = cut_tail(exp_ptr);
       end
     end
