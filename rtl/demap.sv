@@ -367,6 +367,11 @@ module demap
   logic [CHAINS-1:0][5:0]    loop_q;
   logic [CHAINS-1:0][7:0]    ant_scan_out;
 
+  // Chain the partitions in series from the scan ports
+  // Chains 0 to 7 enter u_ant0 from the pins and run through u_ant1, u_ant3 and u_ant2,
+  // and the flow stitches the top's own clk_core flops between u_ant2 and scan_out. Wiring
+  // the partition hops here keeps every partition input the same in the RTL and the netlist.
+
   assign smp_i = {smp_i3, smp_i2, smp_i1, smp_i0};
   assign smp_q = {smp_q3, smp_q2, smp_q1, smp_q0};
 
@@ -381,7 +386,7 @@ module demap
     .mf          (mf_port[0]),
     .loop_cycles (loop_port[0]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     (scan_in[7:0]),
     .scan_out    (ant_scan_out[0])
   );
 
@@ -396,7 +401,7 @@ module demap
     .mf          (mf_port[1]),
     .loop_cycles (loop_port[1]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     (ant_scan_out[0]),
     .scan_out    (ant_scan_out[1])
   );
 
@@ -411,7 +416,7 @@ module demap
     .mf          (mf_port[2]),
     .loop_cycles (loop_port[2]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     (ant_scan_out[3]),
     .scan_out    (ant_scan_out[2])
   );
 
@@ -426,7 +431,7 @@ module demap
     .mf          (mf_port[3]),
     .loop_cycles (loop_port[3]),
     .scan_en     (scan_en),
-    .scan_in     (8'h00),
+    .scan_in     (ant_scan_out[1]),
     .scan_out    (ant_scan_out[3])
   );
 

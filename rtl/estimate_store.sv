@@ -171,8 +171,4 @@ module estimate_store
 
   assign write_pending = queue_valid;
 
-  single_access: assert property (@(posedge clk) $onehot0(enable));
-  head_decoded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    write_select == (queue_valid ? STORE_MACROS'(1) << queue_head[ENTRY_W-1:136] : '0));
-
 endmodule

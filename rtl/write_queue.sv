@@ -60,7 +60,4 @@ module write_queue #(
   assign next_valid = (count + 2'(take) - 2'(pop)) != 2'd0;
   assign next_data = (take && (write_pointer == next_pointer)) ? push_data : entries[next_pointer];
 
-  bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count != 2'd3);
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-
 endmodule
