@@ -18,3 +18,5 @@ antenna-place-02,antenna,6_place,-23.4,-47.1,,,,,61.7,,stores mask absent terms;
 antenna-place-02,antenna,7_groute,-102.3,-767.4,,14,,,61.7,,overflow 51 to 14 edges (7 before repair was added)
 antenna-signoff-01,antenna,10_finish,24.0,0.0,8.7,0,0,5504,80.3,36248,stitched 8x843 chains; tree on M5 with SRAMs on own buffers; reserve 20% M3 and 10% M6; netlist older than RTL; fails rtl gatesim ir electrical record
 antenna-signoff-02,antenna,10_finish,21.2,0.0,10.1,24,0,5444,80.1,35595,M5 straps at 2.472 um placed by the channel ends; SRAMs on the register tree; static drop 0.29%; SIGNOFF PASS
+flat-timing-01,flat,final,21.0,,3.0,,,,,,demap with four antenna copies and both SPEFs; 40 passed 0 failed at SS and FF in func and shift; worst bus smp hold 3.0 ps at FF; north samples routed through the column
+demap-signoff-01,demap,10_finish,16.2,0.0,3.8,0,0,11031,,71391,first routed top on the partition views of 23:21; station logic joined to its region and spread over its pins; reserve 20% M3-M5 and 10% M7; sign-off drc pending; fails electrical ir equiv rtl gatesim structure crossings

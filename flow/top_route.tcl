@@ -1,0 +1,76 @@
+# Top-level global and detailed route
+
+source $::env(FLOW_DIR)/top_backend.tcl
+
+# Route signals on M2 to M7 and the clock on M4 to M7
+# M8 and M9 carry power only. A quarter of every layer is kept back for the detailed router,
+# except a fifth on M3 to M5 and a tenth on M7, which carries 6% of the wire. With a quarter on
+# all, two or three gcell edges stayed a track or two over, at the pin edge of an SRAM and at
+# the corner of u_ant0 beside its scan pins, where half the gcell lies over the partition, and
+# the detailed router closed them without a violation.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M3-M5 0.20
+set_global_routing_layer_adjustment M7 0.10
+file delete route_congestion.rpt
+global_route -congestion_report_file route_congestion.rpt -verbose
+
+# Count the gcell edges over capacity
+proc report_overflow {name} {
+  set edges 0
+  if {[file exists route_congestion.rpt]} {
+    set input [open route_congestion.rpt]
+    set edges [regexp -all -line {^violation type:} [read $input]]
+    close $input
+  }
+  puts "report: $name global route, $edges gcell edges over capacity"
+}
+report_overflow first
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+read_constraints 1
+estimate_parasitics -global_routing
+report_corners groute
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+join_station_group
+detailed_placement
+check_placement
+
+# Route again on the repaired placement
+# The router keeps the first route's congestion markers and writes them to its report when it
+# finds none of its own, so they and the report are removed first.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+file delete route_congestion.rpt
+global_route -congestion_report_file route_congestion.rpt -verbose
+report_overflow repaired
+estimate_parasitics -global_routing
+report_corners repaired
+
+# Repair antennas
+# ASAP7's technology LEF has no antenna rules, so the check is expected to find none.
+set antennas [check_antennas]
+puts "report: $antennas antenna violations on the global routes"
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# Route in detail
+detailed_route -output_drc route_drc.rpt -verbose 1
+set violations [finish_route]
+puts "report: $violations detailed route violations"
+puts "report: [check_wiring] wiring faults"
+
+# Save the route before extraction, which drops the router's patches
+save_stage
+
+# Time the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints 1
+report_corners routed
+report_tree
