@@ -175,3 +175,18 @@ demap-route: $(demap_DIR)/9_route.odb
 demap-finish: $(demap_DIR)/final.def $(demap_DIR)/final.gds
 
 .PHONY: demap-stitch demap-cts demap-route demap-finish
+
+# Flat timing of both routed levels, four partition copies in the top
+# The layouts are no prerequisites, so that make never rebuilds a level from here.
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_SDC ?= $(DEMAP_SDC)
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= ss ff
+flat-timing:
+	@FLAT_DIR=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CPUS=$(CPUS) THREADS=$(THREADS) LAYPNR=$(LAYPNR) OPENROAD=$(OPENROAD) \
+	  PARTITION_NETLIST=$(antenna_DIR)/final.v PARTITION_DEF=$(antenna_DIR)/final.def \
+	  PARTITION_LEF=$(PARTITION_VIEWS)/antenna.lef TOP_NETLIST=$(demap_DIR)/final.v TOP_DEF=$(demap_DIR)/final.def \
+	  tools/flat_timing.sh
+
+.PHONY: flat-timing
