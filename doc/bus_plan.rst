@@ -1,0 +1,170 @@
+Bus plan
+========
+
+The top level and the four copies of the antenna partition meet at nine
+buses. The samples come from the top's south pins, and every other bus runs
+between the central column and the pin edge of each copy that faces it. All
+buses are clocked by clk_core, and their distances in cycles are fixed by
+the pipeline schedule of the specification, so no bus carries a valid bit
+beyond the control word.
+
+Widths
+------
+
+Widths are per copy. The top drives ``ctl``, ``cfg``, ``dec``, ``rst_n``
+and ``scan_en`` to all four copies from one source, and takes ``mf``,
+``loop_cycles`` and ``scan_out`` from each copy on its own wires.
+
+===============  =========  =====  ==========================================
+Bus              Direction  Width  Source of the width
+===============  =========  =====  ==========================================
+``smp_i/smp_q``  in         64     two lanes of 16-bit I and Q samples
+``ctl``          in         24     ``CTL_W``, one ``ctl_t`` a transfer
+``cfg``          in         84     ``CFG_W = 2 * BANK_W + CARRIERS * L_W``
+``dec``          in         40     ``DEC_W = LANES * 2 * X_W``
+``rst_n``        in         1      registered core reset
+``mf``           out        160    ``MF_W = LANES * 4 * MF_FIELD_W``
+``loop_cycles``  out        6      loop count of the partition
+``scan_in``      in         8      ``SCAN_ANT`` chains
+``scan_out``     out        8      ``SCAN_ANT`` chains
+===============  =========  =====  ==========================================
+
+``clk_core`` and ``scan_en`` also cross, but they are not timed as buses.
+The clock reaches each copy through its own delay buffer from the top's
+tree, and ``scan_en`` is held constant in each mode.
+
+Stations
+--------
+
+Every bus except the samples, the reset and the scan hops has a port
+register at both ends, so its path holds only a clock-to-output delay,
+buffers and wire. The budgets of these paths are derived in the physical
+design guide, section Port budgets.
+
+===============  ===========================  =================================
+Bus              Top register                 Partition register
+===============  ===========================  =================================
+``smp``          none (pins)                  ``u_ingress.sample_pipe``
+``ctl``          ``ctl_q``                    ``u_ingress.control``
+``cfg``          ``cfg_q``                    ``u_ingress.configuration``
+``dec``          ``dec_q``                    ``decision``
+``rst_n``        ``ant_rst_n``                none, a synchronous reset
+``mf``           ``mf_q``                     ``mf_i``, ``mf_q``, ``power`` and
+                                              ``error_power`` of each lane
+``loop_cycles``  ``loop_q``                   ``u_loop_counter.loop_cycles``
+``scan_in``      last flop of the top chain   first flop of the partition chain
+``scan_out``     first flop of the top chain  last flop of the partition chain
+===============  ===========================  =================================
+
+The samples have no station in the top. The specification's pipeline
+schedule registers them at edge 1 in the partition, whose ingress registers
+stand next to its south pins. A scan hop is an ordinary chain
+link between two scan flops, one on each level.
+
+Layers and path
+---------------
+
+The top routes signals on M2 to M7. The partition's LEF blocks M1 to M6
+over its whole outline, so a top wire could cross a partition only on M7.
+The shares below are of the routed wire on the nets from the station, or
+from the pin, to the partition pin, through the buffers, read from the
+top's ``final.def``.
+
+===============  ===========================================  ==============================  =======  =======
+Bus              Path                                         Layers (share of wire)          Buffers  Longest
+===============  ===========================================  ==============================  =======  =======
+``smp``, south   from the pins straight up into the copy      M4 45%, M3 19%, M2 16%, M6 12%  up to 3  72 um
+``smp``, north   east in the strip, north in the column, and  M7 32%, M5 31%, M3 15%, M6 10%  up to 4  299 um
+                 back in the channel between the rows
+``ctl``          column to the east edge of the west copies   M5 28%, M6 28%, M7 25%, M4 12%  up to 5  302 um
+                 and the west edge of the east copies
+``cfg``          as ``ctl``                                   M5 25%, M6 25%, M7 22%, M4 15%  up to 6  347 um
+``dec``          as ``ctl``                                   M5 30%, M6 29%, M7 29%          up to 5  301 um
+``rst_n``        as ``ctl``                                   M7 29%, M6 22%, M5 19%          up to 5  333 um
+``mf``           copy's pin edge to ``mf_q`` in the column    M5 42%, M3 31%, M7 15%          up to 6  235 um
+``loop_cycles``  copy's pin edge to ``loop_q`` in the column  M7 27%, M5 23%, M4 20%, M3 17%  up to 5  230 um
+``scan_in``      top chain end to the copy's pin edge         M5 37%, M3 21%, M7 17%, M4 11%  up to 5  368 um
+``scan_out``     copy's pin edge to the top chain             M5 38%, M3 23%, M7 19%, M4 10%  up to 6  451 um
+===============  ===========================================  ==============================  =======  =======
+
+"Longest" is the wire on the nets of the longest bit. For the buses that go
+to all four copies it includes the branches of the shared nets.
+
+The floorplan keeps M7 free over the south copies for the samples of chains
+1 and 3, but the routed top uses none of it, and no top wire crosses a
+partition on any layer. Every north sample passes up to four buffers, and a
+buffer can stand only in the column, the strip or the channel. The
+north samples therefore run east in the south strip to the column, north on
+M7 along the column's edge (about x = 179 um for ``u_ant1`` and 276 um for
+``u_ant3``), and back on M6 in the channel between the rows to the copy's
+south pins. This route is about 255 um long on average, against about
+190 um straight north, and it still leaves 124.5 ps of setup (see Slack).
+
+Feedthrough pins
+----------------
+
+There are none. Every bus runs between the top and one copy, and no signal
+enters one copy and leaves it for another or for the top's pins. A route
+that had to cross a partition would pass above it on M7, which the
+partition does not use, so it would need no pin either. The partition's LEF
+therefore holds exactly the ports of its RTL (397 signal pins, with VDD and
+VSS), and the four copies share one abstract.
+
+Slack
+-----
+
+These slacks come from run ``flat-timing-01``: the routed netlists of both
+levels, with each level's own extracted parasitics, the partition's once
+for every copy, and the top's constraints in functional and shift mode,
+each corner in a session of its own. A bus's slack is the worst over all
+paths through its partition pins in all four copies.
+
+===============  ==========  ================  =========  ================
+Bus              Setup (ps)  Where             Hold (ps)  Where
+===============  ==========  ================  =========  ================
+``smp``          124.5       SS, func          3.0        FF, both modes
+``ctl``          258.4       SS, func          75.0       FF, both modes
+``cfg``          241.0       SS, func          51.4       FF, both modes
+``dec``          300.1       SS, func          70.7       FF, both modes
+``rst_n``        228.1       SS, func          71.2       FF, both modes
+``mf``           393.2       SS, func          34.6       SS, both modes
+``loop_cycles``  469.2       SS, func          44.3       FF, both modes
+``scan_in``      193.8       SS, func          44.2       FF, both modes
+``scan_out``     228.1       SS, func          56.6       FF, both modes
+all paths        21.0        SS, func          3.0        FF, both modes
+===============  ==========  ================  =========  ================
+
+The worst setup of the whole design (21.0 ps) lies inside a partition, in
+the matched filter's power sum. The tightest bus is the samples' hold at the
+fast corner, from ``smp_q0[4]`` into ``u_ant0``, the shortest route. Their
+minimum input delay is 0, so that path holds only the pin buffer, the hold
+buffers and the wire. The top's own sign-off, which reads the partition's
+Liberty view, gives the same path 3.5 ps.
+
+Running the check
+-----------------
+
+``make flat-timing`` extracts each level's ``final.def`` whenever the DEF
+is newer than its SPEF, then times every mode and corner, and writes the
+table of all buses to ``build/flat/flat_timing.txt``. It ends with a count
+such as ``40 passed, 0 failed``, and it fails when a row has negative
+slack, a session stops or an input is missing. Pin it as you would the
+layout steps, for example ``make flat-timing CPUS=12-14 THREADS=3``. Each
+session takes about 15 s, and extraction takes about a minute for both
+levels. OpenSTA's ``sta`` also runs the script. It took about 4 minutes for
+functional mode at FF and gave the same slacks within 0.2 ps.
+
+==================  ====================  ======================================
+Variable            Default               Use
+==================  ====================  ======================================
+``FLAT_SDC``        ``demap.sdc``         constraints of the top
+``FLAT_MODES``      ``func shift``        values of ``SIGNOFF_MODE``
+``FLAT_CORNERS``    ``ss ff``             library corners, one session each
+``FLAT_DIR``        ``build/flat``        parasitics, reports and the table
+==================  ====================  ======================================
+
+Note that the port budgets count from the mean clock arrival at the top's
+own registers, as in the top's sign-off. While the constraints are read, the
+clock input inside each copy is cut, so that the partitions' registers stay
+out of that mean. Without the cut the mean lies 17 ps later at the fast
+corner, and the samples' hold reads 17 ps better than it is.
