@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 LEVELS = antenna demap
 
-.PHONY: help cases model-check bench function place early floorplan-check check clean-signoff
+.PHONY: help cases model-check bench function place early floorplan-check check signoff
 
 help:
 	@echo "make check             everything that CI runs"
@@ -18,6 +18,7 @@ help:
 	@echo "make function          sign-off lock, design, bench, coverage and mutants at both levels"
 	@echo "make LEVEL-place       one level through placement (LEVEL is antenna or demap)"
 	@echo "make early             sign-off's early checks on each placed level"
+	@echo "make signoff           both levels to GDS, the sign-off command and the own checks"
 
 # Reference model
 cases:
@@ -49,8 +50,22 @@ early: place
 floorplan-check: place
 	$(PYTHON) flow/check_floorplan.py antenna $(BUILD)/antenna/6_place.def
 	$(PYTHON) flow/check_floorplan.py demap $(BUILD)/demap/6_place.def
-	$(PYTHON) tests/check_placed.py $(BUILD) signoff/pending
+	$(PYTHON) tests/check_flow.py $(BUILD) signoff/pending place
 
 # Everything that CI runs
 check:
 	tests/ci.sh
+
+# Both levels from synthesis to GDS, the sign-off command at each, then the project's own checks
+signoff:
+	$(MAKE) antenna-finish antenna-abstract
+	$(SIGNOFF) run signoff/antenna.toml -j 8 --out $(BUILD)/signoff/antenna
+	$(MAKE) demap-finish
+	$(SIGNOFF) run signoff/demap.toml -j 8 --out $(BUILD)/signoff/demap
+	$(PYTHON) tests/scan_shift.py antenna
+	$(PYTHON) tests/scan_shift.py demap
+	$(PYTHON) tests/reset_4state.py
+	$(PYTHON) tests/reset_4state.py --netlist $(BUILD)/antenna/final.v
+	tests/equivalence.sh antenna synth final
+	$(MAKE) flat-timing
+	$(PYTHON) tests/check_flow.py $(BUILD) signoff/pending

@@ -44,19 +44,31 @@ verdicts function-antenna
 step function-demap signoff run signoff/demap.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/demap-function
 verdicts function-demap
 
+# Partition from synthesis to GDS and its routed views
 if step place-antenna make antenna-place; then
   step early-antenna signoff run signoff/antenna.toml --early build/antenna/6_place.def --out build/signoff/antenna-early
   verdicts early-antenna
-  step equivalence-antenna tests/equivalence.sh antenna synth
+  step floorplan-antenna python3 flow/check_floorplan.py antenna build/antenna/6_place.def
 fi
+if step finish-antenna make antenna-finish antenna-abstract; then
+  step equivalence-antenna tests/equivalence.sh antenna synth final
+  step scan-shift-antenna python3 tests/scan_shift.py antenna
+fi
+
+# Top level from synthesis to GDS
 if step place-demap make demap-place; then
   step early-demap signoff run signoff/demap.toml --early build/demap/6_place.def --out build/signoff/demap-early
   verdicts early-demap
-  step floorplan-antenna python3 flow/check_floorplan.py antenna build/antenna/6_place.def
   step floorplan-demap python3 flow/check_floorplan.py demap build/demap/6_place.def
 fi
-step placed-slack python3 tests/check_placed.py build signoff/pending
-cat "$log_dir/placed-slack.log" | sed 's/^/  /'
+if step finish-demap make demap-finish; then
+  step scan-shift-demap python3 tests/scan_shift.py demap
+  step flat-timing make flat-timing
+fi
+
+# Slack and router violations against the open list
+step flow-slack python3 tests/check_flow.py build signoff/pending
+sed 's/^/  /' "$log_dir/flow-slack.log"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failed_steps[*]}"
