@@ -48,8 +48,8 @@ early: place
 
 # Floorplan, pin and scan targets of the placed levels, and placed slack against the open list
 floorplan-check: place
-	$(PYTHON) flow/check_floorplan.py antenna $(BUILD)/antenna/6_place.def
-	$(PYTHON) flow/check_floorplan.py demap $(BUILD)/demap/6_place.def
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/antenna/6_place.def
+	$(PYTHON) flow/check_floorplan.py --lef $(BUILD)/antenna/abstract/antenna.lef $(BUILD)/demap/6_place.def
 	$(PYTHON) tests/check_flow.py $(BUILD) signoff/pending place
 
 # Everything that CI runs

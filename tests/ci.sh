@@ -48,7 +48,7 @@ verdicts function-demap
 if step place-antenna make antenna-place; then
   step early-antenna signoff run signoff/antenna.toml --early build/antenna/6_place.def --out build/signoff/antenna-early
   verdicts early-antenna
-  step floorplan-antenna python3 flow/check_floorplan.py antenna build/antenna/6_place.def
+  step floorplan-antenna python3 flow/check_floorplan.py build/antenna/6_place.def
 fi
 if step finish-antenna make antenna-finish antenna-abstract; then
   step equivalence-antenna tests/equivalence.sh antenna synth final
@@ -59,7 +59,7 @@ fi
 if step place-demap make demap-place; then
   step early-demap signoff run signoff/demap.toml --early build/demap/6_place.def --out build/signoff/demap-early
   verdicts early-demap
-  step floorplan-demap python3 flow/check_floorplan.py demap build/demap/6_place.def
+  step floorplan-demap python3 flow/check_floorplan.py --lef build/antenna/abstract/antenna.lef build/demap/6_place.def
 fi
 if step finish-demap make demap-finish; then
   step scan-shift-demap python3 tests/scan_shift.py demap
