@@ -434,27 +434,38 @@ Layer  Width (um)  Pitch (um)             Cover
 M1/M2  0.018       rows                   column, channels and strip
 M5     0.12        5.4                    column, channels and strip
 M6     0.288       5.4                    column, channels and strip
-M7     0.544       10.8 (pair)            everywhere outside the bus bands
-M8     1.6         40 (each net)          whole die, horizontal
+M7     0.544       10.8 (pair)            everywhere outside the two bus bands
+M8     1.6         20 (each net)          whole die, horizontal
 M9     1.6         40 (each net)          whole die, vertical
 =====  ==========  =====================  ========================================
 
 The M7 straps land on the partitions' M6 supply pins. No M7 strap stands over
-the sample pins of chain 1 (138.4 to 170.6 um) or over those of chain 3, the
-tag and the LLR bus (281.7 to 390.2 um), so the buses that run north over the
-south partitions keep their tracks. The vias between M6 and M7 and between M7
-and M8 have a cut pitch of 0.078 um, and those between M8 and M9 one of
-0.114 um, because the default arrays break the cut spacing rules. The SRAMs'
-M4 rails are joined by M5 straps over each SRAM, as in the partition.
+the sample pins of chain 1 (138.4 to 170.6 um) or of chain 3 (281.7 to
+313.9 um), so the north samples keep their tracks over the south partitions.
+On each side of a band a close pair of both nets (0.3 um apart) stands over
+the partition beside it, so that every partition is fed on both rails from
+both sides of the band. Over the partitions the other pairs are close pairs
+too, and one of them stands on the middle of the supply pins (x = 87.48 um
+in the west copies and 364.85 um in the east copies), because the drop
+analysis feeds a partition's current into its pins there. In the column the
+two nets of a pair are 5.4 um apart.
 
-The supply enters at bumps on the M9 straps. VDD bumps stand on the VDD
-straps (x = 31.08 + 40k um) every 40 um from y = 20 um, and VSS bumps on the
-VSS straps (x = 11.08 + 40k um) every 40 um from y = 40 um, so every bump has
-a neighbour of its rail within 40 um. The grid stage writes the 207 bumps to
-``build/demap/bumps.txt`` and, as ``sources.VDD`` and ``sources.VSS`` for
-sign-off's ``[power]`` table, to ``build/demap/power_sources.toml``. The
-stage's grid check joins every shape without terminals, since the bumps are
-not terminals of the database.
+The vias between M6 and M7 and between M7 and M8 have a cut pitch of
+0.078 um, and those between M8 and M9 one of 0.114 um, because the default
+arrays break the cut spacing rules. The SRAMs' M4 rails are joined by M5
+straps over each SRAM, as in the partition.
+
+The supply enters at bumps where an M9 strap crosses an M8 strap of its own
+net, on every other such M8 strap, so the bumps of a rail stand 40 um apart
+both ways and feed both layers at once. VDD bumps stand on the VDD straps
+(x = 31.08 + 40k um) from y = 16.08 um, and VSS bumps on the VSS straps
+(x = 11.08 + 40k um) from y = 6.08 um. The grid stage takes the bumps from
+the straps it has laid, so a bump never lies off its strap, and writes the
+219 bumps to ``build/demap/bumps.txt`` and, as ``sources.VDD`` and
+``sources.VSS`` for sign-off's ``[power]`` table, to
+``build/demap/power_sources.toml``. Copy them into ``signoff/demap.toml``
+whenever the grid changes. The stage's grid check joins every shape without
+terminals, since the bumps are not terminals of the database.
 
 Placement
 ~~~~~~~~~
@@ -485,6 +496,53 @@ global route                928 edges over the 25% reserve, all with free tracks
 These figures rest on the partition's views, which come from its placed and
 globally routed layout, and on the typical-only SRAM model, so they are
 estimates.
+
+Back end
+~~~~~~~~
+
+The top runs the same back-end stages as the partition (``demap-stitch``,
+``demap-cts``, ``demap-route``, ``demap-finish``) on the partition's views,
+with its own scripts ``flow/top_*.tcl``. ``demap-finish`` merges the
+partition's ``final.gds`` into the top's GDS. The demap targets never
+rebuild the partition, so build the partition first and never start a demap
+target while it is being rebuilt.
+
+=============  ==============================================================
+Stage          What it does
+=============  ==============================================================
+``7_stitch``   stitches the top's flops after the partitions, keeps the LLR
+               station's logic in its region, and writes ``scan_chains.txt``
+``8_cts``      builds the clk_core and clk_reg trees, hangs the SRAMs and
+               partitions on them, buffers the inputs and repairs timing
+``9_route``    global route, repair, detailed route and extracted timing
+``10_finish``  fill, a last route check, final timing and ``final.def``
+=============  ==============================================================
+
+The RTL chains the partitions in series. Chains 0 to 7 run from the
+``scan_in`` pin through ``u_ant0``, ``u_ant1``, ``u_ant3`` and ``u_ant2``,
+and the top's 12,567 clk_core flops follow ``u_ant2``'s ``scan_out`` before
+the ``scan_out`` pin. Each top segment starts on the flop nearest to
+``u_ant2``'s scan pin and ends on the flop nearest to its ``scan_out`` port,
+and the flops between are taken in a serpentine over bands of 20 rows and
+cut into eight equal parts. The 358 clk_reg flops form chain 8. No chain
+ends on a synchronizer's first stage. ``tests/scan_shift.py demap`` shifts a
+pattern through all nine chains of the routed netlist.
+
+The trees are estimated on M5, with a skew limit of 30 ps and a slew aim of
+60 ps. The four SRAM clock pins are taken off the clock before the tree is
+built and each gets a buffer of its own beside a leaf buffer of the register
+tree afterwards. The builder balances a partition's clock pin against the
+latest tree delay of its view, while its port budgets count from the mean of
+its registers, so a buffer ahead of a partition's pin can make up the
+difference. The stage reports where each partition's registers sit against
+the top's mean at the slow corner.
+
+Every input except the clocks and ``scan_en`` gets a buffer of its own, the
+resets into their synchronizers too. These buffers are kept from repair,
+which would otherwise take out those that drive a single gate. Cells that feed only the LLR station
+join its region before every legalization, but a buffer joins it only when
+all its nets stay inside the station, so repair buffers on the long wires
+from the LLR buffer stay beside their drivers.
 
 Floorplan check
 ~~~~~~~~~~~~~~~

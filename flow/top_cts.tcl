@@ -163,6 +163,10 @@ foreach port [$block getBTerms] {
 }
 puts "report: [expr {[info exists buffered] ? $buffered : 0}] inputs buffered"
 
+# Keep the port buffers through repair
+# Setup repair took 15 of them out again, the resets among them.
+set_dont_touch [get_cells port_buffer*]
+
 # Repair timing with the port budgets on the built trees
 read_constraints 1
 estimate_parasitics -placement

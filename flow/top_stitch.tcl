@@ -3,7 +3,6 @@
 source $::env(FLOW_DIR)/top_backend.tcl
 
 set core_chains 8
-set partitions {u_ant0 u_ant1 u_ant2 u_ant3}
 
 # Sort the scan flops by clock
 # Chains 0 to 7 shift on clk_core and chain 8 on clk_reg, so every chain stays in one domain.
@@ -64,10 +63,20 @@ proc serpentine {flops} {
   return $order
 }
 
-# Pick the top flops nearest to the scan ports as the ends of the clk_core chains
-# The scan ports have half a period each way in functional mode, and the partitions' scan pins
-# keep the other half for themselves, so a partition never takes a chain straight from a port
-# or drives one.
+# Take the partitions' chains in the order of the RTL
+# Chains 0 to 7 enter u_ant0 from the scan_in pins and run through u_ant1, u_ant3 and u_ant2, as
+# the netlist already wires them. The top's own clk_core flops follow u_ant2's scan_out.
+set partition_order {u_ant0 u_ant1 u_ant3 u_ant2}
+proc partition_element {name chain} {
+  set inst [$::block findInst $name]
+  lassign [[$inst findITerm "scan_in\[$chain\]"] getAvgXY] found in_x in_y
+  lassign [[$inst findITerm "scan_out\[$chain\]"] getAvgXY] found out_x out_y
+  return [dict create kind partition inst $inst in [list $in_x $in_y] out [list $out_x $out_y]]
+}
+
+# Pick the ends of the top's clk_core chains
+# Each top segment starts on the flop nearest to u_ant2's scan_out pin and ends on the flop
+# nearest to its scan_out port, because the port keeps only half a period in functional mode.
 set synchronizer_first {(^|\.)meta(\$|\M)}
 proc nearest_flop {flops place {skip {}}} {
   set best {}
@@ -84,7 +93,7 @@ proc nearest_flop {flops place {skip {}}} {
 }
 set ends {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [nearest_flop $core_flops [port_place "scan_in\[$chain\]"]]
+  set first [nearest_flop $core_flops [dict get [partition_element u_ant2 $chain] out]]
   set core_flops [lsearch -all -inline -not -exact $core_flops $first]
   set last [nearest_flop $core_flops [port_place "scan_out\[$chain\]"] $synchronizer_first]
   set core_flops [lsearch -all -inline -not -exact $core_flops $last]
@@ -102,33 +111,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chains [list [flop_element $first_flop] {*}[lrange $order $first $last] [flop_element $last_flop]]
 }
 lappend chains [serpentine $reg_flops]
-
-# Splice each partition's chain into the top chain of the same number
-# Each partition goes where it lengthens the chain least, between two top flops.
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set members [lindex $chains $chain]
-  foreach name $partitions {
-    set inst [$block findInst $name]
-    lassign [[$inst findITerm "scan_in\[$chain\]"] getAvgXY] found in_x in_y
-    lassign [[$inst findITerm "scan_out\[$chain\]"] getAvgXY] found out_x out_y
-    set partition [dict create kind partition inst $inst in [list $in_x $in_y] out [list $out_x $out_y]]
-    set best 0
-    set best_cost inf
-    for {set position 1} {$position < [llength $members]} {incr position} {
-      set before [lindex $members $position-1]
-      set after [lindex $members $position]
-      if {[dict get $before kind] ne "flop" || [dict get $after kind] ne "flop"} continue
-      set cost [expr {[distance [dict get $before out] [list $in_x $in_y]] \
-        + [distance [list $out_x $out_y] [dict get $after in]] - [distance [dict get $before out] [dict get $after in]]}]
-      if {$cost < $best_cost} {
-        set best $position
-        set best_cost $cost
-      }
-    }
-    set members [linsert $members $best $partition]
-  }
-  lset chains $chain $members
-}
 
 # Keep chain ends off the first stage of a synchronizer
 # The last element of such a chain trades places with the one before it.
@@ -165,19 +147,18 @@ proc output_net {element chain} {
   return $net
 }
 
-# Stitch each chain from scan_in to scan_out
-# scan_out is tied low in the RTL through a buffer, whose input now takes the chain's end. The
-# partitions' scan inputs are tied low as well, and take the chain instead.
+# Stitch the top's part of each chain
+# Chains 0 to 7 start at u_ant2's scan_out and chain 8 at its scan_in port. scan_out is tied low
+# in the RTL through a buffer, whose input now takes the chain's end.
 set freed_nets {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set previous [$block findNet "scan_in\[$chain\]"]
+  if {$chain < $core_chains} {
+    set previous [output_net [partition_element u_ant2 $chain] $chain]
+  } else {
+    set previous [$block findNet "scan_in\[$chain\]"]
+  }
   foreach element [lindex $chains $chain] {
-    set inst [dict get $element inst]
-    if {[dict get $element kind] eq "flop"} {
-      set scan_input [$inst findITerm SI]
-    } else {
-      set scan_input [$inst findITerm "scan_in\[$chain\]"]
-    }
+    set scan_input [[dict get $element inst] findITerm SI]
     set old_net [$scan_input getNet]
     $scan_input disconnect
     if {$old_net ne "NULL"} {
@@ -199,6 +180,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lappend freed_nets [$input getNet]
   $input disconnect
   $input connect $previous
+}
+
+# Put the partitions ahead of the top's flops in the chain order
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set partitions_first [lmap name $partition_order {partition_element $name $chain}]
+  lset chains $chain [concat $partitions_first [lindex $chains $chain]]
 }
 
 # Remove the tie cells left without loads

@@ -14,3 +14,19 @@ antenna,setup_slack_ns,0.021214
 antenna,synth_cells,31568
 antenna,timed_endpoints,31254
 antenna,wire_length_um,376591
+demap,bench_latency_cycles,28
+demap,bench_loop_cycles,21
+demap,bench_res_per_cycle,2
+demap,cell_area_um2,11165.8
+demap,core_area_um2,168696
+demap,die_area_um2,170482
+demap,excepted_endpoints,1200
+demap,exceptions,9
+demap,hold_slack_ns,0.00546
+demap,max_delays_ns,15.952
+demap,period_ns,0.952
+demap,power_mw,525.365
+demap,setup_slack_ns,0.033898
+demap,synth_cells,63699
+demap,timed_endpoints,54596
+demap,wire_length_um,666257
