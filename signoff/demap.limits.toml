@@ -86,3 +86,8 @@ max = 40
 [[goal]]
 figure = "bench_loop_cycles"
 max = 32
+
+# Outline fixed at RTL freeze: 452.3 um (south) by 376.9 um, 1.2:1, from partitions at 62% utilization and 10.8 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 170500
