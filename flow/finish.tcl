@@ -2,30 +2,12 @@
 
 source $::env(FLOW_DIR)/backend.tcl
 
-# Fill every gap in the rows
-# Decap cells are left out, because cells added after routing can break spacing to its wires.
-# Each threshold has its own fillers, which match the implant of the cells beside them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
-
-# Check the route once more
-set violations [detailed_route -check_only -verbose 0]
-puts "report: [check_wiring] wiring faults"
+fill_rows
+check_route
 
 # Time the extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-read_constraints 1
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > final_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > final_hold.txt
-foreach corner {ss ff} {
-  report_clock_skew -scenes $corner -digits 1
-  report_clock_latency -scenes $corner -digits 1
-}
-report_corners final
-report_design_area
+time_extracted_wires
+report_final 0
 
 # Write the final views
-save_stage
-write_def final.def
-write_verilog final.v
+save_final

@@ -41,7 +41,10 @@ CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
 SETUP_MARGIN = 0
 HOLD_MARGIN = 10
-export CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+# The top keeps twice the margin, since flat timing read the samples' hold into a partition
+# 7 ps below what the top reads on the partition's fast view.
+TOP_HOLD_MARGIN = 20
+export CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN TOP_HOLD_MARGIN
 
 # Abstract
 # The slow corner comes first, and its session also writes the LEF.

@@ -12,46 +12,21 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M6 0.10
 global_route -congestion_report_file route_congestion.rpt -verbose
 
-# Repair timing on the global routes
-estimate_parasitics -global_routing
-read_constraints 1
-estimate_parasitics -global_routing
-report_corners groute
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Repair timing on the global routes and route again
+repair_global_routes $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -congestion_report_file route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners repaired
 
-# Repair antennas
-# ASAP7's technology LEF has no antenna rules, so the check is expected to find none.
-set antennas [check_antennas]
-puts "report: $antennas antenna violations on the global routes"
-if {$antennas > 0} {
-  repair_antennas -jumper_only
-}
-
-# Route in detail
-# finish_route leaves out the markers between abutting macros, so those are counted from the
-# router's report as well.
-detailed_route -output_drc route_drc.rpt -verbose 1
-set violations [finish_route]
-set input [open route_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $input]]
-close $input
-puts "report: $violations detailed route violations, $markers markers in route_drc.rpt"
-puts "report: [check_wiring] wiring faults"
+# Repair antennas and route in detail
+repair_route_antennas
+route_in_detail 1
 
 # Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-read_constraints 1
+time_extracted_wires
 report_corners routed
-foreach corner {ss ff} {
-  report_clock_skew -scenes $corner -digits 1
-  report_clock_latency -scenes $corner -digits 1
-}
+report_tree 0
 
 save_stage

@@ -3,7 +3,6 @@
 source $::env(FLOW_DIR)/backend.tcl
 
 set chain_count 8
-set dbu [$block getDbUnitsPerMicron]
 
 # Collect the scan flops with their places
 set flops {}
@@ -15,19 +14,8 @@ foreach inst [$block getInsts] {
 }
 puts "report: [llength $flops] scan flops"
 
-# Order them in a serpentine over bands of 20 rows
-# Each band is walked east and west in turn, so that every hop stays short.
-set band_height [expr {round(5.4 * $dbu)}]
-set order {}
-foreach flop [lsort -integer -index 2 $flops] {
-  dict lappend bands [expr {[lindex $flop 2] / $band_height}] $flop
-}
-set west_to_east 1
-foreach band [lsort -integer [dict keys $bands]] {
-  set direction [expr {$west_to_east ? "-increasing" : "-decreasing"}]
-  lappend order {*}[lsort -integer $direction -index 1 [dict get $bands $band]]
-  set west_to_east [expr {!$west_to_east}]
-}
+# Order them in a serpentine over bands of 20 rows, south to north
+set order [serpentine_order [lsort -integer -index 2 $flops]]
 
 # Cut the order into chains of equal length
 set total [llength $order]
@@ -35,39 +23,16 @@ set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  lappend chains [lmap flop [lrange $order $first $last] {lindex $flop 0}]
+  lappend chains [lrange $order $first $last]
 }
 
 # Keep chain ends off the first stage of a synchronizer
-# The last flop of such a chain trades places with the one before it.
-set synchronizer_first {(^|\.)meta(\$|\M)}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lindex $chains $chain]
-  set end [expr {[llength $members] - 1}]
-  while {$end > 0 && [regexp $synchronizer_first [[lindex $members $end] getName]]} {
-    set members [lreplace $members $end-1 $end [lindex $members $end] [lindex $members $end-1]]
-    incr end -1
-  }
-  if {[regexp $synchronizer_first [[lindex $members end] getName]]} {
-    error "chain $chain can only end on a synchronizer's first stage"
-  }
-  lset chains $chain $members
-}
+set chains [keep_ends_off_synchronizers $chains inst_name]
 
 # Find the buffers that drive scan_out from the tie cell
 set tie_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set out_net [$block findNet "scan_out\[$chain\]"]
-  set driver {}
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "scan_out\[$chain\] has no buffer as its driver"
-  }
-  set input [$driver findITerm A]
+  set input [[scan_out_buffer $chain] findITerm A]
   set tie_net [$input getNet]
   if {[lsearch $tie_nets $tie_net] < 0} {
     lappend tie_nets $tie_net
@@ -131,26 +96,6 @@ repair_design
 detailed_placement
 check_placement
 
-# Count the scan enable tree
-set tree_cells 0
-set enable_pins 0
-set nets [list [$block findNet scan_en]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      incr tree_cells
-      lappend nets [[$inst findITerm Y] getNet]
-    } else {
-      incr enable_pins
-    }
-  }
-}
-puts "report: scan_en reaches $enable_pins pins through $tree_cells buffers and inverters"
-
-estimate_parasitics -placement
-report_corners stitched
+# Count the scan enable tree and report the timing
+report_stitched
 save_stage

@@ -173,7 +173,11 @@ estimate_parasitics -placement
 report_corners budgets
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_corners cts_setup_repaired
+
+# Repair hold, and report the slow-corner setup that it costs
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+report_corners cts_hold_repaired
 join_station_group
 detailed_placement
 check_placement

@@ -28,13 +28,8 @@ proc report_overflow {name} {
 report_overflow first
 
 # Repair timing on the global routes
-estimate_parasitics -global_routing
-read_constraints 1
-estimate_parasitics -global_routing
-report_corners groute
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The top repairs hold with its own margin, and reports the slow-corner setup that it costs.
+repair_global_routes $::env(TOP_HOLD_MARGIN) 1
 join_station_group
 detailed_placement
 check_placement
@@ -52,25 +47,14 @@ report_overflow repaired
 estimate_parasitics -global_routing
 report_corners repaired
 
-# Repair antennas
-# ASAP7's technology LEF has no antenna rules, so the check is expected to find none.
-set antennas [check_antennas]
-puts "report: $antennas antenna violations on the global routes"
-if {$antennas > 0} {
-  repair_antennas -jumper_only
-}
-
-# Route in detail
-detailed_route -output_drc route_drc.rpt -verbose 1
-set violations [finish_route]
-puts "report: $violations detailed route violations"
-puts "report: [check_wiring] wiring faults"
+# Repair antennas and route in detail
+repair_route_antennas
+route_in_detail
 
 # Save the route before extraction, which drops the router's patches
 save_stage
 
 # Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-read_constraints 1
+time_extracted_wires
 report_corners routed
 report_tree

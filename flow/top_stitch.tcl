@@ -42,25 +42,12 @@ proc port_place {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flops in a serpentine over bands of 20 rows
-# Each band is walked east and west in turn, so that every hop stays short.
+# Order flops in a serpentine over bands of 20 rows, by their scan inputs
 proc serpentine {flops} {
-  set band_height [expr {round(5.4 * $::dbu)}]
-  set bands {}
-  foreach inst $flops {
+  return [serpentine_order [lmap inst $flops {
     set element [flop_element $inst]
-    dict lappend bands [expr {[lindex [dict get $element in] 1] / $band_height}] $element
-  }
-  set order {}
-  set west_to_east 1
-  foreach band [lsort -integer [dict keys $bands]] {
-    set direction [expr {$west_to_east ? "-increasing" : "-decreasing"}]
-    set members [lsort $direction -command {apply {{a b} {
-      expr {[lindex [dict get $a in] 0] - [lindex [dict get $b in] 0]}}}} [dict get $bands $band]]
-    lappend order {*}$members
-    set west_to_east [expr {!$west_to_east}]
-  }
-  return $order
+    list $element {*}[dict get $element in]
+  }]]
 }
 
 # Take the partitions' chains in the order of the RTL
@@ -77,7 +64,6 @@ proc partition_element {name chain} {
 # Pick the ends of the top's clk_core chains
 # Each top segment starts on the flop nearest to u_ant2's scan_out pin and ends on the flop
 # nearest to its scan_out port, because the port keeps only half a period in functional mode.
-set synchronizer_first {(^|\.)meta(\$|\M)}
 proc nearest_flop {flops place {skip {}}} {
   set best {}
   set best_distance inf
@@ -113,22 +99,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [serpentine $reg_flops]
 
 # Keep chain ends off the first stage of a synchronizer
-# The last element of such a chain trades places with the one before it.
 proc element_name {element} {
   return [[dict get $element inst] getName]
 }
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set members [lindex $chains $chain]
-  set end [expr {[llength $members] - 1}]
-  while {$end > 0 && [regexp $synchronizer_first [element_name [lindex $members $end]]]} {
-    set members [lreplace $members $end-1 $end [lindex $members $end] [lindex $members $end-1]]
-    incr end -1
-  }
-  if {[regexp $synchronizer_first [element_name [lindex $members end]]]} {
-    error "chain $chain can only end on a synchronizer's first stage"
-  }
-  lset chains $chain $members
-}
+set chains [keep_ends_off_synchronizers $chains element_name]
 
 # Find the output net of an element, making one where the pin has none
 set new_nets 0
@@ -167,16 +141,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     $scan_input connect $previous
     set previous [output_net $element $chain]
   }
-  set driver {}
-  foreach iterm [[$block findNet "scan_out\[$chain\]"] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "scan_out\[$chain\] has no buffer as its driver"
-  }
-  set input [$driver findITerm A]
+  set input [[scan_out_buffer $chain] findITerm A]
   lappend freed_nets [$input getNet]
   $input disconnect
   $input connect $previous
@@ -259,26 +224,6 @@ spread_station
 detailed_placement
 check_placement
 
-# Count the scan enable tree
-set tree_cells 0
-set enable_pins 0
-set nets [list [$block findNet scan_en]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      incr tree_cells
-      lappend nets [[$inst findITerm Y] getNet]
-    } else {
-      incr enable_pins
-    }
-  }
-}
-puts "report: scan_en reaches $enable_pins pins through $tree_cells buffers and inverters"
-
-estimate_parasitics -placement
-report_corners stitched
+# Count the scan enable tree and report the timing
+report_stitched
 save_stage

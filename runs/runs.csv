@@ -22,3 +22,4 @@ flat-timing-01,flat,final,21.0,,3.0,,,,,,demap with four antenna copies and both
 demap-signoff-01,demap,10_finish,16.2,0.0,3.8,0,0,11031,,71391,first routed top on the partition views of 23:21; station logic joined to its region and spread over its pins; reserve 20% M3-M5 and 10% M7; sign-off drc pending; fails electrical ir equiv rtl gatesim structure crossings
 demap-signoff-02,antenna,10_finish,21.2,0.0,10.1,24,0,5444,80.1,35595,rebuilt from synthesis after the assertion removal; netlist and layout unchanged from antenna-signoff-02; SIGNOFF PASS as antenna-full3
 demap-signoff-02,demap,10_finish,28.1,0.0,3.9,20,0,11166,,73166,partitions chained in series by the RTL and top flops after u_ant2; bumps on M8xM9 crossings; M8 every 20 um; M7 close pairs on partition pin middles; sign-off setup 33.9 ps SS hold 5.5 ps FF; drc 0; fails ir (VDD 5.93% VSS 3.98%) and port_buffers (15)
+flow-merge-01,both,all,,,,,,,,,shared procedures in flow/common.tcl for loading; scan swap and stitch; route and finish reports; every stage DEF and final.v of both levels byte-identical to the cf4525f baseline from synthesis; GDS differs only in record dates
