@@ -5,9 +5,9 @@ source $::env(FLOW_DIR)/backend.tcl
 fill_rows
 check_route
 
+# Write the final views before extraction, which drops the router's patches
+save_final
+
 # Time the extracted wires at both corners
 time_extracted_wires
 report_final 0
-
-# Write the final views
-save_final

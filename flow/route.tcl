@@ -24,9 +24,10 @@ report_corners repaired
 repair_route_antennas
 route_in_detail 1
 
+# Save the route before extraction, which drops the router's patches
+save_stage
+
 # Time the extracted wires
 time_extracted_wires
 report_corners routed
 report_tree 0
-
-save_stage
