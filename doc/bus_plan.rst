@@ -98,7 +98,8 @@ north samples therefore run east in the south strip to the column, north on
 M7 along the column's edge (about x = 179 um for ``u_ant1`` and 276 um for
 ``u_ant3``), and back on M6 in the channel between the rows to the copy's
 south pins. This route is about 255 um long on average, against about
-190 um straight north, and it still leaves 124.5 ps of setup (see Slack).
+190 um straight north, and it still meets setup with a wide margin (see
+Slack).
 
 Feedthrough pins
 ----------------
@@ -113,33 +114,44 @@ VSS), and the four copies share one abstract.
 Slack
 -----
 
-These slacks come from run ``flat-timing-01``: the routed netlists of both
-levels, with each level's own extracted parasitics, the partition's once
-for every copy, and the top's constraints in functional and shift mode,
-each corner in a session of its own. A bus's slack is the worst over all
+The slacks come from the routed netlists of both levels, with each level's
+own extracted parasitics, the partition's once for every copy, and the top's
+constraints in functional and shift mode, each corner in a session of its
+own.
+
+.. port-group-slack: begin buses
+
+These slacks come from run ``flat-timing-01`` (top ``final.def`` a747e7fbdca3,
+partition ``final.def`` 986f4493c898). A bus's slack is the worst over all
 paths through its partition pins in all four copies.
 
-===============  ==========  ================  =========  ================
-Bus              Setup (ps)  Where             Hold (ps)  Where
-===============  ==========  ================  =========  ================
-``smp``          124.5       SS, func          3.0        FF, both modes
-``ctl``          258.4       SS, func          75.0       FF, both modes
-``cfg``          241.0       SS, func          51.4       FF, both modes
-``dec``          300.1       SS, func          70.7       FF, both modes
-``rst_n``        228.1       SS, func          71.2       FF, both modes
-``mf``           393.2       SS, func          34.6       SS, both modes
-``loop_cycles``  469.2       SS, func          44.3       FF, both modes
-``scan_in``      193.8       SS, func          44.2       FF, both modes
-``scan_out``     228.1       SS, func          56.6       FF, both modes
-all paths        21.0        SS, func          3.0        FF, both modes
-===============  ==========  ================  =========  ================
+===============  ==========  ========  =========  ==============
+Bus              Setup (ps)  Where     Hold (ps)  Where
+===============  ==========  ========  =========  ==============
+``smp``          124.5       SS, func  3.0        FF, both modes
+``ctl``          258.4       SS, func  75.0       FF, both modes
+``cfg``          241.0       SS, func  51.4       FF, both modes
+``dec``          300.1       SS, func  70.7       FF, both modes
+``rst_n``        228.1       SS, func  71.2       FF, both modes
+``mf``           393.2       SS, func  34.6       SS, both modes
+``loop_cycles``  469.2       SS, func  44.3       FF, both modes
+``scan_in``      193.8       SS, func  44.2       FF, both modes
+``scan_out``     228.1       SS, func  56.6       FF, both modes
+all paths        21.0        SS, func  3.0        FF, both modes
+===============  ==========  ========  =========  ==============
 
-The worst setup of the whole design (21.0 ps) lies inside a partition, in
-the matched filter's power sum. The tightest bus is the samples' hold at the
-fast corner, from ``smp_q0[4]`` into ``u_ant0``, the shortest route. Their
-minimum input delay is 0, so that path holds only the pin buffer, the hold
-buffers and the wire. The top's own sign-off, which reads the partition's
-Liberty view, gives the same path 3.5 ps.
+The worst setup of the whole design, 21.0 ps at SS, runs from
+``u_ant0/gen_lane[1].u_matched_filter.square_q[0]`` to
+``u_ant0/gen_lane[1].u_matched_filter.power[18]``. The worst hold of the whole
+design, 3.0 ps at FF, runs from ``smp_q0[4]`` to
+``u_ant0/u_ingress.sample_pipe[36]``. That path belongs to the tightest bus,
+``smp``.
+
+.. port-group-slack: end buses
+
+The samples' hold at the fast corner is the tightest of the buses, because
+their minimum input delay is 0 and the path into a south copy holds only
+the pin buffer, the hold buffers and a short wire.
 
 Running the check
 -----------------
@@ -153,6 +165,19 @@ layout steps, for example ``make flat-timing CPUS=12-14 THREADS=3``. Each
 session takes about 15 s, and extraction takes about a minute for both
 levels. OpenSTA's ``sta`` also runs the script. It took about 4 minutes for
 functional mode at FF and gave the same slacks within 0.2 ps.
+
+The slack table above, and the partition's port group table in the
+physical design guide, are regenerated from those reports by
+``tests/port_group_slack.py``. Give it the name of the run that the tables
+should cite:
+
+.. code-block:: sh
+
+   python3 tests/port_group_slack.py --run flat-timing-02 --update doc/physical.rst doc/bus_plan.rst
+
+It rewrites only the text between the ``port-group-slack`` comments, writes
+both tables with the worst path of each bus to
+``build/checks/port_groups.txt``, and ends with ``PASS`` or ``FAIL``.
 
 ==================  ====================  ======================================
 Variable            Default               Use

@@ -291,17 +291,10 @@ Port budgets
 The top level's port budgets come from the specification. The partition's
 budgets are derived here from the clk_core period of 952 ps, the setup
 uncertainty of 30 ps and the position of its port registers. Every budget
-counts from the mean clock arrival at the registers.
-
-=======================================  =========  =========  ===============
-Ports                                    Direction  Delay      Inside
-=======================================  =========  =========  ===============
-``smp_i``, ``smp_q``                     in         700 ps     222 ps
-``rst_n``, ``ctl``, ``cfg``, ``dec``     in         570 ps     352 ps
-``mf``, ``loop_cycles``                  out        570 ps     352 ps
-``scan_in``, ``scan_out``                in, out    476 ps     446 ps
-every port in shift mode                 in, out    3 ns       6.97 ns
-=======================================  =========  =========  ===============
+counts from the mean clock arrival at the registers. The partition's
+sign-off holds its ports to them through ``[[timing.port]]`` in
+``signoff/antenna.toml``, and ``constraints/antenna.sdc`` sets the same
+delays for the layout.
 
 The samples reach the partition from the top's pins over top wiring alone.
 The specification gives the outside 380 ps at the top pin, and up to 320 ps
@@ -317,6 +310,62 @@ column to the partition edge, and the partition keeps the rest for the short
 wire from its east edge to the port register beside it.
 
 All minimum delays are 0, so every hold check at a port is kept.
+
+The table gives each port group of the partition's abstract with its budget
+and the slack that flat timing across both levels finds on its paths. "Inside"
+is what the budget leaves the partition after the setup uncertainty. The
+slacks are those of the whole path under the top's constraints, so a budget
+that the partition meets on its own can still be short at the top, and the
+flat slack shows how much the pair of levels has left.
+
+.. port-group-slack: begin partition
+
+These slacks come from run ``flat-timing-01`` (top ``final.def`` a747e7fbdca3,
+partition ``final.def`` 986f4493c898). Each slack is the worst over the four
+copies, with its corner.
+
+=========================  =======  =====  =======  =======  ======================================  ==========  =========
+Ports                      Dir      Mode   Budget   Inside   Derivation                              Setup (ps)  Hold (ps)
+=========================  =======  =====  =======  =======  ======================================  ==========  =========
+``smp_i``, ``smp_q``       in       func   700 ps   222 ps   380 ps before the top's pins (the       124.5 SS    3.0 FF
+                                                             specification's sample budget) and 320
+                                                             ps of buffered top wire to a north
+                                                             copy
+``ctl``                    in       func   570 ps   352 ps   60% of the period for the               258.4 SS    75.0 FF
+                                                             clock-to-output, buffers and wire from
+                                                             the top's port register in the column
+``cfg``                    in       func   570 ps   352 ps   as ``ctl``                              241.0 SS    51.4 FF
+``dec``                    in       func   570 ps   352 ps   as ``ctl``                              300.1 SS    70.7 FF
+``rst_n``                  in       func   570 ps   352 ps   as ``ctl``                              228.1 SS    71.2 FF
+``mf``                     out      func   570 ps   352 ps   60% of the period for the wire and      393.2 SS    34.6 SS
+                                                             buffers to the top's port register in
+                                                             the column
+``loop_cycles``            out      func   570 ps   352 ps   as ``mf``                               469.2 SS    44.3 FF
+``scan_in``, ``scan_out``  in, out  func   476 ps   446 ps   half the period, as at the top's own    193.8 SS    44.2 FF
+                                                             scan ports
+every port                 in, out  shift  3000 ps  6970 ps  3 ns each way of the 10 ns shift        6552.5 SS   3.0 FF
+                                                             period
+=========================  =======  =====  =======  =======  ======================================  ==========  =========
+
+.. port-group-slack: end partition
+
+``clk_core`` and ``scan_en`` have no budget. The clock is balanced by the top's
+tree, and ``scan_en`` is held constant in each mode.
+
+The table is written by ``tests/port_group_slack.py`` from the reports of
+``make flat-timing`` and the budgets in ``signoff/antenna.toml``. After a new
+flat timing run, you regenerate it and the bus plan's slack table with the
+name of that run:
+
+.. code-block:: sh
+
+   make flat-timing
+   python3 tests/port_group_slack.py --run flat-timing-02 --update doc/physical.rst doc/bus_plan.rst
+
+The script fails on a missing session, on negative slack and on a budget in
+the sign-off configuration that differs from the delay its derivation was
+written for. It notes when the reports are of an older top layout than
+``build/demap/final.def``.
 
 Top-level constraints
 ---------------------
@@ -393,6 +442,13 @@ position. The pin stage writes it afresh from ``flow/pins.py`` and stops if
 it differs from the committed file, because the neighbours' floorplans are
 frozen. If you change the outline on purpose, compare the two and copy
 ``build/demap/pins.txt`` over the committed file.
+
+The pin file that goes to the neighbours, ``doc/pins.txt``, is generated
+from the routed top instead, by ``python3 flow/pin_file.py
+build/demap/final.def --write``. That script holds the south pins to the
+fixed order written out in the script itself, not to the flow's own plan,
+and the west pins and every position to ``flow/top_pins.txt``. Run it
+without ``--write`` to check a layout against the committed pin file.
 
 The south pins keep the fixed order from the west corner on M5, at a pitch of
 0.48 um. A chain's pins cannot all lie under its own partition, because the

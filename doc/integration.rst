@@ -1,0 +1,329 @@
+Adrift-DEMAP integration guide
+==============================
+
+``demap`` is a hard block of 452.304 x 376.920 um (run ``demap-place-03``)
+in the ASAP7 kit. It
+holds four copies of the hardened partition ``antenna``, the top logic and
+four SRAMs, and it runs its datapath on clk_core at 1.05 GHz. The samples
+from the FFT/beam block and the LLRs to the fronthaul framer meet it on its
+south edge, and the register port, the resets, both clocks and scan on its
+west edge. Signals use M1 to M7 and the supply grid M8 and M9, so no
+chip-level wire can cross the block. The behaviour is defined in
+*Adrift-DEMAP specification* and the ports and registers in *Adrift-DEMAP
+interface*. This guide gives what you need to place, clock, power,
+constrain and test the block.
+
+The block is not signed off yet. The partition gives SIGNOFF PASS (run
+``antenna-signoff-02``). The top level misses static IR drop and has 15
+inputs without a port buffer (run ``demap-signoff-02``), as ``signoff/pending``
+lists. Every figure below names the run that produced it, and the records
+are in ``runs/``.
+
+Pins
+----
+
+All 521 signal pins lie on the south and west edges. The pin file
+``doc/pins.txt`` gives each pin with its direction, edge, layer, position
+and size. It is generated from the routed top's ``final.def`` by
+``flow/pin_file.py``, which also checks the layout against the fixed south
+order and against ``flow/top_pins.txt``, from which the flow places the
+pins. The positions below are those of the routed top of run
+``demap-signoff-02``. Every pin shape is 0.024 um wide and reaches 0.24 um
+into the die.
+
+The neighbours' floorplans are frozen, so the south pins keep their order
+from the west corner: chains 0 to 3 with I before Q, each bus LSB first,
+then the sample tag and valid, then the LLR bus with its tag, valid and
+ready. They lie on M5 at a pitch of 0.48 um.
+
+===============  ====  =====  ================  ==============================
+Bus              Pins  Dir    Bit 0 at x (um)   Neighbour
+===============  ====  =====  ================  ==============================
+``smp_i0``       32    in     108.684           FFT/beam block
+``smp_q0``       32    in     124.044           FFT/beam block
+``smp_i1``       32    in     139.404           FFT/beam block
+``smp_q1``       32    in     154.764           FFT/beam block
+``smp_i2``       32    in     251.964           FFT/beam block
+``smp_q2``       32    in     267.324           FFT/beam block
+``smp_i3``       32    in     282.684           FFT/beam block
+``smp_q3``       32    in     298.044           FFT/beam block
+``smp_tag``      12    in     313.404           FFT/beam block
+``smp_valid``    1     in     319.164           FFT/beam block
+``llr_data``     128   out    319.644           fronthaul framer
+``llr_tag``      16    out    381.084           fronthaul framer
+``llr_valid``    1     out    388.764           fronthaul framer
+``llr_ready``    1     in     389.244           fronthaul framer
+===============  ====  =====  ================  ==============================
+
+The 106 west pins lie on M4 at a pitch of 0.096 um from y = 188.268 um to
+198.348 um, in this order from the south: ``reg_req``, ``reg_we``,
+``reg_addr``, ``reg_wdata``, ``reg_rdata``, ``reg_ack``, ``rst_reg_n``,
+``rst_core_n``, ``clk_reg``, ``clk_core``, ``scan_en``, ``scan_in`` and
+``scan_out``.
+
+To check a layout and its pin file, or to write the file again after a
+new routed run, you run:
+
+.. code-block:: sh
+
+   python3 flow/pin_file.py build/demap/final.def
+   python3 flow/pin_file.py build/demap/final.def --write
+
+Both end with ``PASS`` or ``FAIL`` and exit with 1 on a failure. The second
+writes ``doc/pins.txt`` only when every check passes, and says whether any
+pin moved.
+
+Clocks
+------
+
+Both clocks come from outside the block. The block has no PLL, divider or
+generated clock, and it builds its own tree for each clock from its pin.
+The sample and LLR interfaces are synchronous to clk_core, so the FFT/beam
+block and the framer must run on the same clock, balanced at their
+registers with the block's registers. clk_reg belongs to the register
+master and is asynchronous to clk_core.
+
+=========  =========================  ===========  ===================  ===================
+Clock      Period                     Uncertainty  Insertion delay      Pin
+                                      setup, hold  SS, TT, FF (ps)
+=========  =========================  ===========  ===================  ===================
+clk_core   0.952 ns (1.05 GHz)        30, 8 ps     396, 299, 244        west, y = 196.524
+clk_reg    5.0 ns (200 MHz)           150, 8 ps    209, 160, 132        west, y = 196.428
+=========  =========================  ===========  ===================  ===================
+
+The insertion delay is the mean clock arrival at the top's registers from
+the pin, from the sign-off of run ``demap-signoff-02``. In shift mode both
+clocks run at 10 ns with a setup uncertainty of 30 ps. The configuration
+and status handshakes assume that a clk_reg period is at most 20 clk_core
+periods.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is released
+through a two-register synchronizer in its own domain and then acts as a
+synchronous reset, so its clock must run while it is held. The constraints
+bound each reset pin's path to one period of its clock and waive its hold
+check, so you can drive it from any domain.
+
+==============  ===========================================  ===============
+Reset           Minimum low time                             At nominal
+                                                             clocks
+==============  ===========================================  ===============
+``rst_core_n``  16 clk_core cycles and 2 clk_reg cycles      15.2 ns
+``rst_reg_n``   16 clk_reg cycles                            80 ns
+==============  ===========================================  ===============
+
+After ``rst_core_n`` rises, the block drops samples until the core holds
+the register values again (about 20 clk_reg cycles) and the next symbol
+start has arrived. A register reset alone leaves the core running. What
+each reset clears is listed in *Adrift-DEMAP interface*, section Resets.
+
+Boundary budgets
+----------------
+
+The constraints give each interface a share of its clock period outside
+the block. Every budget counts from the mean clock arrival at the block's
+registers, not from the clock pin, so a chip-level tree that balances the
+block's registers with the neighbours' registers leaves the outside delay
+to the neighbour's clock-to-output and wire. The hand-off constraints (see
+Views) restate the budgets against the clock pin. All minimum delays are 0,
+and every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
+loaded with 10 fF.
+
+=====================================  =========  ========  ==============  ============
+Ports                                  Clock      Dir       Outside, func   Shift mode
+=====================================  =========  ========  ==============  ============
+``smp_*`` (samples, tag and valid)     clk_core   in        380 ps          3 ns
+``llr_data``, ``llr_tag``,             clk_core   out       475 ps          3 ns
+``llr_valid``
+``llr_ready``                          clk_core   in        475 ps          3 ns
+``reg_req``, ``reg_we``,               clk_reg    in        2.25 ns         3 ns
+``reg_addr``, ``reg_wdata``
+``reg_rdata``, ``reg_ack``             clk_reg    out       2.25 ns         3 ns
+``scan_in[7:0]``, ``scan_out[7:0]``    clk_core   in, out   476 ps          3 ns
+``scan_in[8]``, ``scan_out[8]``        clk_reg    in, out   2.5 ns          3 ns
+=====================================  =========  ========  ==============  ============
+
+``scan_en`` is held constant in each mode, so it is not timed. It must
+settle before the next clock edge whenever the test controller switches
+between shift and capture.
+
+With these budgets the top's sign-off leaves 33.9 ps of setup at SS and
+5.5 ps of hold at FF over all its paths (run ``demap-signoff-02``). The
+worst hold is a sample input, ``smp_i2[9]`` into ``u_ant2``, because the minimum input delay of 0
+leaves that path only the pin buffer, the hold buffers and a short wire.
+The neighbour must therefore not change a sample before the clock edge at
+the block's registers.
+
+Scan
+----
+
+The block has nine scan chains. Chains 0 to 7 shift on clk_core and run
+from their ``scan_in`` pin through the matching chain of ``u_ant0``,
+``u_ant1``, ``u_ant3`` and ``u_ant2``, and then through the top's own
+clk_core flops to the ``scan_out`` pin. Chain 8 holds the top's clk_reg
+flops. Every scan flop has an inverting output alone, so a chain with an
+odd number of flops inverts the data.
+
+=======  =========  ==================  ===============  ======  =========
+Chain    Clock      Partition flops     Top flops        Total   Inverts
+=======  =========  ==================  ===============  ======  =========
+0        clk_core   4 x 854             1,570            4,986   no
+1 to 6   clk_core   4 x 854             1,571            4,987   yes
+7        clk_core   4 x 855             1,571            4,991   yes
+8        clk_reg    none                358              358     no
+=======  =========  ==================  ===============  ======  =========
+
+The chains are those of run ``demap-signoff-02`` (``scan_chains.txt`` of each
+level), where ``tests/scan_shift.py demap`` shifted a pattern through all
+nine chains of the routed netlist. To shift, you hold ``scan_en`` at 1 and
+run both clocks at 10 ns (100 MHz), so a full load of the longest chain
+takes 4,991 cycles (49.9 us). Clock gates take ``scan_en`` on their test
+enable, so every register shifts. Capture runs with ``scan_en`` at 0 under
+the functional constraints. No chain ends on a synchronizer's first stage.
+
+Supplies and bumps
+------------------
+
+The block has one supply, VDD with its ground VSS, shared by the logic and
+the SRAMs. There is no other power domain and no power switch. The kit's
+corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and
+the static drop is analysed at 0.70 V.
+
+The supply enters at bumps where an M9 strap crosses an M8 strap of its
+own net. The bumps of each rail stand 40 um apart both ways, and each lands
+on 1.6 x 1.6 um of M9.
+
+====  =====  ==========================  ==========================
+Net   Bumps  x (um)                      y (um)
+====  =====  ==========================  ==========================
+VDD   99     31.08 + 40 k, k = 0 to 10   16.08 + 40 j, j = 0 to 8
+VSS   120    11.08 + 40 k, k = 0 to 11   6.08 + 40 j, j = 0 to 9
+====  =====  ==========================  ==========================
+
+The grid stage writes the bump list to ``build/demap/bumps.txt`` (net,
+layer, x and y) and, for the sign-off, to ``build/demap/power_sources.toml``.
+The list above is that of run ``demap-signoff-02``. Take the list of the
+final run for the package, because the grid is being reworked for the drop.
+
+Power and current
+~~~~~~~~~~~~~~~~~
+
+=========================================  ================  ======================
+Figure                                     Value             Run
+=========================================  ================  ======================
+block power, TT                            525.4 mW          ``demap-signoff-02``
+partitions and SRAMs                       488.1 mW          ``demap-signoff-02``
+one partition                              115.1 mW          ``antenna-signoff-02``
+current per rail at 0.70 V                 750 mA            ``demap-signoff-02``
+current per partition                      164 mA            ``antenna-signoff-02``
+mean current per bump, VDD and VSS         7.6 and 6.3 mA    ``demap-signoff-02``
+largest grid segment current, VDD and VSS  13.8 and 15.8 mA  ``demap-signoff-02``
+static drop, VDD and VSS                   5.93% and 3.98%   ``demap-signoff-02``
+static drop inside a partition, VDD, VSS   0.25% and 0.29%   ``antenna-signoff-02``
+=========================================  ================  ======================
+
+The power is computed at TT with the switching activity of the testbench's
+sustained workload, which takes two REs in every cycle. The current per
+rail is the power over 0.70 V, and the current per bump assumes that the
+bumps share it evenly. They do not. Most of the current is drawn in the
+partitions, so the bumps over them carry more. The specification allows 3%
+of static drop per rail, 2.5% in the top and 0.5% in each partition. The
+top misses it, with its worst points in ``u_ant1`` (VDD, 41.5 mV) and
+``u_ant3`` (VSS, 27.9 mV).
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed levels into
+``build/views`` and lists them at the end. It reads ``build/antenna`` and
+``build/demap`` but never rebuilds a level, so you build both levels to GDS
+first. A view is written again when the checksum of one of its inputs
+changes.
+
+=====================  =====================================  ==============================================
+View                   Files                                  How it is made
+=====================  =====================================  ==============================================
+block GDS              ``demap.gds``                          copy of the top's ``final.gds``, into which
+                                                              the partition's ``final.gds`` was merged
+block LEF              ``demap.lef``                          abstract of the routed top: outline, signal
+                                                              pins and obstructions on the routing layers
+block Liberty          ``demap_ss.lib``, ``demap_tt.lib``,    timing model of the routed top in functional
+                       ``demap_ff.lib``                       mode, one corner a session, with the
+                                                              partitions by their own views of that corner
+                                                              and the top's wires by its parasitics
+netlists               ``demap.v``, ``antenna.v``             copies of each level's ``final.v``, with the
+                                                              scan chains stitched
+parasitics             ``demap_ss.spef``, ``demap_tt.spef``,  extracted from each level's ``final.def``,
+                       ``demap_ff.spef``, and the same for    one file per level and corner
+                       ``antenna``
+constraints            ``demap_func_ss.sdc`` and so on, one   copies of the stand-alone hand-off
+                       per mode and corner                    constraints ``constraints/demap_block_*.sdc``
+=====================  =====================================  ==============================================
+
+The Liberty views are written without ``set_driving_cell``, because the
+model would count the driver's delay into every arc, and your own timing
+adds your drivers. The kit's extraction rules hold one RC corner, so the
+three parasitics files of a level carry the same wires. They are kept apart
+so that a rule set with more corners changes no name.
+
+The project's own constraints (``constraints/demap.sdc``) count the budgets
+from the register that sits nearest the mean clock arrival, which the
+sign-off's helper finds in the layout. The hand-off constraints give the
+same budgets as plain numbers against the clock pin. Each is the budget plus
+(for an input) or less (for an output) that register's clock arrival at the
+corner, so there is one file for each mode and corner, and you pick the one
+of the corner you time. ``make block-sdc-check`` times the routed top with
+both sets at every mode and corner, and they must agree on the worst slack
+and the number of endpoints of every path group and port group. Its
+``BLOCK_SDC_WRITE=1`` writes the hand-off files again after the top is
+routed again.
+
+You read the partition's own views only if you open the block. The
+partition's abstract is in ``build/antenna/abstract`` (``antenna.lef`` and
+one Liberty view per corner). Its port budgets, their derivation and the
+slack that flat timing across both levels gives each port group are listed
+in *Adrift-DEMAP physical design*, section Port budgets, and the slack of
+each bus between the levels in *Adrift-DEMAP bus plan*, section Slack.
+
+Estimates
+---------
+
+Some figures rest on a model rather than on the final layout, and you
+should treat them as estimates.
+
+* The SRAM (``fakeram_256x128``) has only a typical timing view. It is used
+  at every corner with twice the on-chip derate (10%), so every slack through
+  an SRAM, at both levels and in the block's Liberty views, is an estimate.
+* The SRAM has no layout. Its cells stay empty in the GDS, and you must add
+  the memory's own layout before the chip's DRC and LVS.
+* The SRAMs' power in the figures above comes from the same typical-only
+  view, and the drop analysis takes each SRAM at 4 mW, the specification's
+  figure for full access.
+* The top's sign-off and the block's Liberty views time the partitions
+  through their Liberty views. Flat timing of both netlists with their own
+  parasitics (run ``flat-timing-01``) ran only at SS and FF, and on the top
+  layout before run ``demap-signoff-02``.
+* The static drop analysis feeds each partition's current into the middle of
+  its M6 supply pins, which concentrates it more than the partition's own
+  grid does.
+* Latency (28 cycles) and throughput (2 REs per cycle) were measured by the
+  testbench on the RTL, and the sign-off's gate simulation gives the same
+  figures (run ``demap-signoff-02``). The testbench itself has not been run
+  on the final netlists.
+
+Open items
+----------
+
+=========================================  ===========================================
+Item                                       State
+=========================================  ===========================================
+static IR drop at the top                  5.93% VDD and 3.98% VSS against 2.5%, to be
+                                           closed with more M9 and bumps over the
+                                           partitions
+port buffers on 15 inputs                  fixed in the clock tree stage, not yet in a
+                                           signed-off layout
+flat timing                                not repeated on the layout of
+                                           ``demap-signoff-02``
+=========================================  ===========================================
