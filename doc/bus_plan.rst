@@ -90,9 +90,10 @@ Bus              Path                                         Layers (share of w
 "Longest" is the wire on the nets of the longest bit. For the buses that go
 to all four copies it includes the branches of the shared nets.
 
-The floorplan keeps M7 free over the south copies for the samples of chains
-1 and 3, but the routed top uses none of it, and no top wire crosses a
-partition on any layer. Every north sample passes up to four buffers, and a
+No top wire crosses a partition on any layer. The floorplan used to keep
+M7 free over the south copies for the samples of chains 1 and 3, but the
+routed top of ``demap-signoff-02`` used none of it, so the grid now lays its
+M7 pairs over the whole die (``demap-grid-01``). Every north sample passes up to four buffers, and a
 buffer can stand only in the column, the strip or the channel. The
 north samples therefore run east in the south strip to the column, north on
 M7 along the column's edge (about x = 179 um for ``u_ant1`` and 276 um for

@@ -184,10 +184,18 @@ other pins lie on the east edge on M4, the edge that faces the top's column
 Power grid
 ~~~~~~~~~~
 
-The partition is fed over its M6 straps, which are its supply pins, and
-its share of the static drop is 0.5% of the supply. M1 and M2 follow the
-rows, M5 straps (0.12 um) run north over the logic and the channels, and M6
-straps (0.288 um every 5.4 um) run east over the whole partition.
+The partition is fed over its M6 straps, and its share of the static drop
+is 0.5% of the supply. M1 and M2 follow the rows, M5 straps (0.12 um) run
+north over the logic and the channels, and M6 straps (0.288 um every 5.4 um)
+run east over the whole partition.
+
+The supply pins are pieces of the M6 straps, 2.16 um long and every 10.8 um
+about the partition's middle, where the top's M7 pairs cross them (495 VDD
+and 505 VSS pieces). The drop analysis at the top feeds each pin shape's
+share of the partition's current in at the middle of that shape, so whole
+straps as pins would take the partition's current in on one line down its
+middle. The pieces are symmetric about the middle, so the mirrored copies
+land on them as well.
 
 ==============  ===========  ===============  ==================================
 Layer           Width (um)   Pitch (um)       Cover
@@ -195,7 +203,7 @@ Layer           Width (um)   Pitch (um)       Cover
 M1, M2          0.018        rows             every row
 M5, core        0.12         2.4 to 2.88      logic, channels and margins
 M5, SRAM        0.12         same as core     7 pairs over each SRAM, centred
-M6              0.288        5.4              whole partition, supply pins
+M6              0.288        5.4              whole partition, pin pieces
 ==============  ===========  ===============  ==================================
 
 Most of the drop lies in the rails between two M2 to M5 via stacks, and in
@@ -482,7 +490,9 @@ west edge on M4, at a pitch of 0.096 um, centred on the west channel
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-Signals use M2 to M7, and M8 and M9 carry power only.
+Signals use M2 to M7, and M8 and M9 carry power only. Each partition draws
+about 119 mW, so most of the top's current passes straight down to the
+partitions' pins.
 
 =====  ==========  =====================  ========================================
 Layer  Width (um)  Pitch (um)             Cover
@@ -490,38 +500,41 @@ Layer  Width (um)  Pitch (um)             Cover
 M1/M2  0.018       rows                   column, channels and strip
 M5     0.12        5.4                    column, channels and strip
 M6     0.288       5.4                    column, channels and strip
-M7     0.544       10.8 (pair)            everywhere outside the two bus bands
-M8     1.6         20 (each net)          whole die, horizontal
-M9     1.6         40 (each net)          whole die, vertical
+M7     0.544       10.8 (close pair)      whole die, on the partitions' pin pieces
+M8     1.6         10 (each net)          whole die, horizontal
+M9     1.6         10 (each net)          whole die, vertical
 =====  ==========  =====================  ========================================
 
-The M7 straps land on the partitions' M6 supply pins. No M7 strap stands over
-the sample pins of chain 1 (138.4 to 170.6 um) or of chain 3 (281.7 to
-313.9 um), so the north samples keep their tracks over the south partitions.
-On each side of a band a close pair of both nets (0.3 um apart) stands over
-the partition beside it, so that every partition is fed on both rails from
-both sides of the band. Over the partitions the other pairs are close pairs
-too, and one of them stands on the middle of the supply pins (x = 87.48 um
-in the west copies and 364.85 um in the east copies), because the drop
-analysis feeds a partition's current into its pins there. In the column the
-two nets of a pair are 5.4 um apart.
+Over each partition the M7 pairs stand every 10.8 um about its middle, with
+the two nets 0.3 um apart, so that one pair crosses every column of the
+partition's pin pieces. The column between the partitions has ten pairs of
+its own at the same pitch. The routed top uses M7 over no partition, so no
+band is kept free for buses. At a pitch of 10 um on M8 and M9, a strap of
+each net stands within 6 um of every core edge, because the north copies
+reach the core's north edge.
 
 The vias between M6 and M7 and between M7 and M8 have a cut pitch of
 0.078 um, and those between M8 and M9 one of 0.114 um, because the default
 arrays break the cut spacing rules. The SRAMs' M4 rails are joined by M5
 straps over each SRAM, as in the partition.
 
-The supply enters at bumps where an M9 strap crosses an M8 strap of its own
-net, on every other such M8 strap, so the bumps of a rail stand 40 um apart
-both ways and feed both layers at once. VDD bumps stand on the VDD straps
-(x = 31.08 + 40k um) from y = 16.08 um, and VSS bumps on the VSS straps
-(x = 11.08 + 40k um) from y = 6.08 um. The grid stage takes the bumps from
-the straps it has laid, so a bump never lies off its strap, and writes the
-219 bumps to ``build/demap/bumps.txt`` and, as ``sources.VDD`` and
-``sources.VSS`` for sign-off's ``[power]`` table, to
-``build/demap/power_sources.toml``. Copy them into ``signoff/demap.toml``
-whenever the grid changes. The stage's grid check joins every shape without
-terminals, since the bumps are not terminals of the database.
+The supply enters at 219 bumps, each where an M9 strap crosses an M8 strap
+of its own net, so that it feeds both layers at once. Each rail has a bump
+column every 40 um (VDD from x = 9.08 um, VSS from x = 24.08 um) with a bump
+every 40 um, and neighbouring columns of a rail are offset by 20 um in y.
+A VDD bump is then at least 15 um from a VSS bump, and no core edge is more
+than 20 um from a bump row. The grid stage takes the bumps from the straps
+it has laid, so a bump never lies off its strap, and writes them to
+``build/demap/bumps.txt`` and, as ``sources.VDD`` and ``sources.VSS`` for
+sign-off's ``[power]`` table, to ``build/demap/power_sources.toml``. Copy
+them into ``signoff/demap.toml`` whenever the grid changes.
+``tests/check_flow.py`` fails when the two differ. The stage's grid check
+joins every shape without terminals, since the bumps are not terminals of
+the database.
+
+Run ``demap-grid-01`` derives this grid from the drop per layer.
+``flow/drop_estimate.tcl`` solves the drop of a placed top with the power of
+a sign-off run, which is quick enough to judge a grid before routing.
 
 Placement
 ~~~~~~~~~

@@ -118,6 +118,43 @@ puts [format "report: %d strap pairs over each SRAM from %.3f um" $sram_pairs $s
 
 pdngen
 
+# Cut the supply pins into pieces under the top's strap pairs
+# The top's drop analysis feeds each pin shape's share of the partition current in at the
+# middle of that shape. Whole-width pins take it all in along the partition's middle, so each
+# M6 pin is cut into pieces where the top's M7 pairs land, every 10.8 um about the middle. The
+# pieces are symmetric, so the mirrored copies land on them too, and the M6 straps between
+# them stay in place.
+set pin_pitch 10.8
+set pin_length 2.16
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die dx] / 2.0) / $dbu}]
+set pieces 0
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    set first [expr {int(ceil(($x0 / double($dbu) + $pin_length / 2 - $middle) / $pin_pitch))}]
+    set last [expr {int(floor(($x1 / double($dbu) - $pin_length / 2 - $middle) / $pin_pitch))}]
+    for {set k $first} {$k <= $last} {incr k} {
+      set west [expr {round(($middle + $k * $pin_pitch - $pin_length / 2) * $dbu)}]
+      set east [expr {$west + round($pin_length * $dbu)}]
+      if {$west < $x0 || $east > $x1} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $west $y0 $east $y1
+      $bpin setPlacementStatus FIRM
+      incr pieces
+    }
+  }
+}
+puts "report: $pieces supply pin pieces of $pin_length um every $pin_pitch um"
+
 # Check the grid
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -17,18 +17,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the bands that the south buses need on M7
-# The samples of chains 1 and 3 may run north on M7 over the south partitions, so no M7 strap
-# may stand in the x range of their pins.
-proc pin_x {name} {
-  set box [[$::block findBTerm $name] getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-}
-set guard 1.0
-set bands [list \
-  [list [expr {[pin_x {smp_i1[0]}] - $guard}] [expr {[pin_x {smp_q1[31]}] + $guard}]] \
-  [list [expr {[pin_x {smp_i3[0]}] - $guard}] [expr {[pin_x {smp_q3[31]}] + $guard}]]]
-
 # Build the core grid
 # M1 and M2 follow the rows, and M5 and M6 straps cover the column and channels as in the
 # partition. The partitions' obstructions cut them.
@@ -38,78 +26,46 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Lay M7 straps over every span between the bands
-# A pair of straps every 10.8 um lands on the partitions' M6 supply pins. Where a span ends at a
-# band, a close pair of both nets stands right beside it, so that every partition is fed on both
-# rails from both sides of the band. Over the partitions the pairs are close as well, and one
-# stands on the middle of the supply pins, where the drop analysis feeds a partition's current
-# into them.
+# Lay the M7 strap pairs
+# Over the partitions the pairs stand every 10.8 um about each partition's middle, on the
+# pieces of its supply pins, so that its current enters under every pair. The column between
+# the partitions has pairs of its own at the same pitch, centred in it.
 set m7_pitch 10.8
 set m7_width 0.544
-set close_spacing 0.3
-set close_pair [expr {2 * $m7_width + $close_spacing}]
+set m7_spacing 0.3
+set pair_width [expr {2 * $m7_width + $m7_spacing}]
+set pin_length 2.16
 set core_west [expr {[$core xMin] / double($dbu)}]
-set core_east [expr {[$core xMax] / double($dbu)}]
-set spans {}
-set west $core_west
-foreach band $bands {
-  lappend spans [list $west [lindex $band 0]]
-  set west [lindex $band 1]
+proc m7_pairs {middle count} {
+  set first [expr {$middle - ($count - 1) * $::m7_pitch / 2 - $::pair_width / 2}]
+  add_pdn_stripe -grid core -layer M7 -width $::m7_width -spacing $::m7_spacing -pitch $::m7_pitch \
+    -offset [expr {$first - $::core_west}] -number_of_straps $count
+  puts [format "report: M7 straps: %d pairs about %.3f um" $count $middle]
 }
-lappend spans [list $west $core_east]
-set partition_middles {}
+set partition_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "antenna"} {
     set box [$inst getBBox]
-    lappend partition_middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend partition_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
   }
 }
-proc close_pair {west} {
-  add_pdn_stripe -grid core -layer M7 -width $::m7_width -spacing $::close_spacing -pitch $::m7_pitch \
-    -offset [expr {$west - $::core_west}] -number_of_straps 1
-}
-foreach span $spans {
+set partition_spans [lsort -unique -real -index 0 $partition_spans]
+foreach span $partition_spans {
   lassign $span west east
-  set first $west
-  set last $east
-  if {$west > $core_west} {
-    close_pair [expr {$west + $close_spacing}]
-    set first [expr {$west + $close_spacing + $close_pair}]
-  }
-  if {$east < $core_east} {
-    close_pair [expr {$east - $close_spacing - $close_pair}]
-    set last [expr {$east - $close_spacing - $close_pair - 1.0}]
-  }
-  set middle {}
-  foreach center $partition_middles {
-    if {$center > $first && $center < $last} {
-      set middle $center
-    }
-  }
-  if {$middle eq ""} {
-    set count [expr {int(floor(($last - $first - 1.0 - $m7_pitch / 2 - $m7_width) / $m7_pitch)) + 1}]
-    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-      -pitch $m7_pitch -offset [expr {$first - $core_west + 1.0}] -number_of_straps $count
-  } else {
-    set start [expr {$middle - ($m7_width + $close_spacing) / 2}]
-    while {$start - $m7_pitch >= $first + 1.0} {
-      set start [expr {$start - $m7_pitch}]
-    }
-    set count [expr {int(floor(($last - $start - $m7_width * 1.5 - $close_spacing) / $m7_pitch)) + 1}]
-    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $close_spacing -pitch $m7_pitch \
-      -offset [expr {$start - $core_west}] -number_of_straps $count
-  }
-  puts [format "report: M7 straps: %d pairs from %.1f to %.1f um" $count $west $east]
+  set half [expr {($east - $west) / 2}]
+  m7_pairs [expr {$west + $half}] [expr {2 * int(floor(($half - $pin_length) / $m7_pitch)) + 1}]
 }
-foreach band $bands {
-  puts [format "report: M7 kept free for buses: %.1f to %.1f um" {*}$band]
-}
+set column_west [lindex $partition_spans 0 1]
+set column_east [lindex $partition_spans end 0]
+set column_margin 1.5
+m7_pairs [expr {($column_west + $column_east) / 2}] \
+  [expr {int(floor(($column_east - $column_west - 2 * $column_margin - $pair_width) / $m7_pitch)) + 1}]
 
 # Lay the M8 and M9 mesh
 # M9 has a strap of each net every 40 um. M8 has one every 20 um, which halves the run on M7 to
 # the next M8 strap of the same net.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 3.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -160,9 +116,13 @@ foreach net {VDD VSS} {
   set columns [strap_centers $net M9]
   set rows [lsort -real -unique [lmap wire [strap_centers $net M8] {lindex $wire 1}]]
   set points {}
+  set column_index -1
+  set shift [dict get {VDD 0 VSS 2} $net]
   foreach column [lsort -real -index 0 $columns] {
+    incr column_index
+    if {($column_index - $shift) % 4} continue
     lassign $column x center_y x_min y_min x_max y_max
-    for {set index 0} {$index < [llength $rows]} {incr index 2} {
+    for {set index [expr {($column_index - $shift) % 8 / 2}]} {$index < [llength $rows]} {incr index 4} {
       set y [lindex $rows $index]
       if {$y * $dbu < $y_min || $y * $dbu > $y_max} continue
       puts $bumps [format "%s M9 %.3f %.3f" $net $x $y]

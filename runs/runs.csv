@@ -23,3 +23,4 @@ demap-signoff-01,demap,10_finish,16.2,0.0,3.8,0,0,11031,,71391,first routed top 
 demap-signoff-02,antenna,10_finish,21.2,0.0,10.1,24,0,5444,80.1,35595,rebuilt from synthesis after the assertion removal; netlist and layout unchanged from antenna-signoff-02; SIGNOFF PASS as antenna-full3
 demap-signoff-02,demap,10_finish,28.1,0.0,3.9,20,0,11166,,73166,partitions chained in series by the RTL and top flops after u_ant2; bumps on M8xM9 crossings; M8 every 20 um; M7 close pairs on partition pin middles; sign-off setup 33.9 ps SS hold 5.5 ps FF; drc 0; fails ir (VDD 5.93% VSS 3.98%) and port_buffers (15)
 flow-merge-01,both,all,,,,,,,,,shared procedures in flow/common.tcl for loading; scan swap and stitch; route and finish reports; every stage DEF and final.v of both levels byte-identical to the cf4525f baseline from synthesis; GDS differs only in record dates
+demap-grid-01,demap,6_place,,,,,,,,,partition M6 supply pins cut into 2.16 um pieces every 10.8 um; M7 pairs on them; M7 bands dropped; M8 and M9 1.6 um straps of each net every 10 um; 219 bumps staggered by 20 um; trial build judged by signoff grid and ir only: VDD 0.99% VSS 0.96% (was 5.93% and 3.98%); partition 0.28% and 0.31%

@@ -1,10 +1,14 @@
 include = "signoff/antenna.limits.toml"
 design = "designs/antenna.json"
 
+# Build folder, which a trial run can point elsewhere with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/antenna/synth.v"
-def = "build/antenna/final.def"
-gds = "build/antenna/final.gds"
+synth = "$build/antenna/synth.v"
+def = "$build/antenna/final.def"
+gds = "$build/antenna/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,10 +1,14 @@
 include = "signoff/demap.limits.toml"
 design = "design.json"
 
+# Build folder, which a trial run can point elsewhere with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/demap/synth.v"
-def = "build/demap/final.def"
-gds = "build/demap/final.gds"
+synth = "$build/demap/synth.v"
+def = "$build/demap/final.def"
+gds = "$build/demap/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -26,9 +30,9 @@ reason = "scan chains are stitched by the flow after placement"
 # The hardened partition, by the views and layout of its routed run
 [[macro]]
 name = "antenna"
-lef = "build/antenna/abstract/antenna.lef"
-lib = { slow = "build/antenna/abstract/antenna_ss.lib", typical = "build/antenna/abstract/antenna_tt.lib", fast = "build/antenna/abstract/antenna_ff.lib" }
-gds = "build/antenna/final.gds"
+lef = "$build/antenna/abstract/antenna.lef"
+lib = { slow = "$build/antenna/abstract/antenna_ss.lib", typical = "$build/antenna/abstract/antenna_tt.lib", fast = "$build/antenna/abstract/antenna_ff.lib" }
+gds = "$build/antenna/final.gds"
 
 # Input bits that no register field takes
 [[allow]]
@@ -86,5 +90,5 @@ load_ff = 10
 
 # Supply bumps where the M9 straps cross the M8 straps of their net, as the grid stage writes them
 [power]
-sources.VDD = [["M9", 31.080, 16.080], ["M9", 31.080, 56.080], ["M9", 31.080, 96.080], ["M9", 31.080, 136.080], ["M9", 31.080, 176.080], ["M9", 31.080, 216.080], ["M9", 31.080, 256.080], ["M9", 31.080, 296.080], ["M9", 31.080, 336.080], ["M9", 71.080, 16.080], ["M9", 71.080, 56.080], ["M9", 71.080, 96.080], ["M9", 71.080, 136.080], ["M9", 71.080, 176.080], ["M9", 71.080, 216.080], ["M9", 71.080, 256.080], ["M9", 71.080, 296.080], ["M9", 71.080, 336.080], ["M9", 111.080, 16.080], ["M9", 111.080, 56.080], ["M9", 111.080, 96.080], ["M9", 111.080, 136.080], ["M9", 111.080, 176.080], ["M9", 111.080, 216.080], ["M9", 111.080, 256.080], ["M9", 111.080, 296.080], ["M9", 111.080, 336.080], ["M9", 151.080, 16.080], ["M9", 151.080, 56.080], ["M9", 151.080, 96.080], ["M9", 151.080, 136.080], ["M9", 151.080, 176.080], ["M9", 151.080, 216.080], ["M9", 151.080, 256.080], ["M9", 151.080, 296.080], ["M9", 151.080, 336.080], ["M9", 191.080, 16.080], ["M9", 191.080, 56.080], ["M9", 191.080, 96.080], ["M9", 191.080, 136.080], ["M9", 191.080, 176.080], ["M9", 191.080, 216.080], ["M9", 191.080, 256.080], ["M9", 191.080, 296.080], ["M9", 191.080, 336.080], ["M9", 231.080, 16.080], ["M9", 231.080, 56.080], ["M9", 231.080, 96.080], ["M9", 231.080, 136.080], ["M9", 231.080, 176.080], ["M9", 231.080, 216.080], ["M9", 231.080, 256.080], ["M9", 231.080, 296.080], ["M9", 231.080, 336.080], ["M9", 271.080, 16.080], ["M9", 271.080, 56.080], ["M9", 271.080, 96.080], ["M9", 271.080, 136.080], ["M9", 271.080, 176.080], ["M9", 271.080, 216.080], ["M9", 271.080, 256.080], ["M9", 271.080, 296.080], ["M9", 271.080, 336.080], ["M9", 311.080, 16.080], ["M9", 311.080, 56.080], ["M9", 311.080, 96.080], ["M9", 311.080, 136.080], ["M9", 311.080, 176.080], ["M9", 311.080, 216.080], ["M9", 311.080, 256.080], ["M9", 311.080, 296.080], ["M9", 311.080, 336.080], ["M9", 351.080, 16.080], ["M9", 351.080, 56.080], ["M9", 351.080, 96.080], ["M9", 351.080, 136.080], ["M9", 351.080, 176.080], ["M9", 351.080, 216.080], ["M9", 351.080, 256.080], ["M9", 351.080, 296.080], ["M9", 351.080, 336.080], ["M9", 391.080, 16.080], ["M9", 391.080, 56.080], ["M9", 391.080, 96.080], ["M9", 391.080, 136.080], ["M9", 391.080, 176.080], ["M9", 391.080, 216.080], ["M9", 391.080, 256.080], ["M9", 391.080, 296.080], ["M9", 391.080, 336.080], ["M9", 431.080, 16.080], ["M9", 431.080, 56.080], ["M9", 431.080, 96.080], ["M9", 431.080, 136.080], ["M9", 431.080, 176.080], ["M9", 431.080, 216.080], ["M9", 431.080, 256.080], ["M9", 431.080, 296.080], ["M9", 431.080, 336.080]]
-sources.VSS = [["M9", 11.080, 6.080], ["M9", 11.080, 46.080], ["M9", 11.080, 86.080], ["M9", 11.080, 126.080], ["M9", 11.080, 166.080], ["M9", 11.080, 206.080], ["M9", 11.080, 246.080], ["M9", 11.080, 286.080], ["M9", 11.080, 326.080], ["M9", 11.080, 366.080], ["M9", 51.080, 6.080], ["M9", 51.080, 46.080], ["M9", 51.080, 86.080], ["M9", 51.080, 126.080], ["M9", 51.080, 166.080], ["M9", 51.080, 206.080], ["M9", 51.080, 246.080], ["M9", 51.080, 286.080], ["M9", 51.080, 326.080], ["M9", 51.080, 366.080], ["M9", 91.080, 6.080], ["M9", 91.080, 46.080], ["M9", 91.080, 86.080], ["M9", 91.080, 126.080], ["M9", 91.080, 166.080], ["M9", 91.080, 206.080], ["M9", 91.080, 246.080], ["M9", 91.080, 286.080], ["M9", 91.080, 326.080], ["M9", 91.080, 366.080], ["M9", 131.080, 6.080], ["M9", 131.080, 46.080], ["M9", 131.080, 86.080], ["M9", 131.080, 126.080], ["M9", 131.080, 166.080], ["M9", 131.080, 206.080], ["M9", 131.080, 246.080], ["M9", 131.080, 286.080], ["M9", 131.080, 326.080], ["M9", 131.080, 366.080], ["M9", 171.080, 6.080], ["M9", 171.080, 46.080], ["M9", 171.080, 86.080], ["M9", 171.080, 126.080], ["M9", 171.080, 166.080], ["M9", 171.080, 206.080], ["M9", 171.080, 246.080], ["M9", 171.080, 286.080], ["M9", 171.080, 326.080], ["M9", 171.080, 366.080], ["M9", 211.080, 6.080], ["M9", 211.080, 46.080], ["M9", 211.080, 86.080], ["M9", 211.080, 126.080], ["M9", 211.080, 166.080], ["M9", 211.080, 206.080], ["M9", 211.080, 246.080], ["M9", 211.080, 286.080], ["M9", 211.080, 326.080], ["M9", 211.080, 366.080], ["M9", 251.080, 6.080], ["M9", 251.080, 46.080], ["M9", 251.080, 86.080], ["M9", 251.080, 126.080], ["M9", 251.080, 166.080], ["M9", 251.080, 206.080], ["M9", 251.080, 246.080], ["M9", 251.080, 286.080], ["M9", 251.080, 326.080], ["M9", 251.080, 366.080], ["M9", 291.080, 6.080], ["M9", 291.080, 46.080], ["M9", 291.080, 86.080], ["M9", 291.080, 126.080], ["M9", 291.080, 166.080], ["M9", 291.080, 206.080], ["M9", 291.080, 246.080], ["M9", 291.080, 286.080], ["M9", 291.080, 326.080], ["M9", 291.080, 366.080], ["M9", 331.080, 6.080], ["M9", 331.080, 46.080], ["M9", 331.080, 86.080], ["M9", 331.080, 126.080], ["M9", 331.080, 166.080], ["M9", 331.080, 206.080], ["M9", 331.080, 246.080], ["M9", 331.080, 286.080], ["M9", 331.080, 326.080], ["M9", 331.080, 366.080], ["M9", 371.080, 6.080], ["M9", 371.080, 46.080], ["M9", 371.080, 86.080], ["M9", 371.080, 126.080], ["M9", 371.080, 166.080], ["M9", 371.080, 206.080], ["M9", 371.080, 246.080], ["M9", 371.080, 286.080], ["M9", 371.080, 326.080], ["M9", 371.080, 366.080], ["M9", 411.080, 6.080], ["M9", 411.080, 46.080], ["M9", 411.080, 86.080], ["M9", 411.080, 126.080], ["M9", 411.080, 166.080], ["M9", 411.080, 206.080], ["M9", 411.080, 246.080], ["M9", 411.080, 286.080], ["M9", 411.080, 326.080], ["M9", 411.080, 366.080], ["M9", 451.080, 6.080], ["M9", 451.080, 46.080], ["M9", 451.080, 86.080], ["M9", 451.080, 126.080], ["M9", 451.080, 166.080], ["M9", 451.080, 206.080], ["M9", 451.080, 246.080], ["M9", 451.080, 286.080], ["M9", 451.080, 326.080], ["M9", 451.080, 366.080]]
+sources.VDD = [["M9", 9.080, 9.080], ["M9", 9.080, 49.080], ["M9", 9.080, 89.080], ["M9", 9.080, 129.080], ["M9", 9.080, 169.080], ["M9", 9.080, 209.080], ["M9", 9.080, 249.080], ["M9", 9.080, 289.080], ["M9", 9.080, 329.080], ["M9", 9.080, 369.080], ["M9", 49.080, 29.080], ["M9", 49.080, 69.080], ["M9", 49.080, 109.080], ["M9", 49.080, 149.080], ["M9", 49.080, 189.080], ["M9", 49.080, 229.080], ["M9", 49.080, 269.080], ["M9", 49.080, 309.080], ["M9", 49.080, 349.080], ["M9", 89.080, 9.080], ["M9", 89.080, 49.080], ["M9", 89.080, 89.080], ["M9", 89.080, 129.080], ["M9", 89.080, 169.080], ["M9", 89.080, 209.080], ["M9", 89.080, 249.080], ["M9", 89.080, 289.080], ["M9", 89.080, 329.080], ["M9", 89.080, 369.080], ["M9", 129.080, 29.080], ["M9", 129.080, 69.080], ["M9", 129.080, 109.080], ["M9", 129.080, 149.080], ["M9", 129.080, 189.080], ["M9", 129.080, 229.080], ["M9", 129.080, 269.080], ["M9", 129.080, 309.080], ["M9", 129.080, 349.080], ["M9", 169.080, 9.080], ["M9", 169.080, 49.080], ["M9", 169.080, 89.080], ["M9", 169.080, 129.080], ["M9", 169.080, 169.080], ["M9", 169.080, 209.080], ["M9", 169.080, 249.080], ["M9", 169.080, 289.080], ["M9", 169.080, 329.080], ["M9", 169.080, 369.080], ["M9", 209.080, 29.080], ["M9", 209.080, 69.080], ["M9", 209.080, 109.080], ["M9", 209.080, 149.080], ["M9", 209.080, 189.080], ["M9", 209.080, 229.080], ["M9", 209.080, 269.080], ["M9", 209.080, 309.080], ["M9", 209.080, 349.080], ["M9", 249.080, 9.080], ["M9", 249.080, 49.080], ["M9", 249.080, 89.080], ["M9", 249.080, 129.080], ["M9", 249.080, 169.080], ["M9", 249.080, 209.080], ["M9", 249.080, 249.080], ["M9", 249.080, 289.080], ["M9", 249.080, 329.080], ["M9", 249.080, 369.080], ["M9", 289.080, 29.080], ["M9", 289.080, 69.080], ["M9", 289.080, 109.080], ["M9", 289.080, 149.080], ["M9", 289.080, 189.080], ["M9", 289.080, 229.080], ["M9", 289.080, 269.080], ["M9", 289.080, 309.080], ["M9", 289.080, 349.080], ["M9", 329.080, 9.080], ["M9", 329.080, 49.080], ["M9", 329.080, 89.080], ["M9", 329.080, 129.080], ["M9", 329.080, 169.080], ["M9", 329.080, 209.080], ["M9", 329.080, 249.080], ["M9", 329.080, 289.080], ["M9", 329.080, 329.080], ["M9", 329.080, 369.080], ["M9", 369.080, 29.080], ["M9", 369.080, 69.080], ["M9", 369.080, 109.080], ["M9", 369.080, 149.080], ["M9", 369.080, 189.080], ["M9", 369.080, 229.080], ["M9", 369.080, 269.080], ["M9", 369.080, 309.080], ["M9", 369.080, 349.080], ["M9", 409.080, 9.080], ["M9", 409.080, 49.080], ["M9", 409.080, 89.080], ["M9", 409.080, 129.080], ["M9", 409.080, 169.080], ["M9", 409.080, 209.080], ["M9", 409.080, 249.080], ["M9", 409.080, 289.080], ["M9", 409.080, 329.080], ["M9", 409.080, 369.080], ["M9", 449.080, 29.080], ["M9", 449.080, 69.080], ["M9", 449.080, 109.080], ["M9", 449.080, 149.080], ["M9", 449.080, 189.080], ["M9", 449.080, 229.080], ["M9", 449.080, 269.080], ["M9", 449.080, 309.080], ["M9", 449.080, 349.080]]
+sources.VSS = [["M9", 24.080, 4.080], ["M9", 24.080, 44.080], ["M9", 24.080, 84.080], ["M9", 24.080, 124.080], ["M9", 24.080, 164.080], ["M9", 24.080, 204.080], ["M9", 24.080, 244.080], ["M9", 24.080, 284.080], ["M9", 24.080, 324.080], ["M9", 24.080, 364.080], ["M9", 64.080, 24.080], ["M9", 64.080, 64.080], ["M9", 64.080, 104.080], ["M9", 64.080, 144.080], ["M9", 64.080, 184.080], ["M9", 64.080, 224.080], ["M9", 64.080, 264.080], ["M9", 64.080, 304.080], ["M9", 64.080, 344.080], ["M9", 104.080, 4.080], ["M9", 104.080, 44.080], ["M9", 104.080, 84.080], ["M9", 104.080, 124.080], ["M9", 104.080, 164.080], ["M9", 104.080, 204.080], ["M9", 104.080, 244.080], ["M9", 104.080, 284.080], ["M9", 104.080, 324.080], ["M9", 104.080, 364.080], ["M9", 144.080, 24.080], ["M9", 144.080, 64.080], ["M9", 144.080, 104.080], ["M9", 144.080, 144.080], ["M9", 144.080, 184.080], ["M9", 144.080, 224.080], ["M9", 144.080, 264.080], ["M9", 144.080, 304.080], ["M9", 144.080, 344.080], ["M9", 184.080, 4.080], ["M9", 184.080, 44.080], ["M9", 184.080, 84.080], ["M9", 184.080, 124.080], ["M9", 184.080, 164.080], ["M9", 184.080, 204.080], ["M9", 184.080, 244.080], ["M9", 184.080, 284.080], ["M9", 184.080, 324.080], ["M9", 184.080, 364.080], ["M9", 224.080, 24.080], ["M9", 224.080, 64.080], ["M9", 224.080, 104.080], ["M9", 224.080, 144.080], ["M9", 224.080, 184.080], ["M9", 224.080, 224.080], ["M9", 224.080, 264.080], ["M9", 224.080, 304.080], ["M9", 224.080, 344.080], ["M9", 264.080, 4.080], ["M9", 264.080, 44.080], ["M9", 264.080, 84.080], ["M9", 264.080, 124.080], ["M9", 264.080, 164.080], ["M9", 264.080, 204.080], ["M9", 264.080, 244.080], ["M9", 264.080, 284.080], ["M9", 264.080, 324.080], ["M9", 264.080, 364.080], ["M9", 304.080, 24.080], ["M9", 304.080, 64.080], ["M9", 304.080, 104.080], ["M9", 304.080, 144.080], ["M9", 304.080, 184.080], ["M9", 304.080, 224.080], ["M9", 304.080, 264.080], ["M9", 304.080, 304.080], ["M9", 304.080, 344.080], ["M9", 344.080, 4.080], ["M9", 344.080, 44.080], ["M9", 344.080, 84.080], ["M9", 344.080, 124.080], ["M9", 344.080, 164.080], ["M9", 344.080, 204.080], ["M9", 344.080, 244.080], ["M9", 344.080, 284.080], ["M9", 344.080, 324.080], ["M9", 344.080, 364.080], ["M9", 384.080, 24.080], ["M9", 384.080, 64.080], ["M9", 384.080, 104.080], ["M9", 384.080, 144.080], ["M9", 384.080, 184.080], ["M9", 384.080, 224.080], ["M9", 384.080, 264.080], ["M9", 384.080, 304.080], ["M9", 384.080, 344.080], ["M9", 424.080, 4.080], ["M9", 424.080, 44.080], ["M9", 424.080, 84.080], ["M9", 424.080, 124.080], ["M9", 424.080, 164.080], ["M9", 424.080, 204.080], ["M9", 424.080, 244.080], ["M9", 424.080, 284.080], ["M9", 424.080, 324.080], ["M9", 424.080, 364.080]]

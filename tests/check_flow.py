@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Placed and routed slack and router violations of each level against the open list"""
+"""Placed and routed slack, router violations and supply bumps of each level against the open list"""
 
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 LEVELS = ("antenna", "demap")
@@ -56,6 +57,23 @@ def main():
         nonlocal failed
         print(f"{level}: FAIL, {text}")
         failed += 1
+
+    # Compare the sign-off feed points with the bumps that the grid stage wrote
+    if "place" in stages:
+        written = build / "demap" / "power_sources.toml"
+        if not written.exists():
+            missing("demap", f"no bump list {written}")
+        else:
+            grid = tomllib.loads(written.read_text()).get("sources", {})
+            config = tomllib.loads(Path("signoff/demap.toml").read_text()).get("power", {}).get("sources", {})
+            for net in ("VDD", "VSS"):
+                if not grid.get(net):
+                    missing("demap", f"no {net} bumps in {written}")
+                elif grid.get(net) == config.get(net):
+                    print(f"demap: {len(grid[net])} {net} bumps, as the sign-off configuration lists them")
+                    passed += 1
+                else:
+                    missing("demap", f"the {net} sources of the sign-off configuration differ from {written}")
 
     for level in LEVELS:
         if "place" in stages:
