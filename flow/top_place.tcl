@@ -40,6 +40,14 @@ repair_design
 # through a sized buffer tree, which slew repair alone does not build.
 repair_timing -setup
 detailed_placement
+
+# Repair setup again after legalization
+# Legalizing into the crowded south strip moved the station's data gates far enough to turn
+# 17 ps of slack on the core reset's path into -6.7 ps, so the legal placement is repaired once
+# more and legalized again.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # Report the slow corner with derates and uncertainty

@@ -24,3 +24,4 @@ demap-signoff-02,antenna,10_finish,21.2,0.0,10.1,24,0,5444,80.1,35595,rebuilt fr
 demap-signoff-02,demap,10_finish,28.1,0.0,3.9,20,0,11166,,73166,partitions chained in series by the RTL and top flops after u_ant2; bumps on M8xM9 crossings; M8 every 20 um; M7 close pairs on partition pin middles; sign-off setup 33.9 ps SS hold 5.5 ps FF; drc 0; fails ir (VDD 5.93% VSS 3.98%) and port_buffers (15)
 flow-merge-01,both,all,,,,,,,,,shared procedures in flow/common.tcl for loading; scan swap and stitch; route and finish reports; every stage DEF and final.v of both levels byte-identical to the cf4525f baseline from synthesis; GDS differs only in record dates
 demap-grid-01,demap,6_place,,,,,,,,,partition M6 supply pins cut into 2.16 um pieces every 10.8 um; M7 pairs on them; M7 bands dropped; M8 and M9 1.6 um straps of each net every 10 um; 219 bumps staggered by 20 um; trial build judged by signoff grid and ir only: VDD 0.99% VSS 0.96% (was 5.93% and 3.98%); partition 0.28% and 0.31%
+demap-place-04,demap,6_place,0.0,0.0,42.6,,,,,,second setup repair after legalization; on the 5_grid database of the CI build of 7d8fef3 placed WNS -6.7 -> 0.0 ps
