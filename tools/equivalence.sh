@@ -2,9 +2,49 @@
 # Equivalence of a netlist with its RTL by eqcheck
 #
 # Usage: tools/equivalence.sh TOP NETLIST WORK_DIR BUDGET_S SCAN RTL...
+#        tools/equivalence.sh --stages TOP OUT_DIR SYNTH_NETLIST SYNTH_TCL SDC "BLACKBOXES" "KEEP" "LEAK_PRICES" RTL...
 # SCAN is "stitched" for a netlist whose scan chains are connected, else "none".
+# EQUIVALENCE_CPUS (taskset's list, default 12-14) and EQUIVALENCE_THREADS (default 3) set where and how wide it runs.
+# EQUIVALENCE_HINTS names a folder of synthesis stages (from --stages) that guides eqcheck; nothing in it is believed.
 # The exit code is eqcheck's: 0 equivalent, 1 not equivalent, 2 no answer, 3 to 5 refused or not run.
+# --stages runs the level's synthesis script again with "synthesize -stages" for each leakage price, until the
+# netlist equals SYNTH_NETLIST, and leaves the stages in OUT_DIR/st: exit 0 with stages of that netlist, else 1.
 set -u
+threads=${EQUIVALENCE_THREADS:-3}
+pinned="taskset -c ${EQUIVALENCE_CPUS:-12-14}"
+
+if [ "${1:-}" = --stages ]; then
+  top=$2
+  out=$3
+  synth_netlist=$4
+  synth_tcl=$5
+  sdc=$6
+  boxes=$7
+  keep=$8
+  prices=$9
+  shift 9
+  rm -rf "$out"
+  mkdir -p "$out"
+  sed -E 's/^(synthesize .*)$/\1 -stages $::env(SYNTH_STAGES)/' "$synth_tcl" > "$out/synth.tcl"
+  if [ "$(grep -c -- '-stages \$::env(SYNTH_STAGES)$' "$out/synth.tcl")" -ne 1 ]; then
+    echo "stages: no single synthesize line in $synth_tcl"
+    exit 1
+  fi
+  for price in $prices; do
+    rm -rf "$out/st"
+    mkdir -p "$out/st"
+    SYNTH_TOP=$top SYNTH_DIR=$out SYNTH_THREADS=$threads SYNTH_LEAK_PRICE=$price SYNTH_RTL="$*" SYNTH_SDC=$sdc \
+      SYNTH_BLACKBOX="$boxes" SYNTH_KEEP="$keep" SYNTH_STAGES=$out/st \
+      $pinned gatesyn "$out/synth.tcl" > "$out/synth.log" 2>&1 || { tail -5 "$out/synth.log"; exit 1; }
+    if cmp -s <(grep -v 'generated-by' "$out/synth.v") <(grep -v 'generated-by' "$synth_netlist"); then
+      echo "stages: leakage price $price gives $synth_netlist again"
+      exit 0
+    fi
+  done
+  echo "stages: no leakage price of '$prices' gives $synth_netlist again"
+  exit 1
+fi
+
 top=$1
 netlist=$2
 work=$3
@@ -12,12 +52,15 @@ budget=$4
 scan=$5
 shift 5
 platform=$FLOW_HOME/platforms/asap7
-pinned="taskset -c 12-14"
 
 # Take the real path, since eqcheck refuses a path through a link
 mkdir -p "$work/in"
 work=$(realpath "$work")
-rm -f "$work/in"/* "$work"/report.json "$work"/eqcheck.log
+rm -rf "$work/in"/* "$work"/report.json "$work"/eqcheck.log
+hints=${EQUIVALENCE_HINTS:-}
+if [ -n "$hints" ]; then
+  cp -r "$hints" "$work/in/st" || exit 5
+fi
 
 # Libraries as synthesis reads them, the SRAM last
 libs=()
@@ -41,7 +84,7 @@ if [ "$top" = demap ]; then
   boxes=(--blackbox antenna)
 fi
 echo "equivalence: reference of $top"
-if ! $pinned gatesyn ref --top "$top" "${lib_args[@]}" "${boxes[@]}" "${remove[@]}" --threads 3 \
+if ! $pinned gatesyn ref --top "$top" "${lib_args[@]}" "${boxes[@]}" "${remove[@]}" --threads "$threads" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1; then
   tail -20 "$work/ref.log"
   exit 5
@@ -88,7 +131,8 @@ EOF
     echo "clock: [clk_core]"
   fi
   echo "constants: {scan_en: 0}"
-  echo "threads: 3"
+  echo "threads: $threads"
+  [ -z "$hints" ] || echo "hints: ['in/st']"
   echo "budget_wall_s: $budget"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"

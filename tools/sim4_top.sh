@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Four-state simulation of a bench top with poppy, on three cores
+# Four-state simulation of a bench top with poppy, on three cores unless SIM4_CPUS says otherwise
 #
 # Usage: tools/sim4_top.sh TOP FILELIST BUILD_DIR rtl|netlist [PLUSARGS...]
 # A netlist runs with the cells' specify blocks off, so in zero delay.
+# SIM4_CPUS (default 12-14) sets the cores for taskset and SIM4_THREADS (default 3) the
+# simulation and build threads.
 set -u
 top=$1
 filelist=$2
@@ -17,4 +19,6 @@ if ! command -v poppy > /dev/null; then
   echo "poppy not found"
   exit 127
 fi
-exec taskset -c 12-14 poppy sim -f "$filelist" --top "$top" --threads 3 --build-threads 3 --cache "$build/poppy" "${options[@]}" "$@"
+cpus=${SIM4_CPUS:-12-14}
+threads=${SIM4_THREADS:-3}
+exec taskset -c "$cpus" poppy sim -f "$filelist" --top "$top" --threads "$threads" --build-threads "$threads" --cache "$build/simulator_cache" "${options[@]}" "$@"

@@ -33,11 +33,17 @@ foreach module $::env(SYNTH_KEEP) {
   set_keep_hierarchy $module
 }
 
-# Read the design
+# Read the design, with the defines of the make call (DEMAP_LANES for LANES=1)
 foreach box $::env(SYNTH_BLACKBOX) {
   read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the clock gates that the clock_gate wrapper instantiates

@@ -7,20 +7,24 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PINNED = taskset -c $(CPUS)
 
+# A lane count other than 2 (make LANES=1) is read as the define DEMAP_LANES and stamped
+SYNTH_LANES = $(if $(filter-out 2,$(LANES)),LANES)
+SYNTH_DEFINES = $(if $(SYNTH_LANES),DEMAP_LANES=$(LANES))
+
 # One level's rules: $(1) level, $(2) RTL, $(3) SDC, $(4) black boxes
 define level_rules
 $(1)_DIR = $(BUILD)/$(1)
 
 # Synthesis
 $$($(1)_DIR)/synth.sum: $(2) $(3) tools/synth.tcl flow/cell_report.py FORCE
-	$$(call stamp,$(2) $(3) tools/synth.tcl flow/cell_report.py,SLVT_MAX_PCT LEAK_PRICES $(1)_KEEP)
+	$$(call stamp,$(2) $(3) tools/synth.tcl flow/cell_report.py,SLVT_MAX_PCT LEAK_PRICES $(1)_KEEP $$(SYNTH_LANES))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.sum
 	@echo "synthesis: $(1)"
 	@for price in $$(LEAK_PRICES); do \
 	  echo "  leakage price $$$$price"; \
 	  SYNTH_TOP=$(1) SYNTH_DIR=$$($(1)_DIR) SYNTH_THREADS=$$(THREADS) SYNTH_LEAK_PRICE=$$$$price \
-	  SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" SYNTH_KEEP="$$($(1)_KEEP)" \
+	  SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" SYNTH_KEEP="$$($(1)_KEEP)" SYNTH_DEFINES="$$(SYNTH_DEFINES)" \
 	  $$(PINNED) $$(GATESYN) tools/synth.tcl > $$($(1)_DIR)/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/synth.log; exit 1; }; \
 	  if $$(PYTHON) flow/cell_report.py $$@ --slvt-max $$(SLVT_MAX_PCT) --output $$($(1)_DIR)/synth_report.txt; then exit 0; fi; \
 	done; rm -f $$@; echo "no leakage price kept SLVT under $$(SLVT_MAX_PCT)%"; exit 1
@@ -28,18 +32,18 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.sum
 $(1)-synth: $$($(1)_DIR)/synth.v
 
 # Layout stages
-$$($(1)_DIR)/1_floorplan.sum: $$($(1)_DIR)/synth.v $(3) flow/load.tcl flow/floorplan.tcl flow/floorplan.py flow/cell_report.py FORCE
+$$($(1)_DIR)/1_floorplan.sum: $$($(1)_DIR)/synth.v $(3) flow/common.tcl flow/load.tcl flow/floorplan.tcl flow/floorplan.py flow/cell_report.py FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),UTILIZATION SRAM_HOLD_BUFFERS CHANNEL_DENSITY SRAM_HALO CORE_MARGIN $$($(1)_SETTINGS))
 $$($(1)_DIR)/plan.tcl: $$($(1)_DIR)/1_floorplan.odb ;
-$$($(1)_DIR)/2_macros.sum: $$($(1)_DIR)/1_floorplan.odb $$($(1)_DIR)/plan.tcl flow/load.tcl flow/macros.tcl FORCE
+$$($(1)_DIR)/2_macros.sum: $$($(1)_DIR)/1_floorplan.odb $$($(1)_DIR)/plan.tcl flow/common.tcl flow/load.tcl flow/macros.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
-$$($(1)_DIR)/3_pins.sum: $$($(1)_DIR)/2_macros.odb flow/load.tcl flow/pins.tcl flow/pins.py FORCE
+$$($(1)_DIR)/3_pins.sum: $$($(1)_DIR)/2_macros.odb flow/common.tcl flow/load.tcl flow/pins.tcl flow/pins.py FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
-$$($(1)_DIR)/4_scan.sum: $$($(1)_DIR)/3_pins.odb flow/load.tcl flow/scan.tcl FORCE
+$$($(1)_DIR)/4_scan.sum: $$($(1)_DIR)/3_pins.odb flow/common.tcl flow/load.tcl flow/scan.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
-$$($(1)_DIR)/5_grid.sum: $$($(1)_DIR)/4_scan.odb $$($(1)_DIR)/plan.tcl flow/load.tcl flow/grid.tcl FORCE
+$$($(1)_DIR)/5_grid.sum: $$($(1)_DIR)/4_scan.odb $$($(1)_DIR)/plan.tcl flow/common.tcl flow/load.tcl flow/grid.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
-$$($(1)_DIR)/6_place.sum: $$($(1)_DIR)/5_grid.odb $(3) flow/load.tcl flow/place.tcl FORCE
+$$($(1)_DIR)/6_place.sum: $$($(1)_DIR)/5_grid.odb $(3) flow/common.tcl flow/load.tcl flow/place.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),THREADS)
 
 $$($(1)_DIR)/%.odb: $$($(1)_DIR)/%.sum
@@ -75,19 +79,19 @@ endef
 $(eval $(call level_rules,antenna,$(ANTENNA_RTL),$(ANTENNA_SDC),))
 
 # Antenna global route
-$(antenna_DIR)/7_groute.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/load.tcl flow/groute.tcl FORCE
+$(antenna_DIR)/7_groute.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/common.tcl flow/load.tcl flow/groute.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 
 antenna-groute: $(antenna_DIR)/7_groute.odb
 
 # Antenna back end: scan stitching, clock tree, route and fill
-$(antenna_DIR)/7_stitch.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/backend.tcl flow/stitch.tcl FORCE
+$(antenna_DIR)/7_stitch.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/stitch.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
-$(antenna_DIR)/8_cts.sum: $(antenna_DIR)/7_stitch.odb $(ANTENNA_SDC) flow/backend.tcl flow/cts.tcl FORCE
+$(antenna_DIR)/8_cts.sum: $(antenna_DIR)/7_stitch.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/cts.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN)
-$(antenna_DIR)/9_route.sum: $(antenna_DIR)/8_cts.odb $(ANTENNA_SDC) flow/backend.tcl flow/route.tcl FORCE
+$(antenna_DIR)/9_route.sum: $(antenna_DIR)/8_cts.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/route.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN HOLD_MARGIN)
-$(antenna_DIR)/10_finish.sum: $(antenna_DIR)/9_route.odb $(ANTENNA_SDC) flow/backend.tcl flow/finish.tcl FORCE
+$(antenna_DIR)/10_finish.sum: $(antenna_DIR)/9_route.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(antenna_DIR)/scan_chains.txt: $(antenna_DIR)/7_stitch.odb ;
 $(antenna_DIR)/final.def: $(antenna_DIR)/10_finish.odb ;
@@ -134,7 +138,7 @@ antenna-abstract: $(ANTENNA_ABSTRACT)/antenna.lef
 $(eval $(call level_rules,demap,$(DEMAP_RTL),$(DEMAP_SDC),$(DEMAP_BLACKBOX)))
 
 # Top global route
-$(demap_DIR)/7_groute.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) flow/top_load.tcl flow/top_groute.tcl FORCE
+$(demap_DIR)/7_groute.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) flow/common.tcl flow/top_load.tcl flow/top_groute.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 
 demap-groute: $(demap_DIR)/7_groute.odb
@@ -143,13 +147,13 @@ demap-groute: $(demap_DIR)/7_groute.odb
 
 # Top back end: scan stitching, clock tree, route and fill, on the partition's views
 DEMAP_VIEWS = $(PARTITION_VIEWS)/antenna_ss.lib $(PARTITION_VIEWS)/antenna_ff.lib
-$(demap_DIR)/7_stitch.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/top_backend.tcl flow/top_stitch.tcl FORCE
+$(demap_DIR)/7_stitch.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_stitch.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
-$(demap_DIR)/8_cts.sum: $(demap_DIR)/7_stitch.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/top_backend.tcl flow/top_cts.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN)
-$(demap_DIR)/9_route.sum: $(demap_DIR)/8_cts.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/top_backend.tcl flow/top_route.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN HOLD_MARGIN)
-$(demap_DIR)/10_finish.sum: $(demap_DIR)/9_route.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/top_backend.tcl flow/top_finish.tcl FORCE
+$(demap_DIR)/8_cts.sum: $(demap_DIR)/7_stitch.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_cts.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN TOP_HOLD_MARGIN)
+$(demap_DIR)/9_route.sum: $(demap_DIR)/8_cts.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_route.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN TOP_HOLD_MARGIN)
+$(demap_DIR)/10_finish.sum: $(demap_DIR)/9_route.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(demap_DIR)/scan_chains.txt: $(demap_DIR)/7_stitch.odb ;
 $(demap_DIR)/final.def: $(demap_DIR)/10_finish.odb ;
@@ -190,3 +194,31 @@ flat-timing:
 	  tools/flat_timing.sh
 
 .PHONY: flat-timing
+
+# Picture of the merged top: placement, SRAMs and partitions, the M7-M9 grid dimmed
+# The layout is no prerequisite, so that make never rebuilds the top from here.
+PICTURE_DIR ?= $(BUILD)/checks/picture
+demap-picture:
+	@echo "picture: $(PICTURE_DIR)/demap_layout.png"
+	@mkdir -p $(PICTURE_DIR)
+	@$(PINNED) $(PYTHON) flow/block_picture.py $(demap_DIR)/final.gds --def $(demap_DIR)/final.def \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --output $(PICTURE_DIR)/demap_layout.png > $(PICTURE_DIR)/demap_layout.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/demap_layout.log; exit 1; }
+
+.PHONY: demap-picture
+
+# Static drop estimate of the placed top, with the instance power of a sign-off run
+# The sign-off run's partition power goes in as DROP_PARTITION_MW. ZERO_LAYERS=M9 and the like
+# solve again with those layers near zero resistance.
+DROP_POWER ?= $(BUILD)/signoff/demap/power/instances.tsv
+DROP_PARTITION_MW ?= 119.07
+demap-drop: $(demap_DIR)/6_place.odb
+	@for net in VDD VSS; do \
+	  ( cd $(demap_DIR) && DB=6_place.odb POWER=$(abspath $(DROP_POWER)) PARTITION_MW=$(DROP_PARTITION_MW) \
+	    BUMPS=bumps.txt NET=$$net THREADS=$(THREADS) $(PINNED) $(LAYPNR) -exit $(CURDIR)/flow/drop_estimate.tcl \
+	    > drop_$$net.log 2>&1 ) || { tail -20 $(demap_DIR)/drop_$$net.log; exit 1; }; \
+	  grep -h "Worstcase IR drop\|Percentage drop" $(demap_DIR)/drop_$$net.log | sed "s/^/  $$net: /"; \
+	done
+
+.PHONY: demap-drop
