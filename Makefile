@@ -1,5 +1,8 @@
 # Adrift-DEMAP build
 
+# Lane count, 2 or 1 (make bench LANES=1): the model, bench and synthesis get it as DEMAP_LANES
+LANES ?= 2
+
 include tools/tools.mk
 include tests/checks.mk
 
@@ -13,7 +16,7 @@ LEVELS = antenna demap
 
 help:
 	@echo "make check             everything that CI runs"
-	@echo "make cases             regenerate the model's tables and test cases"
+	@echo "make cases             regenerate the model's tables and test cases (LANES=1: the one-lane cases)"
 	@echo "make bench             every bench run in both simulators"
 	@echo "make function          sign-off lock, design, bench, coverage and mutants at both levels"
 	@echo "make LEVEL-place       one level through placement (LEVEL is antenna or demap)"
@@ -22,16 +25,18 @@ help:
 
 # Reference model
 cases:
-	$(PYTHON) -m model.generate
+	DEMAP_LANES=$(LANES) $(PYTHON) -m model.generate
 
 model-check:
 	$(PYTHON) -m model.selftest
 	$(PYTHON) -m model.generate
+	DEMAP_LANES=1 $(PYTHON) -m model.generate
 	git diff --exit-code --stat -- tests/cases rtl/demap_tables_pkg.sv
+	test -z "$$(git status --porcelain -- tests/cases)"
 
 # Testbench in both simulators
 bench:
-	tests/run_bench.sh both
+	LANES=$(LANES) tests/run_bench.sh both
 
 # Sign-off function checks, one output folder per level
 function:

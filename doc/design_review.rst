@@ -76,9 +76,10 @@ listed in the testbench's own README.
    * - R8
      - At one lane a row held only four REs.
      - medium
-     - A row holds 8 REs at either lane count. Only ``LANES = 2`` is built,
-       so the one-lane case is not tested.
-     - buffer capacity checked in ``overflow``; one lane not built
+     - A row holds 8 REs at either lane count: four transfers at two lanes,
+       eight at one lane (``make LANES=1``).
+     - buffer capacity checked in ``overflow`` at both lane counts (cuts at
+       1,024 and at 2,048 transfers stored)
    * - R9
      - Thirteen SRAMs with 267 pins on one edge could not line two edges of
        the planned partition, and scattered SRAMs ran hold repair out of

@@ -17,10 +17,35 @@ registers are in *Adrift-DEMAP interface*, and the physical plan is in
 Sizing
 ------
 
-The lane count ``LANES`` is a constant of the design package (``demap_pkg``).
-Only ``LANES = 2`` is built. A one-lane build is not implemented, because it
-would need a second word packing in the estimate store and a one-lane build
-cannot reach the throughput target anyway.
+The lane count ``LANES`` is a constant of the design package (``demap_pkg``),
+2 unless the build defines ``DEMAP_LANES`` (``make LANES=1`` passes it to the
+model, the bench and synthesis). ID[7:0] reads the lane count. The rest of this
+page describes ``LANES = 2``. A one-lane build takes one RE per cycle
+(1.05 G RE/s) and serves carriers 0 and 1, and it differs only as follows.
+
+* A transfer carries one RE, in bits ``[15:0]`` of each sample pin. Bits
+  ``[31:16]`` are ignored, and ``llr_data[127:64]`` is zero.
+* A carrier has 16 segments: segment *s* is the run of 198 subcarriers of
+  carrier ``s / 16`` that starts at subcarrier ``198 * (s mod 16)``, and the
+  subcarrier of visit *v* is ``198 * (s mod 16) + v``. Wherever this page takes
+  a carrier's first or last segment as ``s mod 8`` of 0 or 7, read ``s mod 16``
+  of 0 or 15, and the tag's and the output's carrier field is ``s / 16``.
+* An estimate word holds the four subcarriers of segments ``4j`` to ``4j + 3``
+  at visit *v*, at ``addr = (s >> 2) * 198 + v`` in slot ``k = s & 3``. It is
+  read on the transfer of segment ``4j`` and written after the update of
+  segment ``4j + 3``. Of the 13 SRAMs only the first seven hold words (1,584).
+  The last-update store holds lane 0's update.
+* Only even subcarriers, the even visits, carry the DMRS: element
+  ``m = 6 crb + 99 (s mod 16) + v / 2``. On a pilot symbol an odd visit takes
+  the decision zero, and its new estimate and log variance are its segment's
+  latest update, that of the even visit before it. Only even visits add to the
+  noise estimate. Its value is held from the last even visit, armed by the
+  carrier's last transfer and taken at the carrier's next first transfer whose
+  ``chvalid`` is set, so NOISE_LOG changes only then.
+* An LLR buffer row holds eight transfers, so the capacity is 2,048 transfers,
+  still 2,048 REs.
+
+Latency and loop length are those of the two-lane build.
 
 Data order
 ----------

@@ -1,7 +1,8 @@
 # Test case definitions
 
 from .core import (MOD, WEIGHTS, NOISE, LLR, DMRS, CRB01, CRB23, ID, SLOT, STATUS,
-                   SEQ_ERRORS, DROPS, LOOP_CYCLES, NOISE_LOG, SYMBOL_TRANSFERS)
+                   SEQ_ERRORS, DROPS, LOOP_CYCLES, NOISE_LOG, SYMBOL_TRANSFERS, LANES,
+                   SEGMENTS, VISITS, CARRIER_SEGMENTS)
 from .stimulus import Scenario, pair
 
 ALL = range(4)
@@ -54,19 +55,22 @@ def overflow():
     case = Scenario("overflow", seed=303, snr_db=26)
     case.flags = FLAG_PREFIX
     case.setup(mods=(2, 3, 0, 1), crbs=(17, 160, 305, 450), n_id=31337, slot=66)
+    # The LLR buffer holds 8 REs a row, so twice the transfers at one lane
+    scale = 2 // LANES
     start = case.cycle
     case.send(case.symbol(0, 66, pilots=ALL))
-    case.hold_ready(start + 2003, 1150)
+    case.hold_ready(start + 2003, 1150 * scale)
     # Send the first data symbol whole, so that the next one keeps its valid flags. The
     # last symbol comes as two transfers and one idle cycle, so that most stored rows are
     # completed across an input pause.
     stalls = ((1, 40, SYMBOL_TRANSFERS, 1200, 0), (2, 101, 1350, 1200, 0), (3, 266, 1500, 1700, 2))
     for symbol, offset, count, length, burst in stalls:
         start = case.cycle
+        count = min(SYMBOL_TRANSFERS, count * scale)
         gaps = {index: 1 for index in range(burst - 1, count, burst)} if burst else None
         case.send(case.symbol(symbol, 66, count=count), gaps)
-        case.hold_ready(start + offset, length)
-        case.idle(1200)
+        case.hold_ready(start + offset, length * scale)
+        case.idle(1200 * scale)
     case.read(STATUS, mask=0x7F, override=(0x10, 0x10))
     case.idle(100)
     case.reads([SEQ_ERRORS, (DROPS,)])

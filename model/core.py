@@ -1,5 +1,6 @@
 # Demapper transfer-level model
 
+import os
 from dataclasses import dataclass
 
 from . import datapath
@@ -11,8 +12,16 @@ VISITS = 198
 SYMBOL_TRANSFERS = SEGMENTS * VISITS
 CHAINS = 4
 CARRIERS = 4
-LANES = 2
 WORDS = 3328
+
+# Lane count, 2 unless DEMAP_LANES says otherwise, as for the RTL. At one lane a transfer
+# carries one RE, a carrier has 16 segments of 198 subcarriers and only carriers 0 and 1 are
+# served, and an estimate word holds the subcarriers of four consecutive segments.
+LANES = int(os.environ.get("DEMAP_LANES", "2"))
+if LANES not in (1, 2):
+    raise ValueError(f"DEMAP_LANES must be 1 or 2, not {LANES}")
+CARRIER_SEGMENTS = SEGMENTS // (2 * LANES)
+WORD_TRANSFERS = 4 // LANES
 
 # Register numbers
 ID, MOD, WEIGHTS, NOISE, LLR, DMRS, CRB01, CRB23 = range(8)
@@ -22,7 +31,7 @@ CONFIG_REGISTERS = (MOD, WEIGHTS, NOISE, LLR, DMRS, CRB01, CRB23)
 STATUS_REGISTERS = (SLOT, STATUS, SEQ_ERRORS, DROPS, NOISE_LOG)
 RESET_VALUES = {MOD: 0, WEIGHTS: 0x0066009A, NOISE: 0x00009880, LLR: 2,
                 DMRS: 0, CRB01: 0, CRB23: 0}
-ID_VALUE = 0x44454D02
+ID_VALUE = 0x44454D00 | LANES
 NOISE_LOG_RESET = 0x98
 
 # Timing rules of the generated cases, in clk_core cycles
@@ -103,7 +112,7 @@ class Antenna:
         self.store = [None] * WORDS
 
     def forward(self, address, segment, visit, chvalid, samples, config):
-        if segment % 2 == 0:
+        if segment % WORD_TRANSFERS == 0:
             stored = self.store[address]
             self.word = list(stored) if stored is not None else [None] * 4
             self.word_address = address
@@ -114,7 +123,7 @@ class Antenna:
         for lane in range(LANES):
             previous = None
             if chvalid:
-                previous = self.word[2 * (segment & 1) + lane]
+                previous = self.word[LANES * (segment % WORD_TRANSFERS) + lane]
                 if previous is None:
                     raise CaseError("an unwritten estimate reached a prediction")
             h_i, h_q, l_pred = datapath.predict(previous, frequency, config)
@@ -123,7 +132,7 @@ class Antenna:
             lanes.append(dict(h_pred=(h_i, h_q), l_pred=l_pred, mf=(mf_i, mf_q), power=power))
         return lanes
 
-    def backward(self, address, segment, pilot, lanes, samples, decisions, noise):
+    def backward(self, address, segment, visit, pilot, lanes, samples, decisions, noise):
         for lane in range(LANES):
             state = lanes[lane]
             h_i, h_q = state["h_pred"]
@@ -133,18 +142,21 @@ class Antenna:
             state["error"] = (e_i, e_q)
             state["errpow"] = power
             if pilot:
-                if lane == 0:
+                if lane == 0 and LANES == 1 and visit % 2 == 1:
+                    # An odd subcarrier takes the new estimate of the even one before it
+                    state["new"] = self.last_update[segment]
+                elif lane == 0:
                     state["new"] = datapath.pilot_update(y_i, y_q, x_i, x_q, noise)
                 else:
                     state["new"] = lanes[0]["new"]
             else:
                 state["new"] = datapath.data_update(h_i, h_q, state["l_pred"],
                                                     e_i, e_q, x_i, x_q, noise)
-            self.word[2 * (segment & 1) + lane] = state["new"]
-        self.last_update[segment] = lanes[1]["new"]
+            self.word[LANES * (segment % WORD_TRANSFERS) + lane] = state["new"]
+        self.last_update[segment] = lanes[LANES - 1]["new"]
 
-        # Write the word once the odd segment is done
-        if segment % 2 == 1:
+        # Write the word once its last segment is done
+        if segment % WORD_TRANSFERS == WORD_TRANSFERS - 1:
             self.store[address] = tuple(self.word)
 
 
@@ -186,6 +198,8 @@ class Demapper:
         self.header_pilot = [0] * CARRIERS
         self.noise_log = [NOISE_LOG_RESET] * CARRIERS
         self.noise_energy = [0] * CARRIERS
+        self.noise_held = [None] * CARRIERS
+        self.noise_pending = [None] * CARRIERS
         self.sequence_errors = 0
         self.sequence_flag = False
         self.overflow_flag = False
@@ -359,12 +373,14 @@ class Demapper:
         config = self.bank
         n = self.count
         segment, visit = n % SEGMENTS, n // SEGMENTS
-        carrier = segment >> 3
+        carrier = segment // CARRIER_SEGMENTS
         pilot = (tag >> 5) & 1
+        reference = pilot and (LANES == 2 or visit % 2 == 0)
         chvalid = self.carrier_valid[carrier]
-        carrier_first = visit == 0 and segment % 8 == 0
-        carrier_last = visit == VISITS - 1 and segment % 8 == 7
-        address = (segment >> 1) * VISITS + visit
+        carrier_first = visit == 0 and segment % CARRIER_SEGMENTS == 0
+        carrier_last_segment = segment % CARRIER_SEGMENTS == CARRIER_SEGMENTS - 1
+        carrier_last = visit == VISITS - 1 and carrier_last_segment
+        address = (segment // WORD_TRANSFERS) * VISITS + visit
 
         # Load the noise log at the carrier's first transfer
         if carrier_first:
@@ -372,6 +388,9 @@ class Demapper:
             self.noise_energy[carrier] = 0
             if not chvalid:
                 self.noise_log[carrier] = config.noise_default
+            elif self.noise_held[carrier] is not None:
+                self.noise_log[carrier] = self.noise_held[carrier]
+            self.noise_held[carrier] = None
         noise = self.noise_log[carrier]
 
         # Predict and filter in every chain
@@ -386,19 +405,21 @@ class Demapper:
             sum_q = sum(chains[chain][lane]["mf"][1] for chain in range(CHAINS))
             power = sum(chains[chain][lane]["power"] for chain in range(CHAINS))
             combined.append((sum_i, sum_q, power))
-        if pilot:
-            m = element_index(config.crbs[carrier], segment, visit)
-            decisions = [pilot_decision(self._pilot_sequence(), m), (0, 0)]
+        if reference:
+            m = element_index(config.crbs[carrier], segment, visit, LANES)
+            decisions = [pilot_decision(self._pilot_sequence(), m), (0, 0)][:LANES]
+        elif pilot:
+            decisions = [(0, 0)]
         else:
             decisions = [datapath.slicer(*combined[lane], config.mods[carrier])
                          for lane in range(LANES)]
 
         # Update every chain
         for chain, antenna in enumerate(self.antennas):
-            antenna.backward(address, segment, pilot, chains[chain], samples[chain], decisions, noise)
+            antenna.backward(address, segment, visit, pilot, chains[chain], samples[chain], decisions, noise)
 
         # Add the pilot error power
-        if pilot and chvalid:
+        if reference and chvalid:
             self.noise_energy[carrier] += sum(chains[chain][0]["errpow"] for chain in range(CHAINS))
 
         # Normalize and form the LLRs
@@ -422,8 +443,14 @@ class Demapper:
         self.outputs.append(Output(cycle, self.ordinal, False, out_tag, data))
 
         # Commit the noise and set the valid flag at the carrier's last transfer
+        # At one lane the estimate is held from the last even visit, armed by the last
+        # transfer and taken at the carrier's next first transfer
+        if LANES == 1 and reference and chvalid and visit == VISITS - 2 and carrier_last_segment:
+            self.noise_pending[carrier] = clamp(log8(self.noise_energy[carrier]) - 21, 0, 255)
         if carrier_last and pilot:
-            if chvalid:
+            if chvalid and LANES == 1:
+                self.noise_held[carrier] = self.noise_pending[carrier]
+            elif chvalid:
                 self.noise_log[carrier] = clamp(log8(self.noise_energy[carrier]) - 21, 0, 255)
             if self.symbol_loaded:
                 self.carrier_valid[carrier] = True

@@ -24,7 +24,11 @@ def gold_sequence(seed, length=SEQUENCE_LENGTH):
     return tuple((x1[n + GOLD_OFFSET] + x2[n + GOLD_OFFSET]) % 2 for n in range(length))
 
 
-def element_index(crb, segment, visit):
+def element_index(crb, segment, visit, lanes=2):
+    # Element k/2 of the even subcarrier k of the transfer's lane 0. At one lane a segment
+    # holds 198 subcarriers and only even visits are on even subcarriers.
+    if lanes == 1:
+        return 6 * crb + 99 * (segment % 16) + visit // 2
     return 6 * crb + 198 * (segment % 8) + visit
 
 

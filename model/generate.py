@@ -6,12 +6,13 @@ import time
 from multiprocessing import Pool
 
 from .cases import CASES
-from .core import Demapper
+from .core import Demapper, LANES
 from .tables import write_package
 from .vectors import write_case
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASE_ROOT = os.path.join(ROOT, "tests", "cases")
+# Cases of a one-lane build (DEMAP_LANES=1) go to their own folder
+CASE_ROOT = os.path.join(ROOT, "tests", "cases", *([] if LANES == 2 else [f"lanes{LANES}"]))
 FLAG_NAMES = {1: "prefix", 2: "reset", 4: "workload"}
 
 
@@ -31,7 +32,7 @@ def bit_errors(scenario, outputs):
         if sent is None or output.data == 0:
             continue
         modulation, bits = sent
-        for lane in range(2):
+        for lane in range(LANES):
             for index, bit in enumerate(bits[lane]):
                 value = (output.data >> (64 * lane + 8 * index)) & 0xFF
                 total += 1
@@ -59,6 +60,18 @@ def readme(results):
         "``python3 -m model.generate`` from the reference model. Do not edit them by hand,",
         "because the generator gives the same bytes on every run.",
         "",
+    ] if LANES == 2 else [
+        "Test cases at one lane",
+        "======================",
+        "",
+        "Each folder holds one case for the testbench of a one-lane build, written by",
+        "``DEMAP_LANES=1 python3 -m model.generate`` (``make cases LANES=1``) from the",
+        "reference model. Do not edit them by hand, because the generator gives the same",
+        "bytes on every run. A transfer carries one RE in sample slot 0, slot 1 holds junk,",
+        "and only carriers 0 and 1 are served.",
+        "",
+    ]
+    lines += [
         "A case has four files of plain hex, one value per line, read with ``$readmemh``.",
         "``stim.hex`` has one line per clk_core cycle (``llr_ready``, ``rst_core_n``,",
         "``smp_valid``, ``smp_tag`` and the samples). ``regs.hex`` lists the register",

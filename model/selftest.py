@@ -84,10 +84,11 @@ def check_arithmetic(check, inject):
 def check_workload(check):
     # The decisions must follow the sent bits on a clean channel
     from .cases import workload
+    from .core import LANES
     from .generate import bit_errors, build
     scenario, _, _, _, outputs, _ = build(workload)
     errors, total = bit_errors(scenario, outputs)
-    check.equal("workload has data bits", total > 50000, True)
+    check.equal("workload has data bits", total > (50000 if LANES == 2 else 15000), True)
     check.equal("workload bit errors below 1 %", errors < total // 100, True)
 
 

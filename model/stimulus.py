@@ -2,11 +2,12 @@
 
 import numpy as np
 
-from .core import (Operation, CHAINS, CARRIERS, SEGMENTS, SYMBOL_TRANSFERS,
+from .core import (Operation, CHAINS, CARRIERS, SEGMENTS, SYMBOL_TRANSFERS, LANES, CARRIER_SEGMENTS,
                    MOD, WEIGHTS, NOISE, LLR, DMRS, CRB01, CRB23, SLOT)
 from .dmrs import c_init, gold_sequence
 
 SUBCARRIERS = 3168
+VISITS_PER_SEGMENT = 198
 SAMPLE_SCALE = 2048
 QAM_NORM = (np.sqrt(2), np.sqrt(10), np.sqrt(42), np.sqrt(170))
 
@@ -14,8 +15,8 @@ QAM_NORM = (np.sqrt(2), np.sqrt(10), np.sqrt(42), np.sqrt(170))
 TRANSFER = np.arange(SYMBOL_TRANSFERS)
 SEGMENT = TRANSFER % SEGMENTS
 VISIT = TRANSFER // SEGMENTS
-CARRIER = SEGMENT >> 3
-SUBCARRIER = 396 * (SEGMENT % 8) + 2 * VISIT
+CARRIER = SEGMENT // CARRIER_SEGMENTS
+SUBCARRIER = LANES * (VISITS_PER_SEGMENT * (SEGMENT % CARRIER_SEGMENTS) + VISIT)
 
 
 class Channel:
@@ -168,22 +169,24 @@ class Scenario:
         # Build a whole symbol on the air and return its first count transfers
         response = self.channel.response(self.symbol_time)
         self.symbol_time += 1
-        values = np.zeros((SYMBOL_TRANSFERS, 2), dtype=complex)
-        bits = np.zeros((SYMBOL_TRANSFERS, 2, 8), dtype=np.int64)
+        values = np.zeros((SYMBOL_TRANSFERS, LANES), dtype=complex)
+        bits = np.zeros((SYMBOL_TRANSFERS, LANES, 8), dtype=np.int64)
         for carrier in range(CARRIERS):
             rows = CARRIER == carrier
             if carrier in pilots:
                 seed = c_init(slot, symbol, self.air["n_id"], self.air["n_scid"])
                 sequence = np.array(gold_sequence(seed))
-                m = 6 * self.air["crbs"][carrier] + 198 * (SEGMENT[rows] % 8) + VISIT[rows]
+                # Lane 0's subcarrier is even at two lanes, and on even visits at one lane
+                rows = rows & (SUBCARRIER % 2 == 0)
+                m = 6 * self.air["crbs"][carrier] + SUBCARRIER[rows] // 2
                 values[rows, 0] = (1 - 2 * sequence[2 * m]) + 1j * (1 - 2 * sequence[2 * m + 1])
             else:
                 modulation = self.air["mods"][carrier]
                 width = 2 * (modulation + 1)
-                data = self.rng.integers(0, 2, (int(rows.sum()), 2, width))
+                data = self.rng.integers(0, 2, (int(rows.sum()), LANES, width))
                 values[rows] = qam(data, modulation)
                 bits[rows, :, :width] = data
-        lanes = SUBCARRIER[:, None] + np.arange(2)[None, :]
+        lanes = SUBCARRIER[:, None] + np.arange(LANES)[None, :]
         gains = response[:, CARRIER[:, None], lanes]
         noise = (self.rng.standard_normal(gains.shape)
                  + 1j * self.rng.standard_normal(gains.shape)) * self.noise_sigma / np.sqrt(2)
@@ -192,6 +195,10 @@ class Scenario:
                               np.rint(received.imag * SAMPLE_SCALE)], axis=-1)
         quantized = np.clip(quantized, -32768, 32767).astype(np.int64)
         quantized = quantized.transpose(1, 0, 2, 3)
+        if LANES == 1:
+            # Slot 1 of the sample pins is ignored at one lane, so fill it with junk
+            junk = self.rng.integers(-32768, 32768, (SYMBOL_TRANSFERS, CHAINS, 1, 2))
+            quantized = np.concatenate([quantized, junk], axis=2)
         transfers = []
         for n in range(count):
             carrier = int(CARRIER[n])

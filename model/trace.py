@@ -4,6 +4,7 @@ import argparse
 import sys
 
 from .cases import CASES
+from .core import LANES
 from .generate import build
 
 
@@ -32,7 +33,7 @@ def print_trace(name, first_line=0, count=4, out=sys.stdout):
               file=out)
         for chain, lanes in enumerate(record["chains"]):
             print("\n".join(format_chain(chain, lanes)), file=out)
-        for lane in range(2):
+        for lane in range(LANES):
             sum_i, sum_q, power = record["combined"][lane]
             x_i, x_q = record["decisions"][lane]
             z_i, z_q = record["normalized"][lane]

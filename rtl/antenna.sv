@@ -43,8 +43,8 @@ module antenna
   ant_ingress u_ingress (
     .clk           (clk_core),
     .rst_n         (rst_n),
-    .smp_i         (smp_i),
-    .smp_q         (smp_q),
+    .smp_i         (smp_i[LANES*Y_W-1:0]),
+    .smp_q         (smp_q[LANES*Y_W-1:0]),
     .ctl           (ctl),
     .cfg           (cfg),
     .sample_i      (sample_i),
@@ -133,14 +133,14 @@ module antenna
     .clk             (clk_core),
     .data_clk        (gated_clk),
     .rst_n           (rst_n),
-    .request         (control_port.valid & ~control_port.segment[0]),
+    .request         (control_port.valid & (control_port.segment[WORD_LSB-1:0] == '0)),
     .request_address (control_port.addr),
     .lookup_valid    (valid[5]),
-    .lookup_odd      (ctl5.segment[0]),
+    .lookup_part     (ctl5.segment[WORD_LSB-1:0]),
     .lookup_time     (ctl5.chvalid),
     .previous        (previous),
     .update_valid    (valid[25]),
-    .update_odd      (context25.segment[0]),
+    .update_part     (context25.segment[WORD_LSB-1:0]),
     .update_address  (context25.addr),
     .update_lanes    (updated),
     .write_pending   (write_pending)
@@ -148,15 +148,18 @@ module antenna
 
   // Last-update store
   logic [WORD_W-1:0] frequency;
+  logic [WORD_W-1:0] latest;
 
   segment_store u_segment_store (
     .clk           (gated_clk),
     .write         (valid[25]),
     .write_segment (context25.segment),
-    .write_data    (updated[1]),
+    .write_data    (updated[LANES-1]),
     .read_segment  (ctl5.segment),
     .read_enable   (~ctl5.first),
-    .read_data     (frequency)
+    .read_data     (frequency),
+    .hold_segment  (context25.segment),
+    .hold_data     (latest)
   );
 
   // Weights of each transfer's own bank
@@ -322,9 +325,16 @@ module antenna
     decision <= dec;
   end
 
-  // New words, lane 1 takes lane 0's pilot estimate
-  assign updated[0] = {L_new25[0], h_new_q[0], h_new_i[0]};
-  assign updated[1] = context25.pilot ? updated[0] : {L_new25[1], h_new_q[1], h_new_i[1]};
+  // New words. On a pilot symbol the odd subcarrier takes the new estimate of the even one
+  // before it: lane 1 takes lane 0's, and at one lane an odd visit (addr[0], since a segment
+  // has an even number of visits) takes its segment's latest update, from the even visit.
+  if (LANES == 1) begin : gen_one_lane
+    assign updated[0] = (context25.pilot && context25.addr[0]) ? latest
+                      : {L_new25[0], h_new_q[0], h_new_i[0]};
+  end else begin : gen_two_lanes
+    assign updated[0] = {L_new25[0], h_new_q[0], h_new_i[0]};
+    assign updated[1] = context25.pilot ? updated[0] : {L_new25[1], h_new_q[1], h_new_i[1]};
+  end
 
   // Loop length
   loop_counter u_loop_counter (

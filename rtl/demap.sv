@@ -281,11 +281,13 @@ module demap
 
   assign now.start = tr_start;
   assign now.bank = bank;
-  assign now.carrier = tr_segment[4:3];
+  assign now.carrier = 2'(tr_segment >> CARRIER_LSB);
   assign now.pilot = tr_pilot;
   assign now.chvalid = tr_chvalid;
-  assign now.carrier_first = (tr_segment[2:0] == 3'd0) && (tr_visit == 8'd0);
-  assign now.carrier_last = (tr_segment[2:0] == 3'd7) && (tr_visit == 8'(VISITS - 1));
+  assign now.carrier_first = (tr_segment[CARRIER_LSB-1:0] == '0) && (tr_visit == 8'd0);
+  // The carrier's last transfer that adds error power to the noise estimate, which at one lane
+  // is on the last even visit
+  assign now.carrier_last = (tr_segment[CARRIER_LSB-1:0] == '1) && (tr_visit == 8'(VISITS - 3 + LANES));
   assign now.symbol = tr_symbol;
   assign now.slot = slot[2:0];
 
@@ -294,7 +296,7 @@ module demap
   logic [11:0] pair_base;
 
   always_comb begin
-    pair_base = 12'(tr_segment[4:1]) * 12'(VISITS);
+    pair_base = 12'(tr_segment >> WORD_LSB) * 12'(VISITS);
   end
 
   always_ff @(posedge clk_core) begin
@@ -307,7 +309,7 @@ module demap
 
   always_ff @(posedge clk_core) begin
     ctl_q.bank <= bank;
-    ctl_q.carrier <= tr_segment[4:3];
+    ctl_q.carrier <= 2'(tr_segment >> CARRIER_LSB);
     ctl_q.chvalid <= tr_chvalid;
     ctl_q.pilot <= tr_pilot;
     ctl_q.first <= (tr_visit == 8'd0);
@@ -536,9 +538,31 @@ module demap
     .decision   (decision)
   );
 
+  // One lane: the odd visits of a pilot symbol carry no reference, so their decision is
+  // zero and they add no error power to the noise estimate
+  logic dec_zero;
+  logic error_zero;
+
+  if (LANES == 1) begin : gen_one_lane
+    logic [DEPTH:1] line_odd;
+
+    always_ff @(posedge line_clk) begin
+      line_odd[1] <= tr_visit[0];
+      for (int d = 2; d <= DEPTH; d++) begin
+        line_odd[d] <= line_odd[d-1];
+      end
+    end
+
+    assign dec_zero = line[SLICE_TAP+SLICE_LAT].pilot && line_odd[SLICE_TAP+SLICE_LAT];
+    assign error_zero = line_odd[ERROR_TAP];
+  end else begin : gen_two_lanes
+    assign dec_zero = 1'b0;
+    assign error_zero = 1'b0;
+  end
+
   // Decision port register
   always_ff @(posedge clk_core) begin
-    dec_q <= decision;
+    dec_q <= dec_zero ? '0 : decision;
   end
 
   // Normalizer
@@ -590,7 +614,7 @@ module demap
 
   always_comb begin
     for (int c = 0; c < CHAINS; c++) begin
-      error_power[c] = mf_q[c][3*MF_FIELD_W +: MF_FIELD_W];
+      error_power[c] = error_zero ? '0 : mf_q[c][3*MF_FIELD_W +: MF_FIELD_W];
     end
   end
 
@@ -598,6 +622,9 @@ module demap
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .load_default  (tr_valid && now.carrier_first && !tr_chvalid),
+    .load_first    (tr_valid && now.carrier_first),
+    .arm           (tr_valid && tr_pilot && tr_chvalid && (tr_segment[CARRIER_LSB-1:0] == '1)
+                    && (tr_visit == 8'(VISITS - 1))),
     .load_carrier  (now.carrier),
     .noise_default (current.noise_default),
     .error_power   (error_power),

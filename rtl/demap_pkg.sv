@@ -3,7 +3,13 @@
 package demap_pkg;
 
   // Sizing
+  // LANES is 2 unless the build defines DEMAP_LANES (make LANES=1). At one lane a transfer
+  // carries one RE and the block serves carriers 0 and 1.
+`ifdef DEMAP_LANES
+  localparam int LANES = `DEMAP_LANES;
+`else
   localparam int LANES = 2;
+`endif
   localparam int CHAINS = 4;
   localparam int CARRIERS = 4;
   localparam int SEGMENTS = 32;
@@ -12,6 +18,11 @@ package demap_pkg;
   localparam int STORE_MACROS = 13;
   localparam int SCAN_ANT = 8;
   localparam int SCAN_TOP = 9;
+
+  // Segment geometry: a carrier has 8 segments at two lanes and 16 at one lane, and an
+  // estimate word holds the four subcarriers of 2 or 4 consecutive segments
+  localparam int CARRIER_LSB = LANES == 1 ? 4 : 3;
+  localparam int WORD_LSB = LANES == 1 ? 2 : 1;
 
   // Sample and estimate formats
   localparam int Y_W = 16;

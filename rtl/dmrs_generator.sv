@@ -24,7 +24,10 @@ module dmrs_generator
   localparam gf_vector_t X2_TAPS = 31'h0000_000f;
   localparam int unsigned OFFSET = 1600;
   localparam int unsigned CRB_STEP = 12;
-  localparam int unsigned SEGMENT_STEP = 396;
+  // Gold steps from one segment's start to the next: 198 reference elements at two lanes,
+  // 99 at one lane, where a segment holds 198 subcarriers
+  localparam int unsigned SEGMENT_STEP = LANES == 1 ? 198 : 396;
+  localparam int SEGMENT_STARTS = 1 << CARRIER_LSB;
 
   // GF(2) matrix helpers, row i giving state bit i
   function automatic gf_vector_t gf_apply(gf_matrix_t matrix, gf_vector_t state);
@@ -74,11 +77,11 @@ module dmrs_generator
   endfunction
 
   // Start of x1 for each segment of a carrier, before the CRB offset
-  typedef gf_vector_t [7:0] start_table_t;
+  typedef gf_vector_t [SEGMENT_STARTS-1:0] start_table_t;
 
   function automatic start_table_t x1_starts();
     start_table_t table_out;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < SEGMENT_STARTS; j++) begin
       table_out[j] = gf_apply(gf_jump(X1_TAPS, OFFSET + SEGMENT_STEP * j), gf_vector_t'(1));
     end
     return table_out;
@@ -104,6 +107,8 @@ module dmrs_generator
   localparam gf_matrix_t X2_SEGMENT_1 = gf_jump(X2_TAPS, SEGMENT_STEP);
   localparam gf_matrix_t X2_SEGMENT_2 = gf_jump(X2_TAPS, 2 * SEGMENT_STEP);
   localparam gf_matrix_t X2_SEGMENT_4 = gf_jump(X2_TAPS, 4 * SEGMENT_STEP);
+  localparam gf_matrix_t X2_SEGMENT_8 = gf_jump(X2_TAPS, 8 * SEGMENT_STEP);
+  localparam gf_matrix_t X2_SEGMENT_12 = gf_jump(X2_TAPS, 12 * SEGMENT_STEP);
 
   localparam int LAST = DMRS_LAT - 1;
 
@@ -121,6 +126,22 @@ module dmrs_generator
   gf_vector_t [LAST:6]        x1_jump;
   logic [61:0]                state_store [SEGMENTS];
 
+  // Visits that step the state: every visit at two lanes, the odd ones at one lane, where
+  // only even subcarriers (even visits) take a reference element
+  logic [LAST:1] step;
+
+  if (LANES == 1) begin : gen_one_lane
+    logic [LAST:1] odd;
+
+    always_ff @(posedge clk) begin
+      odd <= {odd[LAST-1:1], visit[0]};
+    end
+
+    assign step = odd;
+  end else begin : gen_two_lanes
+    assign step = '1;
+  end
+
   // Track transfers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,7 +153,7 @@ module dmrs_generator
     end
     restart <= {restart[LAST-1:1], visit == '0};
     stage_segment <= {stage_segment[LAST-1:1], segment};
-    stage_crb <= {stage_crb[LAST-1:2], crb[stage_segment[1][4:3]]};
+    stage_crb <= {stage_crb[LAST-1:2], crb[2'(stage_segment[1] >> CARRIER_LSB)]};
   end
 
   // Capture the symbol context and form c_init
@@ -163,13 +184,22 @@ module dmrs_generator
     // Jump x2 by the segment offset
     x2_jump[8] <= stage_segment[7][0] ? gf_apply(X2_SEGMENT_1, x2_jump[7]) : x2_jump[7];
     x2_jump[9] <= stage_segment[8][1] ? gf_apply(X2_SEGMENT_2, x2_jump[8]) : x2_jump[8];
-    x2_jump[10] <= stage_segment[9][2] ? gf_apply(X2_SEGMENT_4, x2_jump[9]) : x2_jump[9];
+    if (LANES == 1) begin
+      case (stage_segment[9][3:2])
+        2'd0: x2_jump[10] <= x2_jump[9];
+        2'd1: x2_jump[10] <= gf_apply(X2_SEGMENT_4, x2_jump[9]);
+        2'd2: x2_jump[10] <= gf_apply(X2_SEGMENT_8, x2_jump[9]);
+        default: x2_jump[10] <= gf_apply(X2_SEGMENT_12, x2_jump[9]);
+      endcase
+    end else begin
+      x2_jump[10] <= stage_segment[9][2] ? gf_apply(X2_SEGMENT_4, x2_jump[9]) : x2_jump[9];
+    end
   end
 
   // Jump x1 from its segment start by the CRB offset
   always_ff @(posedge clk) begin
     gf_vector_t partial;
-    partial = X1_START[stage_segment[5][2:0]];
+    partial = X1_START[stage_segment[5][CARRIER_LSB-1:0]];
     partial = stage_crb[5][0] ? gf_apply(X1_CRB[0], partial) : partial;
     x1_jump[6] <= stage_crb[5][1] ? gf_apply(X1_CRB[1], partial) : partial;
     for (int s = 7; s <= 9; s++) begin
@@ -190,8 +220,10 @@ module dmrs_generator
     end else begin
       {x2, x1} = state_store[stage_segment[LAST]];
     end
-    if (busy[LAST]) begin
+    if (busy[LAST] && step[LAST]) begin
       state_store[stage_segment[LAST]] <= {advance(x2, X2_TAPS), advance(x1, X1_TAPS)};
+    end else if (busy[LAST]) begin
+      state_store[stage_segment[LAST]] <= {x2, x1};
     end
     if (!rst_n) begin
       dmrs <= '0;

@@ -9,17 +9,21 @@ module estimate_store
   input  logic                 request,
   input  logic [11:0]          request_address,
   input  logic                 lookup_valid,
-  input  logic                 lookup_odd,
+  input  logic [WORD_LSB-1:0]  lookup_part,
   input  logic                 lookup_time,
-  output logic [63:0]          previous,
+  output logic [LANES*32-1:0]  previous,
   input  logic                 update_valid,
-  input  logic                 update_odd,
+  input  logic [WORD_LSB-1:0]  update_part,
   input  logic [11:0]          update_address,
-  input  logic [63:0]          update_lanes,
+  input  logic [LANES*32-1:0]  update_lanes,
   output logic                 write_pending
 );
 
   localparam int ENTRY_W = 12 + 128;
+
+  // A transfer takes PART_W bits of the word, the first transfer of the word the lowest
+  localparam int PART_W = LANES * 32;
+  localparam int HELD_W = 128 - PART_W;
 
   logic                        read;
   logic                        read_row;
@@ -42,8 +46,9 @@ module estimate_store
   logic [STORE_MACROS-1:0]     read_select;
   logic [3:0][127:0]           group_word;
   logic [127:0]                read_word;
-  logic [63:0]                 upper_half;
-  logic [63:0]                 even_half;
+  logic [HELD_W-1:0]           upper_half;
+  logic [(1<<WORD_LSB)-1:0][PART_W-1:0] held_parts;
+  logic [HELD_W-1:0]           even_half;
   logic                        push;
 
   // Take the read request at the port, beside the control register
@@ -129,30 +134,32 @@ module estimate_store
 
   assign read_word = group_word[0] | group_word[1] | group_word[2] | group_word[3];
 
-  // Hand the even half on at once and keep the odd half for the next transfer
+  // Hand the first part on at once and keep the rest for the next transfers, indexed by part
   // Zero the word when the carrier has no valid estimate yet, so the prediction's
   // multipliers start from registers and an unwritten word never reaches them.
+  assign held_parts = {upper_half, PART_W'(0)};
+
   always_ff @(posedge data_clk) begin
     if (!lookup_time) begin
       previous <= '0;
-    end else if (lookup_odd) begin
-      previous <= upper_half;
+    end else if (lookup_part != '0) begin
+      previous <= held_parts[lookup_part];
     end else begin
-      previous <= read_word[63:0];
+      previous <= read_word[PART_W-1:0];
     end
-    if (lookup_valid && !lookup_odd) begin
-      upper_half <= read_word[127:64];
+    if (lookup_valid && lookup_part == '0) begin
+      upper_half <= read_word[127:PART_W];
     end
   end
 
-  // Assemble the word from the even and odd updates
+  // Assemble the word from the updates of its transfers
   always_ff @(posedge data_clk) begin
-    if (update_valid && !update_odd) begin
-      even_half <= update_lanes;
+    if (update_valid && update_part != '1) begin
+      even_half[PART_W * int'(update_part) +: PART_W] <= update_lanes;
     end
   end
 
-  assign push = update_valid & update_odd;
+  assign push = update_valid & (update_part == '1);
 
   write_queue #(
     .WIDTH (ENTRY_W)

@@ -10,7 +10,7 @@ module llr_buffer
   input  logic [3:0]   in_symbol,
   input  logic [2:0]   in_slot,
   input  logic         in_pilot,
-  input  logic [127:0] in_llr,
+  input  logic [LANES*64-1:0] in_llr,
   input  logic         clear_overflow,
   input  logic         port_pass,
   output logic [15:0]  drops,
@@ -21,7 +21,12 @@ module llr_buffer
   input  logic         out_ready
 );
 
-  localparam int CAPACITY = 1024;
+  localparam int TRANSFER_W = LANES * 64;
+  // A row holds 8 REs: four transfers at two lanes, eight at one lane
+  localparam int PER_ROW = 8 / LANES;
+  localparam int IDX_W = $clog2(PER_ROW);
+  localparam int CAPACITY = 256 * PER_ROW;
+  localparam int STORED_W = $clog2(CAPACITY) + 1;
   localparam int HEADERS = 4;
   localparam int BYPASS = 2;
 
@@ -31,10 +36,10 @@ module llr_buffer
   logic [3:0]   i_symbol;
   logic [2:0]   i_slot;
   logic         i_pilot;
-  logic [127:0] i_llr;
+  logic [TRANSFER_W-1:0] i_llr;
 
   // Occupancy
-  logic [10:0]  stored;
+  logic [STORED_W-1:0] stored;
   logic         pass_q;
   logic         room;
   logic         dropping;
@@ -56,35 +61,36 @@ module llr_buffer
   logic [12:0]                  in_index;
 
   // Bypass FIFO
-  logic [BYPASS-1:0][127:0]     byp_data;
+  logic [BYPASS-1:0][TRANSFER_W-1:0] byp_data;
   logic                         byp_rd;
   logic                         byp_wr;
   logic [1:0]                   byp_count;
   logic                         to_bypass;
 
   // Packing register and SRAM rows
-  logic [3:0][127:0]            pk_data;
-  logic [1:0]                   pk_w;
-  logic [1:0]                   pk_r;
+  logic [PER_ROW-1:0][TRANSFER_W-1:0] pk_data;
+  logic [IDX_W-1:0]             pk_w;
+  logic [IDX_W-1:0]             pk_r;
   logic                         wr_pending;
   logic                         wr_pending_ram;
   logic                         wr_pending_out;
-  logic [1:0]                   next_skip;
+  logic [IDX_W-1:0]             next_skip;
   logic [7:0]                   wr_row;
   logic [7:0]                   rd_row;
   logic [8:0]                   rows;
   logic                         rd_issue;
   logic                         rd_inflight;
-  logic [1:0]                   rd_skip;
+  logic [IDX_W-1:0]             rd_skip;
   logic                         backlog_empty;
   logic                         ram_ce;
   logic                         ram_we;
   logic [7:0]                   ram_addr;
   logic [3:0][127:0]            ram_rdata;
+  logic [3:0][127:0]            ram_wdata;
 
   // Row buffers
-  logic [1:0][3:0][127:0]       rb_data;
-  logic [1:0][1:0]              rb_next;
+  logic [1:0][PER_ROW-1:0][TRANSFER_W-1:0] rb_data;
+  logic [1:0][IDX_W-1:0]        rb_next;
   logic                         rb_head;
   logic [1:0]                   rb_count;
   logic                         rb_tail;
@@ -100,7 +106,7 @@ module llr_buffer
   logic [12:0]                  n;
   logic                         eff_done;
   logic [1:0]                   pops;
-  logic [127:0]                 take_data;
+  logic [TRANSFER_W-1:0]        take_data;
   logic [15:0]                  take_tag;
   logic [1:0]                   take_carrier;
 
@@ -124,7 +130,7 @@ module llr_buffer
   // Decide keep or drop
   // The port handshake is registered before it reaches the count, so the count
   // lags the port by one cycle and the lag is taken off here.
-  assign room = (stored - 11'(pass_q)) < 11'(CAPACITY);
+  assign room = (stored - STORED_W'(pass_q)) < STORED_W'(CAPACITY);
   assign keep = i_valid && room && (i_start ? (hd_used != 3'(HEADERS)) : !dropping);
   assign drop = i_valid && !keep;
   assign hd_newest = hd_tail - 1'b1;
@@ -139,7 +145,7 @@ module llr_buffer
       overflow <= 1'b0;
     end else begin
       pass_q <= port_pass;
-      stored <= stored + 11'(keep) - 11'(pass_q);
+      stored <= stored + STORED_W'(keep) - STORED_W'(pass_q);
       if (i_valid) begin
         dropping <= drop;
       end
@@ -180,7 +186,7 @@ module llr_buffer
   assign eff = skip_head ? hd_head + 1'b1 : hd_head;
   assign n = skip_head ? '0 : hd_sent;
   assign eff_done = hd_closed[eff] && ((n + 1'b1) == hd_count[eff]);
-  assign take_carrier = n[4:3];
+  assign take_carrier = 2'(n[4:0] >> CARRIER_LSB);
   assign take_tag = {hd_slot[eff], (n == '0), take_carrier, hd_symbol[eff], hd_pilot[eff][take_carrier], n[4:0]};
   assign pops = 2'(skip_head) + 2'(take && eff_done);
 
@@ -229,8 +235,8 @@ module llr_buffer
       hd_pilot[hd_tail] <= {3'b000, i_pilot};
     end else if (keep) begin
       hd_count[hd_newest] <= in_index + 1'b1;
-      if (in_index[12:5] == '0 && in_index[2:0] == '0) begin
-        hd_pilot[hd_newest][in_index[4:3]] <= i_pilot;
+      if (in_index[12:5] == '0 && in_index[CARRIER_LSB-1:0] == '0) begin
+        hd_pilot[hd_newest][2'(in_index[4:0] >> CARRIER_LSB)] <= i_pilot;
       end
       if (in_index == 13'(SEGMENTS * VISITS - 1)) begin
         hd_closed[hd_newest] <= 1'b1;
@@ -275,13 +281,13 @@ module llr_buffer
       wr_pending_out <= 1'b0;
       next_skip <= '0;
     end else begin
-      wr_pending <= keep && !to_bypass && (pk_w == 2'd3);
-      wr_pending_ram <= keep && !to_bypass && (pk_w == 2'd3);
-      wr_pending_out <= keep && !to_bypass && (pk_w == 2'd3);
-      if (keep && !to_bypass && (pk_w == 2'd3)) begin
+      wr_pending <= keep && !to_bypass && (pk_w == '1);
+      wr_pending_ram <= keep && !to_bypass && (pk_w == '1);
+      wr_pending_out <= keep && !to_bypass && (pk_w == '1);
+      if (keep && !to_bypass && (pk_w == '1)) begin
         pk_w <= '0;
         pk_r <= '0;
-        next_skip <= pk_r + 2'(take && src_pk);
+        next_skip <= pk_r + IDX_W'(take && src_pk);
       end else begin
         if (keep && !to_bypass) begin
           pk_w <= pk_w + 1'b1;
@@ -332,13 +338,15 @@ module llr_buffer
     end
   end
 
+  assign ram_wdata = pk_data;
+
   for (genvar k = 0; k < 4; k++) begin : g_ram
     sram_256x128 u_buf (
       .clk   (clk),
       .ce    (ram_ce),
       .we    (ram_we),
       .addr  (ram_addr),
-      .wdata (pk_data[k]),
+      .wdata (ram_wdata[k]),
       .rdata (ram_rdata[k])
     );
   end
@@ -351,10 +359,10 @@ module llr_buffer
       rb_head <= 1'b0;
       rb_count <= '0;
     end else begin
-      if (take && src_rb && (rb_next[rb_head] == 2'd3)) begin
+      if (take && src_rb && (rb_next[rb_head] == '1)) begin
         rb_head <= !rb_head;
       end
-      rb_count <= rb_count + 2'(rd_inflight) - 2'(take && src_rb && (rb_next[rb_head] == 2'd3));
+      rb_count <= rb_count + 2'(rd_inflight) - 2'(take && src_rb && (rb_next[rb_head] == '1));
     end
   end
 
@@ -381,7 +389,7 @@ module llr_buffer
 
   always_ff @(posedge clk) begin
     if (take) begin
-      out_data <= take_data;
+      out_data <= 128'(take_data);
       out_tag <= take_tag;
     end
   end

@@ -9,12 +9,14 @@ module segment_store
   input  logic [2*H_W+L_W-1:0]          write_data,
   input  logic [4:0]                    read_segment,
   input  logic                          read_enable,
-  output logic [2*H_W+L_W-1:0]          read_data
+  output logic [2*H_W+L_W-1:0]          read_data,
+  input  logic [4:0]                    hold_segment,
+  output logic [2*H_W+L_W-1:0]          hold_data
 );
 
   logic [SEGMENTS-1:0][2*H_W+L_W-1:0] entries;
 
-  // Write the latest lane-1 update
+  // Write the latest update of the last lane
   always_ff @(posedge clk) begin
     if (write) begin
       entries[write_segment] <= write_data;
@@ -29,5 +31,8 @@ module segment_store
       read_data <= '0;
     end
   end
+
+  // The latest update of a segment as it stands, for one lane's odd pilot visits
+  assign hold_data = entries[hold_segment];
 
 endmodule

@@ -57,8 +57,8 @@ module tag_control
   assign error = (symbol_start && open) || (tag_valid && configured && !accept && armed);
 
   assign visit = symbol_start ? 8'd0 : next_visit;
-  assign carrier = segment[4:3];
-  assign last_of_carrier = (segment[2:0] == 3'd7) && (visit == 8'(VISITS - 1));
+  assign carrier = 2'(segment >> CARRIER_LSB);
+  assign last_of_carrier = (segment[CARRIER_LSB-1:0] == '1) && (visit == 8'(VISITS - 1));
   assign slot_loaded_next = (symbol_start && symbol == 4'd0 && slot_pending) || slot_loaded;
 
   // Follow the rotation

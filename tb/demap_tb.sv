@@ -10,8 +10,13 @@ module demap_tb;
   localparam int MAX_REGS = 4096;
   localparam int TRANSFERS_PER_SYMBOL = 6336;
 
-  // LLR buffer capacity, and the cycle of the drop decision after a transfer's input cycle
-  localparam int BUFFER_CAPACITY = 1024;
+  // Lanes of the build (make LANES=1 defines DEMAP_LANES), its carriers and case folder
+  localparam int LANES = demap_pkg::LANES;
+  localparam logic [3:0] CARRIER_FLAGS = LANES == 1 ? 4'h3 : 4'hF;
+  localparam string CASE_ROOT = LANES == 1 ? "tests/cases/lanes1/" : "tests/cases/";
+
+  // LLR buffer capacity (256 rows of 8 REs), and the cycle of the drop decision after a transfer's input cycle
+  localparam int BUFFER_CAPACITY = 256 * 8 / LANES;
   localparam int DECISION_LAG = 24;
   localparam int CAPACITY_MARGIN = 4;
 
@@ -43,7 +48,7 @@ module demap_tb;
   localparam logic [15:0] R_NOISE_LOG = 16'h000D;
   localparam logic [15:0] R_UNLISTED = 16'h0123;
 
-  localparam logic [31:0] ID_VALUE = 32'h44454D02;
+  localparam logic [31:0] ID_VALUE = {24'h44454D, 8'(LANES)};
   localparam logic [31:0] NOISE_LOG_RESET = 32'h98989898;
 
   // Writable fields and defaults of MOD to CRB23
@@ -157,6 +162,7 @@ module demap_tb;
   int out_cycle [0:MAX_EXP-1];
   bit arrived [0:MAX_EXP-1];
   bit exp_dont_care [0:MAX_EXP-1];
+  bit exp_slot_dont_care [0:MAX_EXP-1];
   int unsigned dropped = 0;
   int unsigned cut_symbols = 0;
   int unsigned last_cut_cycle = 0;
@@ -177,10 +183,19 @@ module demap_tb;
   bit ack_prev = 1'b0;
   int unsigned rst_reg_low_cycles = 0;
 
+  // LLR data of a symbol kept to compare with the same symbol sent again
+  bit llr_record = 1'b0;
+  bit llr_compare = 1'b0;
+  logic [127:0] llr_kept [0:TRANSFERS_PER_SYMBOL-1];
+  int unsigned llr_kept_n = 0;
+  int unsigned llr_kept_nonzero = 0;
+  int unsigned llr_compared = 0;
+
   function automatic bit transfer_match(input int unsigned index, input logic [15:0] tag,
                                         input logic [127:0] data);
     logic [191:0] line;
     line = exp_mem[index];
+    if (exp_slot_dont_care[index]) tag[15:13] = line[143:141];
     return (tag === line[143:128]) && (exp_dont_care[index] || data === line[127:0]);
   endfunction
 
@@ -295,6 +310,16 @@ module demap_tb;
                        cur, hold_tag, hold_data, llr_valid, llr_tag, llr_data));
       if (valid && !valid_prev && core_reset_cycles >= 2 + RESET_GRACE)
         fail($sformatf("llr_valid rose during a core reset in cycle %0d", cur));
+      if (valid && llr_ready === 1'b1 && llr_record && llr_kept_n < TRANSFERS_PER_SYMBOL) begin
+        if (llr_data !== '0) llr_kept_nonzero++;
+        llr_kept[llr_kept_n++] = llr_data;
+      end
+      if (valid && llr_ready === 1'b1 && llr_compare && llr_compared < llr_kept_n) begin
+        if (llr_data !== llr_kept[llr_compared])
+          fail($sformatf("LLR transfer %0d of the symbol sent again in cycle %0d: got tag %04h data %032h, the first time data %032h",
+                         llr_compared, cur, llr_tag, llr_data, llr_kept[llr_compared]));
+        llr_compared++;
+      end
       if (valid && llr_ready === 1'b1) take_transfer(llr_tag, llr_data);
     end
     hold_pending = valid && llr_ready !== 1'b1;
@@ -325,6 +350,27 @@ module demap_tb;
   logic [3:0] burst_pilot = '0;
   logic [2:0] burst_slot = '0;
   bit burst_dont_care = 1'b0;
+  bit burst_slot_dont_care = 1'b0;
+  bit flood_on = 1'b0;
+  int unsigned flood_step = 0;
+  bit burst_hashed = 1'b0;
+  bit burst_gaps = 1'b0;
+  int unsigned gap_left = 0;
+
+  // Samples and gaps as a fixed function of the transfer, so that a symbol can be sent again
+  function automatic logic [31:0] mix(input logic [31:0] x);
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    return x ^ (x >> 16);
+  endfunction
+
+  function automatic int unsigned gap_after(input int unsigned index);
+    logic [31:0] h;
+    h = mix(32'(index) ^ 32'h5BD1E995);
+    return (h[3:0] == 4'd0) ? 1 + int'(h[7:4]) % 6 : 0;
+  endfunction
   int unsigned seed = 1;
 
   task automatic drive_idle();
@@ -361,7 +407,7 @@ module demap_tb;
     logic pilot;
     logic [191:0] line;
     segment = 5'(burst_index % 32);
-    carrier = segment[4:3];
+    carrier = 2'(segment >> demap_pkg::CARRIER_LSB);
     pilot = burst_pilot[carrier];
     smp_valid = 1'b1;
     smp_tag = {carrier, burst_symbol, pilot, segment};
@@ -373,6 +419,16 @@ module demap_tb;
     smp_q2 = $urandom;
     smp_i3 = $urandom;
     smp_q3 = $urandom;
+    if (burst_hashed) begin
+      smp_i0 = mix({burst_symbol, 4'd0, 24'(burst_index)});
+      smp_q0 = mix({burst_symbol, 4'd1, 24'(burst_index)});
+      smp_i1 = mix({burst_symbol, 4'd2, 24'(burst_index)});
+      smp_q1 = mix({burst_symbol, 4'd3, 24'(burst_index)});
+      smp_i2 = mix({burst_symbol, 4'd4, 24'(burst_index)});
+      smp_q2 = mix({burst_symbol, 4'd5, 24'(burst_index)});
+      smp_i3 = mix({burst_symbol, 4'd6, 24'(burst_index)});
+      smp_q3 = mix({burst_symbol, 4'd7, 24'(burst_index)});
+    end
     if (n_exp >= MAX_EXP) begin
       fail("expected transfer list full");
       return;
@@ -383,9 +439,25 @@ module demap_tb;
     line[143:128] = {burst_slot, burst_index == 0, carrier, burst_symbol, pilot, segment};
     exp_mem[n_exp] = line;
     exp_dont_care[n_exp] = burst_dont_care;
+    exp_slot_dont_care[n_exp] = burst_slot_dont_care;
     n_exp++;
     burst_index++;
     burst_left--;
+  endtask
+
+  // Send a one-transfer symbol 0 or 1 in every other cycle, so that a symbol 0 start
+  // steps or loads the slot counter every fourth cycle
+  task automatic drive_flood();
+    flood_step++;
+    if (flood_step % 2 != 0) begin
+      smp_valid = 1'b0;
+      return;
+    end
+    burst_symbol = (burst_symbol == 4'd0) ? 4'd1 : 4'd0;
+    burst_pilot = 4'h0;
+    burst_index = 0;
+    burst_left = 1;
+    drive_burst();
   endtask
 
   // Check the LLR port in every core cycle
@@ -408,7 +480,13 @@ module demap_tb;
       end
     end else begin
       cur++;
-      if (burst_left != 0) drive_burst();
+      if (burst_left != 0 && gap_left != 0) begin
+        gap_left--;
+        smp_valid = 1'b0;
+      end else if (burst_left != 0) begin
+        drive_burst();
+        if (burst_gaps) gap_left = gap_after(burst_index);
+      end else if (flood_on) drive_flood();
       else smp_valid = 1'b0;
     end
   end
@@ -569,7 +647,7 @@ module demap_tb;
     real res_per_cycle;
 
     // Load the vectors
-    dir = {"tests/cases/", case_name, "/"};
+    dir = {CASE_ROOT, case_name, "/"};
     $readmemh({dir, "info.hex"}, info_mem);
     if ($isunknown({info_mem[0], info_mem[1], info_mem[2], info_mem[3]})) begin
       fail({"cannot read ", dir, "info.hex"});
@@ -696,7 +774,7 @@ module demap_tb;
         fail("workload has no full-rate section without drops");
         return;
       end
-      res_per_cycle = 2.0 * real'(last_exp - first_exp + 1)
+      res_per_cycle = real'(LANES) * real'(last_exp - first_exp + 1)
                       / real'(out_cycle[last_exp] - out_cycle[first_exp] + 1);
       reg_read(R_LOOP_CYCLES, rdata);
       $display("full-rate section: stim cycles %0d to %0d, transfers %0d to %0d, LLR cycles %0d to %0d",
@@ -915,13 +993,186 @@ module demap_tb;
     start_burst(TRANSFERS_PER_SYMBOL, 4'd1, 4'hF);
     wait_burst_out("pilot symbol with SLOT loaded");
     reg_edges(50);
-    reg_check(R_STATUS, 32'hF, 32'h0000000F, "valid flags after a pilot symbol with SLOT loaded");
+    reg_check(R_STATUS, 32'(CARRIER_FLAGS), 32'h0000000F, "valid flags after a pilot symbol with SLOT loaded");
 
     $display("phase: core reset clears the flags and the slot");
     core_reset_pulse();
     reg_edges(50);
     reg_check(R_STATUS, 32'h0, 32'h0000000F, "valid flags after a core reset");
     reg_check(R_SLOT, 32'h0, 32'h000003FF, "SLOT after a core reset");
+  endtask
+
+  // SLOT[9] over the status copies that follow a load
+  // The register file keeps SLOT[9] set until two status copies have arrived after the
+  // core took the write. The first copy that shows the value loaded was taken after the
+  // core took it, so every read of that copy must still show SLOT[9] set. The flood
+  // starts symbol 0 in every fourth cycle, which loads the value within four cycles of
+  // the capture and steps the counter between any two copies, so that a copy is known
+  // by its counter value. The written value lies 40 steps ahead of the counter.
+  task automatic slot_settle();
+    logic [31:0] rdata;
+    int unsigned base, value, first_seen, offset, first_reads, later_reads;
+    bit loaded, cleared;
+    $display("phase: SLOT[9] over the status copies after a load");
+    for (int unsigned trial = 0; trial < 12 && !failed; trial++) begin
+      reg_edges(20 + trial);
+      reg_read(R_SLOT, rdata);
+      if (rdata[9] !== 1'b0)
+        fail($sformatf("SLOT read %08h before load %0d, load pending bit set", rdata, trial));
+      base = int'(rdata[6:0]);
+      value = (base + 40) % 80;
+
+      // Start the flood a few cycles before the write
+      reg_sync();
+      core_edges(trial % 6);
+      burst_slot_dont_care = 1'b1;
+      flood_on = 1'b1;
+      reg_write(R_SLOT, value);
+      loaded = 1'b0;
+      cleared = 1'b0;
+      first_seen = 0;
+      first_reads = 0;
+      later_reads = 0;
+      for (int unsigned poll = 0; poll < 24 && !cleared && !failed; poll++) begin
+        reg_read(R_SLOT, rdata);
+        offset = (int'(rdata[6:0]) + 80 - value) % 80;
+        if (offset < 40) begin
+          if (!loaded) first_seen = int'(rdata[6:0]);
+          if (int'(rdata[6:0]) == first_seen) first_reads++;
+          else if (!cleared && rdata[9] === 1'b1) later_reads++;
+          loaded = 1'b1;
+          if (rdata[9] !== 1'b1) begin
+            if (int'(rdata[6:0]) == first_seen)
+              fail($sformatf("SLOT read %08h in read %0d after writing %0d: load pending bit clear in the first status copy that shows the load",
+                             rdata, poll, value));
+            cleared = 1'b1;
+          end
+        end else if ((int'(rdata[6:0]) + 80 - base) % 80 >= 20) begin
+          fail($sformatf("SLOT read %08h in read %0d after writing %0d over counter %0d: counter neither before nor after the load",
+                         rdata, poll, value, base));
+        end else if (rdata[9] !== 1'b1) begin
+          fail($sformatf("SLOT read %08h in read %0d after writing %0d: load pending bit clear before the load",
+                         rdata, poll, value));
+        end
+      end
+      if (!cleared && !failed)
+        fail($sformatf("SLOT load pending bit still set 24 reads after writing %0d", value));
+      $display("SLOT load %0d: the first copy that shows it read %0d times, later copies %0d times before the pending bit cleared",
+               trial, first_reads, later_reads);
+      flood_on = 1'b0;
+      wait_burst_out("symbol 0 and 1 flood");
+      burst_slot_dont_care = 1'b0;
+      current_symbol = burst_symbol;
+    end
+  endtask
+
+  // The same pilot and data symbols at full rate, with input gaps, and with gaps and
+  // back-pressure. LLRs depend on the transfers alone, not on their timing, so the data
+  // symbol must give the same LLRs each time. A gap is put after one transfer in 16, of 1
+  // to 6 cycles. The back-pressure holds llr_ready low for 1 to 4 cycles and then high for
+  // 8 to 24, so that the LLR buffer keeps filling and emptying its bypass, packing register
+  // and rows without dropping.
+  task automatic gap_invariance();
+    $display("phase: the same symbols at full rate, with gaps and with back-pressure");
+    burst_hashed = 1'b1;
+    for (int unsigned pass = 0; pass < 3 && !failed; pass++) begin
+      core_reset_pulse();
+      reg_write(R_MOD, 32'h000000E4);
+      reg_write(R_SLOT, 32'd5);
+      wait_config_idle("symbols sent again");
+      burst_gaps = (pass != 0);
+      burst_slot = 3'd5;
+      start_burst(TRANSFERS_PER_SYMBOL, 4'd0, 4'hF);
+      wait_burst_out("pilot symbol sent again");
+      burst_dont_care = 1'b1;
+      llr_record = (pass == 0);
+      llr_compare = (pass != 0);
+      if (pass == 0) begin
+        llr_kept_n = 0;
+        llr_kept_nonzero = 0;
+      end
+      llr_compared = 0;
+      start_burst(TRANSFERS_PER_SYMBOL, 4'd1, 4'h0);
+      if (pass == 2) begin
+        while (burst_left != 0) begin
+          core_sync();
+          llr_ready = 1'b0;
+          core_edges($urandom_range(4, 1) - 1);
+          core_sync();
+          llr_ready = 1'b1;
+          core_edges($urandom_range(24, 8) - 1);
+        end
+      end
+      wait_burst_out("data symbol sent again");
+      if (!failed && pass != 0 && llr_compared != llr_kept_n)
+        fail($sformatf("%0d of %0d LLR transfers compared in pass %0d", llr_compared,
+                       llr_kept_n, pass));
+      llr_record = 1'b0;
+      llr_compare = 1'b0;
+      burst_dont_care = 1'b0;
+      burst_gaps = 1'b0;
+      gap_left = 0;
+    end
+    $display("data symbol: %0d LLR transfers kept, %0d of them not zero", llr_kept_n,
+             llr_kept_nonzero);
+    if (!failed && (llr_kept_n != TRANSFERS_PER_SYMBOL || llr_kept_nonzero == 0))
+      fail($sformatf("%0d of %0d LLR transfers kept, %0d not zero", llr_kept_n,
+                     TRANSFERS_PER_SYMBOL, llr_kept_nonzero));
+    burst_hashed = 1'b0;
+  endtask
+
+  // A configuration write at the end of a symbol never reaches that symbol's transfers
+  // A write in the symbol's middle makes the next symbol start switch banks. A MOD write
+  // started 20 to 38 cycles before the symbol's last transfer reaches the core just before
+  // or after that switch. Either way it lands in a bank that the symbol does not use, so
+  // its LLRs must be those of the same symbol sent without the late write. The symbol
+  // starts 17 cycles later in each pass, which moves it against the hold-off counter.
+  task automatic late_write();
+    $display("phase: configuration writes at the end of a symbol");
+    burst_hashed = 1'b1;
+    for (int unsigned pass = 0; pass < 5 && !failed; pass++) begin
+      core_reset_pulse();
+      reg_write(R_MOD, 32'h000000E4);
+      reg_write(R_LLR, 32'd2);
+      reg_write(R_SLOT, 32'd2);
+      wait_config_idle("late write");
+      burst_slot = 3'd2;
+      start_burst(TRANSFERS_PER_SYMBOL, 4'd0, 4'hF);
+      wait_burst_out("pilot symbol before a late write");
+      burst_dont_care = 1'b1;
+      llr_record = (pass == 0);
+      llr_compare = (pass != 0);
+      if (pass == 0) begin
+        llr_kept_n = 0;
+        llr_kept_nonzero = 0;
+      end
+      llr_compared = 0;
+      core_edges(17 * pass);
+      start_burst(TRANSFERS_PER_SYMBOL, 4'd1, 4'h0);
+      core_edges(1000);
+      reg_write(R_LLR, 32'd3);
+      fork
+        begin
+          if (pass != 0) begin
+            while (burst_left > 14 + 6 * pass) @(posedge clk_core);
+            reg_write(R_MOD, 32'h0000001B);
+          end
+        end
+        begin
+          while (burst_left != 0) @(posedge clk_core);
+          start_burst(64, 4'd2, 4'h0);
+        end
+      join
+      wait_burst_out("symbol after a late write");
+      llr_record = 1'b0;
+      llr_compare = 1'b0;
+      burst_dont_care = 1'b0;
+      if (pass != 0 && !failed && llr_compared != TRANSFERS_PER_SYMBOL)
+        fail($sformatf("%0d of %0d LLR transfers compared after a late write", llr_compared,
+                       TRANSFERS_PER_SYMBOL));
+    end
+    if (!failed && llr_kept_nonzero == 0) fail("no LLRs other than zero before a late write");
+    burst_hashed = 1'b0;
   endtask
 
   task automatic run_test();
@@ -954,7 +1205,12 @@ module demap_tb;
       sweep_point(kind, delay, (delay / step) % 2 == 1);
       if (failed) return;
     end
-    if (kind == KIND_CORE) slot_and_flags();
+    if (kind == KIND_CORE) begin
+      slot_and_flags();
+      slot_settle();
+    end
+    if (kind == KIND_REG) gap_invariance();
+    if (kind == KIND_BOTH) late_write();
     $display("phase: %0d LLR transfers checked", transfers);
   endtask
 

@@ -4,6 +4,8 @@
 # Usage: tests/run_bench.sh [verilator|4state|both] [run ...]
 # The four-state simulator is called through tools/sim4.sh.
 # A run is a plusargs string such as "+case=workload"; with none, every run is taken.
+# LANES (default 2) sets the lane count through the define DEMAP_LANES; other than 2 it builds
+# in build/tb-lanes<N> and the cases come from tests/cases/lanes<N>. BENCH_BUILD overrides the folder.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -11,8 +13,14 @@ cd "$(dirname "$0")/.."
 sims=${1:-both}
 shift || true
 period_ns=0.952
-build=build/tb
+lanes=${LANES:-2}
+if [ "$lanes" = 2 ]; then
+  build=${BENCH_BUILD:-build/tb}
+else
+  build=${BENCH_BUILD:-build/tb-lanes$lanes}
+fi
 mkdir -p "$build/logs"
+echo "lanes: $lanes, build: $build"
 
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -35,6 +43,7 @@ fi
 
 # List the sources, packages first
 {
+  [ "$lanes" = 2 ] || echo "+define+DEMAP_LANES=$lanes"
   echo rtl/demap_pkg.sv
   echo rtl/demap_tables_pkg.sv
   ls rtl/*.sv | grep -v -e '^rtl/demap_pkg.sv$' -e '^rtl/demap_tables_pkg.sv$'
