@@ -67,6 +67,7 @@
       "+case=seq_error",
       "+case=core_reset",
       "+case=reg_reset",
+      "+case=noise_commit",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both"

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through the plan and reported only faults that
-they could show. A second reading of the plan added the cases S1 to S6. The
+they could show. A second reading of the plan added the cases S1 to S6, and a
+reading of the noise estimator's RTL added S7. The
 table keeps each failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The bench runs are
 listed in the testbench's own README.
@@ -148,3 +149,12 @@ listed in the testbench's own README.
      - bench run ``config_change`` (a MOD write 8 cycles and an LLR write 4
        cycles before a switching symbol start, captured after the switch and
        applied one symbol later)
+   * - S7
+     - A symbol start that counts a sequence error 1 to 23 cycles after a
+       carrier's last transfer loaded the default noise, and that transfer's
+       commit, 24 cycles behind, then overwrote it.
+     - medium
+     - A commit lands only while its carrier is armed by its last transfer,
+       and the next first transfer disarms it (four flops).
+     - bench run ``noise_commit`` (gaps of 1, 23 and 24 cycles), which the
+       RTL before the fix fails at the first NOISE_LOG read

@@ -417,9 +417,14 @@ added is the transfer's own.
 Every transfer of carrier *c* in symbol *k* uses one ``L_N``: the value left
 by all commits and loads made by transfers of earlier symbols, and by the
 load at the carrier's own first transfer of symbol *k*. The pipeline
-schedule keeps this exactly at any input gap pattern, because the last
-transfer of a carrier and its first transfer of the next symbol are at least
-25 transfers apart.
+schedule keeps this exactly at any input gap pattern, because in a whole
+symbol the last transfer of a carrier and its first transfer of the next
+symbol are at least 25 transfers apart. A symbol start that counts a
+sequence error can come as early as the cycle after a carrier's last
+transfer, while that transfer's commit is still in the pipeline. A commit
+therefore lands only while its carrier is armed, which its last transfer
+does and its next first transfer undoes, so a late commit is dropped and
+the default loaded by the new symbol stays.
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~

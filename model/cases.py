@@ -294,5 +294,38 @@ def reg_reset():
                   "estimates, then a pilot symbol with the reset DMRS values commits a noise log")
 
 
+def noise_commit(gaps=(1, 23, 24), name="noise_commit"):
+    case = Scenario(name, seed=1111, snr_db=25)
+    case.setup(mods=(2, 1, 3, 0), crbs=(90, 91, 92, 93), n_id=5150, slot=50,
+               noise=(0x80, 0xB0))
+
+    # Set the valid flags
+    case.send(case.symbol(0, 50, pilots=ALL))
+
+    # Cut a pilot symbol with chvalid set the given number of cycles after carrier 0's last
+    # transfer, so that its noise commit is still in the pipeline when the next symbol's
+    # start loads the default. The gap is filled with the symbol's own transfers up to
+    # segment 23 and then with idle cycles. From a gap of 9 or 17 on, carrier 1 or 2 is
+    # cut the same distance ahead of its next first transfer.
+    last = (VISITS - 1) * SEGMENTS + CARRIER_SEGMENTS - 1
+    for gap in gaps:
+        follow = min(gap - 1, 16)
+        case.send(case.symbol(1, 50, pilots=ALL)[:last + 1 + follow])
+        case.idle(gap - 1 - follow)
+        case.read(NOISE_LOG, cycle=case.cycle + 400)
+        case.send(case.symbol(2, 50, pilots=ALL))
+
+    # Send data on the loaded noise logs
+    case.send(case.symbol(3, 50, count=800))
+    case.idle(300)
+    case.reads([NOISE_LOG, SEQ_ERRORS, STATUS])
+    return case, ("pilot symbols cut by a symbol start 1, 23 and 24 cycles after carrier 0's "
+                  "last transfer, while its noise commit is in flight, NOISE_LOG reads the "
+                  "default loaded by the new symbol, then data")
+
+
 CASES = (workload, gaps, overflow, config_change, slot_wrap, pilot_some, seq_error,
          core_reset, reg_reset)
+# The one-lane build holds its commit until the next first transfer, so the case is two-lane only
+if LANES == 2:
+    CASES += (noise_commit,)

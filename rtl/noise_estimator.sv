@@ -84,6 +84,21 @@ module noise_estimator
                : 8'(total_log - 9'd21);
   end
 
+  // Arm at the last transfer, disarm at the next first transfer
+  logic [CARRIERS-1:0] ready;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!rst_n) begin
+        ready[c] <= 1'b0;
+      end else if (load_first && load_carrier == 2'(c)) begin
+        ready[c] <= 1'b0;
+      end else if (arm && load_carrier == 2'(c)) begin
+        ready[c] <= 1'b1;
+      end
+    end
+  end
+
   if (LANES == 1) begin : gen_one_lane
     // At one lane a carrier's last transfer (visit 197, which adds nothing) is only 17
     // transfers ahead of its next first transfer, too close for a commit to land in time,
@@ -91,20 +106,12 @@ module noise_estimator
     // symbol's own visit 197. The commit is therefore held, armed by the last transfer
     // (arm, with load_carrier), which comes at least 32 cycles after the last add, and
     // taken at the carrier's next first transfer, beside the default load.
-    logic [CARRIERS-1:0]        ready;
     logic [CARRIERS-1:0][7:0]   held_log;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (commit && commit_carrier == 2'(c)) begin
           held_log[c] <= commit_log;
-        end
-        if (!rst_n) begin
-          ready[c] <= 1'b0;
-        end else if (load_first && load_carrier == 2'(c)) begin
-          ready[c] <= 1'b0;
-        end else if (arm && load_carrier == 2'(c)) begin
-          ready[c] <= 1'b1;
         end
       end
     end
@@ -122,14 +129,16 @@ module noise_estimator
     end
   end else begin : gen_two_lanes
     // Commit, or load the default
-    // A load and a commit never meet on one carrier, but the load wins if they do.
+    // A symbol start that counts a sequence error can come 1 to 23 cycles after the carrier's
+    // last transfer, before its commit lands. The commit is then dropped, because the new
+    // symbol's first transfer has already loaded the default and disarmed the carrier.
     always_ff @(posedge clk) begin
       for (int c = 0; c < CARRIERS; c++) begin
         if (!rst_n) begin
           noise_log[c] <= RESET_LOG;
         end else if (load_default && load_carrier == 2'(c)) begin
           noise_log[c] <= noise_default;
-        end else if (commit && commit_carrier == 2'(c)) begin
+        end else if (commit && commit_carrier == 2'(c) && ready[c]) begin
           noise_log[c] <= commit_log;
         end
       end

@@ -26,3 +26,4 @@ flow-merge-01,both,all,,,,,,,,,shared procedures in flow/common.tcl for loading;
 demap-grid-01,demap,6_place,,,,,,,,,partition M6 supply pins cut into 2.16 um pieces every 10.8 um; M7 pairs on them; M7 bands dropped; M8 and M9 1.6 um straps of each net every 10 um; 219 bumps staggered by 20 um; trial build judged by signoff grid and ir only: VDD 0.99% VSS 0.96% (was 5.93% and 3.98%); partition 0.28% and 0.31%
 demap-place-04,demap,6_place,0.0,0.0,42.6,,,,,,second setup repair after legalization; on the 5_grid database of the CI build of 7d8fef3 placed WNS -6.7 -> 0.0 ps
 synth-lanes1-01,both,synthesis,,,,,,9511,,65192,LANES=1 (one RE per cycle; carriers 0 and 1); antenna 20568 cells 3012 um2 SLVT 10.0%; demap 44624 cells 6499 um2 SLVT 7.3%; cells and area are the two summed; 13 SRAMs kept in the partition (7 hold words); LANES=2 netlists proved equivalent to the 4ca00f7 RTL
+probe-noise-commit-01,demap,bench,,,,,,,,,symbol start 1 to 23 cycles after a carrier's last transfer let its late noise commit overwrite the default; RTL before the fix fails +case=noise_commit in both simulators; commit now gated by a per-carrier armed flag (4 flops); 26 of 26 runs pass
