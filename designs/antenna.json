@@ -67,7 +67,6 @@
       "+case=seq_error",
       "+case=core_reset",
       "+case=reg_reset",
-      "+case=noise_commit",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both"

@@ -157,4 +157,5 @@ listed in the testbench's own README.
      - A commit lands only while its carrier is armed by its last transfer,
        and the next first transfer disarms it (four flops).
      - bench run ``noise_commit`` (gaps of 1, 23 and 24 cycles), which the
-       RTL before the fix fails at the first NOISE_LOG read
+       RTL before the fix fails at the first NOISE_LOG read; it runs in the
+       project's bench only, since sign-off's bench takes twelve runs

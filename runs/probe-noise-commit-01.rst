@@ -167,9 +167,11 @@ the one-lane build is unchanged. At two lanes the same check ends
 ``NOT-EQUIVALENT (exit 1)`` on ``noise_log[0]``, with the ``ready`` flops as
 suspects, as expected. The jobs are in ``build/checks/probe-noise-eq``.
 
-The fix is now in ``rtl/noise_estimator.sv``, and ``noise_commit`` joined
-the bench list, since the working tree passed all 13 runs in both
-simulators (26 passed, 0 failed). The layouts of the final run are built
+The fix is now in ``rtl/noise_estimator.sv``, and the working tree passed
+``noise_commit`` and the 12 other runs in both simulators (26 passed, 0
+failed). The sign-off bench takes twelve runs at most, so ``noise_commit``
+runs in the project's own bench (``tests/run_bench.sh``, in CI) and not in
+sign-off's bench, gate and mutant checks. The layouts of the final run are built
 from this RTL.
 
 Not checked

@@ -39,6 +39,10 @@ else
     "+test=reset_reg"
     "+test=reset_both"
   )
+  # The sign-off bench takes twelve runs at most, so this two-lane case runs here only
+  if [ "$lanes" = 2 ]; then
+    runs+=("+case=noise_commit")
+  fi
 fi
 
 # List the sources, packages first
