@@ -3,7 +3,10 @@
 #
 # Usage: tests/equivalence.sh LEVEL [--rtl-rev REV] [--budget SECONDS] [NETLIST ...]
 # NETLIST is "synth", "final" or a path. Without any, the level's synth.v and final.v are checked.
-# With --rtl-rev the RTL is taken from that git revision, else from the working tree.
+# With --rtl-rev the RTL, the SDC and the synthesis script are taken from that git revision, else from the working tree.
+# The top is proved with hints: the stages of its synthesis, made again by tools/equivalence.sh --stages from
+# the same inputs and kept only if that run gives build/demap/synth.v again. Without them its proof finds no answer.
+# A proof without an answer (the checker's exit 2, also at the budget) fails like a difference.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -54,6 +57,8 @@ if [ -n "$rtl_rev" ]; then
   for file in $files; do
     git show "$rtl_rev:$file" > "$rtl_dir/$(basename "$file")"
   done
+  git show "$rtl_rev:constraints/$level.sdc" > "$rtl_dir/$level.sdc"
+  git show "$rtl_rev:tools/synth.tcl" > "$rtl_dir/synth.tcl"
   echo "RTL taken from revision $rtl_rev"
 fi
 rtl=("$rtl_dir/demap_pkg.sv" "$rtl_dir/demap_tables_pkg.sv")
@@ -64,6 +69,23 @@ for file in "$rtl_dir"/*.sv; do
     *) rtl+=("$file") ;;
   esac
 done
+
+# Stages of the top's synthesis as hints, as the flow's synthesis runs it (flow/flow.mk, tools/tools.mk)
+hints=
+if [ "$level" = demap ]; then
+  sdc=constraints/$level.sdc
+  synth_tcl=tools/synth.tcl
+  if [ -n "$rtl_rev" ]; then
+    sdc=$rtl_dir/$level.sdc
+    synth_tcl=$rtl_dir/synth.tcl
+  fi
+  start=$SECONDS
+  if [ -f "build/$level/synth.v" ] && tools/equivalence.sh --stages "$level" "$build/stages" "build/$level/synth.v" \
+      "$synth_tcl" "$sdc" antenna "" "0.04 0.2 0.6 2" "${rtl[@]}" > "$build/stages.log" 2>&1; then
+    hints=$build/stages/st
+  fi
+  echo "$level hints ($((SECONDS - start)) s): $(tail -n 1 "$build/stages.log" 2>/dev/null)"
+fi
 
 # Check each netlist
 for netlist in "${netlists[@]}"; do
@@ -94,7 +116,7 @@ for netlist in "${netlists[@]}"; do
   cp "$path" "$work/netlist.v"
   echo "$level $name: $path, scan $scan, budget $budget s"
   start=$SECONDS
-  timeout $((budget + 120)) tools/equivalence.sh "$level" "$work/netlist.v" "$work/proof" "$budget" "$scan" "${rtl[@]}" \
+  EQUIVALENCE_HINTS=$hints timeout $((budget + 120)) tools/equivalence.sh "$level" "$work/netlist.v" "$work/proof" "$budget" "$scan" "${rtl[@]}" \
     > "$work/equivalence.log" 2>&1
   status=$?
   verdict=$(grep -h '^result: ' "$work/equivalence.log" | tail -n 1 | cut -c9-200)

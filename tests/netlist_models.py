@@ -102,3 +102,54 @@ def write_cells(cells, target):
                 continue
             writer.write(text + "\n\n")
     return missing
+
+
+def top_partition_count(path, partition="antenna"):
+    """Count the instances of the partition in a top-level netlist"""
+    pattern = re.compile(rf"^\s*{partition}\s+\\?\S+\s*\(")
+    with open(path) as netlist:
+        return sum(1 for line in netlist if pattern.match(line))
+
+
+def defined_modules(path):
+    """Return the names of the modules that a netlist defines"""
+    pattern = re.compile(r"^\s*module\s+\\?(\w+)")
+    with open(path) as netlist:
+        return [match.group(1) for match in map(pattern.match, netlist) if match]
+
+
+def write_top_sources(top_netlist, partition_netlist, build, top="demap", partition="antenna"):
+    """Copy a top's routed netlist and its partition's without fill and tap cells, and model their cells
+
+    Returns (sources, notes, problems): the files to simulate in order (cell models, partition, top,
+    SRAM model), lines that describe them, and whatever keeps them from forming the design.
+    """
+    build = Path(build)
+    top_copy = build / "top.v"
+    partition_copy = build / "partition.v"
+    copy_without_fill(top_netlist, top_copy)
+    copy_without_fill(partition_netlist, partition_copy)
+    problems = []
+    top_modules = defined_modules(top_copy)
+    partition_modules = defined_modules(partition_copy)
+    if top not in top_modules:
+        problems.append(f"{top_netlist} defines no module {top} (defines {', '.join(top_modules) or 'none'})")
+    if partition not in partition_modules:
+        problems.append(f"{partition_netlist} defines no module {partition}")
+    if partition in top_modules:
+        problems.append(f"{top_netlist} defines the partition {partition} itself, which would hide the partition's netlist")
+    copies = top_partition_count(top_copy, partition)
+    if copies == 0:
+        problems.append(f"{top_netlist} has no instance of {partition}")
+    top_cells, top_flops = scan_netlist(top_copy)
+    partition_cells, partition_flops = scan_netlist(partition_copy)
+    missing = write_cells(top_cells | partition_cells, build / "cells.v")
+    if missing:
+        problems.append(f"no model for {', '.join(sorted(missing))}")
+    notes = [
+        f"top netlist {top_netlist}: {len(top_cells)} cell types, {top_flops} scan flops, {copies} copies of {partition}",
+        f"partition netlist {partition_netlist}: {len(partition_cells)} cell types, {partition_flops} scan flops",
+        f"cell models for {len(top_cells | partition_cells)} cell types in {build / 'cells.v'}",
+    ]
+    sources = [build / "cells.v", partition_copy, top_copy, SRAM_MODEL]
+    return [str(path) for path in sources], notes, problems

@@ -10,7 +10,8 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_models import CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, scan_netlist, write_cells  # noqa: E402
+from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, scan_netlist, write_cells,  # noqa: E402
+                            write_top_sources)
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = Path("tests/reset_4state_tb.sv")
@@ -39,20 +40,26 @@ def finish():
 
 def main():
     parser = argparse.ArgumentParser(description="Resets from an unknown state, then the first pilot symbols, in four states")
-    parser.add_argument("--netlist", help="routed partition netlist to take the place of its RTL (e.g. build/antenna/final.v)")
-    parser.add_argument("--build", help="build folder (default build/checks/reset_4state_rtl or _netlist)")
+    parser.add_argument("--netlist", help="routed partition netlist to take the place of its RTL (e.g. build/antenna/final.v); "
+                        "with --top-netlist, the one in each copy (default build/antenna/final.v)")
+    parser.add_argument("--top-netlist", help="routed top netlist to take the place of the whole RTL (e.g. build/demap/final.v)")
+    parser.add_argument("--build", help="build folder (default build/checks/reset_4state_rtl, _netlist or _top)")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
                         help="simulate FILE in place of an RTL file, such as a changed copy")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     os.chdir(ROOT)
 
+    if args.top_netlist and not args.netlist:
+        args.netlist = "build/antenna/final.v"
     kind = "netlist" if args.netlist else "rtl"
-    build = Path(args.build or f"build/checks/reset_4state_{kind}")
+    build = Path(args.build or f"build/checks/reset_4state_{'top' if args.top_netlist else kind}")
     replaced = dict(item.split("=", 1) for item in args.replace)
     inputs = [BENCH, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, *map(Path, PACKAGES), *map(Path, replaced.values())]
     if args.netlist:
         inputs.append(Path(args.netlist))
+    if args.top_netlist:
+        inputs.append(Path(args.top_netlist))
     missing = [str(path) for path in inputs if not path.exists()]
     if not check(not missing, "inputs present" + (f" (missing: {', '.join(missing)})" if missing else "")):
         finish()
@@ -61,7 +68,16 @@ def main():
     # List the sources, packages first, with the netlist in place of the partition's top module
     modules = [path for path in sorted(Path("rtl").glob("*.sv")) if str(path) not in PACKAGES]
     sources = [*PACKAGES]
-    if args.netlist:
+    if args.top_netlist:
+        # The top's netlist with the partition's in each copy: no RTL at all
+        print(f"copying {args.top_netlist} and {args.netlist} to {build} without fill and tap cells", flush=True)
+        sources, notes, problems = write_top_sources(args.top_netlist, args.netlist, build)
+        for note in notes:
+            print(note, flush=True)
+        if not check(not problems, "netlists form the design" + (f": {'; '.join(problems)}" if problems else "")):
+            finish()
+        sources.append(str(BENCH))
+    elif args.netlist:
         print(f"copying {args.netlist} to {build}", flush=True)
         copy_without_fill(args.netlist, build / "partition.v")
         cells, flops = scan_netlist(build / "partition.v")
@@ -74,7 +90,8 @@ def main():
         print(f"partition netlist: {len(cells)} cell types, {flops} scan flops", flush=True)
     else:
         sources += [str(path) for path in modules]
-    sources += [str(SRAM_MODEL), str(CLOCK_GATE_MODEL), str(BENCH)]
+    if not args.top_netlist:
+        sources += [str(SRAM_MODEL), str(CLOCK_GATE_MODEL), str(BENCH)]
     for original, copy in replaced.items():
         if not check(original in sources, f"{original} replaced by {copy}"):
             finish()
@@ -86,7 +103,8 @@ def main():
     log = build / "sim.log"
     command = [str(SIMULATOR), "reset_4state_tb", str(file_list), str(build), kind, f"+seed={args.seed}"]
     (build / "sim.cmd").write_text(" ".join(command) + "\n")
-    print(f"simulating the {kind} in four states, log {log}", flush=True)
+    what = "top and partition netlists" if args.top_netlist else kind
+    print(f"simulating the {what} in four states{' and zero delay' if kind == 'netlist' else ''}, log {log}", flush=True)
     start = time.time()
     with open(log, "w") as writer:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Top-level testbench runs on the routed netlists, in four states and zero delay
+
+The top's routed netlist runs with the partition's routed netlist in each of its copies and
+the kit's cell models (fill and tap cells removed), under tools/sim4_top.sh. Each run's
+bench checks must pass, and the workload run's FIGURE lines must meet the targets.
+"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_models import CLOCK_GATE_MODEL, SRAM_MODEL, kit_folder, write_top_sources  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = Path("tb/demap_tb.sv")
+PACKAGE = Path("rtl/demap_pkg.sv")
+SIMULATOR = Path("tools/sim4_top.sh")
+CASES = Path("tests/cases")
+RUNS = ("+case=workload", "+case=overflow")
+PERIOD_NS = 0.952
+
+passed = 0
+failed = 0
+
+
+def check(ok, text):
+    global passed, failed
+    if ok:
+        passed += 1
+        print(f"PASS  {text}", flush=True)
+    else:
+        failed += 1
+        print(f"FAIL  {text}", flush=True)
+    return ok
+
+
+def finish():
+    print(f"{passed} passed, {failed} failed", flush=True)
+    sys.exit(0 if failed == 0 and passed > 0 else 1)
+
+
+def run_name(run):
+    return re.sub(r"[^A-Za-z0-9_=,.-]", "_", run.lstrip("+").replace(" +", ","))
+
+
+def delays_line(cells, sources):
+    """Say what delays the simulation carries, from the files themselves"""
+    text = Path(cells).read_text()
+    specify = len(re.findall(r"^\s*specify\b", text, re.M))
+    outside = []
+    for source in sources:
+        body = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", Path(source).read_text(), flags=re.S | re.M)
+        body = re.sub(r"//[^\n]*", "", body)
+        if re.search(r"#\s*[\d(]", body):
+            outside.append(str(source))
+    if outside:
+        return f"DELAYS not zero: delay statements outside specify blocks in {', '.join(outside)}"
+    return (f"DELAYS zero delay: no SDF, {specify} specify blocks in the cell models switched off "
+            f"(-nospecify), no other delay in the netlists and models; flops and SRAMs update at clock edges")
+
+
+def simulate(run, file_list, build, log, env):
+    """Run one bench run and echo its progress lines; return (exit, seconds)"""
+    command = [str(SIMULATOR), "demap_tb", str(file_list), str(build), "netlist", *run.split(),
+               f"+period_ns={PERIOD_NS}"]
+    with open(log.with_suffix(".cmd"), "w") as writer:
+        writer.write(" ".join(f"{key}={value}" for key, value in env.items() if key.startswith("SIM4_"))
+                     + " " + " ".join(command) + "\n")
+    start = time.time()
+    with open(log, "w") as writer:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   env={**os.environ, **env})
+        for line in process.stdout:
+            writer.write(line)
+            writer.flush()
+            if line.startswith(("phase:", "case ", "full-rate", "FIGURE", "BENCH", "note:")) \
+                    or "rror" in line[:20]:
+                print(f"  [{time.time() - start:6.0f} s] " + line.rstrip(), flush=True)
+        status = process.wait()
+    return status, time.time() - start
+
+
+def judge(run, log, status, seconds, targets, workload):
+    """Check one run's log against the bench and the targets"""
+    text = log.read_text()
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    bench_fail = re.findall(r"^BENCH FAIL .*$", text, re.M)
+    errors = re.findall(r"^.*(?:%Error|^Error|error:).*$", text, re.M)
+    verdict = bool(lines) and lines[-1].strip() == "BENCH PASS" and not bench_fail and status == 0
+    detail = bench_fail[0] if bench_fail else (errors[0] if errors else (lines[-1] if lines else "empty log"))
+    ok = check(verdict, f"{run}: bench checks ({seconds:.0f} s, exit {status})" + ("" if verdict else f": {detail}"))
+    if not workload:
+        return ok
+    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)", text, re.M))
+    for name, _, _ in targets:
+        print(f"FIGURE {name} {figures.get(name, 'missing')}", flush=True)
+    for name, limit, above in targets:
+        value = figures.get(name)
+        if value is None:
+            ok &= check(False, f"{run}: FIGURE {name} missing")
+            continue
+        value = float(value)
+        good = value >= limit if above else value <= limit
+        ok &= check(good, f"{run}: {name} {value:g} {'>=' if above else '<='} {limit:g}")
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the top-level bench on the routed top with the routed partition")
+    parser.add_argument("--top-netlist", default="build/demap/final.v", help="routed top (default %(default)s)")
+    parser.add_argument("--netlist", default="build/antenna/final.v",
+                        help="routed partition, used in each copy (default %(default)s)")
+    parser.add_argument("--build", default="build/checks/gate_bench", help="build folder (default %(default)s)")
+    parser.add_argument("--run", action="append", metavar="PLUSARGS",
+                        help=f"bench run, repeatable (default {' and '.join(RUNS)})")
+    parser.add_argument("--min-res-per-cycle", type=float, default=2.0)
+    parser.add_argument("--max-latency", type=float, default=40)
+    parser.add_argument("--max-loop", type=float, default=32)
+    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", 2)),
+                        help="lane count of the netlists' build, for the bench's package (default LANES or 2)")
+    parser.add_argument("--cpus", default=os.environ.get("SIM4_CPUS", "12-13"),
+                        help="cores for taskset (default SIM4_CPUS or 12-13)")
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("SIM4_THREADS", 2)),
+                        help="simulation threads (default SIM4_THREADS or 2)")
+    args = parser.parse_args()
+    os.chdir(ROOT)
+    runs = args.run or list(RUNS)
+    targets = (("res_per_cycle", args.min_res_per_cycle, True),
+               ("latency_cycles", args.max_latency, False),
+               ("loop_cycles", args.max_loop, False))
+    build = Path(args.build)
+    overall = time.time()
+
+    # Inputs
+    inputs = [Path(args.top_netlist), Path(args.netlist), BENCH, PACKAGE, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, CASES,
+              kit_folder()]
+    missing = [str(path) for path in inputs if not path.exists()]
+    if not check(not missing, "inputs present" + (f" (missing: {', '.join(missing)})" if missing else "")):
+        finish()
+    build.mkdir(parents=True, exist_ok=True)
+    # Drop the simulator's cache of earlier netlists, which a new build is quicker than keeping
+    shutil.rmtree(build / "simulator_cache", ignore_errors=True)
+
+    # Netlists without fill, with the cell models
+    print(f"copying {args.top_netlist} and {args.netlist} to {build} without fill and tap cells", flush=True)
+    start = time.time()
+    sources, notes, problems = write_top_sources(args.top_netlist, args.netlist, build)
+    for note in notes:
+        print(note, flush=True)
+    if not check(not problems, f"netlists form the design ({time.time() - start:.0f} s)"
+                 + (f": {'; '.join(problems)}" if problems else "")):
+        finish()
+    file_list = build / "files.f"
+    # The bench reads its sizes from the package, which the netlists no longer need
+    defines = [] if args.lanes == 2 else [f"+define+DEMAP_LANES={args.lanes}"]
+    file_list.write_text("\n".join([*defines, *sources, str(PACKAGE), str(BENCH)]) + "\n")
+    print(delays_line(build / "cells.v", sources), flush=True)
+
+    # Runs, sharing one build cache
+    env = {"SIM4_CPUS": args.cpus, "SIM4_THREADS": str(args.threads)}
+    for run in runs:
+        log = build / f"{run_name(run)}.log"
+        print(f"simulating {run} on the netlists, cores {args.cpus}, {args.threads} threads, log {log}", flush=True)
+        status, seconds = simulate(run, file_list, build, log, env)
+        workload = "case=workload" in run
+        ok = judge(run, log, status, seconds, targets, workload)
+        print(f"RUN {'PASS' if ok else 'FAIL'} {run} on the netlists ({seconds:.0f} s)", flush=True)
+    print(f"all runs took {time.time() - overall:.0f} s", flush=True)
+    finish()
+
+
+if __name__ == "__main__":
+    main()
