@@ -62,15 +62,6 @@ check:
 	tests/ci.sh
 
 # Both levels from synthesis to GDS, the sign-off command at each, then the project's own checks
+# on the same layouts
 signoff:
-	$(MAKE) antenna-finish antenna-abstract
-	$(SIGNOFF) run signoff/antenna.toml -j 8 --out $(BUILD)/signoff/antenna
-	$(MAKE) demap-finish
-	$(SIGNOFF) run signoff/demap.toml -j 8 --out $(BUILD)/signoff/demap
-	$(PYTHON) tests/scan_shift.py antenna
-	$(PYTHON) tests/scan_shift.py demap
-	$(PYTHON) tests/reset_4state.py
-	$(PYTHON) tests/reset_4state.py --netlist $(BUILD)/antenna/final.v
-	tests/equivalence.sh antenna synth final
-	$(MAKE) flat-timing
-	$(PYTHON) tests/check_flow.py $(BUILD) signoff/pending
+	SIGNOFF_JOBS=8 tests/signoff.sh

@@ -38,6 +38,7 @@ verdicts() {
 
 step model make model-check
 step bench tests/run_bench.sh both && grep -h 'FIGURE' build/tb/logs/verilator_case=workload.log | sed 's/^/  /'
+step bench-lanes1 make bench LANES=1
 step reset-4state python3 tests/reset_4state.py
 step function-antenna signoff run signoff/antenna.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/antenna-function
 verdicts function-antenna
@@ -63,6 +64,8 @@ if step place-demap make demap-place; then
 fi
 if step finish-demap make demap-finish; then
   step scan-shift-demap python3 tests/scan_shift.py demap
+  step reset-4state-final python3 tests/reset_4state.py --top-netlist build/demap/final.v --netlist build/antenna/final.v
+  step pin-file python3 flow/pin_file.py build/demap/final.def
   step flat-timing make flat-timing
 fi
 
