@@ -21,7 +21,7 @@ help:
 	@echo "make function          sign-off lock, design, bench, coverage and mutants at both levels"
 	@echo "make LEVEL-place       one level through placement (LEVEL is antenna or demap)"
 	@echo "make early             sign-off's early checks on each placed level"
-	@echo "make signoff           both levels to GDS, the sign-off command and the own checks"
+	@echo "make signoff           both levels to GDS, the sign-off command and the own checks (RECORD=1 records)"
 
 # Reference model
 cases:
@@ -64,4 +64,4 @@ check:
 # Both levels from synthesis to GDS, the sign-off command at each, then the project's own checks
 # on the same layouts
 signoff:
-	SIGNOFF_JOBS=8 tests/signoff.sh
+	SIGNOFF_JOBS=8 SIGNOFF_RECORD=$(RECORD) tests/signoff.sh

@@ -2,13 +2,18 @@
 # Sign-off of both levels
 #
 # Builds both levels to GDS, runs the sign-off command at each and then the project's own checks
-# on the same layouts. Each step runs even when an earlier one failed, unless it needs that
+# on the same layouts. SIGNOFF_RECORD=1 has the sign-off runs write their figures to
+# runs/signoff.csv. Each step runs even when an earlier one failed, unless it needs that
 # step's result. The last line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 passed=0
 failed=0
 failed_steps=()
@@ -40,7 +45,7 @@ show() {
 
 # Partition to GDS, its views and its sign-off
 if step flow-antenna make antenna-finish antenna-abstract; then
-  step signoff-antenna signoff run signoff/antenna.toml -j "$jobs" --out build/signoff/antenna
+  step signoff-antenna signoff run signoff/antenna.toml -j "$jobs" "${record[@]}" --out build/signoff/antenna
   show signoff-antenna '^(PASS|FAIL|SIGNOFF|figures)'
   step scan-shift-antenna python3 tests/scan_shift.py antenna
   step equivalence-antenna tests/equivalence.sh antenna synth final
@@ -49,7 +54,7 @@ fi
 
 # Top to GDS and its sign-off
 if [ -n "${partition:-}" ] && step flow-demap make demap-finish; then
-  step signoff-demap signoff run signoff/demap.toml -j "$jobs" --out build/signoff/demap
+  step signoff-demap signoff run signoff/demap.toml -j "$jobs" "${record[@]}" --out build/signoff/demap
   show signoff-demap '^(PASS|FAIL|SIGNOFF|figures)'
   step scan-shift-demap python3 tests/scan_shift.py demap
   step equivalence-demap tests/equivalence.sh demap final --budget 900
