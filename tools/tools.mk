@@ -150,9 +150,9 @@ DEMAP_VIEWS = $(PARTITION_VIEWS)/antenna_ss.lib $(PARTITION_VIEWS)/antenna_ff.li
 $(demap_DIR)/7_stitch.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_stitch.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(demap_DIR)/8_cts.sum: $(demap_DIR)/7_stitch.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_cts.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN TOP_HOLD_MARGIN)
+	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD)
 $(demap_DIR)/9_route.sum: $(demap_DIR)/8_cts.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_route.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN TOP_HOLD_MARGIN)
+	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD)
 $(demap_DIR)/10_finish.sum: $(demap_DIR)/9_route.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(demap_DIR)/scan_chains.txt: $(demap_DIR)/7_stitch.odb ;
