@@ -242,8 +242,9 @@ proc report_tree {{internal_latency 1}} {
 
 # Repair timing on the global routes, hold with the level's own margin
 # With report_steps, the corners are reported after setup repair and again after hold repair,
-# which shows the slow-corner setup that hold repair costs.
-proc repair_global_routes {hold_margin {report_steps 0}} {
+# which shows the slow-corner setup that hold repair costs. A setup guard is the setup slack
+# that hold repair must leave.
+proc repair_global_routes {hold_margin {report_steps 0} {setup_guard {}}} {
   estimate_parasitics -global_routing
   read_constraints 1
   estimate_parasitics -global_routing
@@ -253,7 +254,11 @@ proc repair_global_routes {hold_margin {report_steps 0}} {
   if {$report_steps} {
     report_corners groute_setup_repaired
   }
-  repair_timing -hold -hold_margin $hold_margin
+  if {$setup_guard eq ""} {
+    repair_timing -hold -hold_margin $hold_margin
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
+  }
   if {$report_steps} {
     report_corners groute_hold_repaired
   }

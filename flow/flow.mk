@@ -44,7 +44,9 @@ HOLD_MARGIN = 10
 # The top keeps twice the margin, since flat timing read the samples' hold into a partition
 # 7 ps below what the top reads on the partition's fast view.
 TOP_HOLD_MARGIN = 20
-export CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN TOP_HOLD_MARGIN
+# Hold repair at the top leaves at least this much setup slack at the slow corner.
+TOP_HOLD_SETUP_GUARD = 20
+export CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD
 
 # Abstract
 # The slow corner comes first, and its session also writes the LEF.

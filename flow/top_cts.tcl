@@ -176,7 +176,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 report_corners cts_setup_repaired
 
 # Repair hold, and report the slow-corner setup that it costs
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+# The hold buffers on llr_ready's paths to the station took 16 ps of setup here and left the
+# routed top 8 ps short at the slow corner, so hold repair keeps a setup guard.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_HOLD_SETUP_GUARD)
 report_corners cts_hold_repaired
 join_station_group
 detailed_placement

@@ -29,7 +29,7 @@ report_overflow first
 
 # Repair timing on the global routes
 # The top repairs hold with its own margin, and reports the slow-corner setup that it costs.
-repair_global_routes $::env(TOP_HOLD_MARGIN) 1
+repair_global_routes $::env(TOP_HOLD_MARGIN) 1 $::env(TOP_HOLD_SETUP_GUARD)
 join_station_group
 detailed_placement
 check_placement
