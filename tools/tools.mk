@@ -1,6 +1,7 @@
 # Tool steps: synthesis by gatesyn, layout by laypnr, pictures by openroad
 
 include flow/flow.mk
+include tools/views.mk
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
