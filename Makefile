@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 LEVELS = antenna demap
 
-.PHONY: help cases model-check bench function place early floorplan-check check signoff
+.PHONY: help cases model-check bench function place early floorplan-check check signoff views
 
 help:
 	@echo "make check             everything that CI runs"
@@ -22,6 +22,7 @@ help:
 	@echo "make LEVEL-place       one level through placement (LEVEL is antenna or demap)"
 	@echo "make early             sign-off's early checks on each placed level"
 	@echo "make signoff           both levels to GDS, the sign-off command and the own checks (RECORD=1 records)"
+	@echo "make views             hand-off views of the block from the final layouts, in BUILD/views"
 
 # Reference model
 cases:
