@@ -1,0 +1,314 @@
+"""Picture of a merged block layout: placement, SRAMs and partitions over a dimmed upper grid.
+
+Draws a merged GDS (for example build/demap/final.gds, which holds the hardened partitions'
+layouts) with KLayout's LayoutView and the kit's layer properties, read where they lie. Standard
+cells are drawn as filled boxes coloured by kind (flops, buffers and inverters, other logic, taps;
+fillers left out), macro cells whose GDS is empty (the SRAMs) get their LEF outline, partitions get
+an outline and a label, the upper grid M7 to M9 is dimmed and the lower routing is left out unless
+asked for. A legend with the counts read from the layout goes under the die.
+
+Run with KLayout's Python module, for example:
+  $PYTHON_EXE flow/block_picture.py build/demap/final.gds --def build/demap/final.def \\
+    --output build/checks/picture/demap_layout.png
+"""
+
+import argparse
+import os
+import re
+import sys
+import time
+
+import pya
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+# Kit layers read from the GDS: the upper grid, the lower routing (only with --routing), the cell
+# boundary (to size the cell boxes, not drawn) and the die area the merge writes
+UPPER = [(70, 0), (80, 0), (90, 0)]
+LOWER = [(20, 0), (30, 0), (40, 0), (50, 0), (60, 0)]
+BOUNDARY = (100, 0)
+DIE = (235, 0)
+
+# Picture-only layers, out of the kit's numbers
+SRAM = (1000, 0)
+LOGIC = (1001, 0)
+FLOP = (1002, 0)
+BUFFER = (1003, 0)
+TAP = (1004, 0)
+PARTITION = (1005, 0)
+LABEL = (1006, 0)
+PLATE = (1007, 0)
+
+KINDS = [  # first match wins; fillers and decaps get no box
+    (re.compile(r"^(FILLER|DECAP)"), None),
+    (re.compile(r"^(TAPCELL|TIE)"), TAP),
+    (re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC|ICG)"), FLOP),
+    (re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)"), BUFFER),
+    (re.compile(r""), LOGIC),
+]
+
+GRID_DITHER = 3  # coarsely dotted, transparent: the cells show through
+GRID_BRIGHTNESS = -70  # the kit's pale colours, a little darker so that they show on white
+
+
+def macro_sizes(lefs):
+    """SIZE of every MACRO in the LEF files, in microns."""
+    sizes = {}
+    for path in lefs:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_components(def_path, masters):
+    """(instance, master, x, y) in microns of the DEF components of the given masters."""
+    found = []
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    units = 1000.0
+    in_components = False
+    with open(def_path) as def_file:
+        for line in def_file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = pattern.match(line)
+                if match and match.group(2) in masters:
+                    found.append((match.group(1), match.group(2),
+                                  int(match.group(3)) / units, int(match.group(4)) / units))
+    return found
+
+
+def outline(layout, cell):
+    """The cell's die area if it has one, else its bounding box, in microns."""
+    index = layout.find_layer(*DIE)
+    if index is not None and not cell.bbox(index).empty():
+        return cell.dbbox(index)
+    return cell.dbbox()
+
+
+def frame(box, width, dbu):
+    """A frame of the given line width just inside the box, in microns; a region in database units."""
+    return pya.Region(box.to_itype(dbu)) - pya.Region(box.enlarged(-width, -width).to_itype(dbu))
+
+
+def add_text(shapes, string, point, size, centred, dbu):
+    """Text as filled polygons (KLayout's own font, capitals only), size the glyph cell's height in
+    microns, centred on the point or starting there; returns the text's box."""
+    generator = pya.TextGenerator.default_generator()
+    region = generator.text(string, dbu, size / (generator.height() * generator.dbu()))
+    box = region.bbox().to_dtype(dbu)
+    dx = point.x - (box.center().x if centred else box.left)
+    dy = point.y - box.center().y
+    shapes.insert(region.moved(pya.DVector(dx, dy).to_itype(dbu)))
+    return box.moved(dx, dy)
+
+
+def style(node, colour, dither=0, frame_colour=None, width=1, visible=True, transparent=False):
+    node.fill_color = colour
+    node.frame_color = colour if frame_colour is None else frame_colour
+    node.dither_pattern = dither  # 0 solid, 1 hollow
+    node.width = width
+    node.visible = visible
+    node.transparent = transparent
+    return node
+
+
+def add_layer(view, spec, name, **kwargs):
+    node = pya.LayerPropertiesNode()
+    node.source = "%d/%d@1" % spec
+    node.name = name
+    view.insert_layer(view.end_layers(), style(node, **kwargs))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("gds", help="merged GDS of the block")
+    parser.add_argument("--output", required=True, help="PNG to write")
+    parser.add_argument("--def", dest="def_file", help="the block's DEF, for the partitions' instance names")
+    parser.add_argument("--lyp", default=os.path.join(PLATFORM, "KLayout", "asap7.lyp"), help="kit layer properties")
+    parser.add_argument("--lef", nargs="*", default=[os.path.join(PLATFORM, "lef", "fakeram_256x128.lef")],
+                        help="LEFs giving the outline of macros whose GDS cell is empty")
+    parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--oversampling", type=int, default=2, help="1 to 3, smoother edges when higher")
+    parser.add_argument("--grid", choices=["over", "under", "hidden"], default="over",
+                        help="M7 to M9 dimmed over the cells, dimmed under them, or hidden")
+    parser.add_argument("--routing", action="store_true", help="draw M2 to M6 as well, faint, under the cells")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="draw only this window (microns), without legend, to look closer")
+    args = parser.parse_args()
+
+    start = time.time()
+
+    def report(what):
+        print("%-40s %6.1f s" % (what, time.time() - start), flush=True)
+
+    # Only the layers drawn or measured are read
+    specs = UPPER + [BOUNDARY, DIE] + (LOWER if args.routing else [])
+    layer_map = pya.LayerMap()
+    for index, spec in enumerate(specs):
+        layer_map.map(pya.LayerInfo(*spec), index)
+    options = pya.LoadLayoutOptions()
+    options.layer_map = layer_map
+    options.create_other_layers = False
+    layout = pya.Layout()
+    layout.read(args.gds, options)
+    top = layout.top_cell()
+    report("read %s (top %s)" % (args.gds, top.name))
+
+    # Look everything up first, then insert: each insertion makes the next look-up rebuild the
+    # bounding boxes of the whole hierarchy
+    sizes = macro_sizes(args.lef)
+    boundary = layout.find_layer(*BOUNDARY)
+    boxes = []  # (cell, layer spec, box)
+    srams = set()
+    for cell in layout.each_cell():
+        if cell.child_cells():
+            continue
+        if cell.bbox().empty():
+            if cell.name in sizes:
+                width, height = sizes[cell.name]
+                boxes.append((cell, SRAM, pya.DBox(0, 0, width, height)))
+                srams.add(cell.name)
+            continue
+        if boundary is None or cell.bbox(boundary).empty():
+            continue
+        kind = next(kind for pattern, kind in KINDS if pattern.match(cell.name))
+        if kind:
+            boxes.append((cell, kind, cell.dbbox(boundary)))
+    partitions = {}  # the top's children that hold placed cells of their own
+    for inst in top.each_inst():
+        child = inst.cell
+        if child.name not in partitions and child.child_cells() > 20:
+            partitions[child.name] = outline(layout, child)
+    die = outline(layout, top)
+    placed = [(inst.cell.name, inst.dbbox()) for inst in top.each_inst() if inst.cell.name in partitions]
+    sram_count = {name: sum(1 for inst in layout.cell(name).each_inst() if inst.cell.name in srams)
+                  for name in partitions}
+    top_srams = sum(1 for inst in top.each_inst() if inst.cell.name in srams)
+    report("looked up %d partitions (%d copies), %d SRAM masters" % (len(partitions), len(placed), len(srams)))
+
+    layers = {spec: layout.layer(*spec) for spec in (SRAM, LOGIC, FLOP, BUFFER, TAP, PARTITION, LABEL, PLATE)}
+    for cell, spec, box in boxes:
+        cell.shapes(layers[spec]).insert(box)
+    line = die.width() / 400.0
+    for name, box in partitions.items():
+        layout.cell(name).shapes(layers[PARTITION]).insert(frame(box, line, layout.dbu))
+
+    # Partition labels on white plates: instance names from the DEF, else the cell name
+    names = []
+    if args.def_file:
+        names = def_components(args.def_file, set(partitions))
+    label_size = die.width() / 42.0
+    for master, box in placed:
+        label = master
+        for instance, name, x, y in names:
+            if name == master and abs(x - box.left) < 1 and abs(y - box.bottom) < 1:
+                label = instance
+        text = add_text(top.shapes(layers[LABEL]), label, box.center(), label_size, True, layout.dbu)
+        top.shapes(layers[PLATE]).insert(text.enlarged(label_size * 0.4, label_size * 0.3))
+
+    # Legend under the die, wrapped to the die's width
+    size = die.width() / 70.0
+    row = size * 1.9
+    items = [
+        (FLOP, "flops, clock gates"),
+        (BUFFER, "buffers, inverters"),
+        (LOGIC, "other logic"),
+        (TAP, "taps, ties"),
+        (SRAM, "SRAM (%s)" % ", ".join(sorted(srams))),
+        (PARTITION, "partition outline"),
+        (UPPER[0], "M7-M9 grid, dimmed"),
+    ]
+    x, y = die.left, die.bottom - row
+    shapes = top.shapes(layers[LABEL])
+    for spec, text in items:
+        width = add_text(pya.Shapes(), text, pya.DPoint(0, 0), size, False, layout.dbu).width()
+        if x + size * 2.1 + width > die.right and x > die.left:
+            x, y = die.left, y - row
+        swatch = pya.DBox(x, y - size * 0.45, x + size * 1.6, y + size * 0.45)
+        if spec == PARTITION:
+            top.shapes(layers[PARTITION]).insert(frame(swatch, line, layout.dbu))
+        elif spec in UPPER:
+            for upper in UPPER:  # the three layers over each other, as in the picture
+                top.shapes(layout.layer(*upper)).insert(swatch)
+        else:
+            top.shapes(layers[spec]).insert(swatch)
+        x = add_text(shapes, text, pya.DPoint(swatch.right + size * 0.5, y), size, False, layout.dbu).right
+        x += size * 2.0
+    y -= row
+    summary = "%s %.1f x %.1f um: %d x partition %s (%s SRAMs each), %d SRAMs in the top" % (
+        top.name, die.width(), die.height(), len(placed), ", ".join(sorted(partitions)),
+        "/".join(str(n) for n in sram_count.values()), top_srams)
+    add_text(shapes, summary, pya.DPoint(die.left, y), size, False, layout.dbu)
+    legend_bottom = y - row * 0.6
+
+    # The boundary layer only sized the cell boxes
+    if boundary is not None:
+        layout.clear_layer(boundary)
+    report("inserted the picture's shapes")
+
+    view = pya.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("bitmap-oversampling", str(args.oversampling))
+    view.show_layout(layout, False)
+    view.load_layer_props(args.lyp)
+    view.max_hier()
+
+    # Kit layers: the lower routing faint if asked, the upper grid dimmed (moved after the picture
+    # layers when drawn over the cells), everything else hidden
+    grid = []
+    for node in view.each_layer():
+        spec = (node.source_layer, node.source_datatype)
+        node.visible = False
+        if args.routing and spec in LOWER:
+            node.visible = True
+            node.dither_pattern = 1
+        elif spec in UPPER and args.grid != "hidden":
+            node.dither_pattern = GRID_DITHER
+            node.transparent = True
+            node.fill_brightness = GRID_BRIGHTNESS
+            node.frame_brightness = GRID_BRIGHTNESS
+            node.width = 0
+            node.visible = args.grid == "under"
+            grid.append(node.dup())
+    add_layer(view, TAP, "taps and ties", colour=0xa8a8a8)
+    add_layer(view, LOGIC, "other logic", colour=0x3a9a4a)
+    add_layer(view, BUFFER, "buffers and inverters", colour=0xf08c00)
+    add_layer(view, FLOP, "flops and clock gates", colour=0x2450c8)
+    add_layer(view, SRAM, "SRAM", colour=0xd02828, dither=5, frame_colour=0x900000, width=2)
+    if args.grid == "over":
+        for node in grid:
+            node.visible = True
+            view.insert_layer(view.end_layers(), node)
+    add_layer(view, PARTITION, "partition", colour=0x000000)
+    add_layer(view, DIE, "die", colour=0x000000, dither=1, width=1)
+    add_layer(view, PLATE, "label plates", colour=0xffffff, frame_colour=0x000000, width=1)
+    add_layer(view, LABEL, "labels", colour=0x000000, width=0)
+
+    if args.window:
+        target = pya.DBox(*args.window)
+    else:
+        margin = die.width() * 0.01
+        target = pya.DBox(die.left - margin, legend_bottom, die.right + margin, die.top + margin)
+    height = int(round(args.width * target.height() / target.width()))
+    view.zoom_box(target)
+    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
+    view.save_image_with_options(args.output, args.width, height, 0, args.oversampling, 0, target, False)
+    report("wrote %s (%d x %d px)" % (args.output, args.width, height))
+    print("partitions %s: %d copies, %s SRAMs each; %d SRAMs in the top" % (
+        ", ".join(sorted(partitions)), len(placed), "/".join(str(n) for n in sram_count.values()), top_srams))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
