@@ -150,22 +150,30 @@ report_corners tree
 
 # Buffer the inputs that reach anything but a single buffer
 # Every switching port needs a buffer of its own, the resets into their synchronizers too.
+set port_loads {}
 foreach port [$block getBTerms] {
   set name [$port getName]
   if {[$port getIoType] ne "INPUT" || $name in {clk_core clk_reg scan_en}} continue
   set loads [[$port getNet] getITerms]
   if {![llength $loads]} continue
-  set master [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] > 1 || ![string match BUF* [$master getName]]} {
+  set load [[lindex $loads 0] getInst]
+  if {[llength $loads] > 1 || ![string match BUF* [[$load getMaster] getName]]} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $name -buffer_name port_buffer -net_name port_net
     incr buffered
+  } else {
+    lappend port_loads $load
   }
 }
 puts "report: [expr {[info exists buffered] ? $buffered : 0}] inputs buffered"
 
 # Keep the port buffers through repair
-# Setup repair took 15 of them out again, the resets among them.
+# Setup repair took 15 of them out again, the resets among them, and a later remap took in
+# a buffer that synthesis had put on reg_wdata[16], so the buffers found on the ports are kept too.
 set_dont_touch [get_cells port_buffer*]
+foreach load $port_loads {
+  $load setDoNotTouch true
+}
+puts "report: [llength $port_loads] buffers found on inputs kept"
 
 # Repair timing with the port budgets on the built trees
 read_constraints 1
