@@ -65,7 +65,7 @@ extract() {
   echo "  $(grep -h RCX-0045 "$out/extract_$level.log" | sed 's/.*\] //'), $((SECONDS - start)) s"
 }
 extract antenna "$partition_def" "" || fail "extraction of antenna"
-extract demap "$top_def" "$PWD/$partition_lef" || fail "extraction of demap"
+extract demap "$top_def" "$(realpath "$partition_lef")" || fail "extraction of demap"
 [ "$failed" -eq 0 ] || finish
 
 # Time each mode and corner in a session of its own
@@ -77,8 +77,8 @@ for mode in $modes; do
     rm -f "$session/slack.txt"
     echo "timing: $mode, $corner"
     start=$SECONDS
-    SIGNOFF_MODE=$mode FLAT_STEP=time FLAT_CORNER=$corner FLAT_OUT=$session FLAT_SDC=$PWD/$sdc \
-      PLATFORM_DIR=$platform FLAT_TOP_NETLIST=$PWD/$top_netlist FLAT_PARTITION_NETLIST=$PWD/$partition_netlist \
+    SIGNOFF_MODE=$mode FLAT_STEP=time FLAT_CORNER=$corner FLAT_OUT=$session FLAT_SDC=$(realpath "$sdc") \
+      PLATFORM_DIR=$platform FLAT_TOP_NETLIST=$(realpath "$top_netlist") FLAT_PARTITION_NETLIST=$(realpath "$partition_netlist") \
       FLAT_TOP_SPEF=$out/demap.spef FLAT_PARTITION_SPEF=$out/antenna.spef \
       taskset -c "$cpus" ${LAYPNR:-laypnr} -threads "$threads" -exit "$script" > "$session/timing.log" 2>&1
     status=$?
