@@ -122,31 +122,30 @@ own.
 
 .. port-group-slack: begin buses
 
-These slacks come from run ``flat-timing-01`` (top ``final.def`` a747e7fbdca3,
-partition ``final.def`` 986f4493c898). A bus's slack is the worst over all
+These slacks come from run ``signoff-03`` (top ``final.def`` e29d65bb1dc8,
+partition ``final.def`` 9e50678c0912). A bus's slack is the worst over all
 paths through its partition pins in all four copies.
 
 ===============  ==========  ========  =========  ==============
 Bus              Setup (ps)  Where     Hold (ps)  Where
 ===============  ==========  ========  =========  ==============
-``smp``          124.5       SS, func  3.0        FF, both modes
-``ctl``          258.4       SS, func  75.0       FF, both modes
-``cfg``          241.0       SS, func  51.4       FF, both modes
-``dec``          300.1       SS, func  70.7       FF, both modes
-``rst_n``        228.1       SS, func  71.2       FF, both modes
-``mf``           393.2       SS, func  34.6       SS, both modes
-``loop_cycles``  469.2       SS, func  44.3       FF, both modes
-``scan_in``      193.8       SS, func  44.2       FF, both modes
-``scan_out``     228.1       SS, func  56.6       FF, both modes
-all paths        21.0        SS, func  3.0        FF, both modes
+``smp``          104.5       SS, func  12.4       FF, both modes
+``ctl``          234.9       SS, func  81.3       FF, both modes
+``cfg``          261.4       SS, func  64.6       FF, both modes
+``dec``          280.0       SS, func  71.2       FF, both modes
+``rst_n``        253.0       SS, func  98.4       FF, both modes
+``mf``           457.9       SS, func  39.8       SS, both modes
+``loop_cycles``  457.1       SS, func  61.4       FF, both modes
+``scan_in``      51.0        SS, func  51.6       FF, both modes
+``scan_out``     250.7       SS, func  39.3       FF, both modes
+all paths        16.8        SS, func  6.8        FF, func
 ===============  ==========  ========  =========  ==============
 
-The worst setup of the whole design, 21.0 ps at SS, runs from
-``u_ant0/gen_lane[1].u_matched_filter.square_q[0]`` to
-``u_ant0/gen_lane[1].u_matched_filter.power[18]``. The worst hold of the whole
-design, 3.0 ps at FF, runs from ``smp_q0[4]`` to
-``u_ant0/u_ingress.sample_pipe[36]``. That path belongs to the tightest bus,
-``smp``.
+The worst setup of the whole design, 16.8 ps at SS, runs from
+``u_llr.term_2[45]`` to ``u_llr.low_3[123]``. The worst hold of the whole
+design, 6.8 ps at FF, runs from ``mf_q[219]`` to
+``u_combiner.pair_power[19]``. The tightest bus is ``smp``, with 12.4 ps of
+hold at FF, from ``smp_i2[14]`` to ``u_ant2/u_ingress.sample_pipe[14]``.
 
 .. port-group-slack: end buses
 

@@ -1,10 +1,10 @@
 Adrift-DEMAP integration guide
 ==============================
 
-``demap`` is a hard block of 452.304 x 376.920 um (run ``demap-place-03``)
-in the ASAP7 kit. It
-holds four copies of the hardened partition ``antenna``, the top logic and
-four SRAMs, and it runs its datapath on clk_core at 1.05 GHz. The samples
+``demap`` is a hard block of 452.304 x 376.920 um (run ``signoff-03``)
+in the ASAP7 kit. It holds four copies of the hardened partition
+``antenna``, the top logic and four SRAMs, and it runs its datapath on
+clk_core at 1.05 GHz. The samples
 from the FFT/beam block and the LLRs to the fronthaul framer meet it on its
 south edge, and the register port, the resets, both clocks and scan on its
 west edge. Signals use M1 to M7 and the supply grid M8 and M9, so no
@@ -13,11 +13,11 @@ chip-level wire can cross the block. The behaviour is defined in
 interface*. This guide gives what you need to place, clock, power,
 constrain and test the block.
 
-The block is not signed off yet. The partition gives SIGNOFF PASS (run
-``antenna-signoff-02``). The top level misses static IR drop and has 15
-inputs without a port buffer (run ``demap-signoff-02``), as ``signoff/pending``
-lists. Every figure below names the run that produced it, and the records
-are in ``runs/``.
+The block is signed off as release 1.0. Both levels give SIGNOFF PASS in run
+``signoff-03``, which ``make signoff`` built from an empty build folder, and
+again in the release runs on the same layouts. ``signoff/pending`` lists no
+open item. Every figure below names the run that produced it, and the
+records are in ``runs/``.
 
 Pins
 ----
@@ -28,8 +28,8 @@ and size. It is generated from the routed top's ``final.def`` by
 ``flow/pin_file.py``, which also checks the layout against the fixed south
 order and against ``flow/top_pins.txt``, from which the flow places the
 pins. The positions below are those of the routed top of run
-``demap-signoff-02``. Every pin shape is 0.024 um wide and reaches 0.24 um
-into the die.
+``signoff-03``, and no pin has moved since run ``demap-signoff-02``. Every
+pin shape is 0.024 um wide and reaches 0.24 um into the die.
 
 The neighbours' floorplans are frozen, so the south pins keep their order
 from the west corner: chains 0 to 3 with I before Q, each bus LSB first,
@@ -87,15 +87,16 @@ master and is asynchronous to clk_core.
 Clock      Period                     Uncertainty  Insertion delay      Pin
                                       setup, hold  SS, TT, FF (ps)
 =========  =========================  ===========  ===================  ===================
-clk_core   0.952 ns (1.05 GHz)        30, 8 ps     396, 299, 244        west, y = 196.524
-clk_reg    5.0 ns (200 MHz)           150, 8 ps    209, 160, 132        west, y = 196.428
+clk_core   0.952 ns (1.05 GHz)        30, 8 ps     411, 308, 249        west, y = 196.524
+clk_reg    5.0 ns (200 MHz)           150, 8 ps    273, 199, 155        west, y = 196.428
 =========  =========================  ===========  ===================  ===================
 
-The insertion delay is the mean clock arrival at the top's registers from
-the pin, from the sign-off of run ``demap-signoff-02``. In shift mode both
-clocks run at 10 ns with a setup uncertainty of 30 ps. The configuration
-and status handshakes assume that a clk_reg period is at most 20 clk_core
-periods.
+The insertion delay is the late clock arrival from the pin, with the on-chip
+derate, at the register nearest the mean arrival of the top's registers.
+These are the functional-mode arrivals that the hand-off constraints of run
+``signoff-03`` take (see Views). In shift mode both clocks run at 10 ns with
+a setup uncertainty of 30 ps. The configuration and status handshakes
+assume that a clk_reg period is at most 20 clk_core periods.
 
 Resets
 ------
@@ -149,12 +150,13 @@ Ports                                  Clock      Dir       Outside, func   Shif
 settle before the next clock edge whenever the test controller switches
 between shift and capture.
 
-With these budgets the top's sign-off leaves 33.9 ps of setup at SS and
-5.5 ps of hold at FF over all its paths (run ``demap-signoff-02``). The
-worst hold is a sample input, ``smp_i2[9]`` into ``u_ant2``, because the minimum input delay of 0
-leaves that path only the pin buffer, the hold buffers and a short wire.
-The neighbour must therefore not change a sample before the clock edge at
-the block's registers.
+With these budgets the routed top of run ``signoff-03`` leaves 18.4 ps of
+setup at SS and 7.3 ps of hold at FF over all its paths and both modes, as
+timed by ``make block-sdc-check`` with the project's constraints. The sample
+inputs have the least hold of the buses in flat timing (12.4 ps at FF),
+because the minimum input delay of 0 leaves those paths
+only the pin buffer and a short wire. The neighbour must therefore not
+change a sample before the clock edge at the block's registers.
 
 Scan
 ----
@@ -166,20 +168,21 @@ clk_core flops to the ``scan_out`` pin. Chain 8 holds the top's clk_reg
 flops. Every scan flop has an inverting output alone, so a chain with an
 odd number of flops inverts the data.
 
-=======  =========  ==================  ===============  ======  =========
-Chain    Clock      Partition flops     Top flops        Total   Inverts
-=======  =========  ==================  ===============  ======  =========
-0        clk_core   4 x 854             1,570            4,986   no
-1 to 6   clk_core   4 x 854             1,571            4,987   yes
-7        clk_core   4 x 855             1,571            4,991   yes
-8        clk_reg    none                358              358     no
-=======  =========  ==================  ===============  ======  =========
+=============  =========  ==================  ===============  ======  =========
+Chain          Clock      Partition flops     Top flops        Total   Inverts
+=============  =========  ==================  ===============  ======  =========
+0, 1, 3, 4, 6  clk_core   4 x 854             1,571            4,987   yes
+2, 5           clk_core   4 x 854             1,572            4,988   no
+7              clk_core   4 x 855             1,572            4,992   no
+8              clk_reg    none                358              358     no
+=============  =========  ==================  ===============  ======  =========
 
-The chains are those of run ``demap-signoff-02`` (``scan_chains.txt`` of each
-level), where ``tests/scan_shift.py demap`` shifted a pattern through all
-nine chains of the routed netlist. To shift, you hold ``scan_en`` at 1 and
-run both clocks at 10 ns (100 MHz), so a full load of the longest chain
-takes 4,991 cycles (49.9 us). Clock gates take ``scan_en`` on their test
+The chains are those of run ``signoff-03`` (``scan_chains.txt`` of each
+level). ``tests/scan_shift.py`` shifts a pattern through every chain of a
+routed netlist, and in run ``signoff-03`` it passed on both levels (18 and
+19 checks). To shift, you hold ``scan_en`` at 1 and run both
+clocks at 10 ns (100 MHz), so a full load of the longest chain takes 4,992
+cycles (49.9 us). Clock gates take ``scan_en`` on their test
 enable, so every register shifts. Capture runs with ``scan_en`` at 0 under
 the functional constraints. No chain ends on a synchronizer's first stage.
 
@@ -191,47 +194,54 @@ the SRAMs. There is no other power domain and no power switch. The kit's
 corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and
 the static drop is analysed at 0.70 V.
 
-The supply enters at bumps where an M9 strap crosses an M8 strap of its
-own net. The bumps of each rail stand 40 um apart both ways, and each lands
-on 1.6 x 1.6 um of M9.
+The supply enters at 219 bumps, each where an M9 strap crosses an M8 strap
+of its own net, and each lands on 1.6 x 1.6 um of M9. Each rail has a column
+of bumps every 40 um with a bump every 40 um, and neighbouring columns of a
+rail are staggered by 20 um in y. A VDD bump is at least 15 um from a VSS
+bump.
 
-====  =====  ==========================  ==========================
-Net   Bumps  x (um)                      y (um)
-====  =====  ==========================  ==========================
-VDD   99     31.08 + 40 k, k = 0 to 10   16.08 + 40 j, j = 0 to 8
-VSS   120    11.08 + 40 k, k = 0 to 11   6.08 + 40 j, j = 0 to 9
-====  =====  ==========================  ==========================
+====  =====  ===========================  ==========================
+Net   Bumps  x (um)                       y (um)
+====  =====  ===========================  ==========================
+VDD   60     9.08 + 80 k, k = 0 to 5      9.08 + 40 j, j = 0 to 9
+VDD   54     49.08 + 80 k, k = 0 to 5     29.08 + 40 j, j = 0 to 8
+VSS   60     24.08 + 80 k, k = 0 to 5     4.08 + 40 j, j = 0 to 9
+VSS   45     64.08 + 80 k, k = 0 to 4     24.08 + 40 j, j = 0 to 8
+====  =====  ===========================  ==========================
 
 The grid stage writes the bump list to ``build/demap/bumps.txt`` (net,
 layer, x and y) and, for the sign-off, to ``build/demap/power_sources.toml``.
-The list above is that of run ``demap-signoff-02``. Take the list of the
-final run for the package, because the grid is being reworked for the drop.
+The list above is that of run ``signoff-03``. The grid and its bump pattern
+were derived in run ``demap-grid-01`` (see *Adrift-DEMAP physical design*,
+section Power grid and bumps).
 
 Power and current
 ~~~~~~~~~~~~~~~~~
 
-=========================================  ================  ======================
-Figure                                     Value             Run
-=========================================  ================  ======================
-block power, TT                            525.4 mW          ``demap-signoff-02``
-partitions and SRAMs                       488.1 mW          ``demap-signoff-02``
-one partition                              115.1 mW          ``antenna-signoff-02``
-current per rail at 0.70 V                 750 mA            ``demap-signoff-02``
-current per partition                      164 mA            ``antenna-signoff-02``
-mean current per bump, VDD and VSS         7.6 and 6.3 mA    ``demap-signoff-02``
-largest grid segment current, VDD and VSS  13.8 and 15.8 mA  ``demap-signoff-02``
-static drop, VDD and VSS                   5.93% and 3.98%   ``demap-signoff-02``
-static drop inside a partition, VDD, VSS   0.25% and 0.29%   ``antenna-signoff-02``
-=========================================  ================  ======================
+=========================================  ==================  ===============
+Figure                                     Value               Run
+=========================================  ==================  ===============
+block power, TT                            526.5 mW            ``signoff-03``
+four partitions                            461.0 mW            ``signoff-03``
+one partition                              115.2 mW            ``signoff-03``
+current per rail at 0.70 V                 752 mA              ``signoff-03``
+current per partition                      165 mA              ``signoff-03``
+mean current per bump, VDD and VSS         6.6 and 7.2 mA      ``signoff-03``
+largest grid segment current, VDD and VSS  7.5 and 4.7 mA      ``signoff-03``
+static drop, VDD and VSS                   1.23% and 1.35%     ``signoff-03``
+                                           (8.6 and 9.5 mV)
+static drop inside a partition, VDD, VSS   0.28% and 0.31%     ``signoff-03``
+=========================================  ==================  ===============
 
 The power is computed at TT with the switching activity of the testbench's
 sustained workload, which takes two REs in every cycle. The current per
 rail is the power over 0.70 V, and the current per bump assumes that the
 bumps share it evenly. They do not. Most of the current is drawn in the
 partitions, so the bumps over them carry more. The specification allows 3%
-of static drop per rail, 2.5% in the top and 0.5% in each partition. The
-top misses it, with its worst points in ``u_ant1`` (VDD, 41.5 mV) and
-``u_ant3`` (VSS, 27.9 mV).
+of static drop per rail, 2.5% in the top and 0.5% in each partition, and
+both levels meet it. The grid of run ``demap-signoff-02`` read 5.93% on VDD
+and 3.98% on VSS at the top. The present grid was derived in run
+``demap-grid-01``, whose routed trial read 0.99% and 0.96%.
 
 Views
 -----
@@ -240,7 +250,9 @@ Views
 ``build/views`` and lists them at the end. It reads ``build/antenna`` and
 ``build/demap`` but never rebuilds a level, so you build both levels to GDS
 first. A view is written again when the checksum of one of its inputs
-changes.
+changes. To take the layouts of another build folder, you set ``BUILD`` on
+the command line. The views of run ``signoff-03`` took 8 min 10 s on one
+thread.
 
 =====================  =====================================  ==============================================
 View                   Files                                  How it is made
@@ -258,8 +270,9 @@ netlists               ``demap.v``, ``antenna.v``             copies of each lev
 parasitics             ``demap_ss.spef``, ``demap_tt.spef``,  extracted from each level's ``final.def``,
                        ``demap_ff.spef``, and the same for    one file per level and corner
                        ``antenna``
-constraints            ``demap_func_ss.sdc`` and so on, one   copies of the stand-alone hand-off
-                       per mode and corner                    constraints ``constraints/demap_block_*.sdc``
+constraints            ``demap_func_ss.sdc`` to               copies of the stand-alone hand-off
+                       ``demap_shift_ff.sdc``, one per mode   constraints
+                       (func, shift) and corner (SS, TT, FF)  ``constraints/demap_block_MODE_CORNER.sdc``
 =====================  =====================================  ==============================================
 
 The Liberty views are written without ``set_driving_cell``, because the
@@ -278,7 +291,22 @@ of the corner you time. ``make block-sdc-check`` times the routed top with
 both sets at every mode and corner, and they must agree on the worst slack
 and the number of endpoints of every path group and port group. Its
 ``BLOCK_SDC_WRITE=1`` writes the hand-off files again after the top is
-routed again.
+routed again. For run ``signoff-03`` the files were written and checked
+this way, and both sets agree on all 39 figures at every mode and corner.
+
+=====  ======  ==========  =========  =========
+Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
+=====  ======  ==========  =========  =========
+func   SS      18.4        28.5       27,306
+func   TT      154.2       26.4       27,306
+func   FF      222.1       12.9       27,306
+shift  SS      5,973.8     35.5       14,661
+shift  TT      6,303.2     26.6       14,661
+shift  FF      6,489.0     7.3        14,661
+=====  ======  ==========  =========  =========
+
+The slacks are the worst of all path groups, and the endpoints are those
+with a timing check.
 
 You read the partition's own views only if you open the block. The
 partition's abstract is in ``build/antenna/abstract`` (``antenna.lef`` and
@@ -303,27 +331,21 @@ should treat them as estimates.
   figure for full access.
 * The top's sign-off and the block's Liberty views time the partitions
   through their Liberty views. Flat timing of both netlists with their own
-  parasitics (run ``flat-timing-01``) ran only at SS and FF, and on the top
-  layout before run ``demap-signoff-02``.
-* The static drop analysis feeds each partition's current into the middle of
-  its M6 supply pins, which concentrates it more than the partition's own
-  grid does.
-* Latency (28 cycles) and throughput (2 REs per cycle) were measured by the
-  testbench on the RTL, and the sign-off's gate simulation gives the same
-  figures (run ``demap-signoff-02``). The testbench itself has not been run
-  on the final netlists.
+  parasitics ran only at SS and FF. On the layouts of run ``signoff-03`` it
+  leaves 16.8 ps of setup at SS and 6.8 ps of hold at FF over all paths, and
+  every bus between the levels meets its budget (the tightest, ``smp``,
+  with 12.4 ps of hold at FF).
+* The static drop analysis feeds each pin shape's share of a partition's
+  current in at the middle of that shape. The partition's supply pins are
+  therefore pieces under the top's M7 pairs, and the analysis cannot see
+  the partition's own grid between them (0.28% and 0.31% in its own run).
+* Latency (28 cycles), the loop (21 cycles) and throughput (2 REs per
+  cycle) were measured by the testbench on both final netlists of run
+  ``signoff-03`` (``tests/gate_bench.py``), in zero delay. Timing is left to
+  the static analysis.
 
 Open items
 ----------
 
-=========================================  ===========================================
-Item                                       State
-=========================================  ===========================================
-static IR drop at the top                  5.93% VDD and 3.98% VSS against 2.5%, to be
-                                           closed with more M9 and bumps over the
-                                           partitions
-port buffers on 15 inputs                  fixed in the clock tree stage, not yet in a
-                                           signed-off layout
-flat timing                                not repeated on the layout of
-                                           ``demap-signoff-02``
-=========================================  ===========================================
+``signoff/pending`` is empty. The estimates above (the SRAM's typical-only
+view and its power, the zero-delay gate-level runs) stand as written.

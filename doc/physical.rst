@@ -328,30 +328,30 @@ flat slack shows how much the pair of levels has left.
 
 .. port-group-slack: begin partition
 
-These slacks come from run ``flat-timing-01`` (top ``final.def`` a747e7fbdca3,
-partition ``final.def`` 986f4493c898). Each slack is the worst over the four
+These slacks come from run ``signoff-03`` (top ``final.def`` e29d65bb1dc8,
+partition ``final.def`` 9e50678c0912). Each slack is the worst over the four
 copies, with its corner.
 
 =========================  =======  =====  =======  =======  ======================================  ==========  =========
 Ports                      Dir      Mode   Budget   Inside   Derivation                              Setup (ps)  Hold (ps)
 =========================  =======  =====  =======  =======  ======================================  ==========  =========
-``smp_i``, ``smp_q``       in       func   700 ps   222 ps   380 ps before the top's pins (the       124.5 SS    3.0 FF
+``smp_i``, ``smp_q``       in       func   700 ps   222 ps   380 ps before the top's pins (the       104.5 SS    12.4 FF
                                                              specification's sample budget) and 320
                                                              ps of buffered top wire to a north
                                                              copy
-``ctl``                    in       func   570 ps   352 ps   60% of the period for the               258.4 SS    75.0 FF
+``ctl``                    in       func   570 ps   352 ps   60% of the period for the               234.9 SS    81.3 FF
                                                              clock-to-output, buffers and wire from
                                                              the top's port register in the column
-``cfg``                    in       func   570 ps   352 ps   as ``ctl``                              241.0 SS    51.4 FF
-``dec``                    in       func   570 ps   352 ps   as ``ctl``                              300.1 SS    70.7 FF
-``rst_n``                  in       func   570 ps   352 ps   as ``ctl``                              228.1 SS    71.2 FF
-``mf``                     out      func   570 ps   352 ps   60% of the period for the wire and      393.2 SS    34.6 SS
+``cfg``                    in       func   570 ps   352 ps   as ``ctl``                              261.4 SS    64.6 FF
+``dec``                    in       func   570 ps   352 ps   as ``ctl``                              280.0 SS    71.2 FF
+``rst_n``                  in       func   570 ps   352 ps   as ``ctl``                              253.0 SS    98.4 FF
+``mf``                     out      func   570 ps   352 ps   60% of the period for the wire and      457.9 SS    39.8 SS
                                                              buffers to the top's port register in
                                                              the column
-``loop_cycles``            out      func   570 ps   352 ps   as ``mf``                               469.2 SS    44.3 FF
-``scan_in``, ``scan_out``  in, out  func   476 ps   446 ps   half the period, as at the top's own    193.8 SS    44.2 FF
+``loop_cycles``            out      func   570 ps   352 ps   as ``mf``                               457.1 SS    61.4 FF
+``scan_in``, ``scan_out``  in, out  func   476 ps   446 ps   half the period, as at the top's own    51.0 SS     39.3 FF
                                                              scan ports
-every port                 in, out  shift  3000 ps  6970 ps  3 ns each way of the 10 ns shift        6552.5 SS   3.0 FF
+every port                 in, out  shift  3000 ps  6970 ps  3 ns each way of the 10 ns shift        6532.5 SS   12.4 FF
                                                              period
 =========================  =======  =====  =======  =======  ======================================  ==========  =========
 
@@ -541,7 +541,9 @@ Placement
 
 Every flop of the top is swapped for its scan twin as in the partition.
 Placement is timing driven, followed by slew and load repair and a setup
-repair at the slow corner, and the placed timing includes the scan flops,
+repair at the slow corner, which runs again on the legal placement because
+legalizing the crowded south strip once cost the core reset's path to the
+station 24 ps (run ``demap-place-04``), and the placed timing includes the scan flops,
 the clock gate, the derates and the uncertainty of the constraints, with
 ideal clocks.
 
@@ -589,7 +591,7 @@ Stage          What it does
 
 The RTL chains the partitions in series. Chains 0 to 7 run from the
 ``scan_in`` pin through ``u_ant0``, ``u_ant1``, ``u_ant3`` and ``u_ant2``,
-and the top's 12,567 clk_core flops follow ``u_ant2``'s ``scan_out`` before
+and the top's 12,571 clk_core flops follow ``u_ant2``'s ``scan_out`` before
 the ``scan_out`` pin. Each top segment starts on the flop nearest to
 ``u_ant2``'s scan pin and ends on the flop nearest to its ``scan_out`` port,
 and the flops between are taken in a serpentine over bands of 20 rows and
@@ -607,8 +609,18 @@ difference. The stage reports where each partition's registers sit against
 the top's mean at the slow corner.
 
 Every input except the clocks and ``scan_en`` gets a buffer of its own, the
-resets into their synchronizers too. These buffers are kept from repair,
-which would otherwise take out those that drive a single gate. Cells that feed only the LLR station
+resets into their synchronizers too. An input whose only load is already a
+buffer keeps that buffer. Both kinds are kept from repair, which would
+otherwise take out those that drive a single gate or fold them into logic.
+
+Hold repair at the top aims at ``TOP_HOLD_MARGIN`` (20 ps), twice the
+partition's margin, because flat timing reads the samples' hold into a
+partition about 7 ps below the top's own view of it. It must leave at least
+``TOP_HOLD_SETUP_GUARD`` (20 ps) of setup at the slow corner. Without the
+guard the hold buffers on ``llr_ready``'s paths into the station took 16 ps
+of setup, and the routed top missed setup by 8.4 ps. The stage reports both
+corners after setup repair and again after hold repair, so the setup that
+hold repair costs can be read from its log. Cells that feed only the LLR station
 join its region before every legalization, but a buffer joins it only when
 all its nets stay inside the station, so repair buffers on the long wires
 from the LLR buffer stay beside their drivers.

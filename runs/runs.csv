@@ -27,3 +27,5 @@ demap-grid-01,demap,6_place,,,,,,,,,partition M6 supply pins cut into 2.16 um pi
 demap-place-04,demap,6_place,0.0,0.0,42.6,,,,,,second setup repair after legalization; on the 5_grid database of the CI build of 7d8fef3 placed WNS -6.7 -> 0.0 ps
 synth-lanes1-01,both,synthesis,,,,,,9511,,65192,LANES=1 (one RE per cycle; carriers 0 and 1); antenna 20568 cells 3012 um2 SLVT 10.0%; demap 44624 cells 6499 um2 SLVT 7.3%; cells and area are the two summed; 13 SRAMs kept in the partition (7 hold words); LANES=2 netlists proved equivalent to the 4ca00f7 RTL
 probe-noise-commit-01,demap,bench,,,,,,,,,symbol start 1 to 23 cycles after a carrier's last transfer let its late noise commit overwrite the default; RTL before the fix fails +case=noise_commit in both simulators; commit now gated by a per-carrier armed flag (4 flops); 26 of 26 runs pass
+signoff-03,antenna,10_finish,24.6,0.0,9.7,0,0,5456,,31568,release 1.0; make signoff from an empty build at 956eeb0; SIGNOFF PASS; drop 0.28% and 0.31%; 115.2 mW; layout byte-identical to the two stopped attempts
+signoff-03,demap,10_finish,18.4,0.0,12.9,0,0,11311,,62181,release 1.0; SIGNOFF PASS; drop 1.23% and 1.35%; 526.5 mW; port buffer on every input; flat timing 16.8 ps setup SS and 6.8 ps hold FF; gate-level 2.00 REs per cycle latency 28 loop 21

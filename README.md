@@ -9,55 +9,54 @@ resource element to the fronthaul framer. It is built in the ASAP7 kit at
 antenna partition (`antenna`, 13 SRAMs each) around a central column with the
 top's own logic and its 4 SRAMs.
 
-![Routed top level](doc/demap_layout.png)
+![Merged block: the partitions' and the column's SRAMs (hatched), the placement, and the M7 to M9 grid dimmed](doc/demap_layout.png)
 
-The picture is drawn by `flow/picture.tcl` from the routed top of run `demap-signoff-02`.
+The picture is drawn by `flow/block_picture.py` (`make demap-picture`) from
+the merged GDS of run `signoff-03`.
 
-**Status: not signed off.** The antenna partition gives SIGNOFF PASS. The top
-level fails sign-off on static IR drop and on port buffers, both listed in
-`signoff/pending`. Figures come from the runs named in the table, built from
-commit `1b0ed51`, except that the top's clock tree stage has since been
-changed to keep its input port buffers and has not had a whole sign-off run.
-RTL freeze is declared at commit `4ca00f7`. Later RTL changes need a reason
-from a report, a review or a failing test.
+**Release 1.0, signed off.** Both levels, the partition `antenna` and the top `demap`, give SIGNOFF PASS. The figures below come from run
+`signoff-03` (`runs/signoff-03.rst`), which `make signoff` built from an empty
+build folder at commit `956eeb0`, and `signoff/pending` lists no open item. The
+release runs on the same layouts are recorded in `runs/signoff-03.rst`.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 2 REs per cycle | 2.00 | bench `+case=workload` on the RTL |
-| sample-in to LLR-out | at most 40 cycles | 28 | bench `+case=workload` on the RTL |
-| decision loop | at most 32 cycles | 21 (LOOP_CYCLES) | bench `+case=workload` on the RTL |
-| clk_core setup, SS with 5% OCV | non-negative slack | +21.2 ps antenna, +33.9 ps top | `runs/antenna-signoff-02.rst`, `runs/demap-signoff-02.rst` |
-| hold, all corners | non-negative slack | +10.1 ps antenna, +5.5 ps top (FF) | same runs |
-| flat timing across both levels | non-negative | +21.0 ps setup, +3.0 ps hold (sample bus at FF), on the layouts before `demap-signoff-02` | `runs/flat-timing-01.rst` |
-| partition utilization | 62% at start | 61.7% | `runs/antenna-place-02.rst` |
-| channels between partitions | at most 12 um | 10.8 um | `runs/demap-place-03.rst` |
-| outline | about 1.2:1, long side south | 452.3 x 376.9 um | `runs/demap-place-03.rst` |
-| SLVT share | at most 32% per level | 13.5% antenna, 10.0% top at synthesis; 9.7% top after routing | `build/LEVEL/synth_report.txt`, `runs/demap-signoff-01.rst` |
-| static IR drop | 0.5% partition, 2.5% top | 0.29% antenna; 5.93% VDD and 3.98% VSS top (open) | same runs |
-| sign-off | SIGNOFF PASS at both levels | antenna PASS (27 checks); top FAIL on ir and electrical (27 passed) | same runs |
+| target | limit | measured (run `signoff-03`) |
+|---|---|---|
+| throughput | at least 2 REs per cycle | 2.00, bench workload on the RTL and on both final netlists |
+| sample-in to LLR-out latency | at most 40 cycles | 28, same runs |
+| decision loop | at most 32 cycles | 21 (LOOP_CYCLES), same runs |
+| clk_core setup, SS with 5% OCV | non-negative | +24.6 ps partition, +18.4 ps top |
+| hold, every mode and corner | non-negative | +9.7 ps partition, +12.9 ps top (FF) |
+| flat timing across both levels | non-negative | +16.8 ps setup (SS), +6.8 ps hold (FF); `smp` bus +12.4 ps hold |
+| static IR drop | 0.5% partition, 2.5% top | 0.28% and 0.31%; 1.23% VDD and 1.35% VSS |
+| power, TT workload | (reported) | 115.2 mW partition, 526.5 mW block |
+| outline | at most 170,500 um2, about 1.2:1 | 452.3 x 376.9 um (170,480 um2) |
+| channels between partitions | at most 12 um | 10.8 um |
+| partition utilization | 62% at start | 61.7% |
+| SLVT share | at most 32% per level | 13.5% partition, 10.0% top at synthesis |
+| mutants, all and control | 85% and 70% | 26/30, 16/20 partition; 29/30, 20/20 top |
+| sign-off | SIGNOFF PASS at both levels | PASS, 26 and 28 checks |
 
-The bench figures were measured on the RTL and by the sign-off command's
-gate simulation on the netlists; the testbench itself was not rerun on the
-final netlists for this table. The SRAM has only a typical timing view, so
-every slack that crosses an SRAM rests on that view with a 10% derate and is
-an estimate. Cell counts at the first synthesis are in `runs/synth-01.rst`
-(`LANES = 2`).
+Slack through an SRAM rests on the SRAM's typical-only timing view with a
+10% derate, and its power on the specification's 4 mW, so those figures are
+estimates. The gate-level figures come from a zero-delay simulation of the
+routed netlists, which checks function and cycle counts and leaves timing to
+static analysis.
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `demap_pkg.sv` holds the sizes, bus layouts and fixed distances between the levels |
+| `rtl/` | SystemVerilog, one module per file; `demap_pkg.sv` holds the sizes, the lane count, bus layouts and fixed distances between the levels |
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` and `rtl/demap_tables_pkg.sv` |
 | `tb/` | self-checking top-level testbench (`tb/README.rst` lists the runs) |
-| `tests/` | generated cases, the bench script, CI steps, scan shift, four-state reset, equivalence and slack checks |
-| `constraints/` | SDC by level; each file serves both modes (func, shift) |
-| `flow/` | layout stages as OpenROAD Tcl, with Python for the floorplan and pins |
+| `tests/` | generated cases, the bench script, CI and sign-off steps, scan shift, four-state reset, gate-level bench, equivalence, block SDC and slack checks |
+| `constraints/` | SDC by level, each serving both modes (func, shift), and the generated stand-alone block SDC of each mode and corner |
+| `flow/` | layout stages as OpenROAD Tcl, with Python for the floorplan, pins, pin file and picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
 | `signoff/` | sign-off configuration per level, the locked limits and the open list (`signoff/pending`) |
-| `doc/` | specification, interface, physical design guide, bus plan and design review |
+| `doc/` | specification, interface, integration guide, physical design guide, bus plan, design review and the generated pin file |
 | `runs/` | the runs table, the sign-off record and a short record of each run that decided something |
 
 ## Building and testing
@@ -66,19 +65,26 @@ The test command, which CI runs, is:
 
     make check
 
-It checks that the model regenerates its cases byte for byte, runs the 12
-bench runs in both simulators and a four-state reset run, runs the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels,
-takes both levels from synthesis through routing to GDS, runs sign-off's
-early checks and the floorplan check on each placed level, proves the
-partition's synthesized and routed netlists equal to the RTL, shifts through
-every scan chain of both routed levels, times both levels flat, and fails on
-negative slack or router violations that `signoff/pending` does not list. It
-ends with a line `N passed, N failed`.
+It checks that the model regenerates its cases byte for byte at both lane
+counts, runs the 13 bench runs in both simulators and the one-lane bench, a
+four-state reset run, the sign-off command's lock, design, bench, coverage
+and mutant checks at both levels, takes both levels from synthesis through
+routing to GDS, runs sign-off's early checks and the floorplan check on each
+placed level, proves the partition's synthesized and routed netlists equal to
+the RTL, shifts through every scan chain of both routed levels, runs the
+four-state reset on both final netlists, checks the pin file, times both
+levels flat, and fails on negative slack, router violations or a bump list
+that `signoff/pending` and the sign-off configuration do not match. It ends
+with a line `N passed, N failed` and takes about 27 to 32 minutes.
 
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off at
-each level and the project's own checks. It takes about an hour and most of
-the machine's memory, so it is not part of CI. Stages rerun when the content
+`make signoff` (with `RECORD=1` to record the figures) rebuilds both levels
+to GDS, runs the whole sign-off at each level, and then on the same layouts
+scan shift, equivalence of both levels (the top's proof takes a few minutes
+and is left out of CI), the four-state reset, the gate-level workload and
+back-pressure runs, flat timing, the pin file and the slack check. It takes
+about an hour and a half and most of the machine's memory. `make views` then
+writes the hand-off views, and `make block-sdc-check BLOCK_SDC_WRITE=1`
+rewrites and checks the stand-alone block SDC. Stages rerun when the content
 of their inputs changes. Make `build/` a link to a folder outside the
 checkout before you start.
 
@@ -92,28 +98,53 @@ and equivalence tools named in `tools/README.rst`. Only `SIGNOFF PASS` from
 
 Closed:
 
-- Specification, interface and review table, with every review finding and
-  its covering run.
-- Bit-exact reference model and its generated cases.
-- RTL of every unit at full size (`LANES = 2`), and the testbench with 12 runs
-  passing in both simulators, coverage and mutants at both levels.
-- Both levels synthesized, placed on the designed floorplan, routed and
-  merged to GDS; the partition's abstract (LEF and one Liberty view per
-  corner) written from the routed partition.
-- Sign-off of the antenna partition in both modes (SIGNOFF PASS).
-- The project's own checks: scan shift through every chain of both levels,
-  four-state reset simulation, equivalence of the partition's netlists, flat
-  timing across both levels, and the floorplan check.
+- Specification, interface, integration guide (clocks, resets, scan,
+  supplies and bumps, views, budgets), physical design guide, bus plan and
+  the design review table (R1 to R11, S1 to S7), each finding with its
+  covering run.
+- Bit-exact reference model and its generated cases at both lane counts.
+- RTL at `LANES = 2` and `LANES = 1` (`make LANES=1`). The one-lane build
+  passes all 12 bench runs in both simulators and synthesizes (20,568 and
+  44,624 cells, `runs/synth-lanes1-01.rst`), and the two-lane netlists are
+  byte-identical to those of the RTL freeze and proved equivalent to it.
+- A noise commit overtaken by a sequence-error symbol start now drops
+  (review case S7, `runs/probe-noise-commit-01.rst`).
+- Both levels from synthesis to GDS in one `make signoff` from an empty
+  build, with SIGNOFF PASS at both levels (`runs/signoff-03.rst`).
+- Static drop at the top: the partition's supply pins are pieces under the
+  top's M7 pairs, and M8 and M9 carry a strap of each net every 10 um
+  (`runs/demap-grid-01.rst`).
+- A port buffer on every input, setup met at placement
+  (`runs/demap-place-04.rst`), and hold repair at the top with a 20 ps
+  margin and a 20 ps setup guard.
+- The project's own checks on the signed-off layouts: scan shift through
+  every chain, equivalence of both routed netlists with the RTL, the
+  four-state reset on the RTL and on both final netlists, the gate-level
+  workload and back-pressure runs, flat timing, the pin file, and the stand-
+  alone block SDC check.
+- Hand-off views (`make views`), the generated pin file `doc/pins.txt`, and
+  the block SDC of each mode and corner in `constraints/`.
+- The flow scripts share their repeated passages in `flow/common.tcl`, with
+  every DEF unchanged (`runs/flow-merge-01.rst`).
 
-Open (each with its figure in `signoff/pending` or in the runs):
+Open and known weaknesses:
 
-- Static IR drop at the top (5.93% VDD, 3.98% VSS against 2.5%). The grid
-  needs more M9 straps and bumps over the partitions.
-- Port buffers on 15 top inputs; the fix in the clock tree stage awaits a
-  whole sign-off run.
-- Flat timing has not been repeated on the layout of `demap-signoff-02`.
-- The testbench has not been run on the final netlists outside sign-off's gate
-  simulation, so the latency and throughput figures are RTL figures.
-- A one-lane build (`LANES = 1`) is not implemented.
-- The SRAM has only a typical timing view, so slack through it is an
-  estimate.
+- `signoff/pending` is empty.
+- The SRAM has only a typical timing view and no layout, so slack and power
+  through it are estimates, and the chip must add its layout.
+- The one-lane build has no layout or sign-off.
+- The top's write-queue count mutant and four of the partition's survivors
+  cannot change any pin (reasons in `tb/README.rst`). One partition
+  survivor, lane 1's gain multiplexer, could and is not caught, which leaves
+  the partition at 26 of 30 against 85%.
+- `noise_commit` runs in the project's bench and CI only, since the sign-off
+  bench takes twelve runs at most.
+- The top's equivalence proof needs the stages of its synthesis as hints
+  and is left out of CI. A fault deep in the LLR datapath gave no answer
+  rather than a counterexample; the check counts that as a failure.
+- The gate-level runs carry no delays. The drop estimate of a placed top
+  (`make demap-drop`) read about 13% below sign-off's routed figure.
+- CI took 31 min 54 s on the commit of the run while the top's sign-off ran
+  beside it, against a target of 30 minutes.
+- The global route calls, the stitch stages' tie removal and the loaders of
+  `abstract.tcl` and `cts.tcl` still repeat passages of the other level.
