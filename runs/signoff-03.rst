@@ -91,10 +91,23 @@ byte-identical in all three runs.
 Release
 -------
 
-The partition's release run on its identical layout of the first attempt
-passed (``SIGNOFF PASS antenna: 28 passed``, lock and record among them).
-The release runs of both levels on the layouts of this run were still
-running when this record was written.
+The release runs judged the layouts of this run from the project's own
+checkout, with ``-D build=`` pointing at the run's build folder, so that the
+locked limits are compared too::
+
+  SIGNOFF PASS antenna: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF FAIL demap (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    fail antenna: no run of its own has judged this GDS
+    fail power_mw: 65.512, recorded as 526.51 (within 10.5)
+
+The top's release run looks for the partition's own run in the checkout's
+``build/signoff/antenna``, which held none, because that run lies in the
+build folder of the clean run. It therefore failed levels and, without the
+partition's power of its own run, counted 65.5 mW in place of 526.5 mW and
+failed record. Every other check passed, lock among them. The top's release
+run must be repeated where the partition's run lies (for example in the
+clean run's checkout after copying the locked limits beside it), which did
+not fit in this session.
 
 Not checked
 -----------

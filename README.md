@@ -14,10 +14,13 @@ top's own logic and its 4 SRAMs.
 The picture is drawn by `flow/block_picture.py` (`make demap-picture`) from
 the merged GDS of run `signoff-03`.
 
-**Release 1.0, signed off.** Both levels, the partition `antenna` and the top `demap`, give SIGNOFF PASS. The figures below come from run
+**Release 1.0: both levels signed off; the top's release run is still to pass.** Both levels, the partition `antenna` and the top `demap`, give SIGNOFF PASS. The figures below come from run
 `signoff-03` (`runs/signoff-03.rst`), which `make signoff` built from an empty
 build folder at commit `956eeb0`, and `signoff/pending` lists no open item. The
-release runs on the same layouts are recorded in `runs/signoff-03.rst`.
+partition's release run passed on the same layouts. The top's release run
+failed on levels and record only, because it ran from a checkout whose build
+folder did not hold the partition's own run (`runs/signoff-03.rst`), and it
+must be run again.
 
 ## Targets and results
 
@@ -130,6 +133,9 @@ Closed:
 Open and known weaknesses:
 
 - `signoff/pending` is empty.
+- The top's release run (`signoff run signoff/demap.toml --release`) has not
+  passed: run beside a build folder without the partition's own sign-off
+  report, it failed levels and record (see `runs/signoff-03.rst`).
 - The SRAM has only a typical timing view and no layout, so slack and power
   through it are estimates, and the chip must add its layout.
 - The one-lane build has no layout or sign-off.
