@@ -33,6 +33,7 @@ name = "antenna"
 lef = "$build/antenna/abstract/antenna.lef"
 lib = { slow = "$build/antenna/abstract/antenna_ss.lib", typical = "$build/antenna/abstract/antenna_tt.lib", fast = "$build/antenna/abstract/antenna_ff.lib" }
 gds = "$build/antenna/final.gds"
+report = "$build/signoff/antenna/report.json"
 
 # Input bits that no register field takes
 [[allow]]
