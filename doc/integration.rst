@@ -14,10 +14,10 @@ interface*. This guide gives what you need to place, clock, power,
 constrain and test the block.
 
 The block is signed off as release 1.0. Both levels give SIGNOFF PASS in run
-``signoff-03``, which ``make signoff`` built from an empty build folder. The
-partition's release run passed on the same layouts, and the top's is still
-to be repeated (see the run record). ``signoff/pending`` lists no
-open item. Every figure below names the run that produced it, and the
+``signoff-03``, which ``make signoff`` built from an empty build folder, and
+both release runs (``signoff run --release``) passed on the same layouts at
+commit ``3cb8ea3`` (run ``release-1.0``, in the record of ``signoff-03``).
+``signoff/pending`` lists no open item. Every figure below names the run that produced it, and the
 records are in ``runs/``.
 
 Pins

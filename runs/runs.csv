@@ -29,3 +29,5 @@ synth-lanes1-01,both,synthesis,,,,,,9511,,65192,LANES=1 (one RE per cycle; carri
 probe-noise-commit-01,demap,bench,,,,,,,,,symbol start 1 to 23 cycles after a carrier's last transfer let its late noise commit overwrite the default; RTL before the fix fails +case=noise_commit in both simulators; commit now gated by a per-carrier armed flag (4 flops); 26 of 26 runs pass
 signoff-03,antenna,10_finish,24.6,0.0,9.7,0,0,5456,,31568,release 1.0; make signoff from an empty build at 956eeb0; SIGNOFF PASS; drop 0.28% and 0.31%; 115.2 mW; layout byte-identical to the two stopped attempts
 signoff-03,demap,10_finish,18.4,0.0,12.9,0,0,11311,,62181,release 1.0; SIGNOFF PASS; drop 1.23% and 1.35%; 526.5 mW; port buffer on every input; flat timing 16.8 ps setup SS and 6.8 ps hold FF; gate-level 2.00 REs per cycle latency 28 loop 21
+release-1.0,antenna,release,24.6,0.0,9.7,0,0,5456,,31568,signoff run --release at 3cb8ea3 on the layouts of signoff-03; SIGNOFF PASS (28); locked limits compared
+release-1.0,demap,release,18.4,0.0,12.9,0,0,11311,,62181,signoff run --release at 3cb8ea3 on the layouts of signoff-03 with the partition's own report named in the configuration; SIGNOFF PASS (30) with levels and record

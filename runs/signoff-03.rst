@@ -91,23 +91,38 @@ byte-identical in all three runs.
 Release
 -------
 
-The release runs judged the layouts of this run from the project's own
+The release runs judge the layouts of this run from the project's own
 checkout, with ``-D build=`` pointing at the run's build folder, so that the
-locked limits are compared too::
+locked limits are compared too. A first pair at commit ``8f505d7`` gave::
 
   SIGNOFF PASS antenna: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
   SIGNOFF FAIL demap (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
     fail antenna: no run of its own has judged this GDS
     fail power_mw: 65.512, recorded as 526.51 (within 10.5)
 
-The top's release run looks for the partition's own run in the checkout's
+The top's release run looked for the partition's own run in the checkout's
 ``build/signoff/antenna``, which held none, because that run lies in the
 build folder of the clean run. It therefore failed levels and, without the
 partition's power of its own run, counted 65.5 mW in place of 526.5 mW and
-failed record. Every other check passed, lock among them. The top's release
-run must be repeated where the partition's run lies (for example in the
-clean run's checkout after copying the locked limits beside it), which did
-not fit in this session.
+failed record. Commit ``3cb8ea3`` gives the partition's ``[[macro]]`` entry in
+``signoff/demap.toml`` the report of its own run under the build variable
+(``$build/signoff/antenna/report.json``), which is the same path as before for
+the default build folder. The pair was then run again at ``3cb8ea3`` on the
+same layouts (run ``release-1.0``, 2026-12-24, top with ``-j 8``, 53 min;
+partition with ``-j 4`` beside it)::
+
+  signoff run signoff/antenna.toml --release -D build=FOLDER -j 4 --out OUT/antenna
+  SIGNOFF PASS antenna: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  signoff run signoff/demap.toml --release -D build=FOLDER -j 8 --out OUT/demap
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS demap: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs read the partition's own run of ``signoff-03`` (``power``:
+each antenna counts with the 115.2 mW of its own run) and give the figures
+recorded in ``runs/signoff.csv``: 526.51 mW, +18.4 ps setup and +12.9 ps hold
+at the top, 115.25 mW, +24.6 ps and +9.7 ps in the partition. This is
+release 1.0.
 
 Not checked
 -----------
