@@ -115,8 +115,25 @@ def config_change():
     case.send(case.symbol(3, 9, count=800))
     case.idle(300)
     case.reads([SEQ_ERRORS, STATUS])
-    return case, ("MOD, NOISE and WEIGHTS change between back-to-back symbols, and MOD and LLR "
-                  "writes that are captured just after a switch apply one symbol later")
+
+    # Q_LOG 8 below a noise default with bit 1 set. The next symbol start cuts symbol 3
+    # short, which clears the valid flags, so the pilot symbol loads that default as the
+    # noise log. The first data symbol's predicted variance then meets the noise floor and
+    # takes its new variance from the noise log. In the next symbol Q_LOG is lower and no
+    # longer hides the variance, so a fault in that path changes its gains and LLRs.
+    case.write(NOISE, 0x9A92, cycle=case.cycle + 50)
+    case.write(WEIGHTS, pair(0x9A, 0x46), cycle=case.cycle + 110)
+    case.idle(600)
+    case.send(case.symbol(4, 9, pilots=ALL))
+    start = case.cycle
+    case.write(NOISE, 0x9A84, cycle=start + 3000)
+    case.send(case.symbol(5, 9))
+    case.send(case.symbol(6, 9, count=1600))
+    case.idle(300)
+    case.reads([SEQ_ERRORS, STATUS])
+    return case, ("MOD, NOISE and WEIGHTS change between back-to-back symbols, MOD and LLR "
+                  "writes that are captured just after a switch apply one symbol later, and "
+                  "a data symbol whose predicted variance meets a noise default with bit 1 set")
 
 
 def slot_wrap():

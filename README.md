@@ -14,13 +14,14 @@ top's own logic and its 4 SRAMs.
 The picture is drawn by `flow/block_picture.py` (`make demap-picture`) from
 the merged GDS of run `signoff-03`.
 
-**Release 1.0: both levels signed off; the top's release run is still to pass.** Both levels, the partition `antenna` and the top `demap`, give SIGNOFF PASS. The figures below come from run
-`signoff-03` (`runs/signoff-03.rst`), which `make signoff` built from an empty
-build folder at commit `956eeb0`, and `signoff/pending` lists no open item. The
-partition's release run passed on the same layouts. The top's release run
-failed on levels and record only, because it ran from a checkout whose build
-folder did not hold the partition's own run (`runs/signoff-03.rst`), and it
-must be run again.
+**Release 1.0: both levels signed off.** Both levels, the partition
+`antenna` and the top `demap`, give SIGNOFF PASS. The figures below come
+from run `signoff-03` (`runs/signoff-03.rst`), which `make signoff` built
+from an empty build folder at commit `956eeb0`. The release runs
+(`signoff run --release`, which also compares the locked limits) passed at
+both levels on the same layouts at commit `3cb8ea3`: 28 checks for the
+partition and 30 for the top, levels and record among them (run
+`release-1.0`, in the same record). `signoff/pending` lists no open item.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ must be run again.
 | channels between partitions | at most 12 um | 10.8 um |
 | partition utilization | 62% at start | 61.7% |
 | SLVT share | at most 32% per level | 13.5% partition, 10.0% top at synthesis |
-| mutants, all and control | 85% and 70% | 26/30, 16/20 partition; 29/30, 20/20 top |
+| mutants, all and control | 85% and 70% | 27/30, 16/20 partition (run `mutants-02`); 29/30, 20/20 top |
 | sign-off | SIGNOFF PASS at both levels | PASS, 26 and 28 checks |
 
 Slack through an SRAM rests on the SRAM's typical-only timing view with a
@@ -113,7 +114,8 @@ Closed:
 - A noise commit overtaken by a sequence-error symbol start now drops
   (review case S7, `runs/probe-noise-commit-01.rst`).
 - Both levels from synthesis to GDS in one `make signoff` from an empty
-  build, with SIGNOFF PASS at both levels (`runs/signoff-03.rst`).
+  build, with SIGNOFF PASS at both levels (`runs/signoff-03.rst`), and the
+  release runs of both levels (`release-1.0`, same record).
 - Static drop at the top: the partition's supply pins are pieces under the
   top's M7 pairs, and M8 and M9 carry a strap of each net every 10 um
   (`runs/demap-grid-01.rst`).
@@ -133,16 +135,15 @@ Closed:
 Open and known weaknesses:
 
 - `signoff/pending` is empty.
-- The top's release run (`signoff run signoff/demap.toml --release`) has not
-  passed: run beside a build folder without the partition's own sign-off
-  report, it failed levels and record (see `runs/signoff-03.rst`).
 - The SRAM has only a typical timing view and no layout, so slack and power
   through it are estimates, and the chip must add its layout.
 - The one-lane build has no layout or sign-off.
-- The top's write-queue count mutant and four of the partition's survivors
-  cannot change any pin (reasons in `tb/README.rst`). One partition
-  survivor, lane 1's gain multiplexer, could and is not caught, which leaves
-  the partition at 26 of 30 against 85%.
+- The top's write-queue count mutant and the partition's seven survivors
+  (three of the 30 drawn, four of the 20 control) cannot change any pin
+  (reasons in `tb/README.rst`). The partition's lane-1 gain multiplexer
+  survivor of `signoff-03` is now caught by a longer `config_change` case,
+  which puts the partition at 27 of 30 against 85% (run `mutants-02`); the
+  whole sign-off has not been run again on that case.
 - `noise_commit` runs in the project's bench and CI only, since the sign-off
   bench takes twelve runs at most.
 - The top's equivalence proof needs the stages of its synthesis as hints
@@ -151,6 +152,7 @@ Open and known weaknesses:
 - The gate-level runs carry no delays. The drop estimate of a placed top
   (`make demap-drop`) read about 13% below sign-off's routed figure.
 - CI took 31 min 54 s on the commit of the run while the top's sign-off ran
-  beside it, against a target of 30 minutes.
+  beside it, and 27 min 17 s on its own at commit `8f505d7`, against a target
+  of 30 minutes; the longer `config_change` case adds to both.
 - The global route calls, the stitch stages' tie removal and the loaders of
   `abstract.tcl` and `cts.tcl` still repeat passages of the other level.
