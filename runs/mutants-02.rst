@@ -47,9 +47,10 @@ The partition's draw is the same as in ``signoff-03``; it now catches 27 of
 30 (survivors 19, 22 and 23) and 16 of 20 control mutants (survivors 93, 99,
 103 and 104), each with its reason in ``tb/README.rst``. ``--only bench,
 coverage,design`` passed at the partition, and ``--only bench,coverage,
-mutants`` at the top (see below). The layouts were not rebuilt and the
-whole sign-off was not run again on the new case; the gate-level runs of
-``signoff-03`` used the shorter case.
+mutants`` at the top (see below). The layouts were not rebuilt and
+``make signoff`` was not run again on the new case; the release runs of both
+levels at ``3129713`` (run ``release-1.0b`` in ``runs/signoff-03.rst``) ran it
+in bench, gate-level simulation and mutants, and passed.
 
 At the top (``signoff run signoff/demap.toml --only bench,coverage,mutants
 -j 8``): bench 16 of 16, coverage 3 of 3, mutants passed with the one

@@ -32,3 +32,4 @@ signoff-03,demap,10_finish,18.4,0.0,12.9,0,0,11311,,62181,release 1.0; SIGNOFF P
 release-1.0,antenna,release,24.6,0.0,9.7,0,0,5456,,31568,signoff run --release at 3cb8ea3 on the layouts of signoff-03; SIGNOFF PASS (28); locked limits compared
 release-1.0,demap,release,18.4,0.0,12.9,0,0,11311,,62181,signoff run --release at 3cb8ea3 on the layouts of signoff-03 with the partition's own report named in the configuration; SIGNOFF PASS (30) with levels and record
 mutants-02,antenna,mutants,,,,,,,,,config_change gains a tail (noise default 0x9A with Q_LOG 0x92 after a flag-clearing cut; 20408 -> 35780 stim lines); partition mutant 29 (lane-1 gain mux) caught; 27/30 and 16/20; top 29/30 unchanged
+release-1.0b,both,release,18.4,0.0,12.9,0,0,,,,signoff run --release at 3129713 (longer config_change) on the layouts of signoff-03; SIGNOFF PASS antenna (28) and demap (30); figures unchanged

@@ -124,6 +124,17 @@ recorded in ``runs/signoff.csv``: 526.51 mW, +18.4 ps setup and +12.9 ps hold
 at the top, 115.25 mW, +24.6 ps and +9.7 ps in the partition. This is
 release 1.0.
 
+After ``config_change`` grew a tail (run ``mutants-02``), both release runs
+were repeated at commit ``3129713`` on the same layouts (run
+``release-1.0b``, partition ``-j 3``, top ``-j 6``, 68 minutes, beside a CI
+run of that commit). Bench, coverage, gate-level simulation and mutants
+then ran the longer case, and both gave the same figures::
+
+  SIGNOFF PASS antenna: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  PASS  mutants      2 of 2 items passed, 1911 s
+  SIGNOFF PASS demap: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  gatesim      24 of 24 items passed, 828 s
+
 Not checked
 -----------
 

@@ -21,7 +21,9 @@ from an empty build folder at commit `956eeb0`. The release runs
 (`signoff run --release`, which also compares the locked limits) passed at
 both levels on the same layouts at commit `3cb8ea3`: 28 checks for the
 partition and 30 for the top, levels and record among them (run
-`release-1.0`, in the same record). `signoff/pending` lists no open item.
+`release-1.0`, in the same record), and again at commit `3129713` with the
+longer `config_change` case (run `release-1.0b`). `signoff/pending` lists no
+open item.
 
 ## Targets and results
 
@@ -142,8 +144,8 @@ Open and known weaknesses:
   (three of the 30 drawn, four of the 20 control) cannot change any pin
   (reasons in `tb/README.rst`). The partition's lane-1 gain multiplexer
   survivor of `signoff-03` is now caught by a longer `config_change` case,
-  which puts the partition at 27 of 30 against 85% (run `mutants-02`); the
-  whole sign-off has not been run again on that case.
+  which puts the partition at 27 of 30 against 85% (run `mutants-02`). The
+  release runs at `3129713` ran it; `make signoff` has not been run again.
 - `noise_commit` runs in the project's bench and CI only, since the sign-off
   bench takes twelve runs at most.
 - The top's equivalence proof needs the stages of its synthesis as hints
@@ -151,8 +153,9 @@ Open and known weaknesses:
   rather than a counterexample; the check counts that as a failure.
 - The gate-level runs carry no delays. The drop estimate of a placed top
   (`make demap-drop`) read about 13% below sign-off's routed figure.
-- CI took 31 min 54 s on the commit of the run while the top's sign-off ran
-  beside it, and 27 min 17 s on its own at commit `8f505d7`, against a target
-  of 30 minutes; the longer `config_change` case adds to both.
+- CI in a clean clone with an empty home folder: 21 passed, 0 failed, in
+  29 min 53 s at commit `3129713` while both release runs ran beside it
+  (27 min 17 s alone at `8f505d7`), against a target of 30 minutes, so
+  there is little room left.
 - The global route calls, the stitch stages' tie removal and the loaders of
   `abstract.tcl` and `cts.tcl` still repeat passages of the other level.
