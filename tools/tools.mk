@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include tools/views.mk
+include tools/eco.mk
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -187,11 +188,12 @@ FLAT_DIR ?= $(BUILD)/flat
 FLAT_SDC ?= $(DEMAP_SDC)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= ss ff
+FLAT_TOP_DIR ?= $(demap_DIR)
 flat-timing:
 	@FLAT_DIR=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) CPUS=$(CPUS) THREADS=$(THREADS) LAYPNR=$(LAYPNR) OPENROAD=$(OPENROAD) \
 	  PARTITION_NETLIST=$(antenna_DIR)/final.v PARTITION_DEF=$(antenna_DIR)/final.def \
-	  PARTITION_LEF=$(PARTITION_VIEWS)/antenna.lef TOP_NETLIST=$(demap_DIR)/final.v TOP_DEF=$(demap_DIR)/final.def \
+	  PARTITION_LEF=$(PARTITION_VIEWS)/antenna.lef TOP_NETLIST=$(FLAT_TOP_DIR)/final.v TOP_DEF=$(FLAT_TOP_DIR)/final.def \
 	  tools/flat_timing.sh
 
 .PHONY: flat-timing
