@@ -129,8 +129,8 @@ number  name         access  fields                                             
                              [9] load pending
 0x0009  STATUS       RO/W1C  [3:0] carrier valid flags, [4] overflow (W1C),       0x00000000
                              [5] sequence error (W1C), [6] configuration busy
-0x000A  SEQ_ERRORS   RO      [15:0] sequence errors, wraps                        0x00000000
-0x000B  DROPS        RO      [15:0] dropped transfers, wraps                      0x00000000
+0x000A  SEQ_ERRORS   RO      [15:0] sequence errors (see below)                   0x00000000
+0x000B  DROPS        RO      [15:0] dropped transfers (see below)                 0x00000000
 0x000C  LOOP_CYCLES  RO      [5:0] decision loop length in cycles                 0x00000000
 0x000D  NOISE_LOG    RO      [8c+7:8c] noise log ``L_N`` of carrier c             0x98989898
 ======  ===========  ======  ===================================================  ==================
@@ -164,6 +164,21 @@ other bits are not used. Writes of 1 to STATUS[4] or STATUS[5] clear those
 flags in the core with the next configuration transfer. SLOT and STATUS writes start
 such a transfer themselves. SLOT[9] reads 1 and the cleared flags read 0 from
 the write on, so a read straight after the write already shows it.
+
+SEQ_ERRORS counts every sequence error and DROPS every dropped transfer,
+one a cycle at most. The two releases differ at the top count:
+
+=======  ==========================================================
+Release  SEQ_ERRORS and DROPS at 0xFFFF
+=======  ==========================================================
+1.0      wrap to 0 at the next event
+1.1      stay at 0xFFFF until a core reset clears them
+=======  ==========================================================
+
+Under a sustained overflow DROPS can step in every clk_core cycle, so a
+release 1.0 counter wraps within about 62 us and a count read now and then
+can't tell 65,536 drops from none. Read from release 1.1, 0xFFFF means that
+count or more.
 
 Status registers (SLOT read fields, STATUS, SEQ_ERRORS, DROPS, LOOP_CYCLES,
 NOISE_LOG) are copied from the core continuously. A read returns a copy at

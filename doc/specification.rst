@@ -471,7 +471,10 @@ dropped. The decision is taken at the buffer's input register (edge 25). A
 transfer counts as stored from that decision until it passes the LLR port, so
 the output station is included. A header waits from its symbol's first kept
 transfer until the last kept one has moved into the buffer's output register. The kept transfers of a symbol are therefore always its first ones.
-Each dropped transfer is counted, and the overflow sticky flag is set.
+Each dropped transfer is counted, and the overflow sticky flag is set. Both
+event counters, of drops and of sequence errors, are 16 bits wide. In release
+1.0 they wrap. From release 1.1 they stop at 0xFFFF and hold until a core
+reset (*Adrift-DEMAP interface*, Registers).
 
 An output station with a two-entry skid buffer drives the LLR port.
 

@@ -89,3 +89,45 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# Release 1.1, a functional ECO on the routed top of release 1.0
+# The patch changes a copy of the sources in the ECO's folder. The ECO stage starts from the
+# routed top and the synthesis netlist that release 1.0's rules build, and leaves both as they are.
+ECO_PATCH = eco/release-1.1.patch
+ECO_DIR ?= $(BUILD)/demap_eco1
+ECO_SOURCES = $(ECO_DIR)/src
+ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(DEMAP_RTL))
+ECO_START = $(BUILD)/demap/10_finish.odb
+# Repair of the new logic aims this far (ps) above the global routes' setup slack, for the detailed
+# wires to come.
+ECO_SETUP_MARGIN = 10
+
+# Copy the sources and apply the patch
+$(ECO_DIR)/src.sum: $(ECO_PATCH) FORCE
+	$(call stamp,$(ECO_PATCH) $(DEMAP_RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.py),)
+$(ECO_SOURCES)/patched: $(ECO_DIR)/src.sum
+	@echo "eco: patching a copy of the sources"
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb model $(ECO_SOURCES)/
+	@patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
+	@touch $@
+$(ECO_RTL): $(ECO_SOURCES)/patched ;
+
+eco-sources: $(ECO_SOURCES)/patched
+
+# Edits of the routed top: the registers whose inputs changed get their new fan-in cones
+ECO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+ECO_CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) $(PARTITION_VIEWS)/antenna.lef
+ECO_CELL_LIBS = $(foreach group,AO_RVT AO_LVT AO_SLVT INVBUF_RVT INVBUF_LVT INVBUF_SLVT OA_RVT OA_LVT OA_SLVT \
+  SIMPLE_RVT SIMPLE_LVT SIMPLE_SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_SS_nldm_2*.lib.gz))
+$(ECO_DIR)/edits.sum: $(BUILD)/demap/synth.v $(ECO_DIR)/synth.v $(BUILD)/demap/final.v flow/eco_patch.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+$(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.sum
+	@echo "eco: edits of the routed top"
+	@$(PYTHON) flow/eco_patch.py $(BUILD)/demap/synth.v $(ECO_DIR)/synth.v $(BUILD)/demap/final.v \
+	  --lef $(ECO_CELL_LEFS) --liberty $(ECO_CELL_LIBS) --output $@ > $(ECO_DIR)/edits.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/edits.log; exit 1; }
+	@grep -v "^eco:   " $(ECO_DIR)/edits.log | sed 's/^eco: /  /'
+
+.PHONY: eco-sources

@@ -4,6 +4,7 @@
 # Usage: tests/equivalence.sh LEVEL [--rtl-rev REV] [--budget SECONDS] [NETLIST ...]
 # NETLIST is "synth", "final" or a path. Without any, the level's synth.v and final.v are checked.
 # With --rtl-rev the RTL, the SDC and the synthesis script are taken from that git revision, else from the working tree.
+# With --eco DIR the level's netlists and patched RTL are an ECO's: DIR/synth.v, DIR/final.v and DIR/src/rtl.
 # The top is proved with hints: the stages of its synthesis, made again by tools/equivalence.sh --stages from
 # the same inputs and kept only if that run gives build/demap/synth.v again. Without them its proof finds no answer.
 # A proof without an answer (the checker's exit 2, also at the budget) fails like a difference.
@@ -13,12 +14,14 @@ cd "$(dirname "$0")/.."
 level=${1:-}
 shift || true
 rtl_rev=
+eco=
 budget=1800
 netlists=()
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl-rev) rtl_rev=$2; shift 2 ;;
     --budget) budget=$2; shift 2 ;;
+    --eco) eco=${2%/}; shift 2 ;;
     *) netlists+=("$1"); shift ;;
   esac
 done
@@ -28,7 +31,12 @@ if [ "$level" != antenna ] && [ "$level" != demap ]; then
   exit 1
 fi
 [ ${#netlists[@]} -gt 0 ] || netlists=(synth final)
+level_dir=build/$level
 build=build/checks/equivalence_$level
+if [ -n "$eco" ]; then
+  level_dir=$eco
+  build=build/checks/equivalence_$(basename "$eco")
+fi
 mkdir -p "$build"
 
 passed=0
@@ -45,6 +53,7 @@ result() {
 
 # Collect the RTL, packages first
 rtl_dir=rtl
+[ -z "$eco" ] || rtl_dir=$eco/src/rtl
 if [ -n "$rtl_rev" ]; then
   rtl_dir=$build/rtl_$rtl_rev
   rm -rf "$rtl_dir"
@@ -80,7 +89,7 @@ if [ "$level" = demap ]; then
     synth_tcl=$rtl_dir/synth.tcl
   fi
   start=$SECONDS
-  if [ -f "build/$level/synth.v" ] && tools/equivalence.sh --stages "$level" "$build/stages" "build/$level/synth.v" \
+  if [ -f "$level_dir/synth.v" ] && tools/equivalence.sh --stages "$level" "$build/stages" "$level_dir/synth.v" \
       "$synth_tcl" "$sdc" antenna "" "0.04 0.2 0.6 2" "${rtl[@]}" > "$build/stages.log" 2>&1; then
     hints=$build/stages/st
   fi
@@ -91,8 +100,8 @@ fi
 for netlist in "${netlists[@]}"; do
   scan=stitched
   case $netlist in
-    synth) path=build/$level/synth.v; scan=none ;;
-    final) path=build/$level/final.v ;;
+    synth) path=$level_dir/synth.v; scan=none ;;
+    final) path=$level_dir/final.v ;;
     *) path=$netlist; grep -q 'SDFH' "$path" 2>/dev/null || scan=none ;;
   esac
   name=$(basename "$path" .v)
@@ -102,9 +111,9 @@ for netlist in "${netlists[@]}"; do
   fi
 
   # Tell where synthesis read other RTL than the one compared
-  stamp=build/$level/synth.sum
-  if [ "$path" = "build/$level/synth.v" ] && [ -f "$stamp" ]; then
-    changed=$(grep ' rtl/' "$stamp" | while read -r sum file; do
+  stamp=$level_dir/synth.sum
+  if [ "$path" = "$level_dir/synth.v" ] && [ -f "$stamp" ]; then
+    changed=$(grep ' [^ ]*rtl/' "$stamp" | while read -r sum file; do
       [ "$(sha256sum < "$rtl_dir/$(basename "$file")" 2>/dev/null | cut -d' ' -f1)" = "$sum" ] || echo "$(basename "$file")"
     done | tr '\n' ' ')
     [ -z "$changed" ] || echo "note: $stamp lists other versions of: $changed"

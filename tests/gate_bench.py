@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--netlist", default="build/antenna/final.v",
                         help="routed partition, used in each copy (default %(default)s)")
     parser.add_argument("--build", default="build/checks/gate_bench", help="build folder (default %(default)s)")
+    parser.add_argument("--sources", default=".",
+                        help="folder that holds the bench's tb/ and rtl/, such as an ECO's patched copy (default %(default)s)")
     parser.add_argument("--run", action="append", metavar="PLUSARGS",
                         help=f"bench run, repeatable (default {' and '.join(RUNS)})")
     parser.add_argument("--min-res-per-cycle", type=float, default=2.0)
@@ -139,7 +141,9 @@ def main():
     overall = time.time()
 
     # Inputs
-    inputs = [Path(args.top_netlist), Path(args.netlist), BENCH, PACKAGE, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, CASES,
+    bench = Path(args.sources) / BENCH
+    package = Path(args.sources) / PACKAGE
+    inputs = [Path(args.top_netlist), Path(args.netlist), bench, package, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, CASES,
               kit_folder()]
     missing = [str(path) for path in inputs if not path.exists()]
     if not check(not missing, "inputs present" + (f" (missing: {', '.join(missing)})" if missing else "")):
@@ -160,7 +164,7 @@ def main():
     file_list = build / "files.f"
     # The bench reads its sizes from the package, which the netlists no longer need
     defines = [] if args.lanes == 2 else [f"+define+DEMAP_LANES={args.lanes}"]
-    file_list.write_text("\n".join([*defines, *sources, str(PACKAGE), str(BENCH)]) + "\n")
+    file_list.write_text("\n".join([*defines, *sources, str(package.resolve()), str(bench.resolve())]) + "\n")
     print(delays_line(build / "cells.v", sources), flush=True)
 
     # Runs, sharing one build cache

@@ -6,6 +6,7 @@
 # A run is a plusargs string such as "+case=workload"; with none, every run is taken.
 # LANES (default 2) sets the lane count through the define DEMAP_LANES; other than 2 it builds
 # in build/tb-lanes<N> and the cases come from tests/cases/lanes<N>. BENCH_BUILD overrides the folder.
+# BENCH_SOURCES names another folder that holds rtl/ and tb/; the cases still come from tests/cases.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -19,6 +20,7 @@ if [ "$lanes" = 2 ]; then
 else
   build=${BENCH_BUILD:-build/tb-lanes$lanes}
 fi
+src=${BENCH_SOURCES:+${BENCH_SOURCES%/}/}
 mkdir -p "$build/logs"
 echo "lanes: $lanes, build: $build"
 
@@ -48,12 +50,12 @@ fi
 # List the sources, packages first
 {
   [ "$lanes" = 2 ] || echo "+define+DEMAP_LANES=$lanes"
-  echo rtl/demap_pkg.sv
-  echo rtl/demap_tables_pkg.sv
-  ls rtl/*.sv | grep -v -e '^rtl/demap_pkg.sv$' -e '^rtl/demap_tables_pkg.sv$'
-  echo tb/models/fakeram_256x128.sv
-  echo tb/models/ICGx1_ASAP7_75t_R.sv
-  echo tb/demap_tb.sv
+  echo "${src}rtl/demap_pkg.sv"
+  echo "${src}rtl/demap_tables_pkg.sv"
+  ls "$src"rtl/*.sv | grep -v -x -F -e "${src}rtl/demap_pkg.sv" -e "${src}rtl/demap_tables_pkg.sv"
+  echo "${src}tb/models/fakeram_256x128.sv"
+  echo "${src}tb/models/ICGx1_ASAP7_75t_R.sv"
+  echo "${src}tb/demap_tb.sv"
 } > "$build/files.f"
 
 passed=0
