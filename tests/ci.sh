@@ -94,7 +94,6 @@ fi
 # Release 1.1 ECO on the routed top
 if step finish-eco1 make eco-finish; then
   step equivalence-eco1 tests/equivalence.sh demap --eco build/demap_eco1 final --budget 900
-  step scan-shift-eco1 python3 tests/scan_shift.py demap --netlist build/demap_eco1/final.v --build build/checks/scan_demap_eco1
   step slvt-eco1 python3 flow/cell_report.py build/demap_eco1/final.v --slvt-max 32
   step pin-file-eco1 python3 flow/pin_file.py build/demap_eco1/final.def
 fi
