@@ -11,6 +11,10 @@
 #   demap_MODE_CORNER.sdc     the hand-off constraints (copies of constraints/demap_block_*)
 
 VIEWS_DIR ?= $(BUILD)/views
+# The routed top, release 1.0's or the ECO's (VIEWS_TOP_DIR=build/demap_eco1)
+VIEWS_TOP_DIR ?= $(demap_DIR)
+views_antenna_dir = $(antenna_DIR)
+views_demap_dir = $(VIEWS_TOP_DIR)
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
 BLOCK_SDC_DIR ?= $(BUILD)/checks/block_sdc
@@ -23,22 +27,22 @@ views_time = awk '/^views-time/ { printf "%.0f s, CPU %.0f s", $$2, $$3 + $$4 }'
 
 # Copies of the final GDS and netlists
 $(VIEWS_DIR)/demap_gds.sum: FORCE
-	$(call stamp,$(demap_DIR)/final.gds,)
+	$(call stamp,$(VIEWS_TOP_DIR)/final.gds,)
 $(VIEWS_DIR)/demap.gds: $(VIEWS_DIR)/demap_gds.sum
 	@echo "views: demap.gds"
-	@cp $(demap_DIR)/final.gds $@.new && mv $@.new $@
+	@cp $(VIEWS_TOP_DIR)/final.gds $@.new && mv $@.new $@
 
 $(VIEWS_DIR)/%_netlist.sum: FORCE
-	$(call stamp,$($*_DIR)/final.v,)
+	$(call stamp,$(views_$*_dir)/final.v,)
 $(VIEWS_DIR)/%.v: $(VIEWS_DIR)/%_netlist.sum
 	@echo "views: $*.v"
-	@cp $($*_DIR)/final.v $@.new && mv $@.new $@
+	@cp $(views_$*_dir)/final.v $@.new && mv $@.new $@
 
 # Parasitics, one session a level; the platform's rules hold one corner, written for each
 $(VIEWS_DIR)/antenna_spef.sum: FORCE
 	$(call stamp,$(antenna_DIR)/final.def flow/views.tcl,)
 $(VIEWS_DIR)/demap_spef.sum: FORCE
-	$(call stamp,$(demap_DIR)/final.def $(PARTITION_VIEWS)/antenna.lef flow/views.tcl,)
+	$(call stamp,$(VIEWS_TOP_DIR)/final.def $(PARTITION_VIEWS)/antenna.lef flow/views.tcl,)
 $(VIEWS_DIR)/antenna_ss.spef: VIEWS_LEFS =
 $(VIEWS_DIR)/demap_ss.spef: VIEWS_LEFS = $(abspath $(PARTITION_VIEWS))/antenna.lef
 $(VIEWS_DIR)/%_ss.spef: $(VIEWS_DIR)/%_spef.sum
@@ -52,11 +56,11 @@ $(VIEWS_DIR)/%_tt.spef $(VIEWS_DIR)/%_ff.spef: $(VIEWS_DIR)/%_ss.spef ;
 
 # The top's abstract
 $(VIEWS_DIR)/demap_lef.sum: FORCE
-	$(call stamp,$(demap_DIR)/final.def $(PARTITION_VIEWS)/antenna.lef flow/views.tcl,)
+	$(call stamp,$(VIEWS_TOP_DIR)/final.def $(PARTITION_VIEWS)/antenna.lef flow/views.tcl,)
 $(VIEWS_DIR)/demap.lef: $(VIEWS_DIR)/demap_lef.sum
 	@echo "views: demap.lef"
 	@mkdir -p $(VIEWS_DIR)/logs
-	@$(VIEWS_ENV) VIEWS_STEP=lef VIEWS_DEF=$(abspath $(demap_DIR))/final.def \
+	@$(VIEWS_ENV) VIEWS_STEP=lef VIEWS_DEF=$(abspath $(VIEWS_TOP_DIR))/final.def \
 	  $(VIEWS_RUN) > $(VIEWS_DIR)/logs/lef.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/lef.log; exit 1; }; \
 	  echo "  $$($(call views_time,$(VIEWS_DIR)/logs/lef.log))"
 
