@@ -20,6 +20,15 @@ commit ``3cb8ea3`` (run ``release-1.0``, in the record of ``signoff-03``).
 ``signoff/pending`` lists no open item. Every figure below names the run that produced it, and the
 records are in ``runs/``.
 
+Release 1.1 differs from release 1.0 in SEQ_ERRORS and DROPS only, which
+stop at 0xFFFF (*Adrift-DEMAP interface*, Registers). It is a functional ECO
+on the routed top of release 1.0, so its pins, outline, pin file, partition
+views, clock tree and power grid are release 1.0's, and the timing budgets
+below hold for both. Its layout, netlist, parasitics and GDS are in
+``build/demap_eco1``, and it is signed off in run ``signoff-04``. You write
+its views with ``make views VIEWS_TOP_DIR=build/demap_eco1
+VIEWS_DIR=build/views-1.1``.
+
 Pins
 ----
 

@@ -33,3 +33,8 @@ release-1.0,antenna,release,24.6,0.0,9.7,0,0,5456,,31568,signoff run --release a
 release-1.0,demap,release,18.4,0.0,12.9,0,0,11311,,62181,signoff run --release at 3cb8ea3 on the layouts of signoff-03 with the partition's own report named in the configuration; SIGNOFF PASS (30) with levels and record
 mutants-02,antenna,mutants,,,,,,,,,config_change gains a tail (noise default 0x9A with Q_LOG 0x92 after a flag-clearing cut; 20408 -> 35780 stim lines); partition mutant 29 (lane-1 gain mux) caught; 27/30 and 16/20; top 29/30 unchanged
 release-1.0b,both,release,18.4,0.0,12.9,0,0,,,,signoff run --release at 3129713 (longer config_change) on the layouts of signoff-03; SIGNOFF PASS antenna (28) and demap (30); figures unchanged
+demap-eco1-r1,demap_eco1,eco,-68.4,-237,10.9,,0,,,,cone copy to the nearest matching start net reused release 1.0's 13-level increment chain; 64 added 53 swept 0 moved
+demap-eco1-r2,demap_eco1,eco,-23.9,-24,10.9,,0,,,,start nets no deeper than the patched ones; 82 added 76 swept; enable inverter drives 16 bits
+demap-eco1-r3,demap_eco1,eco,15.6,0,4.7,,0,,,,repair with nothing held: 196 slew buffers on start nets; 13 start cells moved; 516 nets rewired; shift-path hold 4.7 ps
+demap-eco1-r4,demap_eco1,eco,10.0,0,10.9,,0,,,,start cells and nets held during repair; repair_design still moved one start cell 0.27 um
+demap-eco1-r5,demap_eco1,eco,10.0,0,10.9,,0,,,,start cells and nets held during repair and moved cells put back; 87 added 76 removed 0 moved 265 rerouted; trial signoff 30 pass (record not yet written)
