@@ -38,3 +38,4 @@ demap-eco1-r2,demap_eco1,eco,-23.9,-24,10.9,,0,,,,start nets no deeper than the 
 demap-eco1-r3,demap_eco1,eco,15.6,0,4.7,,0,,,,repair with nothing held: 196 slew buffers on start nets; 13 start cells moved; 516 nets rewired; shift-path hold 4.7 ps
 demap-eco1-r4,demap_eco1,eco,10.0,0,10.9,,0,,,,start cells and nets held during repair; repair_design still moved one start cell 0.27 um
 demap-eco1-r5,demap_eco1,eco,10.0,0,10.9,,0,,,,start cells and nets held during repair and moved cells put back; 87 added 76 removed 0 moved 265 rerouted; trial signoff 30 pass (record not yet written)
+signoff-04,all,signoff,18.5,0.0,12.9,0,0,11312,,62954,make signoff RECORD=1 at 56deb88 from an empty build beside the locked limits; SIGNOFF PASS antenna (27) demap (29) demap-eco1 (30); own checks 26/0 in 145 min; ECO 87 added 76 removed 0 moved 265 rerouted

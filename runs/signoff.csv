@@ -30,3 +30,19 @@ demap,setup_slack_ns,0.018367
 demap,synth_cells,62181
 demap,timed_endpoints,54612
 demap,wire_length_um,675084
+demap-eco1,bench_latency_cycles,28
+demap-eco1,bench_loop_cycles,21
+demap-eco1,bench_res_per_cycle,2
+demap-eco1,cell_area_um2,11311.7
+demap-eco1,core_area_um2,168696
+demap-eco1,die_area_um2,170482
+demap-eco1,excepted_endpoints,1200
+demap-eco1,exceptions,9
+demap-eco1,hold_slack_ns,0.012914
+demap-eco1,max_delays_ns,15.952
+demap-eco1,period_ns,0.952
+demap-eco1,power_mw,526.509
+demap-eco1,setup_slack_ns,0.018479
+demap-eco1,synth_cells,62954
+demap-eco1,timed_endpoints,54612
+demap-eco1,wire_length_um,676071
