@@ -212,7 +212,7 @@ class Demapper:
         return {
             SLOT: self.slot | (self.slot_loaded << 8) | (pending << 9),
             STATUS: flags | (self.overflow_flag << 4) | (self.sequence_flag << 5),
-            SEQ_ERRORS: self.sequence_errors & 0xFFFF,
+            SEQ_ERRORS: min(self.sequence_errors, 0xFFFF),
             DROPS: 0,
             NOISE_LOG: sum(value << (8 * c) for c, value in enumerate(self.noise_log)),
         }

@@ -149,7 +149,7 @@ module llr_buffer
       if (i_valid) begin
         dropping <= drop;
       end
-      if (drop) begin
+      if (drop && drops != '1) begin
         drops <= drops + 1'b1;
       end
       if (drop) begin

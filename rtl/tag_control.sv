@@ -87,13 +87,13 @@ module tag_control
     end
   end
 
-  // Count sequence errors
+  // Count sequence errors, holding at the top count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_errors <= '0;
       seq_error <= 1'b0;
     end else begin
-      if (error) begin
+      if (error && seq_errors != '1) begin
         seq_errors <= seq_errors + 1'b1;
       end
       if (error) begin

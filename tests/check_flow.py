@@ -35,7 +35,7 @@ def last_matches(log, pattern):
 def main():
     build = Path(sys.argv[1])
     keys = open_items(sys.argv[2])
-    stages = sys.argv[3].split(",") if len(sys.argv) > 3 else ["place", "route", "eco"]
+    stages = sys.argv[3].split(",") if len(sys.argv) > 3 else ["place", "route"]
     passed = 0
     failed = 0
 
@@ -110,32 +110,6 @@ def main():
                 _, setup, _, hold = corners[corner]
                 judge(level, f"final {corner} setup slack", float(setup), f"{level}_final_setup_{corner}")
                 judge(level, f"final {corner} hold slack", float(hold), f"{level}_final_hold_{corner}")
-
-    # The release 1.1 ECO on the routed top
-    if "eco" in stages:
-        level = "demap_eco1"
-        log = build / level / "eco.log"
-        found = last_matches(log, ROUTED) if log.exists() else []
-        if not found:
-            missing(level, f"no router violation count in {log}")
-        elif int(found[-1][0]) == 0:
-            print(f"{level}: 0 router violations")
-            passed += 1
-        elif f"{level}_route_violations" in keys:
-            print(f"{level}: {found[-1][0]} router violations, listed open as {level}_route_violations")
-            passed += 1
-        else:
-            print(f"{level}: FAIL, {found[-1][0]} router violations, and {level}_route_violations is not in the open list")
-            failed += 1
-        found = last_matches(log, FINAL) if log.exists() else []
-        corners = {groups[0]: groups for groups in found}
-        for corner in ("ss", "ff"):
-            if corner not in corners:
-                missing(level, f"no final {corner} slack in {log}")
-                continue
-            _, setup, _, hold = corners[corner]
-            judge(level, f"final {corner} setup slack", float(setup), f"{level}_final_setup_{corner}")
-            judge(level, f"final {corner} hold slack", float(hold), f"{level}_final_hold_{corner}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -36,13 +36,7 @@ verdicts() {
   grep -h -e '^PASS' -e '^FAIL' -e '^SIGNOFF' -e '^figures' "$log_dir/$1.log" | sed "s/^/  $1: /" || true
 }
 
-# Patch a copy of the sources for release 1.1 before the two groups of steps start
-eco_sources=
-if step eco-sources make eco-sources; then
-  eco_sources=1
-fi
-
-# Function checks of both releases
+# Function checks
 function_checks() {
   step model make model-check
   step bench tests/run_bench.sh both && grep -h 'FIGURE' build/tb/logs/verilator_case=workload.log | sed 's/^/  bench: /'
@@ -52,11 +46,6 @@ function_checks() {
   verdicts function-antenna
   step function-demap signoff run signoff/demap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/demap-function
   verdicts function-demap
-  if [ -n "$eco_sources" ]; then
-    step bench-eco1 env BENCH_SOURCES=build/demap_eco1/src BENCH_BUILD=build/tb-eco1 tests/run_bench.sh both
-    step function-eco1 signoff run signoff/demap_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/demap_eco1-function
-    verdicts function-eco1
-  fi
 }
 (
   taskset -cp 4-14 $BASHPID > /dev/null
@@ -89,13 +78,6 @@ if step finish-demap make demap-finish; then
   step reset-4state-final python3 tests/reset_4state.py --top-netlist build/demap/final.v --netlist build/antenna/final.v
   step pin-file python3 flow/pin_file.py build/demap/final.def
   step flat-timing make flat-timing
-fi
-
-# Release 1.1 ECO on the routed top
-if step finish-eco1 make eco-finish; then
-  step equivalence-eco1 tests/equivalence.sh demap --eco build/demap_eco1 final --budget 900
-  step slvt-eco1 python3 flow/cell_report.py build/demap_eco1/final.v --slvt-max 32
-  step pin-file-eco1 python3 flow/pin_file.py build/demap_eco1/final.def
 fi
 
 # Slack and router violations against the open list

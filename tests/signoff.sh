@@ -78,23 +78,6 @@ fi
 step slvt-antenna python3 flow/cell_report.py build/antenna/final.v --slvt-max 32
 step slvt-demap python3 flow/cell_report.py build/demap/final.v --slvt-max 32
 
-# Release 1.1: the ECO on the routed top, its sign-off and the same own checks on its layout
-if [ -n "${partition:-}" ] && step flow-eco1 make eco-finish; then
-  step signoff-eco1 signoff run signoff/demap_eco1.toml -j "$jobs" "${record[@]}" --out build/signoff/demap_eco1
-  show signoff-eco1 '^(PASS|FAIL|SIGNOFF|figures)'
-  step scan-shift-eco1 python3 tests/scan_shift.py demap --netlist build/demap_eco1/final.v --build build/checks/scan_demap_eco1
-  step equivalence-eco1 tests/equivalence.sh demap --eco build/demap_eco1 final --budget 900
-  step reset-4state-eco1 python3 tests/reset_4state.py --top-netlist build/demap_eco1/final.v --netlist build/antenna/final.v \
-    --build build/checks/reset_4state_eco1
-  step gate-bench-eco1 python3 tests/gate_bench.py --top-netlist build/demap_eco1/final.v --netlist build/antenna/final.v \
-    --sources build/demap_eco1/src --build build/checks/gate_bench_eco1
-  show gate-bench-eco1 '^(FIGURE|DELAYS|RUN)'
-  step flat-timing-eco1 make flat-timing FLAT_TOP_DIR=build/demap_eco1 FLAT_DIR=build/flat_eco1
-  show flat-timing-eco1 '^(PASS|FAIL|[0-9]+ passed)'
-  step pin-file-eco1 python3 flow/pin_file.py build/demap_eco1/final.def
-  step slvt-eco1 python3 flow/cell_report.py build/demap_eco1/final.v --slvt-max 32
-fi
-
 # Slack, router violations and bumps against the open list
 step flow-slack python3 tests/check_flow.py build signoff/pending
 show flow-slack '.'
