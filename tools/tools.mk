@@ -2,7 +2,6 @@
 
 include flow/flow.mk
 include tools/views.mk
-include tools/eco.mk
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr

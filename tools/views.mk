@@ -11,7 +11,7 @@
 #   demap_MODE_CORNER.sdc     the hand-off constraints (copies of constraints/demap_block_*)
 
 VIEWS_DIR ?= $(BUILD)/views
-# The routed top, release 1.0's or the ECO's (VIEWS_TOP_DIR=build/demap_eco1)
+# The routed top's folder
 VIEWS_TOP_DIR ?= $(demap_DIR)
 views_antenna_dir = $(antenna_DIR)
 views_demap_dir = $(VIEWS_TOP_DIR)
