@@ -13,6 +13,12 @@ gds = "$build/antenna/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# Release 1.2's power at the TT workload: the partition's share of the block's 420 mW, with the
+# top's own 65.5 mW of release 1.1 (run signoff-04) beside four partitions
+[[goal]]
+figure = "power_mw"
+max = 88.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/antenna.sdc"]

@@ -10,6 +10,11 @@ synth = "$build/demap/synth.v"
 def = "$build/demap/final.def"
 gds = "$build/demap/final.gds"
 
+# Release 1.2's power at the TT workload, 20% below release 1.1's 526.5 mW (run signoff-04)
+[[goal]]
+figure = "power_mw"
+max = 420
+
 [[macro]]
 name = "fakeram_256x128"
 
