@@ -537,6 +537,12 @@ synchronous reset. The partitions receive the core reset as a registered
 signal from the top. Clock gates take the reset into their enable, so gated
 registers see it.
 
+Each SRAM is clocked through a clock gate that its chip enable opens, since
+the macro's clock pin draws power at every edge whether or not it is enabled.
+After a cycle without enable, the read data of a gated SRAM holds, where an
+ungated one would leave it undefined. No unit reads an SRAM's data after such
+a cycle, so nothing at the ports or in the registers changes.
+
 A core reset alone clears the pipelines, the LLR buffer, the symbol tracker,
 the slot counter, the valid flags, the noise estimates, the sequence error
 and drop counters and both sticky flags. It holds ``llr_valid`` low and drops

@@ -133,6 +133,7 @@ module antenna
     .clk             (clk_core),
     .data_clk        (gated_clk),
     .rst_n           (rst_n),
+    .test_enable     (scan_en),
     .request         (control_port.valid & (control_port.segment[WORD_LSB-1:0] == '0)),
     .request_address (control_port.addr),
     .lookup_valid    (valid[5]),

@@ -651,6 +651,7 @@ module demap
   llr_buffer u_buffer (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .in_valid       (line_valid[BUFFER_TAP]),
     .in_start       (line[BUFFER_TAP].start),
     .in_symbol      (line[BUFFER_TAP].symbol),

@@ -6,6 +6,7 @@ module estimate_store
   input  logic                 clk,
   input  logic                 data_clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 request,
   input  logic [11:0]          request_address,
   input  logic                 lookup_valid,
@@ -94,7 +95,8 @@ module estimate_store
     assign enable[i] = read_enable[i] | write_enable[i];
 
     sram_256x128 u_sram (
-      .clk   (clk),
+      .clk         (clk),
+      .test_enable (test_enable),
       .ce    (enable[i]),
       .we    (write_enable[i]),
       .addr  (row),

@@ -5,6 +5,7 @@ module llr_buffer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         in_valid,
   input  logic         in_start,
   input  logic [3:0]   in_symbol,
@@ -342,7 +343,8 @@ module llr_buffer
 
   for (genvar k = 0; k < 4; k++) begin : g_ram
     sram_256x128 u_buf (
-      .clk   (clk),
+      .clk         (clk),
+      .test_enable (test_enable),
       .ce    (ram_ce),
       .we    (ram_we),
       .addr  (ram_addr),

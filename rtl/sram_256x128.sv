@@ -1,7 +1,13 @@
 // Single-port 256 x 128 SRAM wrapper
+//
+// The macro's clock pin draws its internal power at every edge, with or without chip enable,
+// so its clock is gated by the chip enable. A cycle without enable then leaves the macro
+// unclocked: its read data holds where the macro would have made it undefined, and no user
+// reads it after such a cycle. In shift mode the test enable clocks it every cycle, as before.
 
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -9,8 +15,17 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
