@@ -254,9 +254,14 @@ Stage          What it does
 
 The clock tree aims at a skew of ``CTS_MAX_SKEW`` (30 ps) and a slew of
 ``CTS_MAX_SLEW`` (60 ps), with the clock wire estimated on M5, the layer it
-is routed on. The SRAM clock pins stay on the clock net and the tree builder
-balances them with the registers. The stage reports their arrival against
-the registers' mean at the slow corner. Hold is repaired with a margin of
+is routed on. Each SRAM is clocked through its own clock gate. For the tree
+builder, the SRAM clock pins are moved onto the gates' clock net, so that
+the builder balances them with the registers. The gates are then put back
+between the tree and the SRAMs, in place of the SRAM's leaf buffer where that
+buffer drives nothing else, and each becomes an ``ICGx8DC`` in SLVT, because
+the RTL's ``ICGx1`` took 170 ps to drive the SRAM clock pin at the slow
+corner. The stage reports the SRAMs' arrival against the registers' mean at
+the slow corner. Hold is repaired with a margin of
 ``HOLD_MARGIN`` (10 ps) at both corners for the wires that detailed routing
 adds.
 

@@ -5,11 +5,60 @@ source $::env(FLOW_DIR)/backend.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
 
+# Put the SRAMs on their gates' clock nets for the tree builder
+# Each SRAM is clocked through a gate of its own, which the tree builder would clock like a
+# register, a gate's delay ahead of the SRAM. As sinks themselves, the SRAMs get the registers'
+# arrival, and their gates go back in after.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set clock_pin [$inst findITerm clk]
+  set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: its clock pin has no clock gate"
+  }
+  set root [[$gate findITerm CLK] getNet]
+  [$gate findITerm CLK] disconnect
+  $clock_pin disconnect
+  $clock_pin connect $root
+  dict set srams $inst $gate
+}
+puts "report: [dict size $srams] SRAMs clocked past their gates for the tree builder"
+
 # Build the tree over the registers and the SRAMs
-# The tree builder balances the SRAM clock pins with the registers. Hung on the register tree
-# by hand after it was built, they came about 90 ps after the registers' mean.
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_gate_clones
 set_propagated_clock [all_clocks]
+
+# Put the gates back between the tree and the SRAMs
+# A leaf buffer that drives only its SRAM gives its place and input to the gate, so that the SRAM
+# stays as many stages from the root as the builder made it. The RTL's ICGx1 took 170 ps to drive
+# the SRAM's clock pin at the slow corner, so each gate becomes an ICGx8DC in SLVT.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+dict for {sram gate} $srams {
+  set clock_pin [$sram findITerm clk]
+  set leaf_net [$clock_pin getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  $clock_pin disconnect
+  $clock_pin connect [[$gate findITerm GCLK] getNet]
+  if {[llength [$leaf_net getITerms]] == 1 && [regexp {^BUF} [[$leaf getMaster] getName]]} {
+    set input [[$leaf findITerm A] getNet]
+    lassign [$leaf getLocation] x y
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    [$gate findITerm CLK] connect $input
+    set how "in place of its leaf buffer"
+  } else {
+    [$gate findITerm CLK] connect $leaf_net
+    lassign [$clock_pin getAvgXY] found x y
+    set how "below [$leaf getName]"
+  }
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate swapMaster $gate_master
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "report: [$gate getName] clocks [$sram getName] $how"
+}
+detailed_placement
 
 # Report the tree at both corners
 estimate_parasitics -placement

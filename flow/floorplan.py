@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--channel-density", type=float, required=True, help="percent")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--die-width", type=float, help="a die width to keep; the logic must fit it at the utilization")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -137,6 +138,10 @@ def main():
     if core_width <= cluster_east - args.margin:
         raise SystemExit(f"the cluster alone is {cluster_east:.1f} um wide, over the {core_width:.1f} um of core")
     die_width = snap_up(core_width + 2 * args.margin, WIDTH_GRID)
+    if args.die_width is not None:
+        if args.die_width + 1e-9 < die_width:
+            raise SystemExit(f"the logic needs a die {die_width:.3f} um wide, over the {args.die_width:.3f} um to keep")
+        die_width = args.die_width
     core = (args.margin, args.margin, die_width - args.margin, die_height - args.margin)
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     utilization = 100.0 * cell_area / free

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 exec $::env(PYTHON) $::env(FLOW_DIR)/floorplan.py synth.v --platform $platform \
   --utilization $::env(UTILIZATION) --hold-buffers $::env(SRAM_HOLD_BUFFERS) \
   --channel-density $::env(CHANNEL_DENSITY) --halo $::env(SRAM_HALO) \
-  --margin $::env(CORE_MARGIN) --tcl plan.tcl --report floorplan.txt >@ stdout
+  --margin $::env(CORE_MARGIN) --die-width $::env(PARTITION_DIE_WIDTH) --tcl plan.tcl --report floorplan.txt >@ stdout
 source plan.tcl
 
 # Rows and tracks

@@ -33,6 +33,12 @@ SRAM_HOLD_BUFFERS = 5
 CHANNEL_DENSITY = 30
 SRAM_HALO = 2
 CORE_MARGIN = 1.08
+# The partition's die width (um), held at release 1.1's so that the partition's abstract, and with
+# it the top's floorplan and pins, stay as they are. The utilization above then only checks that
+# the logic fits.
+PARTITION_DIE_WIDTH = 172.368
+antenna_SETTINGS = PARTITION_DIE_WIDTH
+export PARTITION_DIE_WIDTH
 
 # Clock tree and repair, in ps
 # The skew limit covers the registers. The hold margin is kept at both corners for the wires

@@ -5,18 +5,21 @@ source $::env(FLOW_DIR)/top_backend.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off the clock
-# The tree builder would give the SRAMs a tree of their own, clocked well before the registers.
-# They join the register tree once it is built.
+# Take the SRAMs' clock gates off the clock
+# Each SRAM is clocked through a gate of its own. The tree builder would give the gates a tree of
+# their own, clocked well before the registers. They join the register tree once it is built.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set clock_pin [$inst findITerm clk]
-    dict set srams $inst [$clock_pin getNet]
-    $clock_pin disconnect
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: its clock pin has no clock gate"
   }
+  set clock_pin [$gate findITerm CLK]
+  dict set srams $inst [list $gate [$clock_pin getNet]]
+  $clock_pin disconnect
 }
-puts "report: [dict size $srams] SRAM clock pins taken off the clock"
+puts "report: [dict size $srams] SRAM clock gates taken off the clock"
 
 # Build the trees
 # The partitions stay on clk_core. Their views give the clock tree delay behind their pins
@@ -48,11 +51,13 @@ proc leaf_buffers {root} {
   return [lsort -unique $leaves]
 }
 
-# Give each SRAM a buffer of its own at the level of the leaf buffers
-# The buffer takes its input from the net that drives the nearest leaf buffer of the SRAM's own
-# clock, so the SRAMs are clocked through as many stages as the registers.
-set index 0
-dict for {sram old_net} $srams {
+# Hang each SRAM's gate at the level of the leaf buffers
+# The gate takes its clock from the net that drives the nearest leaf buffer of its old clock, and
+# stands at the SRAM's clock pin, so the SRAMs are clocked through as many stages as the registers.
+# Each becomes an ICGx8DC in SLVT, since the RTL's ICGx1 is slow to drive the SRAM's clock pin.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+dict for {sram entry} $srams {
+  lassign $entry gate old_net
   lassign [[$sram findITerm clk] getAvgXY] found x y
   set nearest {}
   set nearest_distance inf
@@ -64,17 +69,13 @@ dict for {sram old_net} $srams {
       set nearest_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  [$sram findITerm clk] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "report: %s clocks %s from %s, %.1f um from the leaf it stands beside" [$buffer getName] \
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate swapMaster $gate_master
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "report: %s clocks %s from %s, %.1f um from the leaf it stands beside" [$gate getName] \
     [$sram getName] [[[$nearest findITerm A] getNet] getName] [expr {$nearest_distance / double($dbu)}]]
-  incr index
 }
 global_connect
 join_station_group
