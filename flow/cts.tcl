@@ -84,6 +84,7 @@ puts [format "report: SRAM clock %.1f to %.1f ps, registers' mean %.1f ps" \
 
 # Buffer the inputs that reach logic or more than one cell
 # Every switching port needs a buffer of its own. An input into a single register or buffer has one.
+set port_loads {}
 foreach port [$block getBTerms] {
   set name [$port getName]
   if {[$port getIoType] ne "INPUT" || $name in {clk_core scan_en}} continue
@@ -92,7 +93,17 @@ foreach port [$block getBTerms] {
   if {[llength $loads] > 1 || ![regexp {^(BUF|SDFH)} [$master getName]]} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $name -buffer_name port_buffer -net_name port_net
     puts "report: buffered input $name"
+  } else {
+    lappend port_loads [[lindex $loads 0] getInst]
   }
+}
+
+# Keep the port buffers through repair
+# Setup repair rebuffered rst_n at the port and remapped a gate onto it, so the buffers and the
+# single loads found on the ports are kept as they are.
+set_dont_touch [get_cells port_buffer*]
+foreach load $port_loads {
+  $load setDoNotTouch true
 }
 
 # Repair timing with the port budgets on the built tree
