@@ -1,7 +1,7 @@
 Adrift-DEMAP integration guide
 ==============================
 
-``demap`` is a hard block of 452.304 x 376.920 um (run ``signoff-03``)
+``demap`` is a hard block of 452.304 x 376.920 um (run ``signoff-05``)
 in the ASAP7 kit. It holds four copies of the hardened partition
 ``antenna``, the top logic and four SRAMs, and it runs its datapath on
 clk_core at 1.05 GHz. The samples
@@ -13,21 +13,21 @@ chip-level wire can cross the block. The behaviour is defined in
 interface*. This guide gives what you need to place, clock, power,
 constrain and test the block.
 
-The block is signed off as release 1.0. Both levels give SIGNOFF PASS in run
-``signoff-03``, which ``make signoff`` built from an empty build folder, and
-both release runs (``signoff run --release``) passed on the same layouts at
-commit ``3cb8ea3`` (run ``release-1.0``, in the record of ``signoff-03``).
-``signoff/pending`` lists no open item. Every figure below names the run that produced it, and the
+The block is signed off as release 1.2. Both levels give SIGNOFF PASS in run
+``signoff-05``, which ``make signoff`` built from an empty build folder, and
+both release runs (``signoff run --release``) passed on the same layouts
+(run ``release-1.2``, in the record of ``signoff-05``). ``signoff/pending`` lists no
+sign-off item, only the project's own note on the partition's placed slack. Every figure below names the run that produced it, and the
 records are in ``runs/``.
 
-Release 1.1 differs from release 1.0 in SEQ_ERRORS and DROPS only, which
-stop at 0xFFFF (*Adrift-DEMAP interface*, Registers). It is a functional ECO
-on the routed top of release 1.0, so its pins, outline, pin file, partition
-views, clock tree and power grid are release 1.0's, and the timing budgets
-below hold for both. Its layout, netlist, parasitics and GDS are in
-``build/demap_eco1``, and it is signed off in run ``signoff-04``. You write
-its views with ``make views VIEWS_TOP_DIR=build/demap_eco1
-VIEWS_DIR=build/views-1.1``.
+Release 1.2 has the function of release 1.1, in which SEQ_ERRORS and DROPS
+stop at 0xFFFF (*Adrift-DEMAP interface*, Registers). It clocks each SRAM
+through a clock gate opened by the SRAM's chip enable, which lowers the
+block's power at the TT workload from 526.5 mW to 378.0 mW. Its pins,
+outline, pin file, partition places and channels, grid and bumps are those
+of releases 1.0 and 1.1, and the timing budgets below hold for all three.
+Figures of run ``signoff-03`` below are release 1.0's layout, which release
+1.1 kept. Release 1.2's own timing figures are in its record.
 
 Pins
 ----
@@ -231,20 +231,23 @@ Power and current
 =========================================  ==================  ===============
 Figure                                     Value               Run
 =========================================  ==================  ===============
-block power, TT                            526.5 mW            ``signoff-03``
-four partitions                            461.0 mW            ``signoff-03``
-one partition                              115.2 mW            ``signoff-03``
-current per rail at 0.70 V                 752 mA              ``signoff-03``
-current per partition                      165 mA              ``signoff-03``
-mean current per bump, VDD and VSS         6.6 and 7.2 mA      ``signoff-03``
-largest grid segment current, VDD and VSS  7.5 and 4.7 mA      ``signoff-03``
-static drop, VDD and VSS                   1.23% and 1.35%     ``signoff-03``
-                                           (8.6 and 9.5 mV)
-static drop inside a partition, VDD, VSS   0.28% and 0.31%     ``signoff-03``
+block power, TT                            378.0 mW            ``signoff-05``
+four partitions                            323.6 mW            ``signoff-05``
+one partition                              80.9 mW             ``signoff-05``
+current per rail at 0.70 V                 540 mA              ``signoff-05``
+current per partition                      116 mA              ``signoff-05``
+mean current per bump, VDD and VSS         4.7 and 5.1 mA      ``signoff-05``
+largest grid segment current, VDD and VSS  5.3 and 3.3 mA      ``signoff-05``
+static drop, VDD and VSS                   1.13% and 1.10%     ``signoff-05``
+                                           (7.9 and 7.7 mV)
+static drop inside a partition, VDD, VSS   0.24% and 0.26%     ``signoff-05``
 =========================================  ==================  ===============
 
 The power is computed at TT with the switching activity of the testbench's
-sustained workload, which takes two REs in every cycle. The current per
+sustained workload, which takes two REs in every cycle. Every SRAM adds a
+fixed 4.0 mW to it, 224 mW over the block, as the limits take each SRAM at
+full access for the power map. Release 1.1 drew 526.5 mW (run
+``signoff-04``). The current per
 rail is the power over 0.70 V, and the current per bump assumes that the
 bumps share it evenly. They do not. Most of the current is drawn in the
 partitions, so the bumps over them carry more. The specification allows 3%

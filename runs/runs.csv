@@ -39,3 +39,8 @@ demap-eco1-r3,demap_eco1,eco,15.6,0,4.7,,0,,,,repair with nothing held: 196 slew
 demap-eco1-r4,demap_eco1,eco,10.0,0,10.9,,0,,,,start cells and nets held during repair; repair_design still moved one start cell 0.27 um
 demap-eco1-r5,demap_eco1,eco,10.0,0,10.9,,0,,,,start cells and nets held during repair and moved cells put back; 87 added 76 removed 0 moved 265 rerouted; trial signoff 30 pass (record not yet written)
 signoff-04,all,signoff,18.5,0.0,12.9,0,0,11312,,62954,make signoff RECORD=1 at 56deb88 from an empty build beside the locked limits; SIGNOFF PASS antenna (27) demap (29) demap-eco1 (30); own checks 26/0 in 145 min; ECO 87 added 76 removed 0 moved 265 rerouted
+power-02-r1,antenna,cts,-7.3,-24,10.6,,,,,,SRAM gates hung above the nearest register leaf; SRAM clock 421-516 ps against the registers' 241
+power-02-r2,antenna,cts,8.7,0,15.9,,,,,,SRAMs built into the tree as sinks and ICGx1 gates put back; SRAM clock 400-424 ps (gate arc 168 ps)
+power-02-r3,antenna,final,11.9,0,9.0,,,,,,gates become ICGx8DC in SLVT; SRAM clock 242-275 ps against 245; sign-off 80.76 mW; electrical failed on rst_n's port buffer
+power-02-r4,antenna,final,24.8,0,6.6,,,,,,port buffers and single port loads kept through repair; trial sign-off failed only record (80.89 mW)
+signoff-05,all,signoff,29.2,0.0,12.1,0,0,11366,,62535,make signoff RECORD=1 at ac914a1 from an empty build beside the locked limits and bench; SIGNOFF PASS antenna (28) demap (29); 378.0 mW block 80.89 mW partition; own checks 16 passed 1 failed (partition placed WNS -19.0 ps then listed open); release runs at 6902163 SIGNOFF PASS antenna (29) demap (30)

@@ -2,34 +2,34 @@ name,figure,value
 antenna,bench_latency_cycles,28
 antenna,bench_loop_cycles,21
 antenna,bench_res_per_cycle,2
-antenna,cell_area_um2,5455.89
+antenna,cell_area_um2,5465.12
 antenna,core_area_um2,29779.6
 antenna,die_area_um2,30529.8
 antenna,excepted_endpoints,0
 antenna,exceptions,1
-antenna,hold_slack_ns,0.009734
+antenna,hold_slack_ns,0.007014
 antenna,period_ns,0.952
-antenna,power_mw,115.249
-antenna,setup_slack_ns,0.024634
-antenna,synth_cells,31568
-antenna,timed_endpoints,31254
-antenna,wire_length_um,376180
+antenna,power_mw,80.89
+antenna,setup_slack_ns,0.023024
+antenna,synth_cells,31044
+antenna,timed_endpoints,31280
+antenna,wire_length_um,393626
 demap,bench_latency_cycles,28
 demap,bench_loop_cycles,21
 demap,bench_res_per_cycle,2
-demap,cell_area_um2,11310.8
+demap,cell_area_um2,11366.1
 demap,core_area_um2,168696
 demap,die_area_um2,170482
 demap,excepted_endpoints,1200
 demap,exceptions,9
-demap,hold_slack_ns,0.012904
+demap,hold_slack_ns,0.012109
 demap,max_delays_ns,15.952
 demap,period_ns,0.952
-demap,power_mw,526.507
-demap,setup_slack_ns,0.018367
-demap,synth_cells,62181
-demap,timed_endpoints,54612
-demap,wire_length_um,675084
+demap,power_mw,377.999
+demap,setup_slack_ns,0.029195
+demap,synth_cells,62535
+demap,timed_endpoints,54620
+demap,wire_length_um,676411
 demap-eco1,bench_latency_cycles,28
 demap-eco1,bench_loop_cycles,21
 demap-eco1,bench_res_per_cycle,2
