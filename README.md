@@ -214,5 +214,7 @@ Open and known weaknesses:
 - The global route calls, the stitch stages' tie removal and the loaders of
   `abstract.tcl` and `cts.tcl` still repeat passages of the other level, and
   both clock tree stages now hold their own port-buffer passage.
+- CI took 30 min 53 s with both release runs beside it, over the aim of
+  about 25 minutes.
 - Register clock gating, data gating, tree and Vt changes were judged on the
   breakdown but not built (`runs/power-01.rst`).
