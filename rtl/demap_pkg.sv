@@ -15,7 +15,11 @@ package demap_pkg;
   localparam int SEGMENTS = 32;
   localparam int VISITS = 198;
   localparam int WORDS = 3168;
-  localparam int STORE_MACROS = 13;
+  // The estimate store holds WORDS words in 13 SRAMs at two lanes, and half as many in 7 at one.
+  // STORE_CHANNEL of them face each pin channel of the SRAM cluster, and the last one faces
+  // the logic.
+  localparam int STORE_MACROS = LANES == 1 ? 7 : 13;
+  localparam int STORE_CHANNEL = LANES == 1 ? 2 : 4;
   localparam int SCAN_ANT = 8;
   localparam int SCAN_TOP = 9;
 

@@ -113,15 +113,15 @@ module estimate_store
   end
 
   // Merge the read data channel by channel before the final OR
-  // Macros 4g to 4g+3 face channel g of the SRAM cluster and macro 12 faces the logic,
-  // so each group's selection stays in its own channel and no bit crosses between
-  // channels before it is narrowed to one word.
+  // The STORE_CHANNEL macros of each group face one channel of the SRAM cluster and the last
+  // macro faces the logic, so each group's selection stays in its own channel and no bit
+  // crosses between channels before it is narrowed to one word.
   for (genvar g = 0; g < 3; g++) begin : gen_channel
     store_read_group #(
-      .SIZE (4)
+      .SIZE (STORE_CHANNEL)
     ) u_read_group (
-      .read_data (read_data[4*g +: 4]),
-      .select    (read_select[4*g +: 4]),
+      .read_data (read_data[STORE_CHANNEL*g +: STORE_CHANNEL]),
+      .select    (read_select[STORE_CHANNEL*g +: STORE_CHANNEL]),
       .word      (group_word[g])
     );
   end
@@ -129,8 +129,8 @@ module estimate_store
   store_read_group #(
     .SIZE (1)
   ) u_read_last (
-    .read_data (read_data[12 +: 1]),
-    .select    (read_select[12 +: 1]),
+    .read_data (read_data[STORE_MACROS-1 +: 1]),
+    .select    (read_select[STORE_MACROS-1 +: 1]),
     .word      (group_word[3])
   );
 

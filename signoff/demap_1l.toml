@@ -1,0 +1,96 @@
+include = "signoff/demap_1l.limits.toml"
+design = "designs/demap_1l.json"
+
+# One-lane build folder, which a trial run can point elsewhere with -D build=FOLDER
+[vars]
+build = "build/lanes1"
+
+[files]
+synth = "$build/demap/synth.v"
+def = "$build/demap/final.def"
+gds = "$build/demap/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demap.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
+
+# The hardened partition, by the views and layout of its routed run
+[[macro]]
+name = "antenna"
+lef = "$build/antenna/abstract/antenna.lef"
+lib = { slow = "$build/antenna/abstract/antenna_ss.lib", typical = "$build/antenna/abstract/antenna_tt.lib", fast = "$build/antenna/abstract/antenna_ff.lib" }
+gds = "$build/antenna/final.gds"
+report = "$build/signoff/antenna_1l/report.json"
+
+# Input bits that no register field takes
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 24, and writes ignore the bits above it"
+
+[[allow]]
+what = "unread_input"
+names = ["smp_tag[10]", "smp_tag[11]"]
+reason = "the tag's carrier field is not used, since the segment gives the carrier"
+
+[[allow]]
+what = "unread_input"
+names = ["smp_i0[16]", "smp_i0[17]", "smp_i0[18]", "smp_i0[19]", "smp_i0[20]", "smp_i0[21]", "smp_i0[22]", "smp_i0[23]", "smp_i0[24]", "smp_i0[25]", "smp_i0[26]", "smp_i0[27]", "smp_i0[28]", "smp_i0[29]", "smp_i0[30]", "smp_i0[31]", "smp_i1[16]", "smp_i1[17]", "smp_i1[18]", "smp_i1[19]", "smp_i1[20]", "smp_i1[21]", "smp_i1[22]", "smp_i1[23]", "smp_i1[24]", "smp_i1[25]", "smp_i1[26]", "smp_i1[27]", "smp_i1[28]", "smp_i1[29]", "smp_i1[30]", "smp_i1[31]", "smp_i2[16]", "smp_i2[17]", "smp_i2[18]", "smp_i2[19]", "smp_i2[20]", "smp_i2[21]", "smp_i2[22]", "smp_i2[23]", "smp_i2[24]", "smp_i2[25]", "smp_i2[26]", "smp_i2[27]", "smp_i2[28]", "smp_i2[29]", "smp_i2[30]", "smp_i2[31]", "smp_i3[16]", "smp_i3[17]", "smp_i3[18]", "smp_i3[19]", "smp_i3[20]", "smp_i3[21]", "smp_i3[22]", "smp_i3[23]", "smp_i3[24]", "smp_i3[25]", "smp_i3[26]", "smp_i3[27]", "smp_i3[28]", "smp_i3[29]", "smp_i3[30]", "smp_i3[31]", "smp_q0[16]", "smp_q0[17]", "smp_q0[18]", "smp_q0[19]", "smp_q0[20]", "smp_q0[21]", "smp_q0[22]", "smp_q0[23]", "smp_q0[24]", "smp_q0[25]", "smp_q0[26]", "smp_q0[27]", "smp_q0[28]", "smp_q0[29]", "smp_q0[30]", "smp_q0[31]", "smp_q1[16]", "smp_q1[17]", "smp_q1[18]", "smp_q1[19]", "smp_q1[20]", "smp_q1[21]", "smp_q1[22]", "smp_q1[23]", "smp_q1[24]", "smp_q1[25]", "smp_q1[26]", "smp_q1[27]", "smp_q1[28]", "smp_q1[29]", "smp_q1[30]", "smp_q1[31]", "smp_q2[16]", "smp_q2[17]", "smp_q2[18]", "smp_q2[19]", "smp_q2[20]", "smp_q2[21]", "smp_q2[22]", "smp_q2[23]", "smp_q2[24]", "smp_q2[25]", "smp_q2[26]", "smp_q2[27]", "smp_q2[28]", "smp_q2[29]", "smp_q2[30]", "smp_q2[31]", "smp_q3[16]", "smp_q3[17]", "smp_q3[18]", "smp_q3[19]", "smp_q3[20]", "smp_q3[21]", "smp_q3[22]", "smp_q3[23]", "smp_q3[24]", "smp_q3[25]", "smp_q3[26]", "smp_q3[27]", "smp_q3[28]", "smp_q3[29]", "smp_q3[30]", "smp_q3[31]"]
+reason = "at one lane a transfer carries one RE in bits 15 to 0, and the ports keep the two-lane width so that the neighbours see one interface"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset.u_sync.meta", "u_reg_reset.u_sync.meta"]
+reason = "asynchronous reset pins, each released through a two-register synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.q"]
+to = ["u_core_reset_at_reg.meta"]
+reason = "the synchronized core reset passes through a second two-register synchronizer to clk_reg, where it resets the status copy and the transfer state of the register file and aborts the configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes, each into a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held"]
+reason = "configuration word held in clk_reg from request to acknowledge; clk_core loads it only on capture, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held"]
+reason = "status word held in clk_core from request to acknowledge; the register file copies it only on capture, which follows the synchronized request"
+
+# Scan ports in functional mode, and drivers of the clock, reset and scan enable ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
