@@ -33,12 +33,22 @@ class Check:
             self.failed += 1
 
 
-def settings(path):
+def settings(path, lanes):
+    # Follow the lane count's branch of each ifeq on LANES
     values = {}
+    taking = [True]
     for line in open(path):
-        found = re.match(r"^(\w+)\s*\??=\s*(\S+)\s*$", line)
-        if found:
-            values[found.group(1)] = found.group(2)
+        branch = re.match(r"^ifeq \(\$\(LANES\),(\w+)\)", line)
+        if branch:
+            taking.append(taking[-1] and branch.group(1) == lanes)
+        elif line.startswith("else"):
+            taking[-1] = taking[-2] and not taking[-1]
+        elif line.startswith("endif"):
+            taking.pop()
+        elif taking[-1]:
+            found = re.match(r"^(\w+)\s*\??=\s*(\S*)\s*$", line)
+            if found:
+                values[found.group(1)] = found.group(2)
     return values
 
 
@@ -120,10 +130,12 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the partition abstract")
     parser.add_argument("--netlist", help="netlist of the level, for the pin order (default: synth.v beside the DEF)")
-    parser.add_argument("--pin-file", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "top_pins.txt"))
+    parser.add_argument("--pin-file", help="committed top pin file (default: the lane count's TOP_PIN_FILE)")
     args = parser.parse_args()
 
-    config = settings(args.settings)
+    config = settings(args.settings, os.environ.get("LANES", "2"))
+    if args.pin_file is None:
+        args.pin_file = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), config["TOP_PIN_FILE"])
     halo = float(config["SRAM_HALO"])
     design, die, rows, components, pin_list, wires = read_def(args.def_file)
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
@@ -181,12 +193,18 @@ def main():
 
     # Macro orientations
     if design == PARTITION:
+        # Columns of two start mirrored from the west, and one row starts upright.
         srams = sorted((c for c in macros if c[1] == SRAM), key=lambda c: (c[2], c[3]))
         columns = sorted({round(c[2], 3) for c in srams})
-        wrong = [f"{c[0]} {ORIENT[c[4]]}" for c in srams if ORIENT[c[4]] != ("MY" if columns.index(round(c[2], 3)) % 2 == 0 else "R0")]
-        check.report("SRAM orientation", not wrong and bool(srams),
-                     f"{len(srams)} SRAMs in {len(columns)} columns, even columns MY and odd ones R0"
-                     + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+        arrangement = config["SRAM_ARRANGEMENT"]
+        first, second = ("MY", "R0") if arrangement == "columns" else ("R0", "MY")
+        wrong = [f"{c[0]} {ORIENT[c[4]]}" for c in srams if ORIENT[c[4]] != (first if columns.index(round(c[2], 3)) % 2 == 0 else second)]
+        rows_found = len({round(c[3], 3) for c in srams})
+        shape = (rows_found == 2 and len(columns) == (len(srams) + 1) // 2) if arrangement == "columns" else rows_found == 1
+        check.report("SRAM orientation", not wrong and bool(srams) and shape,
+                     f"{len(srams)} SRAMs in {len(columns)} columns and {rows_found} rows ({arrangement}), "
+                     f"even columns {first} and odd ones {second}" + (f"; wrong: {', '.join(wrong)}" if wrong else "")
+                     + ("" if shape else f"; not the {arrangement} arrangement"))
     else:
         found = {c[0]: ORIENT[c[4]] for c in macros if c[1] == PARTITION}
         wrong = [f"{name} {found.get(name)}" for name, orient in TOP_ORIENTS.items() if found.get(name) != orient]
@@ -242,12 +260,18 @@ def main():
         gaps = {
             "west channel": parts["u_ant1"][1] - parts["u_ant0"][3],
             "east channel": parts["u_ant3"][1] - parts["u_ant2"][3],
-            "south strip, west": parts["u_ant0"][1] - die[1],
-            "south strip, east": parts["u_ant2"][1] - die[1],
         }
         wide = [f"{name} {gap:.2f}" for name, gap in gaps.items() if not 0 < gap <= CHANNEL_LIMIT]
         check.report("channels", not wide, ", ".join(f"{name} {gap:.2f} um" for name, gap in gaps.items())
                      + f", at most {CHANNEL_LIMIT:.0f}" + (f"; too wide: {', '.join(wide)}" if wide else ""))
+
+        # The south strip may pass the channel limit only by what the die's ratio needs
+        strip = {parts["u_ant0"][1] - die[1], parts["u_ant2"][1] - die[1]}
+        height = die[3] - die[1]
+        grown = (height - max(strip)) * float(config["TOP_ASPECT"]) < die[2] - die[0] - 2.16
+        ok = len(strip) == 1 and 0 < max(strip) and (max(strip) <= CHANNEL_LIMIT or grown)
+        check.report("south strip", ok, f"{max(strip):.2f} um under both partition rows, at most {CHANNEL_LIMIT:.0f} "
+                     f"unless the die's ratio needs more" + ("" if ok else "; too wide or uneven"))
 
     # Routing layers
     limit = LAYERS.index(SIGNAL_TOP[design])

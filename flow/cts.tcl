@@ -26,7 +26,13 @@ foreach inst [$block getInsts] {
 puts "report: [dict size $srams] SRAMs clocked past their gates for the tree builder"
 
 # Build the tree over the registers and the SRAMs
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_gate_clones
+# The builder's own buffer choice went to RVT in the one-lane partition, whose registers then sat
+# 100 ps deeper than the two-lane partition's on SLVT. Every input budget counts from the mean
+# register arrival, so the lane gate's enable, near the root, missed setup by 31 ps. Both lane
+# counts therefore build from SLVT buffers.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_gate_clones \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 
 # Put the gates back between the tree and the SRAMs
@@ -84,11 +90,13 @@ puts [format "report: SRAM clock %.1f to %.1f ps, registers' mean %.1f ps" \
 
 # Buffer the inputs that reach logic or more than one cell
 # Every switching port needs a buffer of its own. An input into a single register or buffer has one.
+# The sample bits that the one-lane datapath does not read have no load.
 set port_loads {}
 foreach port [$block getBTerms] {
   set name [$port getName]
   if {[$port getIoType] ne "INPUT" || $name in {clk_core scan_en}} continue
   set loads [[$port getNet] getITerms]
+  if {[llength $loads] == 0} continue
   set master [[[lindex $loads 0] getInst] getMaster]
   if {[llength $loads] > 1 || ![regexp {^(BUF|SDFH)} [$master getName]]} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $name -buffer_name port_buffer -net_name port_net

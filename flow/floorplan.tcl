@@ -3,10 +3,15 @@
 source $::env(FLOW_DIR)/load.tcl
 
 # Derive the outline and SRAM slots from synthesis
+set die_width {}
+if {$::env(PARTITION_DIE_WIDTH) ne ""} {
+  set die_width [list --die-width $::env(PARTITION_DIE_WIDTH)]
+}
 exec $::env(PYTHON) $::env(FLOW_DIR)/floorplan.py synth.v --platform $platform \
   --utilization $::env(UTILIZATION) --hold-buffers $::env(SRAM_HOLD_BUFFERS) \
   --channel-density $::env(CHANNEL_DENSITY) --halo $::env(SRAM_HALO) \
-  --margin $::env(CORE_MARGIN) --die-width $::env(PARTITION_DIE_WIDTH) --tcl plan.tcl --report floorplan.txt >@ stdout
+  --margin $::env(CORE_MARGIN) --arrangement $::env(SRAM_ARRANGEMENT) {*}$die_width \
+  --tcl plan.tcl --report floorplan.txt >@ stdout
 source plan.tcl
 
 # Rows and tracks

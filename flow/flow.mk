@@ -33,12 +33,20 @@ SRAM_HOLD_BUFFERS = 5
 CHANNEL_DENSITY = 30
 SRAM_HALO = 2
 CORE_MARGIN = 1.08
-# The partition's die width (um), held at release 1.1's so that the partition's abstract, and with
-# it the top's floorplan and pins, stay as they are. The utilization above then only checks that
-# the logic fits.
+# The two-lane partition's 13 SRAMs stand in upright columns of two west of the logic, and its die
+# width (um) is held at release 1.1's so that the partition's abstract, and with it the top's
+# floorplan and pins, stay as they are. The utilization above then only checks that the logic fits.
+# The one-lane partition's 7 SRAMs stand in one row north of the logic, and its height is derived
+# for the utilization.
+ifeq ($(LANES),1)
+SRAM_ARRANGEMENT = row
+PARTITION_DIE_WIDTH =
+else
+SRAM_ARRANGEMENT = columns
 PARTITION_DIE_WIDTH = 172.368
-antenna_SETTINGS = PARTITION_DIE_WIDTH
-export PARTITION_DIE_WIDTH
+endif
+antenna_SETTINGS = PARTITION_DIE_WIDTH SRAM_ARRANGEMENT
+export PARTITION_DIE_WIDTH SRAM_ARRANGEMENT
 
 # Clock tree and repair, in ps
 # The skew limit covers the registers. The hold margin is kept at both corners for the wires
@@ -62,20 +70,34 @@ ABSTRACT_CORNERS = ss tt ff
 # The top runs its own stage scripts (flow/top_*) on the partition's LEF and Liberty views.
 # Its column is sized for TOP_UTILIZATION, and the channels and the south strip are TOP_CHANNEL
 # wide, at most 12 um.
-TOP_UTILIZATION = 60
+# The two-lane top stacks its four SRAMs on the column's axis. The one-lane partitions are wide for
+# their height, so the one-lane die takes its ratio from a taller south strip, and the column
+# holds its SRAMs in two columns of two. That column is sized at 55%, below the two-lane target,
+# because the two-lane top's first placement at 60% overflowed the router in the south strip.
+# Each lane count has its own committed pin file.
 TOP_CHANNEL = 10.8
 TOP_ASPECT = 1.2
+ifeq ($(LANES),1)
+TOP_UTILIZATION = 55
+TOP_SRAM_COLUMNS = 2
+TOP_PIN_FILE = flow/top_pins_1l.txt
+else
+TOP_UTILIZATION = 60
+TOP_SRAM_COLUMNS = 1
+TOP_PIN_FILE = flow/top_pins.txt
+endif
 PARTITION_VIEWS ?= $(BUILD)/antenna/abstract
 # The routed partition's layout, merged into the top's GDS
 PARTITION_GDS ?= $(BUILD)/antenna/final.gds
 demap_PREFIX = top_
-demap_SETTINGS = TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT PARTITION_VIEWS
-export TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT
+demap_SETTINGS = TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT TOP_SRAM_COLUMNS PARTITION_VIEWS
+export TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT TOP_SRAM_COLUMNS
 export TOP_PARTITION_VIEWS = $(abspath $(PARTITION_VIEWS))
+export TOP_PIN_FILE := $(abspath $(TOP_PIN_FILE))
 
 $(BUILD)/demap/1_floorplan.sum: flow/top_load.tcl flow/top_floorplan.tcl flow/top_floorplan.py $(PARTITION_VIEWS)/antenna.lef
 $(BUILD)/demap/2_macros.sum: flow/top_load.tcl flow/top_macros.tcl
-$(BUILD)/demap/3_pins.sum: flow/top_load.tcl flow/top_pins.tcl flow/top_pins.txt
+$(BUILD)/demap/3_pins.sum: flow/top_load.tcl flow/top_pins.tcl $(TOP_PIN_FILE)
 $(BUILD)/demap/4_scan.sum: flow/top_load.tcl flow/top_scan.tcl
 $(BUILD)/demap/5_grid.sum: flow/top_load.tcl flow/top_grid.tcl
 $(BUILD)/demap/6_place.sum: flow/top_load.tcl flow/top_place.tcl $(PARTITION_VIEWS)/antenna_ss.lib

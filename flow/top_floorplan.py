@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_report  # noqa: E402
+import floorplan  # noqa: E402
 
 ROW_GRID = 2.16
 WIDTH_GRID = 0.432
@@ -66,7 +67,11 @@ def main():
     parser.add_argument("--channel", type=float, required=True, help="channel and south strip width (um)")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True)
-    parser.add_argument("--aspect", type=float, default=1.2, help="least width over height of the die")
+    parser.add_argument("--aspect", type=float, default=1.2, help="width over height of the die")
+    parser.add_argument("--sram-columns", type=int, choices=(1, 2), default=1,
+                        help="SRAMs stacked on the column's axis, or in two columns facing across a channel")
+    parser.add_argument("--hold-buffers", type=int, default=5, help="hold buffers per SRAM input")
+    parser.add_argument("--channel-density", type=float, default=30.0, help="percent")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -86,16 +91,31 @@ def main():
     core_height = die_height - 2 * args.margin
 
     # Size the column for its utilization, over the area left by the SRAMs and all halos
+    # A partition too wide for its height leaves the die wider than the aspect ratio. The strip
+    # under the partitions then grows, since the channels between them must stay narrow, and the
+    # column is sized again over the taller core until the two agree.
     sram_blocked = sram_count * (sram_width + 2 * args.halo) * (sram_height + 2 * args.halo)
     column_cells = cell_area / (args.utilization / 100.0)
-    column_width = (column_cells + sram_blocked) / core_height + 2 * args.halo
     west_x = on_m5_grid(snap_up(args.margin, WIDTH_GRID), mirrored=False)
-    least_die_width = args.aspect * die_height
-    column_width = max(column_width, least_die_width - 2 * west_x - 2 * part_width)
     column_west = west_x + part_width
-    east_x = on_m5_grid(column_west + column_width, mirrored=True)
+    extra = 0.0
+    for _ in range(20):
+        column_width = (column_cells + sram_blocked) / (core_height + extra) + 2 * args.halo
+        if extra == 0.0:
+            column_width = max(column_width, args.aspect * die_height - 2 * west_x - 2 * part_width)
+        east_x = on_m5_grid(column_west + column_width, mirrored=True)
+        die_width = snap_up(east_x + part_width + args.margin, WIDTH_GRID)
+        grown = 0.0
+        if die_width > args.aspect * die_height + ROW_GRID:
+            grown = snap_up(die_width / args.aspect - die_height, ROW_GRID)
+        if grown == extra:
+            break
+        extra = grown
+    south_y += extra
+    north_y += extra
+    die_height += extra
+    core_height += extra
     column_east = east_x
-    die_width = snap_up(east_x + part_width + args.margin, WIDTH_GRID)
 
     slots = []
     for name, side, row, orient in COPIES:
@@ -103,15 +123,27 @@ def main():
         y = south_y if row == "south" else north_y
         slots.append((name, x, y, orient))
 
-    # Stack the SRAMs on the column's axis, half south and half north of the channel row
+    # Stack the SRAMs half south and half north of the channel row
     # The gap between the halves holds the combiner, at the same distance from all four partitions.
-    # Each SRAM stands on the 2.16 um grid, so that its M4 pins are on track.
-    sram_x = snap_down(column_west + (column_east - column_west - sram_width) / 2, 0.054)
+    # Each SRAM stands on the 2.16 um grid, so that its M4 pins are on track. In two columns the
+    # pin edges face a channel on the column's axis, sized like the partition's channels.
     pitch_y = snap_up(sram_height, ROW_GRID)
-    south_stack = [snap_up(south_y + args.halo, ROW_GRID) + level * pitch_y for level in range(sram_count // 2)]
+    levels = sram_count // (2 * args.sram_columns)
+    south_stack = [snap_up(south_y + args.halo, ROW_GRID) + level * pitch_y for level in range(levels)]
     north_top = snap_down(north_y + part_height - args.halo - sram_height, ROW_GRID)
-    north_stack = [north_top - level * pitch_y for level in range(sram_count - len(south_stack))][::-1]
-    sram_slots = [(sram_x, y, "MY") for y in south_stack + north_stack]
+    north_stack = [north_top - level * pitch_y for level in range(sram_count // args.sram_columns - levels)][::-1]
+    axis = (column_west + column_east) / 2
+    if args.sram_columns == 1:
+        sram_channel = 0.0
+        columns = [(snap_down(axis - sram_width / 2, 0.054), "MY")]
+    else:
+        sram_inputs, read_mux = floorplan.sram_interface(args.netlist, areas)
+        interface_area = args.hold_buffers * sram_inputs / sram_count * areas[floorplan.HOLD_BUFFER] + read_mux / sram_count
+        length = sram_height + 2 * args.halo
+        sram_channel = snap_up(2 * interface_area / (args.channel_density / 100.0 * length) + 2 * args.halo, 0.054)
+        columns = [(snap_down(axis - sram_channel / 2 - sram_width, 0.054), "MY"),
+                   (snap_down(axis + sram_channel / 2, 0.054), "R0")]
+    sram_slots = [(x, y, orient) for y in south_stack + north_stack for x, orient in columns]
     gap = (north_stack[0] - args.halo) - (south_stack[-1] + sram_height + args.halo) if north_stack else 0.0
 
     # Report the column's own utilization
@@ -143,7 +175,9 @@ def main():
         ("die (um)", f"{die_width:.3f} x {die_height:.3f}"),
         ("aspect ratio", f"{die_width / die_height:.3f}"),
         ("column (um)", f"{column_west:.3f} to {column_east:.3f}, {column_east - column_west:.3f} wide"),
-        ("channels and south strip (um)", f"{args.channel:.3f}"),
+        ("channels (um)", f"{args.channel:.3f}"),
+        ("south strip (um)", f"{south_y:.3f}"),
+        ("SRAM columns and channel (um)", f"{args.sram_columns}, {sram_channel:.3f}"),
         ("combiner gap between SRAM stacks (um)", f"{gap:.3f}"),
         ("column utilization (%)", f"{utilization:.1f}"),
     ]

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/top_load.tcl
 exec $::env(PYTHON) $::env(FLOW_DIR)/top_floorplan.py synth.v --platform $platform \
   --partition-lef $abstract/antenna.lef --utilization $::env(TOP_UTILIZATION) \
   --channel $::env(TOP_CHANNEL) --halo $::env(SRAM_HALO) --margin $::env(CORE_MARGIN) \
-  --aspect $::env(TOP_ASPECT) --tcl plan.tcl --report floorplan.txt >@ stdout
+  --aspect $::env(TOP_ASPECT) --sram-columns $::env(TOP_SRAM_COLUMNS) --tcl plan.tcl --report floorplan.txt >@ stdout
 source plan.tcl
 
 # Rows and tracks

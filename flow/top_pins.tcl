@@ -42,7 +42,7 @@ exec $::env(PYTHON) $::env(FLOW_DIR)/pins.py synth.v --level $level --die $width
 
 # Hold the pins to the committed pin file
 # The neighbours' floorplans are frozen, so a pin that moves must be a deliberate change of that file.
-set committed $::env(FLOW_DIR)/top_pins.txt
+set committed $::env(TOP_PIN_FILE)
 if {![file exists $committed] || [exec cat $committed] ne [exec cat pins.txt]} {
   error "pins.txt differs from $committed: compare them, and copy it over if the move is intended"
 }
