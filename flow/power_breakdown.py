@@ -48,14 +48,51 @@ def fixed_macro_mw(config):
     return found
 
 
-def read_activity(path):
-    """Transition density (per second) and duty of each pin, by the name that the run gives it"""
+def read_figures(run):
+    """The power check's figures from the run's report"""
+    report = json.loads((run / "report.json").read_text())
+    power = report.get("checks", {}).get("power", {}).get("figures", {})
+    figures = {}
+    for key in FIGURES:
+        if key not in power or power[key].get("value") is None:
+            fail(f"no figure {key} in {run / 'report.json'}")
+        figures[key] = float(power[key]["value"])
+    return figures
+
+
+def read_instances(run):
+    """Power of each SRAM in mW, and the cell of each hardened partition, from the instance table"""
+    srams = {}
+    blocks = {}
+    with open(run / "power" / "instances.tsv") as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            if row["cell"] == SRAM:
+                srams[row["instance"]] = {key: float(row[key]) * 1e3 for key in ("internal_w", "switching_w", "leakage_w", "total_w")}
+            elif not row["cell"].endswith("_ASAP7_75t_R") and not re.search(r"_ASAP7_75t_(L|SL)$", row["cell"]):
+                blocks[row["instance"]] = row["cell"]
+    if not srams:
+        fail(f"no {SRAM} in {run / 'power' / 'instances.tsv'}")
+    return srams, blocks
+
+
+def read_activity(path, strict=False):
+    """Transition density (per second) and duty of each pin, by the name that the run gives it
+
+    With strict set, an activity line that does not parse stops it.
+    """
     activity = {}
-    for line in path.read_text().splitlines():
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         match = ACTIVITY.match(line)
         if match:
             name = match.group(1).replace("\\", "")
-            activity[name] = (float(match.group(2)), float(match.group(3)))
+            try:
+                activity[name] = (float(match.group(2)), float(match.group(3)))
+            except ValueError:
+                if not strict:
+                    raise
+                fail(f"{path} line {number} does not parse: {line}")
+        elif strict and line.startswith('set "::so::activity('):
+            fail(f"{path} line {number} does not parse: {line}")
     if not activity:
         fail(f"no activity read from {path}")
     return activity
@@ -69,27 +106,12 @@ def main():
     args = parser.parse_args()
     run = Path(args.run)
 
-    report = json.loads((run / "report.json").read_text())
-    power = report.get("checks", {}).get("power", {}).get("figures", {})
-    figures = {}
-    for key in FIGURES:
-        if key not in power or power[key].get("value") is None:
-            fail(f"no figure {key} in {run / 'report.json'}")
-        figures[key] = float(power[key]["value"])
+    figures = read_figures(run)
     cycles = figures["workload_ns"] / args.period_ns
     adder = fixed_macro_mw(args.config)
 
     # Instance power by kind
-    srams = {}
-    blocks = {}
-    with open(run / "power" / "instances.tsv") as table:
-        for row in csv.DictReader(table, delimiter="\t"):
-            if row["cell"] == SRAM:
-                srams[row["instance"]] = {key: float(row[key]) * 1e3 for key in ("internal_w", "switching_w", "leakage_w", "total_w")}
-            elif not row["cell"].endswith("_ASAP7_75t_R") and not re.search(r"_ASAP7_75t_(L|SL)$", row["cell"]):
-                blocks[row["instance"]] = row["cell"]
-    if not srams:
-        fail(f"no {SRAM} in {run / 'power' / 'instances.tsv'}")
+    srams, blocks = read_instances(run)
     activity = read_activity(run / "activity" / "activity.tcl")
 
     sram_liberty = sum(item["total_w"] for item in srams.values())
