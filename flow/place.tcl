@@ -10,9 +10,16 @@ global_placement -timing_driven -routability_driven -density 0.72
 estimate_parasitics -placement
 repair_design
 
+# Legalize before setup repair
+# Repair works on legal places, because global placement leaves about 450 cells on the SRAMs and
+# their halos, and legalization moves them up to 19 um. Legalized after repair, a predictor path
+# across the cluster lost 65 ps.
+detailed_placement
+
 # Repair setup at the slow corner
 # The weight multiplies of the prediction are a full stage of carry-save adders, and the
 # placer alone leaves them on slow cells across the lane strip.
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
