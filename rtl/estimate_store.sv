@@ -155,9 +155,13 @@ module estimate_store
   end
 
   // Assemble the word from the updates of its transfers
+  // Each part has its own constant slice. With the slice indexed by update_part, one RTL reader
+  // kept only part 0 at one lane, so the held parts are written part by part.
   always_ff @(posedge data_clk) begin
-    if (update_valid && update_part != '1) begin
-      even_half[PART_W * int'(update_part) +: PART_W] <= update_lanes;
+    for (int part = 0; part < (1 << WORD_LSB) - 1; part++) begin
+      if (update_valid && update_part == WORD_LSB'(part)) begin
+        even_half[PART_W * part +: PART_W] <= update_lanes;
+      end
     end
   end
 
