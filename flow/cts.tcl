@@ -26,13 +26,12 @@ foreach inst [$block getInsts] {
 puts "report: [dict size $srams] SRAMs clocked past their gates for the tree builder"
 
 # Build the tree over the registers and the SRAMs
-# The builder's own buffer choice went to RVT in the one-lane partition, whose registers then sat
-# 100 ps deeper than the two-lane partition's on SLVT. Every input budget counts from the mean
-# register arrival, so the lane gate's enable, near the root, missed setup by 31 ps. Both lane
-# counts therefore build from SLVT buffers.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_gate_clones \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
-    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# CTS_BUFFERS, where set, is the builder's buffer list.
+set buffers {}
+if {$::env(CTS_BUFFERS) ne ""} {
+  set buffers [list -buf_list $::env(CTS_BUFFERS)]
+}
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_gate_clones {*}$buffers
 set_propagated_clock [all_clocks]
 
 # Put the gates back between the tree and the SRAMs

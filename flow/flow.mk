@@ -61,6 +61,17 @@ TOP_HOLD_MARGIN = 20
 # Hold repair at the top leaves at least this much setup slack at the slow corner.
 TOP_HOLD_SETUP_GUARD = 20
 export CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD
+# The tree builder's own buffer choice went to RVT in the one-lane partition, whose registers then
+# sat 100 ps deeper than the two-lane partition's on SLVT. Every input budget counts from the mean
+# register arrival, so the lane gate's enable, near the root, missed setup by 31 ps. The one-lane
+# partition therefore builds from SLVT buffers. The two-lane partition keeps the builder's choice,
+# since the same list shortened its tree by 20 ps and took that from the top's paths into it.
+ifeq ($(LANES),1)
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+else
+CTS_BUFFERS =
+endif
+export CTS_BUFFERS
 
 # Abstract
 # The slow corner comes first, and its session also writes the LEF.
