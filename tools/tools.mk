@@ -89,7 +89,7 @@ antenna-groute: $(antenna_DIR)/7_groute.odb
 $(antenna_DIR)/7_stitch.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/stitch.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(antenna_DIR)/8_cts.sum: $(antenna_DIR)/7_stitch.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/cts.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN)
+	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN)
 $(antenna_DIR)/9_route.sum: $(antenna_DIR)/8_cts.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/route.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN HOLD_MARGIN)
 $(antenna_DIR)/10_finish.sum: $(antenna_DIR)/9_route.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/finish.tcl FORCE
