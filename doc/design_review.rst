@@ -159,3 +159,59 @@ listed in the testbench's own README.
      - bench run ``noise_commit`` (gaps of 1, 23 and 24 cycles), which the
        RTL before the fix fails at the first NOISE_LOG read; it runs in the
        project's bench only, since sign-off's bench takes twelve runs
+
+One-lane derivative
+-------------------
+
+The derivative's plan (the one-lane build as a product of its own, with seven
+SRAMs per partition and its own outline) was read by a reviewer who had no
+part in it, against the requirements, the derivative's limits and the
+one-lane parts of the specification and the physical design guide. The
+cases D1 to D4 came from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - Seven SRAMs in columns of two gave partitions of about 100 x 177 um
+       and a die of 0.69:1 with the long side west, against 1.2:1 with the
+       long side south, and no limit held the ratio.
+     - high
+     - Each partition holds its seven SRAMs in one row north of its logic
+       (151.2 x 116.6 um at 61.3%), around a column of 69.7 um, and the
+       south strip takes the height that the ratio needs (374.5 x 312.1 um,
+       1.200:1).
+     - the floorplan check on the placed derivative (ratio, pin sides,
+       utilization, SRAM row, south strip), in CI and in ``make signoff``,
+       and sign-off's die area goal of 120,000 um2
+   * - D2
+     - With 100 um partitions the tag and LLR pins after chain 3 ran past
+       the die's east edge.
+     - high
+     - The pin plan follows the partitions' sample pins, and the derivative
+       has its own pin file with the two-lane port list and order. The last
+       LLR pin stands 110.6 um east of the east partitions' west edge, 41.8 um
+       inside the die.
+     - the pin stage against ``flow/top_pins_1l.txt`` and the pin file
+       check on the routed top (``doc/pins_1l.txt``)
+   * - D3
+     - A column sized at 60% had overflowed global routing in the two-lane
+       top's south strip.
+     - high
+     - The column is sized at 55% (69.7 um), and the taller south strip gives
+       the LLR station and the chain crossings room.
+     - global route of the derivative's top with no overflow, in the
+       derivative's floorplan record
+   * - D4
+     - The tag's carrier field is not read, so a one-lane part fed four
+       carriers takes carriers 2 and 3 as 0 and 1 with no sequence error.
+     - medium, documented
+     - Kept as specified at both lane counts. The integration guide states
+       that the FFT block must be set to two carriers.
+     - the integration guide's section on the derivative

@@ -33,7 +33,8 @@ page describes ``LANES = 2``. A one-lane build takes one RE per cycle
 * An estimate word holds the four subcarriers of segments ``4j`` to ``4j + 3``
   at visit *v*, at ``addr = (s >> 2) * 198 + v`` in slot ``k = s & 3``. It is
   read on the transfer of segment ``4j`` and written after the update of
-  segment ``4j + 3``. Of the 13 SRAMs only the first seven hold words (1,584).
+  segment ``4j + 3``. The store is seven SRAMs (1,792 words), of which 1,584
+  hold words.
   The last-update store holds lane 0's update.
 * Only even subcarriers, the even visits, carry the DMRS: element
   ``m = 6 crb + 99 (s mod 16) + v / 2``. On a pilot symbol an odd visit takes

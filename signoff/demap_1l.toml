@@ -94,3 +94,8 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+
+# Supply bumps where the M9 straps cross the M8 straps of their net, as the grid stage writes them
+[power]
+sources.VDD = [["M9", 9.080, 9.080], ["M9", 9.080, 49.080], ["M9", 9.080, 89.080], ["M9", 9.080, 129.080], ["M9", 9.080, 169.080], ["M9", 9.080, 209.080], ["M9", 9.080, 249.080], ["M9", 9.080, 289.080], ["M9", 49.080, 29.080], ["M9", 49.080, 69.080], ["M9", 49.080, 109.080], ["M9", 49.080, 149.080], ["M9", 49.080, 189.080], ["M9", 49.080, 229.080], ["M9", 49.080, 269.080], ["M9", 49.080, 309.080], ["M9", 89.080, 9.080], ["M9", 89.080, 49.080], ["M9", 89.080, 89.080], ["M9", 89.080, 129.080], ["M9", 89.080, 169.080], ["M9", 89.080, 209.080], ["M9", 89.080, 249.080], ["M9", 89.080, 289.080], ["M9", 129.080, 29.080], ["M9", 129.080, 69.080], ["M9", 129.080, 109.080], ["M9", 129.080, 149.080], ["M9", 129.080, 189.080], ["M9", 129.080, 229.080], ["M9", 129.080, 269.080], ["M9", 129.080, 309.080], ["M9", 169.080, 9.080], ["M9", 169.080, 49.080], ["M9", 169.080, 89.080], ["M9", 169.080, 129.080], ["M9", 169.080, 169.080], ["M9", 169.080, 209.080], ["M9", 169.080, 249.080], ["M9", 169.080, 289.080], ["M9", 209.080, 29.080], ["M9", 209.080, 69.080], ["M9", 209.080, 109.080], ["M9", 209.080, 149.080], ["M9", 209.080, 189.080], ["M9", 209.080, 229.080], ["M9", 209.080, 269.080], ["M9", 209.080, 309.080], ["M9", 249.080, 9.080], ["M9", 249.080, 49.080], ["M9", 249.080, 89.080], ["M9", 249.080, 129.080], ["M9", 249.080, 169.080], ["M9", 249.080, 209.080], ["M9", 249.080, 249.080], ["M9", 249.080, 289.080], ["M9", 289.080, 29.080], ["M9", 289.080, 69.080], ["M9", 289.080, 109.080], ["M9", 289.080, 149.080], ["M9", 289.080, 189.080], ["M9", 289.080, 229.080], ["M9", 289.080, 269.080], ["M9", 289.080, 309.080], ["M9", 329.080, 9.080], ["M9", 329.080, 49.080], ["M9", 329.080, 89.080], ["M9", 329.080, 129.080], ["M9", 329.080, 169.080], ["M9", 329.080, 209.080], ["M9", 329.080, 249.080], ["M9", 329.080, 289.080], ["M9", 369.080, 29.080], ["M9", 369.080, 69.080], ["M9", 369.080, 109.080], ["M9", 369.080, 149.080], ["M9", 369.080, 189.080], ["M9", 369.080, 229.080], ["M9", 369.080, 269.080], ["M9", 369.080, 309.080]]
+sources.VSS = [["M9", 24.080, 4.080], ["M9", 24.080, 44.080], ["M9", 24.080, 84.080], ["M9", 24.080, 124.080], ["M9", 24.080, 164.080], ["M9", 24.080, 204.080], ["M9", 24.080, 244.080], ["M9", 24.080, 284.080], ["M9", 64.080, 24.080], ["M9", 64.080, 64.080], ["M9", 64.080, 104.080], ["M9", 64.080, 144.080], ["M9", 64.080, 184.080], ["M9", 64.080, 224.080], ["M9", 64.080, 264.080], ["M9", 64.080, 304.080], ["M9", 104.080, 4.080], ["M9", 104.080, 44.080], ["M9", 104.080, 84.080], ["M9", 104.080, 124.080], ["M9", 104.080, 164.080], ["M9", 104.080, 204.080], ["M9", 104.080, 244.080], ["M9", 104.080, 284.080], ["M9", 144.080, 24.080], ["M9", 144.080, 64.080], ["M9", 144.080, 104.080], ["M9", 144.080, 144.080], ["M9", 144.080, 184.080], ["M9", 144.080, 224.080], ["M9", 144.080, 264.080], ["M9", 144.080, 304.080], ["M9", 184.080, 4.080], ["M9", 184.080, 44.080], ["M9", 184.080, 84.080], ["M9", 184.080, 124.080], ["M9", 184.080, 164.080], ["M9", 184.080, 204.080], ["M9", 184.080, 244.080], ["M9", 184.080, 284.080], ["M9", 224.080, 24.080], ["M9", 224.080, 64.080], ["M9", 224.080, 104.080], ["M9", 224.080, 144.080], ["M9", 224.080, 184.080], ["M9", 224.080, 224.080], ["M9", 224.080, 264.080], ["M9", 224.080, 304.080], ["M9", 264.080, 4.080], ["M9", 264.080, 44.080], ["M9", 264.080, 84.080], ["M9", 264.080, 124.080], ["M9", 264.080, 164.080], ["M9", 264.080, 204.080], ["M9", 264.080, 244.080], ["M9", 264.080, 284.080], ["M9", 304.080, 24.080], ["M9", 304.080, 64.080], ["M9", 304.080, 104.080], ["M9", 304.080, 144.080], ["M9", 304.080, 184.080], ["M9", 304.080, 224.080], ["M9", 304.080, 264.080], ["M9", 304.080, 304.080], ["M9", 344.080, 4.080], ["M9", 344.080, 44.080], ["M9", 344.080, 84.080], ["M9", 344.080, 124.080], ["M9", 344.080, 164.080], ["M9", 344.080, 204.080], ["M9", 344.080, 244.080], ["M9", 344.080, 284.080]]
