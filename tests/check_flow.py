@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Placed and routed slack, router violations and supply bumps of each level against the open list"""
 
+import argparse
 import re
 import sys
 import tomllib
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist_models import settings, signoff_level  # noqa: E402
 
 LEVELS = ("antenna", "demap")
 PLACED = re.compile(r"^report: setup WNS (-?[0-9.]+) ps, TNS (-?[0-9.]+) ps")
@@ -33,9 +37,20 @@ def last_matches(log, pattern):
 
 
 def main():
-    build = Path(sys.argv[1])
-    keys = open_items(sys.argv[2])
-    stages = sys.argv[3].split(",") if len(sys.argv) > 3 else ["place", "route"]
+    try:
+        build_folder, lanes, _ = settings()
+    except ValueError as error:
+        print(f"FAIL, {error}")
+        return 1
+    parser = argparse.ArgumentParser(description="Placed and routed slack, router violations and bumps against the open list")
+    parser.add_argument("build", nargs="?", default=str(build_folder), help="build folder (default BUILD or build)")
+    parser.add_argument("pending", nargs="?", default="signoff/pending", help="open list (default %(default)s)")
+    parser.add_argument("stages", nargs="?", default="place,route", help="stages to judge (default %(default)s)")
+    args = parser.parse_args()
+    build = Path(args.build)
+    keys = open_items(args.pending)
+    stages = args.stages.split(",")
+    top = signoff_level("demap", lanes)
     passed = 0
     failed = 0
 
@@ -61,30 +76,33 @@ def main():
     # Compare the sign-off feed points with the bumps that the grid stage wrote
     if "place" in stages:
         written = build / "demap" / "power_sources.toml"
+        config_file = Path(f"signoff/{top}.toml")
         if not written.exists():
-            missing("demap", f"no bump list {written}")
+            missing(top, f"no bump list {written}")
         else:
             grid = tomllib.loads(written.read_text()).get("sources", {})
-            config = tomllib.loads(Path("signoff/demap.toml").read_text()).get("power", {}).get("sources", {})
+            config = tomllib.loads(config_file.read_text()).get("power", {}).get("sources", {})
             for net in ("VDD", "VSS"):
                 if not grid.get(net):
-                    missing("demap", f"no {net} bumps in {written}")
+                    missing(top, f"no {net} bumps in {written}")
                 elif grid.get(net) == config.get(net):
-                    print(f"demap: {len(grid[net])} {net} bumps, as the sign-off configuration lists them")
+                    print(f"{top}: {len(grid[net])} {net} bumps, as the sign-off configuration lists them")
                     passed += 1
                 else:
-                    missing("demap", f"the {net} sources of the sign-off configuration differ from {written}")
+                    missing(top, f"the {net} sources of {config_file} differ from {written}")
 
-    for level in LEVELS:
+    # Each level's reports lie in its own build subfolder, and its keys carry its sign-off name
+    for folder in LEVELS:
+        level = signoff_level(folder, lanes)
         if "place" in stages:
-            log = build / level / "6_place.log"
+            log = build / folder / "6_place.log"
             found = last_matches(log, PLACED) if log.exists() else []
             if not found:
                 missing(level, f"no placed slack in {log}")
             else:
                 judge(level, "placed WNS", float(found[-1][0]), f"{level}_placed_wns")
         if "route" in stages:
-            log = build / level / "9_route.log"
+            log = build / folder / "9_route.log"
             found = last_matches(log, ROUTED) if log.exists() else []
             if not found:
                 missing(level, f"no router violation count in {log}")
@@ -100,7 +118,7 @@ def main():
                 else:
                     print(f"{level}: FAIL, {count} router violations, and {key} is not in the open list")
                     failed += 1
-            log = build / level / "10_finish.log"
+            log = build / folder / "10_finish.log"
             found = last_matches(log, FINAL) if log.exists() else []
             corners = {groups[0]: groups for groups in found}
             for corner in ("ss", "ff"):

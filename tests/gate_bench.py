@@ -13,16 +13,17 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_models import CLOCK_GATE_MODEL, SRAM_MODEL, kit_folder, write_top_sources  # noqa: E402
+from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, case_folder, kit_folder, lane_defines,  # noqa: E402
+                            lane_match, settings, signoff_level, write_top_sources)
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = Path("tb/demap_tb.sv")
 PACKAGE = Path("rtl/demap_pkg.sv")
 SIMULATOR = Path("tools/sim4_top.sh")
-CASES = Path("tests/cases")
 RUNS = ("+case=workload", "+case=overflow")
 PERIOD_NS = 0.952
 
@@ -112,20 +113,38 @@ def judge(run, log, status, seconds, targets, workload):
     return ok
 
 
+def read_targets(lanes):
+    """Return the top's limits file at a lane count and its bench goals as {figure: (limit, above)}"""
+    path = Path(f"signoff/{signoff_level('demap', lanes)}.limits.toml")
+    goals = {}
+    if not path.exists():
+        return path, goals
+    for goal in tomllib.loads(path.read_text()).get("goal", []):
+        name = goal.get("figure", "")
+        if name.startswith("bench_") and ("min" in goal or "max" in goal):
+            goals[name[len("bench_"):]] = (float(goal.get("min", goal.get("max"))), "min" in goal)
+    return path, goals
+
+
 def main():
+    try:
+        build_folder, lanes, checks = settings()
+    except ValueError as error:
+        check(False, str(error))
+        finish()
     parser = argparse.ArgumentParser(description="Run the top-level bench on the routed top with the routed partition")
-    parser.add_argument("--top-netlist", default="build/demap/final.v", help="routed top (default %(default)s)")
-    parser.add_argument("--netlist", default="build/antenna/final.v",
+    parser.add_argument("--top-netlist", default=str(build_folder / "demap/final.v"), help="routed top (default %(default)s)")
+    parser.add_argument("--netlist", default=str(build_folder / "antenna/final.v"),
                         help="routed partition, used in each copy (default %(default)s)")
-    parser.add_argument("--build", default="build/checks/gate_bench", help="build folder (default %(default)s)")
+    parser.add_argument("--build", default=str(checks / "gate_bench"), help="work folder (default %(default)s)")
     parser.add_argument("--sources", default=".",
                         help="folder that holds the bench's tb/ and rtl/, such as an ECO's patched copy (default %(default)s)")
     parser.add_argument("--run", action="append", metavar="PLUSARGS",
                         help=f"bench run, repeatable (default {' and '.join(RUNS)})")
-    parser.add_argument("--min-res-per-cycle", type=float, default=2.0)
-    parser.add_argument("--max-latency", type=float, default=40)
-    parser.add_argument("--max-loop", type=float, default=32)
-    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", 2)),
+    parser.add_argument("--min-res-per-cycle", type=float, help="default the goal in the top's limits")
+    parser.add_argument("--max-latency", type=float, help="default the goal in the top's limits")
+    parser.add_argument("--max-loop", type=float, help="default the goal in the top's limits")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=lanes,
                         help="lane count of the netlists' build, for the bench's package (default LANES or 2)")
     parser.add_argument("--cpus", default=os.environ.get("SIM4_CPUS", "12-13"),
                         help="cores for taskset (default SIM4_CPUS or 12-13)")
@@ -134,21 +153,41 @@ def main():
     args = parser.parse_args()
     os.chdir(ROOT)
     runs = args.run or list(RUNS)
-    targets = (("res_per_cycle", args.min_res_per_cycle, True),
-               ("latency_cycles", args.max_latency, False),
-               ("loop_cycles", args.max_loop, False))
     build = Path(args.build)
     overall = time.time()
+    print(f"lanes {args.lanes}, build {build_folder}, work folder {build}", flush=True)
+
+    # Take the targets from the top's limits, unless given
+    limits, goals = read_targets(args.lanes)
+    given = {"res_per_cycle": args.min_res_per_cycle, "latency_cycles": args.max_latency, "loop_cycles": args.max_loop}
+    targets = []
+    for name, above in (("res_per_cycle", True), ("latency_cycles", False), ("loop_cycles", False)):
+        if given[name] is not None:
+            targets.append((name, given[name], above))
+        elif goals.get(name, (None, None))[1] == above:
+            targets.append((name, goals[name][0], above))
+    if len(targets) != 3:
+        check(False, f"bench goals in {limits}: found {', '.join(sorted(goals)) or 'none'}")
+        finish()
+    print(f"targets ({limits} unless given): "
+          + ", ".join(f"{name} {'>=' if above else '<='} {limit:g}" for name, limit, above in targets), flush=True)
 
     # Inputs
     bench = Path(args.sources) / BENCH
     package = Path(args.sources) / PACKAGE
-    inputs = [Path(args.top_netlist), Path(args.netlist), bench, package, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, CASES,
+    cases = case_folder(args.lanes)
+    inputs = [Path(args.top_netlist), Path(args.netlist), bench, package, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, cases,
               kit_folder()]
     missing = [str(path) for path in inputs if not path.exists()]
     if not check(not missing, "inputs present" + (f" (missing: {', '.join(missing)})" if missing else "")):
         finish()
+
+    # Hold the partition netlist to the lane count
+    ok, text = lane_match(args.netlist, args.lanes)
+    if not check(ok, text):
+        finish()
     build.mkdir(parents=True, exist_ok=True)
+
     # Drop the simulator's cache of earlier netlists, which a new build is quicker than keeping
     shutil.rmtree(build / "simulator_cache", ignore_errors=True)
 
@@ -163,8 +202,7 @@ def main():
         finish()
     file_list = build / "files.f"
     # The bench reads its sizes from the package, which the netlists no longer need
-    defines = [] if args.lanes == 2 else [f"+define+DEMAP_LANES={args.lanes}"]
-    file_list.write_text("\n".join([*defines, *sources, str(package.resolve()), str(bench.resolve())]) + "\n")
+    file_list.write_text("\n".join([*lane_defines(args.lanes), *sources, str(package.resolve()), str(bench.resolve())]) + "\n")
     print(delays_line(build / "cells.v", sources), flush=True)
 
     # Runs, sharing one build cache

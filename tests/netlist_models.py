@@ -13,6 +13,8 @@ KIT_FILES = (
 )
 CLOCK_GATE_MODEL = Path("tb/models/ICGx1_ASAP7_75t_R.sv")
 SRAM_MODEL = Path("tb/models/fakeram_256x128.sv")
+PACKAGE = Path("rtl/demap_pkg.sv")
+SRAM_LINE = re.compile(r"^\s*fakeram_256x128\s+\\?\S+\s*\(")
 FILL_CELL = re.compile(r"^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
 CELL_LINE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s+\S")
 SCAN_CELL = re.compile(r"^\s*SDF[HL]\w*_ASAP7_75t_(?:R|L|SL)\s")
@@ -28,6 +30,56 @@ FLOP_MODELS = (
     (re.compile(r"^DFFHQx"), "output reg Q; input D, CLK;", "always @(posedge CLK) Q <= D;"),
     (re.compile(r"^DFFLQx"), "output reg Q; input D, CLK;", "always @(negedge CLK) Q <= D;"),
 )
+
+
+def settings():
+    """Return (build, lanes, checks) from BUILD, LANES and CHECKS_DIR, or raise ValueError
+
+    The one-lane checks must never write into the two-lane build folder, so LANES=1 needs a
+    BUILD of its own (build/lanes1).
+    """
+    build = Path(os.environ.get("BUILD") or "build")
+    lanes = os.environ.get("LANES") or "2"
+    if lanes not in ("1", "2"):
+        raise ValueError(f"LANES must be 1 or 2, not {lanes}")
+    if lanes != "2" and os.path.normpath(build) == "build":
+        raise ValueError(f"LANES={lanes} needs a build folder of its own, such as BUILD=build/lanes{lanes}")
+    checks = Path(os.environ.get("CHECKS_DIR") or build / "checks")
+    return build, int(lanes), checks
+
+
+def signoff_level(level, lanes):
+    """Name of a level in sign-off, such as antenna_1l at one lane"""
+    return level if lanes == 2 else f"{level}_{lanes}l"
+
+
+def lane_defines(lanes):
+    return [] if lanes == 2 else [f"+define+DEMAP_LANES={lanes}"]
+
+
+def case_folder(lanes):
+    return Path("tests/cases") if lanes == 2 else Path(f"tests/cases/lanes{lanes}")
+
+
+def store_srams(lanes):
+    """SRAMs of the partition's estimate store at a lane count, as the package sizes it"""
+    match = re.search(r"\bSTORE_MACROS\s*=\s*LANES\s*==\s*1\s*\?\s*(\d+)\s*:\s*(\d+)\s*;", PACKAGE.read_text())
+    if not match:
+        return None
+    return int(match.group(1) if lanes == 1 else match.group(2))
+
+
+def lane_match(partition_netlist, lanes):
+    """Return (ok, text): whether a partition netlist was built at the lane count"""
+    with open(partition_netlist) as netlist:
+        found = sum(1 for line in netlist if SRAM_LINE.match(line))
+    wanted = store_srams(lanes)
+    if wanted is None:
+        return False, f"no STORE_MACROS line in {PACKAGE} to size the partition at {lanes} lanes"
+    if found == wanted:
+        return True, f"partition netlist holds {found} SRAMs, as a {lanes}-lane build needs"
+    return False, (f"partition netlist holds {found} SRAMs, but a {lanes}-lane build needs {wanted}: "
+                   "set LANES and BUILD for the same build")
 
 
 def kit_folder():

@@ -10,6 +10,9 @@ import sys
 import textwrap
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_models import settings, signoff_level  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MARKER = "port-group-slack"
 SESSIONS = [("func", "ss"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
@@ -297,14 +300,20 @@ def update(path, name, block):
 
 
 def main():
+    try:
+        build, lanes, checks = settings()
+    except ValueError as error:
+        fail(str(error))
     parser = argparse.ArgumentParser(description="Worst flat slack of each partition port group and bus")
-    parser.add_argument("--flat", default="build/flat", help="folder of make flat-timing")
-    parser.add_argument("--budgets", default="signoff/antenna.toml", help="partition sign-off with the port budgets")
-    parser.add_argument("--top-def", default="build/demap/final.def", help="top layout to compare with the reports")
+    parser.add_argument("--flat", default=os.path.join(build, "flat"), help="folder of make flat-timing")
+    parser.add_argument("--budgets", default=f"signoff/{signoff_level('antenna', lanes)}.toml",
+                        help="partition sign-off with the port budgets")
+    parser.add_argument("--top-def", default=os.path.join(build, "demap", "final.def"),
+                        help="top layout to compare with the reports")
     parser.add_argument("--run", default="(unnamed)", help="run name that the tables cite, such as flat-timing-02")
     parser.add_argument("--update", nargs="*", default=[], metavar="DOC",
                         help="documents whose generated tables are rewritten (doc/physical.rst doc/bus_plan.rst)")
-    parser.add_argument("--output", default="build/checks/port_groups.txt", help="tables written for review")
+    parser.add_argument("--output", default=os.path.join(checks, "port_groups.txt"), help="tables written for review")
     args = parser.parse_args()
     if args.update and args.run == "(unnamed)":
         parser.error("--update needs --run, the name of the run that the tables cite")

@@ -10,8 +10,8 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, scan_netlist, write_cells,  # noqa: E402
-                            write_top_sources)
+from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, lane_defines, lane_match,  # noqa: E402
+                            scan_netlist, settings, write_cells, write_top_sources)
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = Path("tests/reset_4state_tb.sv")
@@ -39,11 +39,16 @@ def finish():
 
 
 def main():
+    try:
+        build_folder, lanes, checks = settings()
+    except ValueError as error:
+        check(False, str(error))
+        finish()
     parser = argparse.ArgumentParser(description="Resets from an unknown state, then the first pilot symbols, in four states")
-    parser.add_argument("--netlist", help="routed partition netlist to take the place of its RTL (e.g. build/antenna/final.v); "
-                        "with --top-netlist, the one in each copy (default build/antenna/final.v)")
-    parser.add_argument("--top-netlist", help="routed top netlist to take the place of the whole RTL (e.g. build/demap/final.v)")
-    parser.add_argument("--build", help="build folder (default build/checks/reset_4state_rtl, _netlist or _top)")
+    parser.add_argument("--netlist", help="routed partition netlist to take the place of its RTL (e.g. BUILD/antenna/final.v); "
+                        "with --top-netlist, the one in each copy (default BUILD/antenna/final.v)")
+    parser.add_argument("--top-netlist", help="routed top netlist to take the place of the whole RTL (e.g. BUILD/demap/final.v)")
+    parser.add_argument("--build", help="work folder (default reset_4state_rtl, _netlist or _top in BUILD/checks or CHECKS_DIR)")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
                         help="simulate FILE in place of an RTL file, such as a changed copy")
     parser.add_argument("--seed", type=int, default=1)
@@ -51,9 +56,10 @@ def main():
     os.chdir(ROOT)
 
     if args.top_netlist and not args.netlist:
-        args.netlist = "build/antenna/final.v"
+        args.netlist = str(build_folder / "antenna/final.v")
     kind = "netlist" if args.netlist else "rtl"
-    build = Path(args.build or f"build/checks/reset_4state_{'top' if args.top_netlist else kind}")
+    build = Path(args.build or checks / f"reset_4state_{'top' if args.top_netlist else kind}")
+    print(f"lanes {lanes}, build {build_folder}, work folder {build}", flush=True)
     replaced = dict(item.split("=", 1) for item in args.replace)
     inputs = [BENCH, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, *map(Path, PACKAGES), *map(Path, replaced.values())]
     if args.netlist:
@@ -63,6 +69,12 @@ def main():
     missing = [str(path) for path in inputs if not path.exists()]
     if not check(not missing, "inputs present" + (f" (missing: {', '.join(missing)})" if missing else "")):
         finish()
+
+    # Hold the partition netlist to the lane count
+    if args.netlist:
+        ok, text = lane_match(args.netlist, lanes)
+        if not check(ok, text):
+            finish()
     build.mkdir(parents=True, exist_ok=True)
 
     # List the sources, packages first, with the netlist in place of the partition's top module
@@ -76,7 +88,8 @@ def main():
             print(note, flush=True)
         if not check(not problems, "netlists form the design" + (f": {'; '.join(problems)}" if problems else "")):
             finish()
-        sources.append(str(BENCH))
+        # The bench takes its lane count from the package
+        sources += [PACKAGES[0], str(BENCH)]
     elif args.netlist:
         print(f"copying {args.netlist} to {build}", flush=True)
         copy_without_fill(args.netlist, build / "partition.v")
@@ -97,7 +110,7 @@ def main():
             finish()
         sources[sources.index(original)] = copy
     file_list = build / "files.f"
-    file_list.write_text("\n".join(sources) + "\n")
+    file_list.write_text("\n".join([*lane_defines(lanes), *sources]) + "\n")
 
     # Simulate
     log = build / "sim.log"

@@ -12,6 +12,9 @@ module reset_4state_tb;
   localparam int TRANSFERS_PER_SYMBOL = 6336;
   localparam int RESET_CYCLES = 16;
 
+  // A one-lane build serves carriers 0 and 1 only
+  localparam logic [3:0] CARRIER_FLAGS = demap_pkg::LANES == 1 ? 4'h3 : 4'hF;
+
   localparam logic [15:0] R_SLOT = 16'h0008;
   localparam logic [15:0] R_STATUS = 16'h0009;
   localparam logic [15:0] R_NOISE_LOG = 16'h000D;
@@ -239,7 +242,8 @@ module reset_4state_tb;
     repeat (100) core_sync();
     reg_access(1'b0, R_STATUS, '0, rdata);
     $display("STATUS after the first pilot symbol %08h", rdata);
-    if (rdata[3:0] !== 4'hF) fail($sformatf("valid flags %b after the first pilot symbol", rdata[3:0]));
+    if (rdata[3:0] !== CARRIER_FLAGS)
+      fail($sformatf("valid flags %b after the first pilot symbol, expected %b", rdata[3:0], CARRIER_FLAGS));
     $display("phase: data symbol 1");
     send_symbol(4'd1, 1'b0);
     $display("phase: pilot symbol 2");

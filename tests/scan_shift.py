@@ -12,11 +12,10 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_models import CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, kit_folder, scan_netlist, write_cells  # noqa: E402
+from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, kit_folder, lane_match,  # noqa: E402
+                            scan_netlist, settings, write_cells)
 
 ROOT = Path(__file__).resolve().parent.parent
-CPUS = "12-14"
-THREADS = 3
 PARTITION = "antenna"
 PARTITION_INSTANCE = re.compile(r"^(u_ant\d+)$")
 PARTITION_HOP = re.compile(r"^(u_ant\d+)\s+partition\s+chain\s+(\d+)$")
@@ -185,21 +184,29 @@ def run(command, log, cwd=None):
 
 
 def main():
+    try:
+        build_folder, lanes, checks = settings()
+    except ValueError as error:
+        check(False, str(error))
+        finish()
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a routed level")
     parser.add_argument("level", choices=("antenna", "demap"))
-    parser.add_argument("--netlist", help="routed netlist (default build/LEVEL/final.v)")
-    parser.add_argument("--chains", help="chain order (default build/LEVEL/scan_chains.txt)")
-    parser.add_argument("--partition-netlist", default="build/antenna/final.v")
-    parser.add_argument("--partition-chains", default="build/antenna/scan_chains.txt")
-    parser.add_argument("--build", help="build folder (default build/checks/scan_LEVEL)")
+    parser.add_argument("--netlist", help="routed netlist (default BUILD/LEVEL/final.v)")
+    parser.add_argument("--chains", help="chain order (default BUILD/LEVEL/scan_chains.txt)")
+    parser.add_argument("--partition-netlist", default=str(build_folder / "antenna/final.v"))
+    parser.add_argument("--partition-chains", default=str(build_folder / "antenna/scan_chains.txt"))
+    parser.add_argument("--build", help="work folder (default BUILD/checks/scan_LEVEL, or CHECKS_DIR/scan_LEVEL)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cpus", default="12-14", help="cores for taskset (default %(default)s)")
+    parser.add_argument("--threads", type=int, default=3, help="build threads (default %(default)s)")
     args = parser.parse_args()
     os.chdir(ROOT)
 
     level = args.level
-    netlist = Path(args.netlist or f"build/{level}/final.v")
-    chain_file = Path(args.chains or f"build/{level}/scan_chains.txt")
-    build = Path(args.build or f"build/checks/scan_{level}").resolve()
+    netlist = Path(args.netlist or build_folder / level / "final.v")
+    chain_file = Path(args.chains or build_folder / level / "scan_chains.txt")
+    build = Path(args.build or checks / f"scan_{level}").resolve()
+    print(f"lanes {lanes}, build {build_folder}, work folder {build}", flush=True)
     kit = kit_folder()
     models = [SRAM_MODEL, CLOCK_GATE_MODEL]
 
@@ -212,6 +219,11 @@ def main():
         finish()
     verilator = shutil.which("verilator")
     if not check(verilator is not None, "verilator found"):
+        finish()
+
+    # Hold the partition netlist to the lane count
+    ok, text = lane_match(netlist if level == PARTITION else Path(args.partition_netlist), lanes)
+    if not check(ok, text):
         finish()
 
     # Copy the inputs, since the flow may rewrite them during the run
@@ -278,10 +290,10 @@ def main():
     write_harness(level, ports, chain_count, cycles, build / "scan_shift_tb.sv")
 
     # Build the simulation
-    print(f"building with verilator on cores {CPUS}", flush=True)
-    command = ["taskset", "-c", CPUS, verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    print(f"building with verilator on cores {args.cpus}", flush=True)
+    command = ["taskset", "-c", args.cpus, verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps",
-               "-j", str(THREADS), "--output-split", "20000", "-CFLAGS", "-O1",
+               "-j", str(args.threads), "--output-split", "20000", "-CFLAGS", "-O1",
                "--top-module", "scan_shift_tb", "-Mdir", str(build / "obj"), "-o", "scan_shift_tb",
                str(build / "cells.v"), str(models[0]), *map(str, sources), str(build / "scan_shift_tb.sv")]
     (build / "build.cmd").write_text(" ".join(command) + "\n")
@@ -291,7 +303,7 @@ def main():
 
     # Shift the pattern through every chain
     print(f"shifting {cycles} cycles", flush=True)
-    status, seconds = run(["taskset", "-c", CPUS, str(build / "obj/scan_shift_tb"), "+verilator+rand+reset+2",
+    status, seconds = run(["taskset", "-c", args.cpus, str(build / "obj/scan_shift_tb"), "+verilator+rand+reset+2",
                            f"+verilator+seed+{args.seed}"], build / "shift.log", cwd=build)
     outputs = [[] for _ in range(chain_count)]
     done = False
