@@ -232,6 +232,17 @@ chains are stitched after placement, each scan input takes the flop's own
 data net, and the scan enable reaches every flop through the buffer tree
 that placement repair builds.
 
+Placement
+~~~~~~~~~
+
+Global placement is timing and routability driven at a density of 0.72.
+Slew repair follows, then legalization, and setup repair works on the legal
+places before a second legalization. Global placement leaves about 450 cells
+on the SRAMs and their halos, and legalizing them after setup repair moved
+them up to 19 um and cost a predictor path across the cluster 65 ps
+(``runs/antenna-place-05.rst``). The stage reports setup with ideal clocks,
+which the project's slack check holds at zero or better.
+
 Back end
 ~~~~~~~~
 
@@ -647,3 +658,82 @@ the orientation of the SRAMs and partitions, the halos, the side, layer and
 order of every pin (and at the top, the committed pin file), the widths of
 the channels and the south strip (at most 12 um), and the routing layers (no
 signal pin or wire above M6 in the partition or above M7 in the top).
+
+The check reads the settings of the lane count in ``LANES`` (2 unless set).
+At one lane it expects one SRAM row, starting upright from the west, and the
+derivative's pin file, and it lets the south strip pass 12 um only by what
+the die's aspect ratio needs.
+
+One-lane derivative
+-------------------
+
+The derivative ``demap_1l`` is the one-lane build laid out as a block of its
+own, with levels ``antenna_1l`` and ``demap_1l`` in sign-off. The same RTL,
+constraints and stage scripts build it, and ``LANES=1`` selects the
+one-lane settings of ``flow/flow.mk``. It is built in a folder of its own:
+
+.. code-block:: sh
+
+   make BUILD=build/lanes1 LANES=1 antenna-finish antenna-abstract demap-finish
+   make BUILD=build/lanes1 LANES=1 views
+
+The record of its floorplan is ``runs/demap-1l-floorplan-01.rst``.
+
+Partition
+~~~~~~~~~
+
+The seven SRAMs stand in one row along the north edge
+(``SRAM_ARRANGEMENT = row``). Columns of two would make the partition about
+100 x 177 um and the die 0.69:1 with the long side west. The first SRAM is
+upright and faces a half channel against the outer edge (4.212 um), and the
+others face each other in pairs across 8.424 um channels, sized as in the
+two-lane partition for two SRAMs over their height. The last SRAM turns its
+back to the edge that faces the column, where the 233 pins of ``mf``,
+``dec``, ``ctl`` and the rest reach the logic on M5 over it. Placing the
+lone SRAM there instead, facing east, would have left its pin wires and
+those pins 4.6 um between them. The logic fills the 25 um strip under the
+row and the channels, with the sample pins at the south-east corner as in
+the two-lane partition. The height follows from the utilization:
+
+.. math::
+
+   H_{core} = \frac{A_{scan} / 0.62 + A_{SRAM+halo}}{W_{core}}
+
+This gives a die of 151.200 x 116.640 um at 61.3%. The tree builder is given
+SLVT buffers (``CTS_BUFFERS``). Left to itself it chose RVT here, so the
+registers sat about 110 ps later than in the two-lane partition, and the
+lane gate's enable, clocked near the root, missed its budget from ``rst_n``
+by 31 ps.
+
+Top
+~~~
+
+Two one-row partitions and a column are wider than 1.2 times two partition
+rows, so ``flow/top_floorplan.py`` gives the die its ratio from a taller
+south strip, and the channel between the partition rows stays 10.8 um. The
+column is sized over the taller core and the two are iterated until they
+agree. It is sized at 55% (``TOP_UTILIZATION``) rather than 60%, because the
+two-lane top's first placement at 60% overflowed the router in its south
+strip. Four SRAMs stacked on the axis would not fit the column's height, so
+they stand in two columns of two (``TOP_SRAM_COLUMNS``) whose pin edges face
+a 10.098 um channel on the axis, two at the south end of the partition rows
+and two at the north end, with the combiner between.
+
+=========  ================  ===========  ===========
+Copy       Origin (um)       Orientation  Place
+=========  ================  ===========  ===========
+u_ant0     1.296, 66.960     R0           south-west
+u_ant1     1.296, 194.400    R0           north-west
+u_ant2     222.168, 66.960   MY           south-east
+u_ant3     222.168, 194.400  MY           north-east
+=========  ================  ===========  ===========
+
+The die is 374.544 x 312.120 um (116,901 um2, 1.200:1), the column 69.672 um
+and the south strip 66.960 um. The pins keep the two-lane list and order
+from the west corner at positions of their own. The pin stage places chains
+1 and 3 under their north partitions' sample pins as before, and the south
+row then runs from 87.5 to 332.7 um, so the last LLR pin stands 41.8 um
+inside the die. The committed pin list is ``flow/top_pins_1l.txt``, and the
+pin file ``doc/pins_1l.txt``. The grid is built by the same stage as the
+two-lane grid, and it writes 152 bumps, which ``signoff/demap_1l.toml``
+takes as its supply sources.
