@@ -5,6 +5,7 @@
 #        tools/equivalence.sh --stages TOP OUT_DIR SYNTH_NETLIST SYNTH_TCL SDC "BLACKBOXES" "KEEP" "LEAK_PRICES" RTL...
 # SCAN is "stitched" for a netlist whose scan chains are connected, else "none".
 # EQUIVALENCE_CPUS (taskset's list, default 12-14) and EQUIVALENCE_THREADS (default 3) set where and how wide it runs.
+# EQUIVALENCE_DEFINES lists NAME=VALUE defines for the reference and the stages (DEMAP_LANES=1 at one lane).
 # EQUIVALENCE_HINTS names a folder of synthesis stages (from --stages) that guides eqcheck; nothing in it is believed.
 # The exit code is eqcheck's: 0 equivalent, 1 not equivalent, 2 no answer, 3 to 5 refused or not run.
 # --stages runs the level's synthesis script again with "synthesize -stages" for each leakage price, until the
@@ -12,6 +13,7 @@
 set -u
 threads=${EQUIVALENCE_THREADS:-3}
 pinned="taskset -c ${EQUIVALENCE_CPUS:-12-14}"
+defines=${EQUIVALENCE_DEFINES:-}
 
 if [ "${1:-}" = --stages ]; then
   top=$2
@@ -34,7 +36,7 @@ if [ "${1:-}" = --stages ]; then
     rm -rf "$out/st"
     mkdir -p "$out/st"
     SYNTH_TOP=$top SYNTH_DIR=$out SYNTH_THREADS=$threads SYNTH_LEAK_PRICE=$price SYNTH_RTL="$*" SYNTH_SDC=$sdc \
-      SYNTH_BLACKBOX="$boxes" SYNTH_KEEP="$keep" SYNTH_STAGES=$out/st \
+      SYNTH_BLACKBOX="$boxes" SYNTH_KEEP="$keep" SYNTH_STAGES=$out/st SYNTH_DEFINES="$defines" \
       $pinned gatesyn "$out/synth.tcl" > "$out/synth.log" 2>&1 || { tail -5 "$out/synth.log"; exit 1; }
     if cmp -s <(grep -v 'generated-by' "$out/synth.v") <(grep -v 'generated-by' "$synth_netlist"); then
       echo "stages: leakage price $price gives $synth_netlist again"
@@ -83,8 +85,12 @@ boxes=()
 if [ "$top" = demap ]; then
   boxes=(--blackbox antenna)
 fi
-echo "equivalence: reference of $top"
-if ! $pinned gatesyn ref --top "$top" "${lib_args[@]}" "${boxes[@]}" "${remove[@]}" --threads "$threads" \
+define_args=()
+for define in $defines; do
+  define_args+=(-D "$define")
+done
+echo "equivalence: reference of $top${defines:+ with $defines}"
+if ! $pinned gatesyn ref --top "$top" "${lib_args[@]}" "${boxes[@]}" "${remove[@]}" "${define_args[@]}" --threads "$threads" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1; then
   tail -20 "$work/ref.log"
   exit 5
