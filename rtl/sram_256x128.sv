@@ -33,4 +33,9 @@ module sram_256x128 (
     .rd_out  (rdata)
   );
 
+  // Check that the gate passes every edge with chip enable or test enable
+  // The check samples at the falling edge, where the enable of the next rising edge has settled
+  // and the gated clock still shows the high phase of the last one.
+  macro_clocked: assert property (@(negedge clk) (ce || test_enable) |=> macro_clk);
+
 endmodule

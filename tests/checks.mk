@@ -5,7 +5,7 @@ BUILD ?= build
 RESET_4STATE_NETLIST ?= $(BUILD)/antenna/final.v
 EQUIVALENCE_RTL_REV ?=
 
-.PHONY: scan-shift-antenna scan-shift-demap reset-4state equivalence-antenna
+.PHONY: scan-shift-antenna scan-shift-demap reset-4state equivalence-antenna equivalence-gating
 
 # Shift through every chain of a routed level
 scan-shift-antenna:
@@ -22,3 +22,9 @@ reset-4state:
 # Synthesized and routed partition against the RTL
 equivalence-antenna:
 	tests/equivalence.sh antenna $(if $(EQUIVALENCE_RTL_REV),--rtl-rev $(EQUIVALENCE_RTL_REV))
+
+# RTL with plain-clock SRAM wrappers against release 1.1's RTL, both levels
+equivalence-gating:
+	@status=0; for level in antenna demap; do \
+	  BUILD=$(BUILD) LANES=$(LANES) tests/equivalence_gating.sh $$level || status=1; \
+	done; exit $$status

@@ -6,8 +6,11 @@
 # With --rtl-rev the RTL, the SDC and the synthesis script are taken from that git revision, else from the working tree.
 # With --eco DIR the level's netlists and patched RTL are an ECO's: DIR/synth.v, DIR/final.v and DIR/src/rtl.
 # The top is proved with hints: the stages of its synthesis, made again by tools/equivalence.sh --stages from
-# the same inputs and kept only if that run gives build/demap/synth.v again. Without them its proof finds no answer.
+# the same inputs and kept only if that run gives the top's synth.v again. Without them its proof finds no answer.
 # A proof without an answer (the checker's exit 2, also at the budget) fails like a difference.
+# BUILD (default build) holds the level's netlists, and LANES (default 2) is the lane count that the
+# reference and the top's stages are built for. LANES=1 needs a build folder of its own, such as
+# build/lanes1. The work goes to CHECKS_DIR (default BUILD/checks).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,13 +34,31 @@ if [ "$level" != antenna ] && [ "$level" != demap ]; then
   exit 1
 fi
 [ ${#netlists[@]} -gt 0 ] || netlists=(synth final)
-level_dir=build/$level
-build=build/checks/equivalence_$level
+
+# Build folder and lane count
+build_root=${BUILD:-build}
+lanes=${LANES:-2}
+if [ "$lanes" != 1 ] && [ "$lanes" != 2 ]; then
+  echo "LANES must be 1 or 2, not $lanes"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+if [ "$lanes" != 2 ] && [ "$(realpath -m "$build_root")" = "$(realpath -m build)" ]; then
+  echo "LANES=$lanes needs a build folder of its own, such as BUILD=build/lanes$lanes"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+defines=
+[ "$lanes" = 2 ] || defines=DEMAP_LANES=$lanes
+checks=${CHECKS_DIR:-$build_root/checks}
+level_dir=$build_root/$level
+build=$checks/equivalence_$level
 if [ -n "$eco" ]; then
   level_dir=$eco
-  build=build/checks/equivalence_$(basename "$eco")
+  build=$checks/equivalence_$(basename "$eco")
 fi
 mkdir -p "$build"
+echo "lanes: $lanes, netlists from $level_dir, work in $build"
 
 passed=0
 failed=0
@@ -89,7 +110,7 @@ if [ "$level" = demap ]; then
     synth_tcl=$rtl_dir/synth.tcl
   fi
   start=$SECONDS
-  if [ -f "$level_dir/synth.v" ] && tools/equivalence.sh --stages "$level" "$build/stages" "$level_dir/synth.v" \
+  if [ -f "$level_dir/synth.v" ] && EQUIVALENCE_DEFINES=$defines tools/equivalence.sh --stages "$level" "$build/stages" "$level_dir/synth.v" \
       "$synth_tcl" "$sdc" antenna "" "0.04 0.2 0.6 2" "${rtl[@]}" > "$build/stages.log" 2>&1; then
     hints=$build/stages/st
   fi
@@ -125,7 +146,7 @@ for netlist in "${netlists[@]}"; do
   cp "$path" "$work/netlist.v"
   echo "$level $name: $path, scan $scan, budget $budget s"
   start=$SECONDS
-  EQUIVALENCE_HINTS=$hints timeout $((budget + 120)) tools/equivalence.sh "$level" "$work/netlist.v" "$work/proof" "$budget" "$scan" "${rtl[@]}" \
+  EQUIVALENCE_HINTS=$hints EQUIVALENCE_DEFINES=$defines timeout $((budget + 120)) tools/equivalence.sh "$level" "$work/netlist.v" "$work/proof" "$budget" "$scan" "${rtl[@]}" \
     > "$work/equivalence.log" 2>&1
   status=$?
   verdict=$(grep -h '^result: ' "$work/equivalence.log" | tail -n 1 | cut -c9-200)
