@@ -65,4 +65,4 @@ check:
 # Both levels from synthesis to GDS, the sign-off command at each, then the project's own checks
 # on the same layouts
 signoff:
-	SIGNOFF_JOBS=8 SIGNOFF_RECORD=$(RECORD) tests/signoff.sh
+	SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) tests/signoff.sh

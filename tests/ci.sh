@@ -1,17 +1,17 @@
 #!/usr/bin/env bash
 # Continuous integration steps
 #
-# The function checks don't depend on the layouts, so they run beside the flow, on cores 4 to 14,
-# while the flow keeps to the cores of its make settings (0 to 3). Each step runs even when an
-# earlier one failed, unless it needs that step's result. The last line counts the steps.
+# The two-lane block and the one-lane derivative are each built from synthesis through detailed
+# routing, side by side on cores of their own (0 to 3 in build/, 4 to 7 in build/lanes1). The
+# function checks don't depend on the layouts, so they run beside both flows on cores 8 to 14.
+# Each step runs even when an earlier one failed, unless it needs that step's result. The last
+# line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
 
-log_dir=build/ci
-mkdir -p "$log_dir"
-results=$log_dir/results.txt
-: > "$results"
+mkdir -p build/ci
+results_all=build/ci/results.txt
 ci_start=$SECONDS
 
 # Run one step and note its result
@@ -36,59 +36,101 @@ verdicts() {
   grep -h -e '^PASS' -e '^FAIL' -e '^SIGNOFF' -e '^figures' "$log_dir/$1.log" | sed "s/^/  $1: /" || true
 }
 
-# Function checks
-function_checks() {
+# Start a results file of one group of steps
+group() {
+  log_dir=$1
+  results=$log_dir/results-$2.txt
+  mkdir -p "$log_dir"
+  : > "$results"
+}
+
+# Function checks of one lane count's levels
+# Arguments: level suffix, sign-off output folder
+function_level() {
+  local suffix=$1 out=$2
+  step function-antenna$suffix signoff run signoff/antenna$suffix.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out "$out/antenna$suffix-function"
+  verdicts function-antenna$suffix
+  step function-demap$suffix signoff run signoff/demap$suffix.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out "$out/demap$suffix-function"
+  verdicts function-demap$suffix
+}
+
+# One lane count's levels from synthesis to GDS, with the checks on each layout
+# Arguments: lane count, build folder, level suffix, cores
+flow_chain() {
+  local lanes=$1 build=$2 suffix=$3 cpus=$4
+  export BUILD=$build LANES=$lanes SIM4_CPUS=$cpus EQUIVALENCE_CPUS=$cpus
+  group "$build/ci" flow
+  local run_make=(make BUILD="$build" LANES="$lanes" CPUS="$cpus")
+
+  # Partition, with its early check beside the back end
+  if step place-antenna$suffix "${run_make[@]}" antenna-place; then
+    step early-antenna$suffix taskset -c "$cpus" signoff run signoff/antenna$suffix.toml --early "$build/antenna/6_place.def" \
+      --out "$build/signoff/antenna$suffix-early" &
+    local early_antenna=$!
+    step floorplan-antenna$suffix python3 flow/check_floorplan.py "$build/antenna/6_place.def"
+  fi
+  if step finish-antenna$suffix "${run_make[@]}" antenna-finish antenna-abstract; then
+    step equivalence-antenna$suffix tests/equivalence.sh antenna synth final
+    step scan-shift-antenna$suffix python3 tests/scan_shift.py antenna --cpus "$cpus"
+    step slvt-antenna$suffix python3 flow/cell_report.py "$build/antenna/final.v" --slvt-max 32
+  fi
+  [ -n "${early_antenna:-}" ] && wait "$early_antenna"
+
+  # Top level, with its early check and scan shift beside the other steps
+  if step place-demap$suffix "${run_make[@]}" demap-place; then
+    step early-demap$suffix taskset -c "$cpus" signoff run signoff/demap$suffix.toml --early "$build/demap/6_place.def" \
+      --out "$build/signoff/demap$suffix-early" &
+    local early_demap=$!
+    step floorplan-demap$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
+      "$build/demap/6_place.def"
+  fi
+  if step finish-demap$suffix "${run_make[@]}" demap-finish; then
+    step scan-shift-demap$suffix python3 tests/scan_shift.py demap --cpus "$cpus" &
+    local scan_demap=$!
+    step equivalence-demap$suffix tests/equivalence.sh demap final --budget 900
+    step slvt-demap$suffix python3 flow/cell_report.py "$build/demap/final.v" --slvt-max 32
+    step reset-4state-final$suffix python3 tests/reset_4state.py --top-netlist "$build/demap/final.v" \
+      --netlist "$build/antenna/final.v"
+    step pin-file$suffix python3 flow/pin_file.py "$build/demap/final.def" --pin-file "doc/pins$suffix.txt" \
+      --placement "flow/top_pins$suffix.txt"
+    step flat-timing$suffix "${run_make[@]}" flat-timing
+    wait "$scan_demap"
+  fi
+  [ -n "${early_demap:-}" ] && wait "$early_demap"
+
+  # Slack and router violations against the open list
+  step flow-slack$suffix python3 tests/check_flow.py "$build" signoff/pending
+  sed "s/^/  flow-slack$suffix: /" "$log_dir/flow-slack$suffix.log"
+}
+
+# Function checks on cores of their own
+(
+  taskset -cp 8-14 $BASHPID > /dev/null
+  group build/ci function
   step model make model-check
   step bench tests/run_bench.sh both && grep -h 'FIGURE' build/tb/logs/verilator_case=workload.log | sed 's/^/  bench: /'
   step bench-lanes1 make bench LANES=1
   step reset-4state python3 tests/reset_4state.py
-  step function-antenna signoff run signoff/antenna.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/antenna-function
-  verdicts function-antenna
-  step function-demap signoff run signoff/demap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/demap-function
-  verdicts function-demap
-}
-(
-  taskset -cp 4-14 $BASHPID > /dev/null
-  function_checks
+  step reset-4state-lanes1 env LANES=1 BUILD=build/lanes1 python3 tests/reset_4state.py
+  function_level "" build/signoff &
+  function_level _1l build/lanes1/signoff
+  wait
 ) &
-function_pid=$!
+functions=$!
 
-# Partition from synthesis to GDS and its routed views
-if step place-antenna make antenna-place; then
-  step early-antenna signoff run signoff/antenna.toml --early build/antenna/6_place.def --out build/signoff/antenna-early
-  verdicts early-antenna
-  step floorplan-antenna python3 flow/check_floorplan.py build/antenna/6_place.def
-fi
-if step finish-antenna make antenna-finish antenna-abstract; then
-  step equivalence-antenna tests/equivalence.sh antenna synth final
-  step scan-shift-antenna python3 tests/scan_shift.py antenna
-  step slvt-antenna python3 flow/cell_report.py build/antenna/final.v --slvt-max 32
-fi
+(flow_chain 2 build "" 0-3) &
+two_lanes=$!
+(flow_chain 1 build/lanes1 _1l 4-7) &
+one_lane=$!
+wait "$functions" "$two_lanes" "$one_lane"
 
-# Top level from synthesis to GDS
-if step place-demap make demap-place; then
-  step early-demap signoff run signoff/demap.toml --early build/demap/6_place.def --out build/signoff/demap-early
-  verdicts early-demap
-  step floorplan-demap python3 flow/check_floorplan.py --lef build/antenna/abstract/antenna.lef build/demap/6_place.def
-fi
-if step finish-demap make demap-finish; then
-  step equivalence-demap tests/equivalence.sh demap final --budget 900
-  step scan-shift-demap python3 tests/scan_shift.py demap
-  step slvt-demap python3 flow/cell_report.py build/demap/final.v --slvt-max 32
-  step reset-4state-final python3 tests/reset_4state.py --top-netlist build/demap/final.v --netlist build/antenna/final.v
-  step pin-file python3 flow/pin_file.py build/demap/final.def
-  step flat-timing make flat-timing
-fi
-
-# Slack and router violations against the open list
-step flow-slack python3 tests/check_flow.py build signoff/pending
-sed 's/^/  /' "$log_dir/flow-slack.log"
-
-wait "$function_pid"
-passed=$(grep -c '^PASS' "$results")
-failed=$(grep -c '^FAIL' "$results")
+cat build/ci/results-function.txt build/ci/results-flow.txt build/lanes1/ci/results-flow.txt > "$results_all"
+passed=$(grep -c '^PASS' "$results_all")
+failed=$(grep -c '^FAIL' "$results_all")
 if [ "$failed" -gt 0 ]; then
-  echo "ci: failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
+  echo "ci: failed steps: $(grep '^FAIL' "$results_all" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "ci: $((SECONDS - ci_start)) s in all"
 echo "$passed passed, $failed failed"

@@ -1,26 +1,28 @@
 #!/usr/bin/env bash
-# Sign-off of both levels
+# Sign-off of the two-lane block and the one-lane derivative
 #
-# Builds both levels to GDS, runs the sign-off command at each and then the project's own checks
-# on the same layouts. SIGNOFF_RECORD=1 has the sign-off runs write their figures to
-# runs/signoff.csv. Each step runs even when an earlier one failed, unless it needs that
-# step's result. The last line counts the steps.
+# Builds each lane count's levels to GDS, runs the sign-off command at each and then the project's
+# own checks on the same layouts. The two lane counts run side by side on cores of their own
+# (two lanes on 0 to 6 in build/, one lane on 7 to 14 in build/lanes1), and only one top-level
+# sign-off runs at a time, since each takes over 20 GB. SIGNOFF_RECORD=1 has the sign-off runs
+# write their figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the release bars in the
+# same runs. Each step runs even when an earlier one failed, unless it needs that step's result.
+# The last line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
-record=()
+options=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
+  options+=(--record)
 fi
-passed=0
-failed=0
-failed_steps=()
-log_dir=build/signoff/logs
-mkdir -p "$log_dir"
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  options+=(--release)
+fi
+mkdir -p build/signoff
+: > build/signoff/top.lock
 
-# Run one step and count it
+# Run one step of a chain and note its result
 step() {
   local name=$1
   shift
@@ -28,62 +30,109 @@ step() {
   echo "signoff: $name"
   if "$@" > "$log_dir/$name.log" 2>&1; then
     echo "signoff: $name passed in $((SECONDS - start)) s"
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$results"
     return 0
   fi
   echo "signoff: $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
-  tail -n 25 "$log_dir/$name.log" | sed 's/^/  /'
-  failed=$((failed + 1))
-  failed_steps+=("$name")
+  tail -n 25 "$log_dir/$name.log" | sed "s/^/  $name: /"
+  echo "FAIL $name" >> "$results"
   return 1
 }
 
 # Show the lines of a step's log that carry its result
 show() {
-  grep -h -E "$2" "$log_dir/$1.log" | sed 's/^/  /' || true
+  grep -h -E "$2" "$log_dir/$1.log" | sed "s/^/  $1: /" || true
 }
 
-# Partition to GDS, its views and its sign-off
-if step flow-antenna make antenna-finish antenna-abstract; then
-  step signoff-antenna signoff run signoff/antenna.toml -j "$jobs" "${record[@]}" --out build/signoff/antenna
-  show signoff-antenna '^(PASS|FAIL|SIGNOFF|figures)'
-  step scan-shift-antenna python3 tests/scan_shift.py antenna
-  step equivalence-antenna tests/equivalence.sh antenna synth final
-  partition=1
-fi
+# One lane count's levels, sign-off and own checks
+# Arguments: lane count, build folder, level suffix, flow cores, sign-off cores
+chain() {
+  local lanes=$1 build=$2 suffix=$3 cpus=$4 signoff_cpus=$5
+  local jobs
+  jobs=$(taskset -c "$signoff_cpus" nproc)
+  local pins=doc/pins$suffix.txt placement=flow/top_pins$suffix.txt
+  export BUILD=$build LANES=$lanes SIM4_CPUS=$cpus EQUIVALENCE_CPUS=$cpus
+  log_dir=$build/signoff/logs
+  results=$log_dir/results.txt
+  mkdir -p "$log_dir"
+  : > "$results"
 
-# Top to GDS and its sign-off
-if [ -n "${partition:-}" ] && step flow-demap make demap-finish; then
-  step signoff-demap signoff run signoff/demap.toml -j "$jobs" "${record[@]}" --out build/signoff/demap
-  show signoff-demap '^(PASS|FAIL|SIGNOFF|figures)'
-  step scan-shift-demap python3 tests/scan_shift.py demap
-  step equivalence-demap tests/equivalence.sh demap final --budget 900
+  # Partition to GDS and its views, then its sign-off beside the top's flow
+  if step flow-antenna$suffix make BUILD="$build" LANES="$lanes" CPUS="$cpus" antenna-finish antenna-abstract; then
+    (
+      step signoff-antenna$suffix taskset -c "$signoff_cpus" signoff run signoff/antenna$suffix.toml -j "$jobs" \
+        "${options[@]}" --out "$build/signoff/antenna$suffix"
+      show signoff-antenna$suffix '^(PASS|FAIL|SIGNOFF|figures)'
+      step sram-clocking-antenna$suffix python3 tests/sram_clocking.py signoff/antenna$suffix.toml "$build/signoff/antenna$suffix"
+    ) &
+    local partition_signoff=$!
+    step scan-shift-antenna$suffix python3 tests/scan_shift.py antenna --cpus "$cpus"
+    step equivalence-antenna$suffix tests/equivalence.sh antenna synth final
 
-  # Four-state reset on the RTL, with the partition's netlist, and on both final netlists
-  step reset-4state-rtl python3 tests/reset_4state.py
-  step reset-4state-partition python3 tests/reset_4state.py --netlist build/antenna/final.v
-  step reset-4state-final python3 tests/reset_4state.py --top-netlist build/demap/final.v --netlist build/antenna/final.v
+    # Top to GDS, and its sign-off, after the partition's, beside the own checks
+    if step flow-demap$suffix make BUILD="$build" LANES="$lanes" CPUS="$cpus" demap-finish; then
+      (
+        wait "$partition_signoff"
+        step signoff-demap$suffix flock build/signoff/top.lock taskset -c "$signoff_cpus" \
+          signoff run signoff/demap$suffix.toml -j "$jobs" "${options[@]}" --out "$build/signoff/demap$suffix"
+        show signoff-demap$suffix '^(PASS|FAIL|SIGNOFF|figures)'
+        step sram-clocking-demap$suffix python3 tests/sram_clocking.py signoff/demap$suffix.toml "$build/signoff/demap$suffix"
+      ) &
+      local top_signoff=$!
+      step scan-shift-demap$suffix python3 tests/scan_shift.py demap --cpus "$cpus"
+      step equivalence-demap$suffix tests/equivalence.sh demap final --budget 900
 
-  # Workload and back-pressure runs on both final netlists
-  step gate-bench python3 tests/gate_bench.py --top-netlist build/demap/final.v --netlist build/antenna/final.v
-  show gate-bench '^(FIGURE|DELAYS|RUN)'
+      # Four-state reset on the RTL, with the partition's netlist, and on both final netlists
+      step reset-4state-rtl$suffix python3 tests/reset_4state.py
+      step reset-4state-partition$suffix python3 tests/reset_4state.py --netlist "$build/antenna/final.v"
+      step reset-4state-final$suffix python3 tests/reset_4state.py --top-netlist "$build/demap/final.v" \
+        --netlist "$build/antenna/final.v"
 
-  # Flat timing and the pin file of these layouts
-  step flat-timing make flat-timing
-  show flat-timing '^(PASS|FAIL|[0-9]+ passed)'
-  step pin-file python3 flow/pin_file.py build/demap/final.def
-fi
+      # Workload and back-pressure runs on both final netlists
+      step gate-bench$suffix python3 tests/gate_bench.py --top-netlist "$build/demap/final.v" --netlist "$build/antenna/final.v"
+      show gate-bench$suffix '^(FIGURE|DELAYS|RUN)'
 
-# SLVT share of each level's final netlist
-step slvt-antenna python3 flow/cell_report.py build/antenna/final.v --slvt-max 32
-step slvt-demap python3 flow/cell_report.py build/demap/final.v --slvt-max 32
+      # Flat timing and the pin file of these layouts
+      step flat-timing$suffix make BUILD="$build" LANES="$lanes" CPUS="$cpus" flat-timing
+      show flat-timing$suffix '^(PASS|FAIL|[0-9]+ passed)'
+      step pin-file$suffix python3 flow/pin_file.py "$build/demap/final.def" --pin-file "$pins" --placement "$placement"
+      wait "$top_signoff"
+    fi
+    wait "$partition_signoff"
+  fi
 
-# Slack, router violations and bumps against the open list
-step flow-slack python3 tests/check_flow.py build signoff/pending
-show flow-slack '.'
+  # SLVT share of each level's final netlist
+  step slvt-antenna$suffix python3 flow/cell_report.py "$build/antenna/final.v" --slvt-max 32
+  step slvt-demap$suffix python3 flow/cell_report.py "$build/demap/final.v" --slvt-max 32
 
+  # Slack, router violations and bumps against the open list
+  step flow-slack$suffix python3 tests/check_flow.py "$build" signoff/pending
+  show flow-slack$suffix '.'
+}
+
+# RTL proofs of the SRAM clock gating, beside the flows
+(
+  log_dir=build/signoff/logs
+  results=$log_dir/results-gating.txt
+  mkdir -p "$log_dir"
+  : > "$results"
+  step equivalence-gating make equivalence-gating EQUIVALENCE_CPUS=14 EQUIVALENCE_THREADS=1
+  step equivalence-gating-1l make equivalence-gating LANES=1 EQUIVALENCE_CPUS=14 EQUIVALENCE_THREADS=1
+) &
+gating=$!
+
+(chain 2 build "" 0-3 0-6) &
+two_lanes=$!
+(chain 1 build/lanes1 _1l 7-10 7-13) &
+one_lane=$!
+wait "$two_lanes" "$one_lane" "$gating"
+
+cat build/signoff/logs/results-gating.txt build/signoff/logs/results.txt build/lanes1/signoff/logs/results.txt \
+  > build/signoff/results.txt
+passed=$(grep -c '^PASS' build/signoff/results.txt)
+failed=$(grep -c '^FAIL' build/signoff/results.txt)
 if [ "$failed" -gt 0 ]; then
-  echo "signoff: failed steps: ${failed_steps[*]}"
+  echo "signoff: failed steps: $(grep '^FAIL' build/signoff/results.txt | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
