@@ -71,8 +71,8 @@ chain() {
 
     # Top to GDS, and its sign-off, after the partition's, beside the own checks
     if step flow-demap$suffix make BUILD="$build" LANES="$lanes" CPUS="$cpus" demap-finish; then
+      wait "$partition_signoff"
       (
-        wait "$partition_signoff"
         step signoff-demap$suffix flock build/signoff/top.lock taskset -c "$signoff_cpus" \
           signoff run signoff/demap$suffix.toml -j "$jobs" "${options[@]}" --out "$build/signoff/demap$suffix"
         show signoff-demap$suffix '^(PASS|FAIL|SIGNOFF|figures)'
@@ -97,8 +97,9 @@ chain() {
       show flat-timing$suffix '^(PASS|FAIL|[0-9]+ passed)'
       step pin-file$suffix python3 flow/pin_file.py "$build/demap/final.def" --pin-file "$pins" --placement "$placement"
       wait "$top_signoff"
+    else
+      wait "$partition_signoff"
     fi
-    wait "$partition_signoff"
   fi
 
   # SLVT share of each level's final netlist
