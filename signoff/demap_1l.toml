@@ -46,11 +46,6 @@ what = "unread_input"
 names = ["smp_tag[10]", "smp_tag[11]"]
 reason = "the tag's carrier field is not used, since the segment gives the carrier"
 
-[[allow]]
-what = "unread_input"
-names = ["smp_i0[16]", "smp_i0[17]", "smp_i0[18]", "smp_i0[19]", "smp_i0[20]", "smp_i0[21]", "smp_i0[22]", "smp_i0[23]", "smp_i0[24]", "smp_i0[25]", "smp_i0[26]", "smp_i0[27]", "smp_i0[28]", "smp_i0[29]", "smp_i0[30]", "smp_i0[31]", "smp_i1[16]", "smp_i1[17]", "smp_i1[18]", "smp_i1[19]", "smp_i1[20]", "smp_i1[21]", "smp_i1[22]", "smp_i1[23]", "smp_i1[24]", "smp_i1[25]", "smp_i1[26]", "smp_i1[27]", "smp_i1[28]", "smp_i1[29]", "smp_i1[30]", "smp_i1[31]", "smp_i2[16]", "smp_i2[17]", "smp_i2[18]", "smp_i2[19]", "smp_i2[20]", "smp_i2[21]", "smp_i2[22]", "smp_i2[23]", "smp_i2[24]", "smp_i2[25]", "smp_i2[26]", "smp_i2[27]", "smp_i2[28]", "smp_i2[29]", "smp_i2[30]", "smp_i2[31]", "smp_i3[16]", "smp_i3[17]", "smp_i3[18]", "smp_i3[19]", "smp_i3[20]", "smp_i3[21]", "smp_i3[22]", "smp_i3[23]", "smp_i3[24]", "smp_i3[25]", "smp_i3[26]", "smp_i3[27]", "smp_i3[28]", "smp_i3[29]", "smp_i3[30]", "smp_i3[31]", "smp_q0[16]", "smp_q0[17]", "smp_q0[18]", "smp_q0[19]", "smp_q0[20]", "smp_q0[21]", "smp_q0[22]", "smp_q0[23]", "smp_q0[24]", "smp_q0[25]", "smp_q0[26]", "smp_q0[27]", "smp_q0[28]", "smp_q0[29]", "smp_q0[30]", "smp_q0[31]", "smp_q1[16]", "smp_q1[17]", "smp_q1[18]", "smp_q1[19]", "smp_q1[20]", "smp_q1[21]", "smp_q1[22]", "smp_q1[23]", "smp_q1[24]", "smp_q1[25]", "smp_q1[26]", "smp_q1[27]", "smp_q1[28]", "smp_q1[29]", "smp_q1[30]", "smp_q1[31]", "smp_q2[16]", "smp_q2[17]", "smp_q2[18]", "smp_q2[19]", "smp_q2[20]", "smp_q2[21]", "smp_q2[22]", "smp_q2[23]", "smp_q2[24]", "smp_q2[25]", "smp_q2[26]", "smp_q2[27]", "smp_q2[28]", "smp_q2[29]", "smp_q2[30]", "smp_q2[31]", "smp_q3[16]", "smp_q3[17]", "smp_q3[18]", "smp_q3[19]", "smp_q3[20]", "smp_q3[21]", "smp_q3[22]", "smp_q3[23]", "smp_q3[24]", "smp_q3[25]", "smp_q3[26]", "smp_q3[27]", "smp_q3[28]", "smp_q3[29]", "smp_q3[30]", "smp_q3[31]"]
-reason = "at one lane a transfer carries one RE in bits 15 to 0, and the ports keep the two-lane width so that the neighbours see one interface"
-
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
