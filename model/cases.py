@@ -166,12 +166,15 @@ def pilot_some():
     case.setup(mods=(1, 0, 3, 2), crbs=(5, 130, 260, 511), n_id=1000, slot=22,
                noise=(0x78, 0x06))
 
-    # Start from a noise log below 8, so that the second pilot clamps its step at zero
+    # Start from a noise log below 8, so that the second pilot clamps its step at zero.
+    # A carrier with a pilot in symbol 0 and data in symbol 1 meets that low noise log, so
+    # its LLRs saturate at both ends after the left shift. At one lane that is carrier 1.
     start = case.cycle
     case.write(NOISE, 0x9078, cycle=start + 1000)
-    case.send(case.symbol(0, 22, pilots=(0, 2)))
+    first, second = ((0, 2), (0, 1, 3)) if LANES == 2 else ((0, 1), (0,))
+    case.send(case.symbol(0, 22, pilots=first))
     start = case.cycle
-    case.send(case.symbol(1, 22, pilots=(0, 1, 3)))
+    case.send(case.symbol(1, 22, pilots=second))
     case.read(NOISE_LOG, cycle=case.cycle + 400)
     case.read(STATUS, cycle=case.cycle + 500)
     case.send(case.symbol(2, 22, count=1600))
