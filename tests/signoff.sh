@@ -3,11 +3,11 @@
 #
 # Builds each lane count's levels to GDS, runs the sign-off command at each and then the project's
 # own checks on the same layouts. The two lane counts run side by side on cores of their own
-# (two lanes on 0 to 6 in build/, one lane on 7 to 14 in build/lanes1), and only one top-level
-# sign-off runs at a time, since each takes over 20 GB. SIGNOFF_RECORD=1 has the sign-off runs
-# write their figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the release bars in the
-# same runs. Each step runs even when an earlier one failed, unless it needs that step's result.
-# The last line counts the steps.
+# (two lanes on 0 to 6 in build/, one lane on 7 to 14 in build/lanes1), so at most two top-level
+# sign-off runs go at once, one of about 23 GB and one of about 10 GB. SIGNOFF_RECORD=1 has the sign-off runs
+# write their figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 adds a release run of every level
+# on the same layouts, since a release run can't record. Each step runs even when an earlier one
+# failed, unless it needs that step's result. The last line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -16,11 +16,8 @@ options=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   options+=(--record)
 fi
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  options+=(--release)
-fi
+release=${SIGNOFF_RELEASE:-0}
 mkdir -p build/signoff
-: > build/signoff/top.lock
 
 # Run one step of a chain and note its result
 step() {
@@ -64,6 +61,11 @@ chain() {
         "${options[@]}" --out "$build/signoff/antenna$suffix"
       show signoff-antenna$suffix '^(PASS|FAIL|SIGNOFF|figures)'
       step sram-clocking-antenna$suffix python3 tests/sram_clocking.py signoff/antenna$suffix.toml "$build/signoff/antenna$suffix"
+      if [ "$release" = 1 ]; then
+        step release-antenna$suffix taskset -c "$signoff_cpus" signoff run signoff/antenna$suffix.toml -j "$jobs" \
+          --release --out "$build/signoff/antenna$suffix-release"
+        show release-antenna$suffix '^(FAIL|SIGNOFF)'
+      fi
     ) &
     local partition_signoff=$!
     step scan-shift-antenna$suffix python3 tests/scan_shift.py antenna --cpus "$cpus"
@@ -73,10 +75,15 @@ chain() {
     if step flow-demap$suffix make BUILD="$build" LANES="$lanes" CPUS="$cpus" demap-finish; then
       wait "$partition_signoff"
       (
-        step signoff-demap$suffix flock build/signoff/top.lock taskset -c "$signoff_cpus" \
+        step signoff-demap$suffix taskset -c "$signoff_cpus" \
           signoff run signoff/demap$suffix.toml -j "$jobs" "${options[@]}" --out "$build/signoff/demap$suffix"
         show signoff-demap$suffix '^(PASS|FAIL|SIGNOFF|figures)'
         step sram-clocking-demap$suffix python3 tests/sram_clocking.py signoff/demap$suffix.toml "$build/signoff/demap$suffix"
+        if [ "$release" = 1 ]; then
+          step release-demap$suffix taskset -c "$signoff_cpus" \
+            signoff run signoff/demap$suffix.toml -j "$jobs" --release --out "$build/signoff/demap$suffix-release"
+          show release-demap$suffix '^(FAIL|SIGNOFF)'
+        fi
       ) &
       local top_signoff=$!
       step scan-shift-demap$suffix python3 tests/scan_shift.py demap --cpus "$cpus"
