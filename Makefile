@@ -21,8 +21,10 @@ help:
 	@echo "make function          sign-off lock, design, bench, coverage and mutants at both levels"
 	@echo "make LEVEL-place       one level through placement (LEVEL is antenna or demap)"
 	@echo "make early             sign-off's early checks on each placed level"
-	@echo "make signoff           both levels to GDS, the sign-off command and the own checks (RECORD=1 records)"
+	@echo "make signoff           both lane counts' levels to GDS, the sign-off command and the own checks"
+	@echo "                       (RECORD=1 records the figures, RELEASE=1 adds the release runs)"
 	@echo "make views             hand-off views of the block from the final layouts, in BUILD/views"
+	@echo "                       (the one-lane derivative: make BUILD=build/lanes1 LANES=1 views)"
 
 # Reference model
 cases:
