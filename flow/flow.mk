@@ -88,14 +88,17 @@ ABSTRACT_CORNERS = ss tt ff
 # Each lane count has its own committed pin file.
 TOP_CHANNEL = 10.8
 TOP_ASPECT = 1.2
+# Each lane count also has its own hand-off constraints, constraints/BLOCK_SDC_NAME_MODE_CORNER.sdc.
 ifeq ($(LANES),1)
 TOP_UTILIZATION = 55
 TOP_SRAM_COLUMNS = 2
 TOP_PIN_FILE = flow/top_pins_1l.txt
+BLOCK_SDC_NAME = demap_1l_block
 else
 TOP_UTILIZATION = 60
 TOP_SRAM_COLUMNS = 1
 TOP_PIN_FILE = flow/top_pins.txt
+BLOCK_SDC_NAME = demap_block
 endif
 PARTITION_VIEWS ?= $(BUILD)/antenna/abstract
 # The routed partition's layout, merged into the top's GDS
