@@ -8,7 +8,7 @@
 #   demap_CORNER.lib          the top's timing view, one session a corner
 #   antenna.v, demap.v        each level's final netlist (copies)
 #   LEVEL_CORNER.spef         each level's parasitics at each corner
-#   demap_MODE_CORNER.sdc     the hand-off constraints (copies of constraints/demap_block_*)
+#   demap_MODE_CORNER.sdc     the hand-off constraints (copies of constraints/BLOCK_SDC_NAME_*)
 
 VIEWS_DIR ?= $(BUILD)/views
 # The routed top's folder
@@ -76,7 +76,7 @@ $(VIEWS_DIR)/demap_%.lib: $(VIEWS_DIR)/demap_lib_%.sum
 	  echo "  $$(grep -h "^views: .*WNS" $(VIEWS_DIR)/logs/lib_$*.log | sed 's/^views: //'); $$($(call views_time,$(VIEWS_DIR)/logs/lib_$*.log))"
 
 # The hand-off constraints
-$(VIEWS_DIR)/demap_%.sdc: constraints/demap_block_%.sdc
+$(VIEWS_DIR)/demap_%.sdc: constraints/$(BLOCK_SDC_NAME)_%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -92,7 +92,7 @@ views: $(VIEWS)
 # The hand-off SDC against the project's, timed on the routed top at each mode and corner
 # BLOCK_SDC_WRITE=1 writes the hand-off files first, from the project's sessions. BLOCK_SDC_JOBS
 # pairs of mode and corner are timed side by side, on the same CPUS.
-BLOCK_SDC ?= constraints/demap_block_{mode}_{corner}.sdc
+BLOCK_SDC ?= constraints/$(BLOCK_SDC_NAME)_{mode}_{corner}.sdc
 BLOCK_SDC_WRITE ?=
 BLOCK_SDC_JOBS ?= 1
 block-sdc-check: $(VIEWS_DIR)/demap.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/demap_$(corner).spef)
