@@ -80,15 +80,15 @@ ABSTRACT_CORNERS = ss tt ff
 # Top level
 # The top runs its own stage scripts (flow/top_*) on the partition's LEF and Liberty views.
 # Its column is sized for TOP_UTILIZATION, and the channels and the south strip are TOP_CHANNEL
-# wide, at most 12 um.
+# wide, at most 12 um, unless the die's ratio needs a taller south strip.
 # The two-lane top stacks its four SRAMs on the column's axis. The one-lane partitions are wide for
 # their height, so the one-lane die takes its ratio from a taller south strip, and the column
 # holds its SRAMs in two columns of two. That column is sized at 55%, below the two-lane target,
 # because the two-lane top's first placement at 60% overflowed the router in the south strip.
-# Each lane count has its own committed pin file.
+# Each lane count has its own committed pin file and hand-off constraints
+# (constraints/BLOCK_SDC_NAME_MODE_CORNER.sdc).
 TOP_CHANNEL = 10.8
 TOP_ASPECT = 1.2
-# Each lane count also has its own hand-off constraints, constraints/BLOCK_SDC_NAME_MODE_CORNER.sdc.
 ifeq ($(LANES),1)
 TOP_UTILIZATION = 55
 TOP_SRAM_COLUMNS = 2
