@@ -357,6 +357,68 @@ should treat them as estimates.
   ``signoff-03`` (``tests/gate_bench.py``), in zero delay. Timing is left to
   the static analysis.
 
+One-lane derivative
+-------------------
+
+``demap_1l`` is the one-lane build of the same RTL as a block of its own. It
+takes one RE per cycle (1.05 G RE/s) and serves carriers 0 and 1, and its
+four partitions hold seven SRAMs each. Its function is the specification's
+one-lane build, and its ports, their order along each edge, clocks, resets,
+scan chains, registers and budgets are those of ``demap``, so the neighbours
+see the same interface. The differences that you see at the boundary are
+these:
+
+* The FFT/beam block must be set to two carriers. The tag's carrier field is
+  not read, at either lane count, because the segment gives the carrier, so
+  a one-lane part fed four carriers would take carriers 2 and 3 as 0 and 1
+  and count no sequence error.
+* A transfer carries one RE in bits ``[15:0]`` of each sample pin. Bits
+  ``[31:16]`` are not read, and ``llr_data[127:64]`` is driven low.
+* ID[7:0] reads 1, the lane count.
+* The outline is 374.544 x 312.120 um, 1.2:1 with the long side south, and
+  the pins stand at positions of their own.
+
+The pin file is ``doc/pins_1l.txt``, written and checked by
+``flow/pin_file.py`` from the derivative's routed top, against the pin list
+``flow/top_pins_1l.txt``. The south pins keep the two-lane order on M5 at a
+pitch of 0.48 um:
+
+===============  ====  =====  ================
+Bus              Pins  Dir    Bit 0 at x (um)
+===============  ====  =====  ================
+``smp_i0``       32    in     87.516
+``smp_q0``       32    in     102.876
+``smp_i1``       32    in     118.236
+``smp_q1``       32    in     133.596
+``smp_i2``       32    in     195.468
+``smp_q2``       32    in     210.828
+``smp_i3``       32    in     226.188
+``smp_q3``       32    in     241.548
+``smp_tag``      12    in     256.908
+``smp_valid``    1     in     262.668
+``llr_data``     128   out    263.148
+``llr_tag``      16    out    324.588
+``llr_valid``    1     out    332.268
+``llr_ready``    1     in     332.748
+===============  ====  =====  ================
+
+The 106 west pins lie on M4 at a pitch of 0.096 um from y = 183.948 um, in
+the two-lane order. The supply enters at 152 bumps on M9, on the two-lane
+pattern (a column of each rail every 40 um, staggered by 20 um), which the
+grid stage writes to ``build/lanes1/demap/bumps.txt``.
+
+You build and sign off the derivative with the two-lane block in one
+``make signoff``, and its views come from its own build folder:
+
+.. code-block:: sh
+
+   make BUILD=build/lanes1 LANES=1 views
+   python3 flow/pin_file.py build/lanes1/demap/final.def --pin-file doc/pins_1l.txt \
+       --placement flow/top_pins_1l.txt
+
+The views are those listed in Views, in ``build/lanes1/views``, and the
+hand-off constraints are ``constraints/demap_1l_block_MODE_CORNER.sdc``.
+
 Open items
 ----------
 
