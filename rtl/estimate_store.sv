@@ -184,8 +184,4 @@ module estimate_store
 
   assign write_pending = queue_valid;
 
-  // Check that a transfer takes read data only from a macro enabled at the last edge
-  read_after_enable: assert property (@(posedge clk)
-    lookup_valid && lookup_part == '0 |-> (read_select & ~$past(enable)) == '0);
-
 endmodule

@@ -378,9 +378,6 @@ module llr_buffer
     end
   end
 
-  // Check that a row is taken only from macros enabled at the last edge
-  read_after_enable: assert property (@(posedge clk) rd_inflight |-> $past(ram_ce));
-
   // Output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -111,8 +111,7 @@ after a read. The LLR buffer takes a row when ``rd_inflight`` is high, which
 is ``rd_issue`` of the edge before, and ``rd_issue`` enables every buffer
 SRAM. The store takes a word into ``previous`` and ``upper_half`` for a
 transfer at part 0 (``lookup_valid``), whose read enabled the selected SRAM
-at the edge before. Two assertions of this were first run in a copy of the
-sources and then added to ``rtl/llr_buffer.sv`` and ``rtl/estimate_store.sv``::
+at the edge before. Two assertions of this were run in a copy of the sources::
 
   // llr_buffer.sv
   read_after_enable: assert property (@(posedge clk) rd_inflight |-> $past(ram_ce));
@@ -120,8 +119,27 @@ sources and then added to ``rtl/llr_buffer.sv`` and ``rtl/estimate_store.sv``::
   read_after_enable: assert property (@(posedge clk) lookup_valid && lookup_part == '0 |-> (read_select & ~$past(enable)) == '0);
 
 Both held in every run of both simulators at both lane counts (26 and 24
-passed), in the copy and again in ``rtl/``, and the two-lane netlists of both
-levels stayed byte for byte those of ``signoff-05``. A row taken one cycle late in the LLR buffer failed
+passed). They were then added to ``rtl/``, where they held in the bench too,
+but the first sign-off run of ``antenna_1l`` failed its gate-level check on
+them. That check runs the RTL parts of the bench (there, the top's LLR
+buffer) from random register values, and the look back fired at the first
+edge, before the reset had come through::
+
+  %Error: llr_buffer.sv:382: Assertion failed in demap_tb.dut.u_buffer.read_after_enable
+
+A ``disable iff`` on the synchronized reset does not help, because that
+reset is itself a random register value until the synchronizer has clocked
+in the pin. A form without a look back (``not (!ram_ce ##1 rd_inflight)``)
+is not read by Verilator and fails at the end of every four-state run. The two
+assertions therefore stay out of ``rtl/``, in the patch
+``tests/read_timing/read_after_enable.patch``, with ``disable iff`` on the
+reset, and ``tests/read_timing.sh`` (``make read-timing``, at either lane
+count) applies it to a copy of ``rtl/`` and ``tb/`` and runs every bench run
+in both simulators. ``make signoff`` and CI run it at both lane counts. A
+patch that also ties the store's read enables low fails it at 302 ns in every
+partition::
+
+  Time: 302260  Scope: demap_tb.dut.u_ant0.u_estimate_store.read_after_enable A row taken one cycle late in the LLR buffer failed
 ``+case=overflow`` in both simulators near 2,213 ns. ``+case=workload`` still
 passed in Verilator, since a buffer that never fills uses no SRAM. Store
 reads with their enable tied off failed ``+case=workload`` and

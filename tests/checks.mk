@@ -5,7 +5,7 @@ BUILD ?= build
 RESET_4STATE_NETLIST ?= $(BUILD)/antenna/final.v
 EQUIVALENCE_RTL_REV ?=
 
-.PHONY: scan-shift-antenna scan-shift-demap reset-4state equivalence-antenna equivalence-gating
+.PHONY: scan-shift-antenna scan-shift-demap reset-4state equivalence-antenna equivalence-gating read-timing
 
 # Shift through every chain of a routed level
 scan-shift-antenna:
@@ -28,3 +28,7 @@ equivalence-gating:
 	@status=0; for level in antenna demap; do \
 	  BUILD=$(BUILD) LANES=$(LANES) tests/equivalence_gating.sh $$level || status=1; \
 	done; exit $$status
+
+# Bench runs with the SRAM read timing assertions added to a copy of the RTL
+read-timing:
+	BUILD=$(BUILD) LANES=$(LANES) tests/read_timing.sh

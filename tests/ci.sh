@@ -114,6 +114,8 @@ flow_chain() {
   step bench-lanes1 make bench LANES=1
   step reset-4state python3 tests/reset_4state.py
   step reset-4state-lanes1 env LANES=1 BUILD=build/lanes1 python3 tests/reset_4state.py
+  step read-timing make read-timing
+  step read-timing-lanes1 make read-timing LANES=1 BUILD=build/lanes1
   function_level "" build/signoff &
   function_level _1l build/lanes1/signoff
   wait

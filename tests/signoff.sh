@@ -118,7 +118,7 @@ chain() {
   show flow-slack$suffix '.'
 }
 
-# RTL proofs of the SRAM clock gating, beside the flows
+# RTL proofs and read timing of the SRAM clock gating, beside the flows
 (
   log_dir=build/signoff/logs
   results=$log_dir/results-gating.txt
@@ -126,6 +126,8 @@ chain() {
   : > "$results"
   step equivalence-gating make equivalence-gating EQUIVALENCE_CPUS=14 EQUIVALENCE_THREADS=1
   step equivalence-gating-1l make equivalence-gating LANES=1 EQUIVALENCE_CPUS=14 EQUIVALENCE_THREADS=1
+  step read-timing taskset -c 14 make read-timing
+  step read-timing-1l taskset -c 14 make read-timing LANES=1 BUILD=build/lanes1
 ) &
 gating=$!
 
