@@ -155,12 +155,20 @@ module estimate_store
   end
 
   // Assemble the word from the updates of its transfers
-  // Each part has its own constant slice. With the slice indexed by update_part, one RTL reader
-  // kept only part 0 at one lane, so the held parts are written part by part.
-  always_ff @(posedge data_clk) begin
-    for (int part = 0; part < (1 << WORD_LSB) - 1; part++) begin
-      if (update_valid && update_part == WORD_LSB'(part)) begin
-        even_half[PART_W * part +: PART_W] <= update_lanes;
+  // At one lane each of the three held parts has its own constant slice, because one RTL reader
+  // kept only part 0 of the slice indexed by update_part. The two-lane form is release 1.2's.
+  if (WORD_LSB == 1) begin : gen_two_parts
+    always_ff @(posedge data_clk) begin
+      if (update_valid && update_part != '1) begin
+        even_half[PART_W * int'(update_part) +: PART_W] <= update_lanes;
+      end
+    end
+  end else begin : gen_four_parts
+    always_ff @(posedge data_clk) begin
+      for (int part = 0; part < (1 << WORD_LSB) - 1; part++) begin
+        if (update_valid && update_part == WORD_LSB'(part)) begin
+          even_half[PART_W * part +: PART_W] <= update_lanes;
+        end
       end
     end
   end
