@@ -38,7 +38,16 @@ comparing the partition as that front end reads it with the RTL, copy beside
 copy in the bench, showed that the write of the held parts
 (``even_half[PART_W * int'(update_part) +: PART_W]``) kept only part 0 at
 one lane. Simulation and synthesis write all three, and the gate-level runs
-of the same sign-off run passed. The parts are now written in a loop with a
-constant slice each. The one-lane partition then has 20,137 cells (2,946 um2,
-SLVT 9.0%), the front end's copy matches the RTL in all nine case runs, and
-the two-lane partition's netlist is again byte for byte release 1.2's.
+of the same sign-off run passed. The three parts are now written in a loop
+with a constant slice each. The one-lane partition then has 20,137 cells
+(2,946 um2, SLVT 9.0%), and the front end's copy matches the RTL in all nine
+case runs.
+
+The loop first served both lane counts. The two-lane netlist stayed byte for
+byte release 1.2's, but the two-lane partition's mutant draw, taken from the
+RTL, changed with the text: it drew the loop's part compare stuck at 1, which
+rewrites the held part at the push, after the push has taken it, and so
+changes no pin. With that survivor the control score fell to 13 of 20, under
+the 70% bar. The loop is therefore the one-lane branch only, and the two-lane
+branch is release 1.2's statement, which needs no such change. Both
+netlists are byte for byte as before.
