@@ -44,3 +44,11 @@ power-02-r2,antenna,cts,8.7,0,15.9,,,,,,SRAMs built into the tree as sinks and I
 power-02-r3,antenna,final,11.9,0,9.0,,,,,,gates become ICGx8DC in SLVT; SRAM clock 242-275 ps against 245; sign-off 80.76 mW; electrical failed on rst_n's port buffer
 power-02-r4,antenna,final,24.8,0,6.6,,,,,,port buffers and single port loads kept through repair; trial sign-off failed only record (80.89 mW)
 signoff-05,all,signoff,29.2,0.0,12.1,0,0,11366,,62535,make signoff RECORD=1 at ac914a1 from an empty build beside the locked limits and bench; SIGNOFF PASS antenna (28) demap (29); 378.0 mW block 80.89 mW partition; own checks 16 passed 1 failed (partition placed WNS -19.0 ps then listed open); release runs at 6902163 SIGNOFF PASS antenna (29) demap (30)
+synth-lanes1-02,antenna_1l,synthesis,,,,,,2944,,20106,store takes 7 SRAMs at one lane; SLVT 9.7%; two-lane netlists byte for byte release 1.2's
+synth-lanes1-02,demap_1l,synthesis,,,,,,6480,,44363,one-lane top; 4 SRAMs; SLVT 6.4%
+antenna-place-05,antenna,6_place,14.7,0.0,,,,,,,legalize before setup repair; was -19.0 ps with ideal clocks; trial sign-off +23.5/+9.5 ps
+demap-1l-floorplan-01-r1,antenna_1l,final,-31.2,-33,2.0,,0,17636,61.3,20106,one SRAM row north of the logic; 151.2 x 116.64 um; builder's RVT tree 340 ps deep failed the lane gate's enable
+demap-1l-floorplan-01-r2,antenna_1l,final,19.3,0,2.0,,0,17636,61.3,20106,tree from SLVT buffers (latency 201-213 ps)
+demap-1l-floorplan-01-r3,antenna_1l,final,18.8,0,7.5,,0,17636,61.5,20137,after legalize-before-repair and the one-lane held-part write
+demap-1l-floorplan-01-r3,demap_1l,7_groute,0.0,0.0,,2,,116901,55.7,44363,374.544 x 312.120 um; column 69.7 um at 55%; south strip 66.96 um; 2 gcell edges at 105% (0 on the first placement)
+demap-1l-floorplan-01-r3,demap_1l,final,26.2,0,14.7,0,0,116901,,44363,flow's own final timing
