@@ -1,7 +1,7 @@
 Adrift-DEMAP integration guide
 ==============================
 
-``demap`` is a hard block of 452.304 x 376.920 um (run ``signoff-05``)
+``demap`` is a hard block of 452.304 x 376.920 um (run ``signoff-06``)
 in the ASAP7 kit. It holds four copies of the hardened partition
 ``antenna``, the top logic and four SRAMs, and it runs its datapath on
 clk_core at 1.05 GHz. The samples
@@ -11,23 +11,24 @@ west edge. Signals use M1 to M7 and the supply grid M8 and M9, so no
 chip-level wire can cross the block. The behaviour is defined in
 *Adrift-DEMAP specification* and the ports and registers in *Adrift-DEMAP
 interface*. This guide gives what you need to place, clock, power,
-constrain and test the block.
+constrain and test the block. The one-lane derivative ``demap_1l``, which
+has the same interface on a smaller outline, is described at the end.
 
-The block is signed off as release 1.2. Both levels give SIGNOFF PASS in run
-``signoff-05``, which ``make signoff`` built from an empty build folder, and
-both release runs (``signoff run --release``) passed on the same layouts
-(run ``release-1.2``, in the record of ``signoff-05``). ``signoff/pending`` lists no
-sign-off item, only the project's own note on the partition's placed slack. Every figure below names the run that produced it, and the
+The block is signed off as release 1.3, together with the derivative. All
+four levels give SIGNOFF PASS in run ``signoff-06``, which ``make signoff``
+built from an empty build folder, and a release run of each level
+(``signoff run --release``) passed on the same layouts. ``signoff/pending``
+lists no item. Every figure below names the run that produced it, and the
 records are in ``runs/``.
 
-Release 1.2 has the function of release 1.1, in which SEQ_ERRORS and DROPS
-stop at 0xFFFF (*Adrift-DEMAP interface*, Registers). It clocks each SRAM
-through a clock gate opened by the SRAM's chip enable, which lowers the
-block's power at the TT workload from 526.5 mW to 378.0 mW. Its pins,
-outline, pin file, partition places and channels, grid and bumps are those
-of releases 1.0 and 1.1, and the timing budgets below hold for all three.
+Release 1.3 has the function of release 1.2, and both levels' netlists are
+byte for byte release 1.2's. Its partition is placed again with setup
+repair on legal places, which met the partition's placed slack, so the
+layouts and the timing figures differ from release 1.2's. Its pins, outline,
+pin file, partition places and channels, grid and bumps are those of
+releases 1.0 to 1.2, and the timing budgets below hold for all four.
 Figures of run ``signoff-03`` below are release 1.0's layout, which release
-1.1 kept. Release 1.2's own timing figures are in its record.
+1.1 kept.
 
 Pins
 ----
@@ -97,14 +98,14 @@ master and is asynchronous to clk_core.
 Clock      Period                     Uncertainty  Insertion delay      Pin
                                       setup, hold  SS, TT, FF (ps)
 =========  =========================  ===========  ===================  ===================
-clk_core   0.952 ns (1.05 GHz)        30, 8 ps     411, 308, 249        west, y = 196.524
-clk_reg    5.0 ns (200 MHz)           150, 8 ps    273, 199, 155        west, y = 196.428
+clk_core   0.952 ns (1.05 GHz)        30, 8 ps     485, 357, 285        west, y = 196.524
+clk_reg    5.0 ns (200 MHz)           150, 8 ps    224, 167, 133        west, y = 196.428
 =========  =========================  ===========  ===================  ===================
 
 The insertion delay is the late clock arrival from the pin, with the on-chip
 derate, at the register nearest the mean arrival of the top's registers.
 These are the functional-mode arrivals that the hand-off constraints of run
-``signoff-03`` take (see Views). In shift mode both clocks run at 10 ns with
+``signoff-06`` take (see Views). In shift mode both clocks run at 10 ns with
 a setup uncertainty of 30 ps. The configuration and status handshakes
 assume that a clk_reg period is at most 20 clk_core periods.
 
@@ -304,18 +305,18 @@ of the corner you time. ``make block-sdc-check`` times the routed top with
 both sets at every mode and corner, and they must agree on the worst slack
 and the number of endpoints of every path group and port group. Its
 ``BLOCK_SDC_WRITE=1`` writes the hand-off files again after the top is
-routed again. For run ``signoff-03`` the files were written and checked
+routed again. For run ``signoff-06`` the files were written and checked
 this way, and both sets agree on all 39 figures at every mode and corner.
 
 =====  ======  ==========  =========  =========
 Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
 =====  ======  ==========  =========  =========
-func   SS      18.4        28.5       27,306
-func   TT      154.2       26.4       27,306
-func   FF      222.1       12.9       27,306
-shift  SS      5,973.8     35.5       14,661
-shift  TT      6,303.2     26.6       14,661
-shift  FF      6,489.0     7.3        14,661
+func   SS      32.5        24.4       27,310
+func   TT      165.7       23.7       27,310
+func   FF      225.6       10.4       27,310
+shift  SS      6,088.8     37.6       14,113
+shift  TT      6,371.3     27.7       14,113
+shift  FF      6,531.3     4.8        14,113
 =====  ======  ==========  =========  =========
 
 The slacks are the worst of all path groups, and the endpoints are those
@@ -417,7 +418,28 @@ You build and sign off the derivative with the two-lane block in one
        --placement flow/top_pins_1l.txt
 
 The views are those listed in Views, in ``build/lanes1/views``, and the
-hand-off constraints are ``constraints/demap_1l_block_MODE_CORNER.sdc``.
+hand-off constraints are ``constraints/demap_1l_block_MODE_CORNER.sdc``,
+written and checked on the routed top of run ``signoff-06`` in the same way
+as the two-lane block's. They take these clock arrivals, late at the
+register nearest the mean arrival:
+
+=========  ===================
+Clock      SS, TT, FF (ps)
+=========  ===================
+clk_core   434, 316, 251
+clk_reg    261, 191, 150
+=========  ===================
+
+=====  ======  ==========  =========  =========
+Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
+=====  ======  ==========  =========  =========
+func   SS      34.9        40.2       20,633
+func   TT      168.6       28.2       20,633
+func   FF      233.3       13.6       20,633
+shift  SS      5,946.5     40.2       13,106
+shift  TT      6,283.3     28.2       13,106
+shift  FF      6,474.1     17.9       13,106
+=====  ======  ==========  =========  =========
 
 Open items
 ----------
