@@ -206,8 +206,9 @@ cases D1 to D4 came from that reading.
      - high
      - The column is sized at 55% (69.7 um), and the taller south strip gives
        the LLR station and the chain crossings room.
-     - global route of the derivative's top with no overflow, in the
-       derivative's floorplan record
+     - global route of the derivative's top, in its floorplan record: no
+       edge over capacity on the first placement, two edges at 105% with
+       free tracks on the signed-off one, and 0 detailed route violations
    * - D4
      - The tag's carrier field is not read, so a one-lane part fed four
        carriers takes carriers 2 and 3 as 0 and 1 with no sequence error.
