@@ -161,10 +161,10 @@ Ports                                  Clock      Dir       Outside, func   Shif
 settle before the next clock edge whenever the test controller switches
 between shift and capture.
 
-With these budgets the routed top of run ``signoff-03`` leaves 18.4 ps of
-setup at SS and 7.3 ps of hold at FF over all its paths and both modes, as
+With these budgets the routed top of run ``signoff-06`` leaves 32.5 ps of
+setup at SS and 4.8 ps of hold at FF over all its paths and both modes, as
 timed by ``make block-sdc-check`` with the project's constraints. The sample
-inputs have the least hold of the buses in flat timing (12.4 ps at FF),
+inputs have the least hold of the buses in flat timing (10.0 ps at FF),
 because the minimum input delay of 0 leaves those paths
 only the pin buffer and a short wire. The neighbour must therefore not
 change a sample before the clock edge at the block's registers.
@@ -188,10 +188,10 @@ Chain          Clock      Partition flops     Top flops        Total   Inverts
 8              clk_reg    none                358              358     no
 =============  =========  ==================  ===============  ======  =========
 
-The chains are those of run ``signoff-03`` (``scan_chains.txt`` of each
-level). ``tests/scan_shift.py`` shifts a pattern through every chain of a
-routed netlist, and in run ``signoff-03`` it passed on both levels (18 and
-19 checks). To shift, you hold ``scan_en`` at 1 and run both
+The chains are those of run ``signoff-06`` (``scan_chains.txt`` of each
+level), with the lengths of every earlier release. ``tests/scan_shift.py``
+shifts a pattern through every chain of a routed netlist, and in run
+``signoff-06`` it passed on both levels (19 and 20 checks). To shift, you hold ``scan_en`` at 1 and run both
 clocks at 10 ns (100 MHz), so a full load of the longest chain takes 4,992
 cycles (49.9 us). Clock gates take ``scan_en`` on their test
 enable, so every register shifts. Capture runs with ``scan_en`` at 0 under
@@ -232,23 +232,23 @@ Power and current
 =========================================  ==================  ===============
 Figure                                     Value               Run
 =========================================  ==================  ===============
-block power, TT                            378.0 mW            ``signoff-05``
-four partitions                            323.6 mW            ``signoff-05``
-one partition                              80.9 mW             ``signoff-05``
-current per rail at 0.70 V                 540 mA              ``signoff-05``
-current per partition                      116 mA              ``signoff-05``
-mean current per bump, VDD and VSS         4.7 and 5.1 mA      ``signoff-05``
-largest grid segment current, VDD and VSS  5.3 and 3.3 mA      ``signoff-05``
-static drop, VDD and VSS                   1.13% and 1.10%     ``signoff-05``
-                                           (7.9 and 7.7 mV)
-static drop inside a partition, VDD, VSS   0.24% and 0.26%     ``signoff-05``
+block power, TT                            377.0 mW            ``signoff-06``
+four partitions                            322.7 mW            ``signoff-06``
+one partition                              80.7 mW             ``signoff-06``
+current per rail at 0.70 V                 539 mA              ``signoff-06``
+current per partition                      115 mA              ``signoff-06``
+mean current per bump, VDD and VSS         4.7 and 5.1 mA      ``signoff-06``
+largest grid segment current, VDD and VSS  5.3 and 3.3 mA      ``signoff-06``
+static drop, VDD and VSS                   1.09% and 1.07%     ``signoff-06``
+                                           (7.6 and 7.5 mV)
+static drop inside a partition, VDD, VSS   0.27% and 0.27%     ``signoff-06``
 =========================================  ==================  ===============
 
 The power is computed at TT with the switching activity of the testbench's
 sustained workload, which takes two REs in every cycle. Every SRAM adds a
 fixed 4.0 mW to it, 224 mW over the block, as the limits take each SRAM at
-full access for the power map. Release 1.1 drew 526.5 mW (run
-``signoff-04``). The current per
+full access for the power map. Release 1.2 drew 378.0 mW (run
+``signoff-05``) and release 1.1 526.5 mW (run ``signoff-04``). The current per
 rail is the power over 0.70 V, and the current per bump assumes that the
 bumps share it evenly. They do not. Most of the current is drawn in the
 partitions, so the bumps over them carry more. The specification allows 3%
@@ -345,17 +345,17 @@ should treat them as estimates.
   figure for full access.
 * The top's sign-off and the block's Liberty views time the partitions
   through their Liberty views. Flat timing of both netlists with their own
-  parasitics ran only at SS and FF. On the layouts of run ``signoff-03`` it
-  leaves 16.8 ps of setup at SS and 6.8 ps of hold at FF over all paths, and
+  parasitics ran only at SS and FF. On the layouts of run ``signoff-06`` it
+  leaves 24.7 ps of setup at SS and 8.0 ps of hold at FF over all paths, and
   every bus between the levels meets its budget (the tightest, ``smp``,
-  with 12.4 ps of hold at FF).
+  with 10.0 ps of hold at FF).
 * The static drop analysis feeds each pin shape's share of a partition's
   current in at the middle of that shape. The partition's supply pins are
   therefore pieces under the top's M7 pairs, and the analysis cannot see
-  the partition's own grid between them (0.28% and 0.31% in its own run).
+  the partition's own grid between them (0.27% and 0.27% in its own run).
 * Latency (28 cycles), the loop (21 cycles) and throughput (2 REs per
   cycle) were measured by the testbench on both final netlists of run
-  ``signoff-03`` (``tests/gate_bench.py``), in zero delay. Timing is left to
+  ``signoff-06`` (``tests/gate_bench.py``), in zero delay. Timing is left to
   the static analysis.
 
 One-lane derivative

@@ -139,7 +139,9 @@ in both simulators. ``make signoff`` and CI run it at both lane counts. A
 patch that also ties the store's read enables low fails it at 302 ns in every
 partition::
 
-  Time: 302260  Scope: demap_tb.dut.u_ant0.u_estimate_store.read_after_enable A row taken one cycle late in the LLR buffer failed
+  Time: 302260  Scope: demap_tb.dut.u_ant0.u_estimate_store.read_after_enable
+
+In the first copy, a row taken one cycle late in the LLR buffer failed
 ``+case=overflow`` in both simulators near 2,213 ns. ``+case=workload`` still
 passed in Verilator, since a buffer that never fills uses no SRAM. Store
 reads with their enable tied off failed ``+case=workload`` and

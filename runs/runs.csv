@@ -52,3 +52,4 @@ demap-1l-floorplan-01-r2,antenna_1l,final,19.3,0,2.0,,0,17636,61.3,20106,tree fr
 demap-1l-floorplan-01-r3,antenna_1l,final,18.8,0,7.5,,0,17636,61.5,20137,after legalize-before-repair and the one-lane held-part write
 demap-1l-floorplan-01-r3,demap_1l,7_groute,0.0,0.0,,2,,116901,55.7,44363,374.544 x 312.120 um; column 69.7 um at 55%; south strip 66.96 um; 2 gcell edges at 105% (0 on the first placement)
 demap-1l-floorplan-01-r3,demap_1l,final,26.2,0,14.7,0,0,116901,,44363,flow's own final timing
+signoff-06,all,signoff,16.4,0.0,6.7,0,0,170482,,62535,make signoff RECORD=1 RELEASE=1 at 78827ba from an empty build; SIGNOFF PASS antenna (28) demap (29) antenna_1l (27) demap_1l (29) and release runs 29 30 28 30; 377.0 mW block 80.7 mW partition; derivative 216.9 mW 43.8 mW 116903 um2; own checks 46 passed 0 failed in 2 h 25 min
