@@ -44,14 +44,15 @@ $$($(1)_DIR)/4_scan.sum: $$($(1)_DIR)/3_pins.odb flow/common.tcl flow/load.tcl f
 	$$(call stamp,$$(filter-out FORCE,$$^))
 $$($(1)_DIR)/5_grid.sum: $$($(1)_DIR)/4_scan.odb $$($(1)_DIR)/plan.tcl flow/common.tcl flow/load.tcl flow/grid.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
-$$($(1)_DIR)/6_place.sum: $$($(1)_DIR)/5_grid.odb $(3) flow/common.tcl flow/load.tcl flow/place.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),THREADS)
+$$($(1)_DIR)/6_place.sum: $$($(1)_DIR)/5_grid.odb $(3) flow/common.tcl flow/load.tcl flow/place.tcl flow/spares.tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),THREADS SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_DISTANCE)
 
 $$($(1)_DIR)/%.odb: $$($(1)_DIR)/%.sum
 	@echo "layout stage $$*: $(1)"
 	@cd $$($(1)_DIR) && LEVEL=$(1) STAGE=$$* SDC=$(CURDIR)/$(3) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  FLOW_DIR=$(CURDIR)/flow PYTHON=$$(PYTHON) THREADS=$$(THREADS) UTILIZATION=$$(UTILIZATION) \
 	  SRAM_HOLD_BUFFERS=$$(SRAM_HOLD_BUFFERS) CHANNEL_DENSITY=$$(CHANNEL_DENSITY) SRAM_HALO=$$(SRAM_HALO) CORE_MARGIN=$$(CORE_MARGIN) \
+	  DECAP_STATIONS="$$($(1)_STATIONS)" \
 	  $$(PINNED) $$(LAYPNR) -exit $(CURDIR)/flow/$$($(1)_PREFIX)$$(word 2,$$(subst _, ,$$*)).tcl > $$*.log 2>&1 \
 	  || { tail -30 $$*.log; exit 1; }
 	@grep -h "^report:" $$($(1)_DIR)/$$*.log | sed 's/^report: /  /' || true
@@ -90,8 +91,8 @@ $(antenna_DIR)/7_stitch.sum: $(antenna_DIR)/6_place.odb $(ANTENNA_SDC) flow/comm
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(antenna_DIR)/8_cts.sum: $(antenna_DIR)/7_stitch.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/cts.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN)
-$(antenna_DIR)/9_route.sum: $(antenna_DIR)/8_cts.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/route.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN HOLD_MARGIN)
+$(antenna_DIR)/9_route.sum: $(antenna_DIR)/8_cts.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/route.tcl flow/spares.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN HOLD_MARGIN DECAP_CELLS DECAP_SHARE antenna_STATIONS)
 $(antenna_DIR)/10_finish.sum: $(antenna_DIR)/9_route.odb $(ANTENNA_SDC) flow/common.tcl flow/backend.tcl flow/finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(antenna_DIR)/scan_chains.txt: $(antenna_DIR)/7_stitch.odb ;
@@ -152,8 +153,8 @@ $(demap_DIR)/7_stitch.sum: $(demap_DIR)/6_place.odb $(DEMAP_SDC) $(DEMAP_VIEWS) 
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(demap_DIR)/8_cts.sum: $(demap_DIR)/7_stitch.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_cts.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD)
-$(demap_DIR)/9_route.sum: $(demap_DIR)/8_cts.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_route.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD)
+$(demap_DIR)/9_route.sum: $(demap_DIR)/8_cts.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_route.tcl flow/spares.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD DECAP_CELLS DECAP_SHARE demap_STATIONS)
 $(demap_DIR)/10_finish.sum: $(demap_DIR)/9_route.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(demap_DIR)/scan_chains.txt: $(demap_DIR)/7_stitch.odb ;
@@ -197,13 +198,14 @@ flat-timing:
 
 .PHONY: flat-timing
 
-# Picture of the merged top: placement, SRAMs and partitions, the M7-M9 grid dimmed
+# Picture of the merged top: placement, decap, spare clusters, SRAMs and partitions, the M7-M9 grid dimmed
 # The layout is no prerequisite, so that make never rebuilds the top from here.
 PICTURE_DIR ?= $(BUILD)/checks/picture
 demap-picture:
 	@echo "picture: $(PICTURE_DIR)/demap_layout.png"
 	@mkdir -p $(PICTURE_DIR)
 	@$(PINNED) $(PYTHON) flow/block_picture.py $(demap_DIR)/final.gds --def $(demap_DIR)/final.def \
+	  --partition-def $(antenna_DIR)/final.def \
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --output $(PICTURE_DIR)/demap_layout.png > $(PICTURE_DIR)/demap_layout.log 2>&1 \
 	  || { tail -20 $(PICTURE_DIR)/demap_layout.log; exit 1; }
@@ -224,3 +226,20 @@ demap-drop: $(demap_DIR)/6_place.odb
 	done
 
 .PHONY: demap-drop
+
+# Metal-only trial change on each level's start, into METAL_TRIAL/LEVEL for sign-off's frozen check
+# The start is no prerequisite, so that make never rebuilds a level from here.
+METAL_TRIAL ?= $(BUILD)/metal_trial
+antenna-metal-trial demap-metal-trial: %-metal-trial:
+	@echo "metal trial: $*"
+	@test -f $(BUILD)/$*/metal_start/10_finish.odb || { echo "no $(BUILD)/$*/metal_start: run make $*-metal-start"; exit 1; }
+	@mkdir -p $(METAL_TRIAL)/$*
+	@cd $(BUILD)/$* && LEVEL=$* STAGE=metal_trial PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) \
+	  $(PINNED) $(LAYPNR) -exit $(CURDIR)/flow/metal_trial.tcl > metal_start/trial.log 2>&1 \
+	  || { tail -20 metal_start/trial.log; exit 1; }
+	@grep -h "^report:" $(BUILD)/$*/metal_start/trial.log | sed 's/^report: /  /'
+	@mv $(BUILD)/$*/trial.def $(METAL_TRIAL)/$*/final.def
+	@mv $(BUILD)/$*/trial.odb $(METAL_TRIAL)/$*/final.odb
+	@cp $(BUILD)/$*/synth.v $(BUILD)/$*/final.gds $(METAL_TRIAL)/$*/
+
+.PHONY: antenna-metal-trial demap-metal-trial
