@@ -154,19 +154,24 @@ proc serpentine_order {items} {
 }
 
 # Keep chain ends off the first stage of a synchronizer
-# The last member of such a chain trades places with the one before it. name_of is the command
-# that gives a member's instance name.
+# The last member that is no such stage moves to the end of its chain. name_of is the command
+# that gives a member's instance name. The earlier rule let a first stage at the end trade places
+# down the whole chain, and failed where the last two members were both first stages.
 set synchronizer_first {(^|\.)meta(\$|\M)}
 proc keep_ends_off_synchronizers {chains name_of} {
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [lindex $chains $chain]
-    set end [expr {[llength $members] - 1}]
-    while {$end > 0 && [regexp $::synchronizer_first [{*}$name_of [lindex $members $end]]]} {
-      set members [lreplace $members $end-1 $end [lindex $members $end] [lindex $members $end-1]]
-      incr end -1
+    set index [expr {[llength $members] - 1}]
+    while {$index >= 0 && [regexp $::synchronizer_first [{*}$name_of [lindex $members $index]]]} {
+      incr index -1
     }
-    if {[regexp $::synchronizer_first [{*}$name_of [lindex $members end]]]} {
-      error "chain $chain can only end on a synchronizer's first stage"
+    if {$index < 0} {
+      error "chain $chain holds only synchronizers' first stages"
+    }
+    if {$index < [llength $members] - 1} {
+      set member [lindex $members $index]
+      set members [lreplace $members $index $index]
+      lappend members $member
     }
     lset chains $chain $members
   }

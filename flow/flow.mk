@@ -48,12 +48,35 @@ endif
 antenna_SETTINGS = PARTITION_DIE_WIDTH SRAM_ARRANGEMENT
 export PARTITION_DIE_WIDTH SRAM_ARRANGEMENT
 
+# Spare cells
+# Each cluster holds these cells and a tie cell of its own. Clusters stand on a grid of
+# SPARE_PITCH (um) over each logic region, wherever a register lies within SPARE_DISTANCE (um),
+# the longest connection that a metal-only fix can make in a tenth of the period at the slow
+# corner. The physical design guide, section Spare cells, derives the mix and both distances.
+SPARE_CELLS = NAND2x1_ASAP7_75t_R 6 NOR2x1_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 \
+  AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+SPARE_TIE = TIELOx1_ASAP7_75t_R
+SPARE_PITCH = 43.2
+SPARE_DISTANCE = 48
+export SPARE_CELLS SPARE_TIE SPARE_PITCH SPARE_DISTANCE
+
+# Decoupling capacitance
+# The need exceeds the free rows of every partition region and of the top's column, so decap
+# takes each region's free sites but a reserve of 100 - DECAP_SHARE percent, nearest to the clock
+# gates, the tree's leaf drivers, the SRAM edges and the bus stations first.
+DECAP_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+DECAP_SHARE = 90
+antenna_STATIONS = u_ingress.* decision* u_loop_counter.loop_cycles* gen_lane*.mf_* gen_lane*power*
+demap_STATIONS = ctl_q* cfg_q* dec_q* ant_rst_n* mf_q* loop_q* u_station.*
+export DECAP_CELLS DECAP_SHARE
+
 # Clock tree and repair, in ps
 # The skew limit covers the registers. The hold margin is kept at both corners for the wires
-# that detailed routing adds.
+# that detailed routing adds. Setup repair keeps a margin as well, because with none it left the
+# two-lane partition's worst multiply path at -3.0 ps on the global routes once the spares were in.
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
-SETUP_MARGIN = 0
+SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 # The top keeps twice the margin, since flat timing read the samples' hold into a partition
 # 7 ps below what the top reads on the partition's fast view.

@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_placement -timing_driven -routability_driven -density 0.72
 
+# Place the spare clusters before repair moves the logic around them
+source $::env(FLOW_DIR)/spares.tcl
+place_spare_clusters
+
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design

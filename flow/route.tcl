@@ -16,6 +16,10 @@ global_route -congestion_report_file route_congestion.rpt -verbose
 repair_global_routes $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
+
+# Insert the decap into the legal placement
+source $::env(FLOW_DIR)/spares.tcl
+insert_decaps
 global_route -congestion_report_file route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners repaired

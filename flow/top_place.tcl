@@ -31,6 +31,10 @@ puts [format "report: %d station registers kept in the south strip from %.1f to 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density 0.70
 
+# Place the spare clusters before repair moves the logic around them
+source $::env(FLOW_DIR)/spares.tcl
+place_spare_clusters
+
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design

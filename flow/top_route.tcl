@@ -34,6 +34,10 @@ join_station_group
 detailed_placement
 check_placement
 
+# Insert the decap into the legal placement
+source $::env(FLOW_DIR)/spares.tcl
+insert_decaps
+
 # Route again on the repaired placement
 # The router keeps the first route's congestion markers and writes them to its report when it
 # finds none of its own, so they and the report are removed first.

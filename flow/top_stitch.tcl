@@ -10,7 +10,7 @@ proc scan_flops {clock} {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
     set inst [$::block findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }
@@ -20,7 +20,7 @@ set core_flops [scan_flops clk_core]
 set reg_flops [scan_flops clk_reg]
 set all_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr all_flops
   }
 }
