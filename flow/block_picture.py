@@ -2,17 +2,20 @@
 
 Draws a merged GDS (for example build/demap/final.gds, which holds the hardened partitions'
 layouts) with KLayout's LayoutView and the kit's layer properties, read where they lie. Standard
-cells are drawn as filled boxes coloured by kind (flops, buffers and inverters, other logic, taps;
-fillers left out), macro cells whose GDS is empty (the SRAMs) get their LEF outline, partitions get
-an outline and a label, the upper grid M7 to M9 is dimmed and the lower routing is left out unless
-asked for. A legend with the counts read from the layout goes under the die.
+cells are drawn as filled boxes coloured by kind (flops, buffers and inverters, other logic, decaps,
+taps; fillers left out), macro cells whose GDS is empty (the SRAMs) get their LEF outline, partitions
+get an outline and a label, the upper grid M7 to M9 is dimmed and the lower routing is left out unless
+asked for. Spare cell clusters (spare_<region>_<k>_<kind>_<n>) are read from the top's DEF and the
+partition's DEF and marked by a square drawn over the cells. A legend with the counts read from the
+layout goes under the die.
 
 Run with KLayout's Python module, for example:
   $PYTHON_EXE flow/block_picture.py build/demap/final.gds --def build/demap/final.def \\
-    --output build/checks/picture/demap_layout.png
+    --partition-def build/antenna/final.def --output build/checks/picture/demap_layout.png
 """
 
 import argparse
+import collections
 import os
 import re
 import sys
@@ -38,9 +41,12 @@ TAP = (1004, 0)
 PARTITION = (1005, 0)
 LABEL = (1006, 0)
 PLATE = (1007, 0)
+DECAP = (1008, 0)
+SPARE = (1009, 0)
 
-KINDS = [  # first match wins; fillers and decaps get no box
-    (re.compile(r"^(FILLER|DECAP)"), None),
+KINDS = [  # first match wins; fillers get no box
+    (re.compile(r"^FILLER"), None),
+    (re.compile(r"^DECAP"), DECAP),
     (re.compile(r"^(TAPCELL|TIE)"), TAP),
     (re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC|ICG)"), FLOP),
     (re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)"), BUFFER),
@@ -49,6 +55,12 @@ KINDS = [  # first match wins; fillers and decaps get no box
 
 GRID_DITHER = 3  # coarsely dotted, transparent: the cells show through
 GRID_BRIGHTNESS = -70  # the kit's pale colours, a little darker so that they show on white
+
+SPARE_NAME = re.compile(r"^spare_(.+_\d+)_([a-z0-9]+)_(\d+)$")  # cluster is <region>_<k>
+
+# DEF orientations as KLayout rotation codes, applied about the origin
+ORIENTATIONS = {"N": pya.DTrans.R0, "W": pya.DTrans.R90, "S": pya.DTrans.R180, "E": pya.DTrans.R270,
+                "FS": pya.DTrans.M0, "FW": pya.DTrans.M45, "FN": pya.DTrans.M90, "FE": pya.DTrans.M135}
 
 
 def macro_sizes(lefs):
@@ -66,26 +78,86 @@ def macro_sizes(lefs):
     return sizes
 
 
-def def_components(def_path, masters):
-    """(instance, master, x, y) in microns of the DEF components of the given masters."""
+def def_components(def_path, keep):
+    """The DEF's design name, die box and the placed components whose (instance, master) keep()
+    accepts, as (instance, master, x, y, orientation) in microns."""
+    placement = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+    design, die, units = None, None, 1000.0
     found = []
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-    units = 1000.0
     in_components = False
+    statement = None
     with open(def_path) as def_file:
         for line in def_file:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("COMPONENTS"):
+            words = line.split()
+            if not words:
+                continue
+            if in_components:
+                if words[0] == "END":
+                    break
+                if words[0] == "-":
+                    if len(words) < 3:
+                        sys.exit("%s: cannot read the component line: %s" % (def_path, line.strip()))
+                    statement = line if keep(words[1], words[2]) else None
+                elif statement is not None:
+                    statement += line
+                if statement is not None and line.rstrip().endswith(";"):
+                    words = statement.split()
+                    match = placement.search(statement)
+                    if not match or match.group(3) not in ORIENTATIONS:
+                        sys.exit("%s: component %s has no placement" % (def_path, words[1]))
+                    found.append((words[1], words[2], int(match.group(1)) / units, int(match.group(2)) / units,
+                                  match.group(3)))
+                    statement = None
+            elif words[0] == "DESIGN":
+                design = words[1]
+            elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) / units for word in re.findall(r"-?\d+", line)]
+                die = pya.DBox(min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "COMPONENTS":
                 in_components = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif in_components:
-                match = pattern.match(line)
-                if match and match.group(2) in masters:
-                    found.append((match.group(1), match.group(2),
-                                  int(match.group(3)) / units, int(match.group(4)) / units))
-    return found
+    if not in_components:
+        sys.exit("%s: no COMPONENTS section" % def_path)
+    return design, die, found
+
+
+def def_transform(box, x, y, orientation):
+    """The transformation that places a cell of the given box at (x, y) in the DEF's orientation."""
+    turned = pya.DTrans(ORIENTATIONS[orientation], 0, 0)
+    corner = (turned * box).p1
+    return pya.DTrans(x - corner.x, y - corner.y) * turned
+
+
+def spare_clusters(cell, components, boundary):
+    """Boxes of the cell's spare clusters, keyed by <region>_<k>, in the cell's coordinates. Every
+    spare cell of the DEF must sit in the cell's layout: a GDS merged from an older partition
+    layout than its DEF would otherwise get markers on cells that are not there."""
+    layout = cell.layout()
+    clusters = {}
+    missing = []
+    for instance, master, x, y, orientation in components:
+        match = SPARE_NAME.match(instance)
+        if not match:
+            sys.exit("spare cell %s: name not of the form spare_<region>_<k>_<kind>_<n>" % instance)
+        master_cell = layout.cell(master)
+        if master_cell is None or master_cell.bbox(boundary).empty():
+            sys.exit("spare cell %s: master %s not in the layout" % (instance, master))
+        size = master_cell.dbbox(boundary)
+        width, height = size.width(), size.height()
+        if orientation in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        box = pya.DBox(x, y, x + width, y + height)
+        if not any(inst.cell_index == master_cell.cell_index() and
+                   (inst.dcplx_trans * size).to_itype(layout.dbu) == box.to_itype(layout.dbu)
+                   for inst in cell.each_overlapping_inst(box.enlarged(-0.01, -0.01))):
+            missing.append(instance)
+        key = match.group(1)
+        clusters[key] = clusters[key] + box if key in clusters else box
+    if missing:
+        sys.exit("%d of %d spare cells of the DEF are not in the layout of %s (%s, ...)" % (
+            len(missing), len(components), cell.name, ", ".join(missing[:3])))
+    return clusters
 
 
 def outline(layout, cell):
@@ -134,7 +206,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("gds", help="merged GDS of the block")
     parser.add_argument("--output", required=True, help="PNG to write")
-    parser.add_argument("--def", dest="def_file", help="the block's DEF, for the partitions' instance names")
+    parser.add_argument("--def", dest="def_file",
+                        help="the block's DEF, for the partitions' instance names and placement and the top's spares")
+    parser.add_argument("--partition-def", help="the partition's DEF, for its spares (needs --def)")
     parser.add_argument("--lyp", default=os.path.join(PLATFORM, "KLayout", "asap7.lyp"), help="kit layer properties")
     parser.add_argument("--lef", nargs="*", default=[os.path.join(PLATFORM, "lef", "fakeram_256x128.lef")],
                         help="LEFs giving the outline of macros whose GDS cell is empty")
@@ -146,6 +220,8 @@ def main():
     parser.add_argument("--window", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
                         help="draw only this window (microns), without legend, to look closer")
     args = parser.parse_args()
+    if args.partition_def and not args.def_file:
+        parser.error("--partition-def needs --def, which places the partition's copies")
 
     start = time.time()
 
@@ -197,21 +273,89 @@ def main():
     top_srams = sum(1 for inst in top.each_inst() if inst.cell.name in srams)
     report("looked up %d partitions (%d copies), %d SRAM masters" % (len(partitions), len(placed), len(srams)))
 
-    layers = {spec: layout.layer(*spec) for spec in (SRAM, LOGIC, FLOP, BUFFER, TAP, PARTITION, LABEL, PLATE)}
+    # Count the decaps at each level, a partition's once per copy
+    copies = collections.Counter(name for name, box in placed)
+    copies[top.name] = 1
+    decaps = collections.Counter()
+    decap_area = 0.0
+    for cell, spec, box in boxes:
+        if spec != DECAP:
+            continue
+        for parent in cell.each_parent_inst():
+            level = layout.cell(parent.parent_cell_index()).name
+            if level not in copies:
+                sys.exit("decap %s is placed in %s, neither the top nor a partition" % (cell.name, level))
+            number = parent.inst().size()
+            decaps[level] += number
+            decap_area += number * copies[level] * box.area()
+    decap_total = sum(number * copies[level] for level, number in decaps.items())
+    report("counted %d decaps, %.0f um2" % (decap_total, decap_area))
+
+    # Read the top's DEF once: partition copies and the top's spares
+    names = []
+    clusters = {}
+    spare_levels = []  # (level, clusters per copy, cells per copy, copies)
+    if args.def_file:
+        design, _, components = def_components(
+            args.def_file, lambda name, master: master in partitions or name.startswith("spare_"))
+        if design != top.name:
+            sys.exit("%s: design %s, but the GDS top is %s" % (args.def_file, design, top.name))
+        names = [component for component in components if component[1] in partitions]
+        spares = [component for component in components if component[1] not in partitions]
+        found = spare_clusters(top, spares, boundary)
+        clusters.update(((top.name, key), box) for key, box in found.items())
+        spare_levels.append((top.name, len(found), len(spares), 1))
+        report("read %d partition copies and %d spare cells from %s" % (len(names), len(spares), args.def_file))
+
+    # Place the partition's spares into every copy. The DEF placement must agree with the GDS
+    # instance, orientation included, because a mirrored copy has the same box as an unmirrored one.
+    if args.partition_def:
+        design, partition_die, spares = def_components(
+            args.partition_def, lambda name, master: name.startswith("spare_"))
+        if design not in partitions:
+            sys.exit("%s: design %s is no partition of %s" % (args.partition_def, design, top.name))
+        corners = [partition_die.p1, partition_die.p2, pya.DPoint(partition_die.left, partition_die.top)]
+        unmatched = [inst.dcplx_trans for inst in top.each_inst() if inst.cell.name == design]
+        found = spare_clusters(layout.cell(design), spares, boundary)
+        matched = 0
+        for instance, master, x, y, orientation in names:
+            if master != design:
+                continue
+            transform = def_transform(partition_die, x, y, orientation)
+            match = [gds for gds in unmatched
+                     if all((gds * corner).distance(transform * corner) < 0.001 for corner in corners)]
+            if not match:
+                sys.exit("%s (%s at %.3f %.3f) matches no copy of %s in the GDS" % (
+                    instance, orientation, x, y, design))
+            unmatched.remove(match[0])
+            clusters.update(((instance, key), transform * box) for key, box in found.items())
+            matched += 1
+        if unmatched or not matched:
+            sys.exit("%d copies of %s in the GDS have no component in %s" % (
+                len(unmatched) or copies[design], design, args.def_file))
+        spare_levels.append((design, len(found), len(spares), matched))
+        report("read %d spare cells per copy from %s" % (len(spares), args.partition_def))
+
+    layers = {spec: layout.layer(*spec)
+              for spec in (SRAM, LOGIC, FLOP, BUFFER, TAP, PARTITION, LABEL, PLATE, DECAP, SPARE)}
     for cell, spec, box in boxes:
         cell.shapes(layers[spec]).insert(box)
     line = die.width() / 400.0
     for name, box in partitions.items():
         layout.cell(name).shapes(layers[PARTITION]).insert(frame(box, line, layout.dbu))
 
+    # Mark the spare clusters, a square at least a few um across
+    mark = die.width() / 100.0
+    for box in clusters.values():
+        side = max(mark, box.width(), box.height())
+        top.shapes(layers[SPARE]).insert(pya.DBox(box.center().x - side / 2, box.center().y - side / 2,
+                                                  box.center().x + side / 2, box.center().y + side / 2))
+
     # Partition labels on white plates: instance names from the DEF, else the cell name
-    names = []
-    if args.def_file:
-        names = def_components(args.def_file, set(partitions))
     label_size = die.width() / 42.0
     for master, box in placed:
         label = master
-        for instance, name, x, y in names:
+        for instance, name, x, y, orientation in names:
             if name == master and abs(x - box.left) < 1 and abs(y - box.bottom) < 1:
                 label = instance
         text = add_text(top.shapes(layers[LABEL]), label, box.center(), label_size, True, layout.dbu)
@@ -225,10 +369,16 @@ def main():
         (BUFFER, "buffers, inverters"),
         (LOGIC, "other logic"),
         (TAP, "taps, ties"),
+        (DECAP, "decaps, %d cells, %.0f um2" % (decap_total, decap_area)),
         (SRAM, "SRAM (%s)" % ", ".join(sorted(srams))),
         (PARTITION, "partition outline"),
         (UPPER[0], "M7-M9 grid, dimmed"),
     ]
+    if spare_levels:
+        items.append((SPARE, "spare clusters: " + ", ".join(
+            "%s %s%d (%s%d cells)" % (level, "%d x " % number if number > 1 else "", cluster_count,
+                                      "%d x " % number if number > 1 else "", cell_count)
+            for level, cluster_count, cell_count, number in spare_levels)))
     x, y = die.left, die.bottom - row
     shapes = top.shapes(layers[LABEL])
     for spec, text in items:
@@ -238,6 +388,9 @@ def main():
         swatch = pya.DBox(x, y - size * 0.45, x + size * 1.6, y + size * 0.45)
         if spec == PARTITION:
             top.shapes(layers[PARTITION]).insert(frame(swatch, line, layout.dbu))
+        elif spec == SPARE:
+            top.shapes(layers[SPARE]).insert(pya.DBox(swatch.center().x - size * 0.45, swatch.bottom,
+                                                      swatch.center().x + size * 0.45, swatch.top))
         elif spec in UPPER:
             for upper in UPPER:  # the three layers over each other, as in the picture
                 top.shapes(layout.layer(*upper)).insert(swatch)
@@ -282,6 +435,7 @@ def main():
             node.width = 0
             node.visible = args.grid == "under"
             grid.append(node.dup())
+    add_layer(view, DECAP, "decaps", colour=0xc3aeea)
     add_layer(view, TAP, "taps and ties", colour=0xa8a8a8)
     add_layer(view, LOGIC, "other logic", colour=0x3a9a4a)
     add_layer(view, BUFFER, "buffers and inverters", colour=0xf08c00)
@@ -293,6 +447,7 @@ def main():
             view.insert_layer(view.end_layers(), node)
     add_layer(view, PARTITION, "partition", colour=0x000000)
     add_layer(view, DIE, "die", colour=0x000000, dither=1, width=1)
+    add_layer(view, SPARE, "spare clusters", colour=0xff10c0, frame_colour=0x000000, width=1)
     add_layer(view, PLATE, "label plates", colour=0xffffff, frame_colour=0x000000, width=1)
     add_layer(view, LABEL, "labels", colour=0x000000, width=0)
 
@@ -308,6 +463,12 @@ def main():
     report("wrote %s (%d x %d px)" % (args.output, args.width, height))
     print("partitions %s: %d copies, %s SRAMs each; %d SRAMs in the top" % (
         ", ".join(sorted(partitions)), len(placed), "/".join(str(n) for n in sram_count.values()), top_srams))
+    print("decaps: %d cells, %.0f um2 (%s)" % (decap_total, decap_area, ", ".join(
+        "%s %s%d" % (level, "%d x " % copies[level] if copies[level] > 1 else "", number)
+        for level, number in sorted(decaps.items()))))
+    for level, cluster_count, cell_count, number in spare_levels:
+        print("spares in %s: %d clusters, %d cells%s" % (
+            level, cluster_count, cell_count, " per copy, %d copies" % number if number > 1 else ""))
 
 
 if __name__ == "__main__":

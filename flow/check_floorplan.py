@@ -3,9 +3,11 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
+from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pins  # noqa: E402
@@ -16,10 +18,16 @@ SRAM = "fakeram_256x128"
 PARTITION = "antenna"
 CHANNEL_LIMIT = 12.0
 UTILIZATION_TOLERANCE = 2.0
+# The spare grid counts the registers at global placement, and repair and legalization move them
+# later, so a grid point this close (um) to the reach limit may count either way.
+REGISTER_MOVE = 2.0
 TOP_ORIENTS = {"u_ant0": "R0", "u_ant1": "R0", "u_ant2": "MY", "u_ant3": "MY"}
 SIGNAL_TOP = {"antenna": "M6", "demap": "M7"}
 SUPPLY_TOP = {"antenna": "M6", "demap": "M9"}
 SKIP = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTER = re.compile(r"^(SDFH|SDFL|DFFH|DFFL|ASYNC_DFF)")
+SPARE_NAME = re.compile(r"^spare_(\w+)_(\d+)_([a-z][a-z0-9]*)_(\d+)$")
+DECAP_NAME = re.compile(r"^decap_(\w+)_(\d+)$")
 REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|split|wire|hold|input|output|place|clkbuf|clkload)\d+$")
 
 
@@ -37,7 +45,7 @@ def settings(path, lanes):
     # Follow the lane count's branch of each ifeq on LANES
     values = {}
     taking = [True]
-    for line in open(path):
+    for line in re.sub(r"\\\n", " ", open(path).read()).splitlines():
         branch = re.match(r"^ifeq \(\$\(LANES\),(\w+)\)", line)
         if branch:
             taking.append(taking[-1] and branch.group(1) == lanes)
@@ -46,9 +54,9 @@ def settings(path, lanes):
         elif line.startswith("endif"):
             taking.pop()
         elif taking[-1]:
-            found = re.match(r"^(\w+)\s*\??=\s*(\S*)\s*$", line)
+            found = re.match(r"^(\w+)\s*\??=\s*(.*?)\s*$", line)
             if found:
-                values[found.group(1)] = found.group(2)
+                values[found.group(1)] = re.sub(r"\s+", " ", found.group(2))
     return values
 
 
@@ -123,6 +131,446 @@ def side(x, y, die):
     return min(distances, key=distances.get)
 
 
+def lef_pins(paths, masters):
+    # Read the signal pins of the masters and their directions
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for master in masters:
+            name = re.escape(master)
+            found = re.search(rf"^MACRO {name}\s*\n(.*?)^END {name}\s*$", text, flags=re.S | re.M)
+            if not found:
+                continue
+            pins[master] = {}
+            for pin, body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", found.group(1), flags=re.S | re.M):
+                use = re.search(r"USE (\w+)", body)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                pins[master][pin] = re.search(r"DIRECTION (\w+)", body).group(1)
+    return pins
+
+
+def read_layout(path, with_nets):
+    # Read the components with their status, the rows and the nets in database units
+    text = open(path).read()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design = re.search(r"^DESIGN (\S+) ;", text, flags=re.M).group(1)
+    rows = [(int(x), int(y), int(x) + int(count) * int(step), orient) for x, y, orient, count, step in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+)", text, flags=re.M)]
+    stated, section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, flags=re.M | re.S).groups()
+    components = {}
+    unparsed = []
+    for entry in section.split(";"):
+        if not entry.strip():
+            continue
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                         entry)
+        if found:
+            name, master, status, x, y, orient = found.groups()
+            components[name.replace("\\", "")] = (master, status, int(x), int(y), orient)
+        else:
+            unparsed.append(entry.split()[1] if len(entry.split()) > 1 else entry.strip())
+    layout = {"scale": scale, "design": design, "rows": rows, "components": components,
+              "stated": int(stated), "unparsed": unparsed, "nets": {}}
+    if with_nets:
+        stated, section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, flags=re.M | re.S).groups()
+        for entry in section.split(";"):
+            found = re.match(r"\s*-\s+(\S+)([^+]*)", entry)
+            if found:
+                connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found.group(2))
+                layout["nets"][found.group(1).replace("\\", "")] = [(a.replace("\\", ""), b) for a, b in connections]
+            elif entry.strip():
+                unparsed.append(entry.split()[1] if len(entry.split()) > 1 else entry.strip())
+        layout["stated_nets"] = int(stated)
+    return layout
+
+
+def cell_box(entry, sizes, scale):
+    master, status, x, y, orient = entry
+    width, height = (int(round(value * scale)) for value in sizes[master])
+    if ORIENT.get(orient, "R0") in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def center(box):
+    return ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+
+
+def holds(box, x, y):
+    return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+
+def inside(box, outer):
+    return outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and box[3] <= outer[3]
+
+
+def row_height(rows):
+    heights = sorted({row[1] for row in rows})
+    return min(b - a for a, b in zip(heights, heights[1:]))
+
+
+def level_regions(layout, sizes, halo):
+    # Derive the logic regions from the core, the macros and the halo, as the placement does
+    scale = layout["scale"]
+    rows = layout["rows"]
+    cx0, cy0 = min(row[0] for row in rows), min(row[1] for row in rows)
+    cx1, cy1 = max(row[2] for row in rows), max(row[1] for row in rows) + row_height(rows)
+    components = layout["components"]
+    regions = []
+    if layout["design"] == PARTITION:
+        grown = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)
+                 for b in (cell_box(entry, sizes, scale) for entry in components.values() if entry[0] == SRAM)]
+        ux0, uy0 = min(b[0] for b in grown), min(b[1] for b in grown)
+        ux1, uy1 = max(b[2] for b in grown), max(b[3] for b in grown)
+        least = int(round(2.0 * scale))
+        deep = int(round(8.0 * scale))
+        for name, box in (("east", (ux1, cy0, cx1, cy1)), ("west", (cx0, cy0, ux0, cy1)),
+                          ("north", (ux0, uy1, ux1, cy1)), ("south", (ux0, cy0, ux1, uy0))):
+            depth = min(box[2] - box[0], box[3] - box[1])
+            if depth >= deep:
+                regions.append((f"logic_{name}", box))
+            elif depth >= least:
+                regions.append((f"edge_{name}", box))
+
+        # Add the channels between the SRAM columns
+        spans = sorted(((b[0], b[2]) for b in grown), key=lambda span: span[0])
+        reach = spans[0][1]
+        index = 0
+        for x0, x1 in spans[1:]:
+            if x0 - reach >= least:
+                regions.append((f"channel_{index}", (reach, uy0, x0, uy1)))
+                index += 1
+            reach = max(reach, x1)
+
+        # Add the slots over or under the SRAMs of a column
+        edges = sorted({edge for b in grown for edge in (b[0], b[2])})
+        index = 0
+        for x0, x1 in zip(edges, edges[1:]):
+            covers = sorted((b[1], b[3]) for b in grown if b[0] < x1 and x0 < b[2])
+            if not covers:
+                continue
+            cursor = uy0
+            for y0, y1 in covers + [(uy1, uy1)]:
+                if y0 - cursor >= deep and x1 - x0 >= least:
+                    regions.append((f"slot_{index}", (x0, cursor, x1, y0)))
+                    index += 1
+                cursor = max(cursor, y1)
+    else:
+        parts = [cell_box(entry, sizes, scale) for entry in components.values() if entry[0] == PARTITION]
+        middle = (cx0 + cx1) // 2
+        west = sorted((b for b in parts if b[2] <= middle), key=lambda b: b[1])
+        east = sorted((b for b in parts if b[0] >= middle), key=lambda b: b[1])
+        bottom = min(b[1] for b in parts)
+        regions.append(("column", (max(b[2] for b in west), bottom, min(b[0] for b in east), cy1)))
+        regions.append(("south", (cx0, cy0, cx1, bottom)))
+        for side, stack in (("west", west), ("east", east)):
+            for lower, upper in zip(stack, stack[1:]):
+                regions.append((f"channel_{side}", (lower[0], lower[3], lower[2], upper[1])))
+    return regions
+
+
+def check_entries(check, layout, label):
+    stated = f"{layout['stated']} components"
+    parsed = len(layout["components"])
+    ok = not layout["unparsed"] and parsed == layout["stated"]
+    if "stated_nets" in layout:
+        stated += f" and {layout['stated_nets']} nets"
+        ok = ok and len(layout["nets"]) == layout["stated_nets"]
+        parsed = f"{parsed} and {len(layout['nets'])}"
+    check.report(f"{label} entries", ok, f"{stated} stated, {parsed} parsed"
+                 + (f"; not parsed: {', '.join(layout['unparsed'][:3])}" if layout["unparsed"] else ""))
+    return ok
+
+
+def check_spares(check, config, layout, sizes, lefs, regions):
+    scale = layout["scale"]
+    components = layout["components"]
+    nets = layout["nets"]
+    distance = int(round(float(config["SPARE_DISTANCE"]) * scale))
+    pitch = int(round(float(config["SPARE_PITCH"]) * scale))
+    tokens = config["SPARE_CELLS"].split()
+    tie = config["SPARE_TIE"]
+    mix = Counter()
+    for master, count in zip(tokens[::2], tokens[1::2]):
+        mix[master] += int(count)
+    mix[tie] += 1
+    boxes = defaultdict(list)
+    for name, box in regions:
+        boxes[name].append(box)
+    summary = {name: {"clusters": 0, "cells": 0, "distance": None, "decap": None} for name in boxes}
+
+    # Parse the names into clusters
+    clusters = defaultdict(list)
+    wrong = []
+    for name, entry in components.items():
+        if not name.startswith("spare_"):
+            continue
+        found = SPARE_NAME.match(name)
+        if found and found.group(1) in boxes and found.group(3) == entry[0].split("_")[0].lower():
+            clusters[(found.group(1), int(found.group(2)))].append(name)
+        else:
+            wrong.append(name)
+    cells = sum(len(members) for members in clusters.values())
+    check.report("spare names", bool(clusters) and not wrong,
+                 f"{cells} spare cells in {len(clusters)} clusters named spare_<region>_<k>_<kind>_<n>, "
+                 f"regions {', '.join(boxes)}" + (f"; not parsed: {', '.join(wrong[:3])}" if wrong else "")
+                 + ("" if clusters else "; no spare cells"))
+    wanted = set(mix) | {components[member][0] for members in clusters.values() for member in members}
+    pins = lef_pins(lefs, wanted)
+    missing = sorted(master for master in wanted if master not in pins or master not in sizes)
+    if missing:
+        check.report("spare masters", False, f"no LEF for {', '.join(missing)}")
+        return summary
+
+    # Compare each cluster with the planned mix
+    odd = [f"spare_{region}_{k}" for (region, k), members in clusters.items()
+           if Counter(components[member][0] for member in members) != mix]
+    planned = ", ".join(f"{count} {master.split('_')[0]}" for master, count in mix.items() if master != tie)
+    check.report("spare mix", bool(clusters) and not odd, f"every cluster holds {planned} and one {tie.split('_')[0]}"
+                 + (f"; {len(odd)} clusters differ, such as {', '.join(odd[:3])}" if odd else ""))
+
+    # Check the status and region of each cluster
+    outlines = {}
+    for key, members in clusters.items():
+        cell_boxes = [cell_box(components[member], sizes, scale) for member in members]
+        outlines[key] = (min(b[0] for b in cell_boxes), min(b[1] for b in cell_boxes),
+                         max(b[2] for b in cell_boxes), max(b[3] for b in cell_boxes))
+    loose = [member for members in clusters.values() for member in members if components[member][1] != "FIXED"]
+    astray = [f"spare_{region}_{k}" for (region, k), box in outlines.items()
+              if not any(inside(box, b) for b in boxes[region])]
+    check.report("spare placement", bool(clusters) and not loose and not astray,
+                 "every spare cell FIXED and every cluster inside its region"
+                 + (f"; not FIXED: {', '.join(loose[:3])}" if loose else "")
+                 + (f"; outside: {', '.join(astray[:3])}" if astray else ""))
+
+    # Check the tie nets, the open outputs and the clocks
+    clock = next((net for net, connections in nets.items() if ("PIN", "clk_core") in connections), None)
+    joined = defaultdict(list)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance.startswith("spare_"):
+                joined[(instance, pin)].append(net)
+    off_tie, driving, unclocked, intruders, flops = [], [], [], [], 0
+    for (region, k), members in clusters.items():
+        tie_net = f"spare_{region}_{k}_low"
+        expected = set()
+        for member in members:
+            master = components[member][0]
+            for pin, direction in pins[master].items():
+                on = joined.get((member, pin), [])
+                if pin == "CLK":
+                    flops += 1
+                    if clock is None or on != [clock]:
+                        unclocked.append(f"{member}/CLK")
+                elif direction == "INPUT" or master == tie:
+                    expected.add((member, pin))
+                    if on != [tie_net]:
+                        off_tie.append(f"{member}/{pin}")
+                elif on:
+                    driving.append(f"{member}/{pin}")
+        intruders += [f"{instance}/{pin} on {tie_net}" for instance, pin in nets.get(tie_net, [])
+                      if (instance, pin) not in expected]
+    ghosts = sorted({f"{instance}/{pin}" for instance, pin in joined if instance not in components})
+    tie_nets = {f"spare_{region}_{k}_low" for region, k in clusters}
+    stray = sorted(net for net in nets if net.startswith("spare_") and net not in tie_nets)
+    check.report("spare ties", bool(clusters) and not (off_tie or driving or intruders or stray or ghosts),
+                 f"{len(clusters)} tie nets, each holding every input of its own cluster and nothing else, "
+                 f"outputs open" + (f"; inputs elsewhere: {', '.join(off_tie[:3])}" if off_tie else "")
+                 + (f"; others on a tie net: {', '.join(intruders[:3])}" if intruders else "")
+                 + (f"; outputs connected: {', '.join(driving[:3])}" if driving else "")
+                 + (f"; nets of no cluster: {', '.join(stray[:3])}" if stray else "")
+                 + (f"; pins of missing cells: {', '.join(ghosts[:3])}" if ghosts else ""))
+    check.report("spare clocks", clock is not None and flops > 0 and not unclocked,
+                 f"{flops} spare flops clocked by the net of port clk_core"
+                 + ("" if clock else "; no net on clk_core") + ("" if flops else "; no spare flops")
+                 + (f"; elsewhere: {', '.join(unclocked[:3])}" if unclocked else ""))
+
+    # Count the grid points with a register in reach
+    registers = [center(cell_box(entry, sizes, scale)) for name, entry in components.items()
+                 if REGISTER.match(entry[0]) and not name.startswith("spare_")]
+    move = int(round(REGISTER_MOVE * scale))
+    least, most = Counter(), Counter()
+    pitches = {}
+    for name, (x0, y0, x1, y1) in regions:
+        columns = max(1, math.ceil((x1 - x0) / pitch))
+        grid_rows = max(1, math.ceil((y1 - y0) / pitch))
+        pitches[name] = f"{(x1 - x0) / columns / scale:.1f} x {(y1 - y0) / grid_rows / scale:.1f}"
+        for j in range(grid_rows):
+            for i in range(columns):
+                px = x0 + int((i + 0.5) * (x1 - x0) / columns)
+                py = y0 + int((j + 0.5) * (y1 - y0) / grid_rows)
+                nearest = min((abs(x - px) + abs(y - py) for x, y in registers), default=None)
+                if nearest is not None:
+                    least[name] += nearest <= distance - move
+                    most[name] += nearest <= distance + move
+
+    # Measure each register's distance to the nearest cluster
+    centres = [center(box) for box in outlines.values()]
+    farthest = defaultdict(int)
+    counted = Counter()
+    for x, y in registers:
+        region = next((name for name, box in regions if holds(box, x, y)), None)
+        counted[region] += 1
+        if centres:
+            farthest[region] = max(farthest[region], min(abs(x - cx) + abs(y - cy) for cx, cy in centres))
+    limit = float(config["SPARE_DISTANCE"])
+    for name in boxes:
+        found = sum(1 for region, k in clusters if region == name)
+        summary[name].update(clusters=found, cells=sum(len(m) for (region, k), m in clusters.items() if region == name))
+        empty = not found and not counted[name]
+        planned = f"{least[name]}" if least[name] == most[name] else f"{least[name]} to {most[name]}"
+        check.report(f"spares in {name}", least[name] <= found <= most[name] and (found > 0 or not counted[name])
+                     and not empty, f"{found} clusters for {planned} grid points at a pitch of {pitches[name]} um "
+                     f"with a register within {limit:g} +- {REGISTER_MOVE:g} um"
+                     + ("; no registers and no clusters" if empty else "")
+                     + ("; registers but no clusters" if counted[name] and not found else ""))
+        reach = farthest[name] / scale
+        if counted[name] and centres:
+            summary[name]["distance"] = reach
+        check.report(f"spare reach in {name}", bool(centres) and (reach <= limit) and not empty,
+                     f"{counted[name]} registers, the farthest {reach:.1f} um from a cluster centre, at most {limit:g}"
+                     + ("" if centres else "; no clusters to measure"))
+    if counted[None]:
+        print(f"info  registers outside every region: {counted[None]}, the farthest "
+              f"{farthest[None] / scale:.1f} um from a cluster centre")
+    else:
+        print("info  registers outside every region: none")
+    return summary
+
+
+def check_chains(check, path):
+    if not os.path.isfile(path):
+        check.report("scan chains", False, f"no file {path}")
+        return
+    elements, unparsed, chains = [], [], set()
+    for line in open(path):
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        if fields[0].isdigit() and fields[1:2] and fields[1].isdigit() and (
+                len(fields) == 3 or (len(fields) == 6 and fields[3:5] == ["partition", "chain"])):
+            elements.append(fields[2].replace("\\", ""))
+            chains.add(fields[0])
+        else:
+            unparsed.append(line.strip())
+    spares = [name for name in elements if name.startswith("spare_")]
+    check.report("scan chains", bool(elements) and not unparsed and not spares,
+                 f"{len(elements)} elements in {len(chains)} chains of {os.path.basename(path)}, no spare flop among them"
+                 + (f"; spare flops: {', '.join(spares[:3])}" if spares else "")
+                 + (f"; not parsed: {unparsed[0][:60]}" if unparsed else "") + ("" if elements else "; no elements"))
+
+
+def check_decaps(check, config, path, design, sizes, halo, summary):
+    if not os.path.isfile(path):
+        check.report("decap", False, f"no file {path}")
+        return
+    routed = read_layout(path, False)
+    print(f"checking {path}: level {routed['design']}, {len(routed['components'])} components")
+    if not check_entries(check, routed, "routed DEF") or routed["design"] != design:
+        check.report("decap", False, f"the routed DEF is of {routed['design']} and placed of {design}"
+                     if routed["design"] != design else "not checked, entries of the routed DEF not parsed")
+        return
+    components = routed["components"]
+    missing = sorted({entry[0] for entry in components.values() if entry[0] not in sizes})
+    masters = config["DECAP_CELLS"].split()
+    missing += [master for master in masters if master not in sizes]
+    if missing:
+        check.report("decap", False, f"no LEF size for {' '.join(missing[:5])}")
+        return
+    scale = routed["scale"]
+    grow = int(round(halo * scale))
+    regions = level_regions(routed, sizes, grow)
+    boxes = defaultdict(list)
+    for name, box in regions:
+        boxes[name].append(box)
+
+    # Collect the taken spans and keep-outs on each row
+    keepouts = []
+    taken = defaultdict(list)
+    logic = defaultdict(list)
+    for name, entry in components.items():
+        box = cell_box(entry, sizes, scale)
+        if entry[0] in (SRAM, PARTITION):
+            keepouts.append((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow))
+            continue
+        taken[box[1]].append((box[0], box[2]))
+        if not name.startswith("decap_"):
+            logic[box[1]].append((box[0], box[2]))
+
+    # Find the row gaps
+    # A gap runs between two cells or a cell and the row end. Narrow ones are kept only for the
+    # decap cells, to find the gap that each was put in.
+    height = row_height(routed["rows"])
+
+    def gaps(spans, narrowest):
+        found = []
+        for x0, y, x1, orient in routed["rows"]:
+            cursor = x0
+            for left, right in sorted(spans.get(y, [])) + [(x1, x1)]:
+                if left > cursor and min(left, x1) - cursor >= narrowest:
+                    gap = (cursor, y, min(left, x1), y + height)
+                    if not any(gap[0] < k[2] and k[0] < gap[2] and gap[1] < k[3] and k[1] < gap[3] for k in keepouts):
+                        region = next((name for name, box in regions if holds(box, *center(gap))), None)
+                        found.append((region, gap))
+                cursor = max(cursor, right)
+        return found
+
+    # Check the name and status of each decap cell, and that it lies in its region and in a row gap
+    holes = defaultdict(list)
+    for _, gap in gaps(logic, 1):
+        holes[gap[1]].append((gap[0], gap[2]))
+    area = defaultdict(int)
+    wrong, loose, astray, outside = [], [], [], []
+    for name, entry in components.items():
+        if not name.startswith("decap_") and entry[0] not in masters:
+            continue
+        found = DECAP_NAME.match(name)
+        if not found or entry[0] not in masters or found.group(1) not in boxes:
+            wrong.append(name)
+            continue
+        box = cell_box(entry, sizes, scale)
+        if entry[1] != "FIXED":
+            loose.append(name)
+        if not any(x0 <= box[0] and box[2] <= x1 for x0, x1 in holes[box[1]]):
+            astray.append(name)
+        if not any(inside(box, b) for b in boxes[found.group(1)]):
+            outside.append(name)
+        area[found.group(1)] += (box[2] - box[0]) * (box[3] - box[1])
+    count = sum(1 for name in components if name.startswith("decap_"))
+    check.report("decap cells", count > 0 and not (wrong or loose or astray or outside),
+                 f"{count} cells named decap_<region>_<n>, FIXED, in a row gap clear of the halos and inside their region"
+                 + (f"; not parsed: {', '.join(wrong[:3])}" if wrong else "")
+                 + (f"; not FIXED: {', '.join(loose[:3])}" if loose else "")
+                 + (f"; not in a row gap: {', '.join(astray[:3])}" if astray else "")
+                 + (f"; outside their region: {', '.join(outside[:3])}" if outside else ""))
+
+    # Count the free sites of each region
+    # Gaps narrower than the smallest decap cell are left out, and a gap that crosses a region's
+    # edge counts in each region by part, as the insertion does both.
+    smallest = min(int(round(sizes[master][0] * scale)) for master in masters)
+    free = defaultdict(int)
+    for _, gap in gaps(taken, smallest):
+        for name, box in regions:
+            if gap[1] < box[1] or gap[3] > box[3]:
+                continue
+            width = min(gap[2], box[2]) - max(gap[0], box[0])
+            if width >= smallest:
+                free[name] += width
+
+    # Compare the decap share of each region with the plan
+    least = float(config["DECAP_SHARE"]) - 1
+    for name in boxes:
+        decap = area[name] / scale / scale
+        spare = free[name] * height / scale / scale
+        share = 100.0 * decap / (decap + spare) if decap + spare > 0 else 0.0
+        check.report(f"decap in {name}", decap + spare > 0 and share >= least,
+                     f"{decap:.1f} um2 of decap and {spare:.1f} um2 of free sites, {share:.1f}% decap, at least {least:g}"
+                     + ("" if decap + spare > 0 else "; no decap and no free sites"))
+        if name in summary:
+            summary[name]["decap"] = decap
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed DEF of the partition or the top")
@@ -131,6 +579,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the partition abstract")
     parser.add_argument("--netlist", help="netlist of the level, for the pin order (default: synth.v beside the DEF)")
     parser.add_argument("--pin-file", help="committed top pin file (default: the lane count's TOP_PIN_FILE)")
+    parser.add_argument("--chains", help="scan_chains.txt of the stitched level, to keep the spare flops out")
+    parser.add_argument("--routed", help="routed DEF of the level before fill, for the decap")
     args = parser.parse_args()
 
     config = settings(args.settings, os.environ.get("LANES", "2"))
@@ -283,6 +733,30 @@ def main():
                  f"signal pins and wires up to {SIGNAL_TOP[design]}, supply up to {SUPPLY_TOP[design]}"
                  + (f"; above: {', '.join(high_pins[:3] + high_wires + high_supply)}"
                     if high_pins or high_wires or high_supply else ""))
+
+    # Spare cells
+    needed = [key for key in ("SPARE_CELLS", "SPARE_TIE", "SPARE_PITCH", "SPARE_DISTANCE", "DECAP_CELLS", "DECAP_SHARE")
+              if not config.get(key)]
+    if needed:
+        check.report("spare settings", False, f"no {', '.join(needed)} in {args.settings}")
+    else:
+        layout = read_layout(args.def_file, True)
+        regions = level_regions(layout, sizes, int(round(halo * layout["scale"])))
+        check_entries(check, layout, "placed DEF")
+        summary = check_spares(check, config, layout, sizes, lefs + args.lef, regions)
+
+        # Check the scan chains and the decap
+        if args.chains:
+            check_chains(check, args.chains)
+        if args.routed:
+            check_decaps(check, config, args.routed, design, sizes, halo, summary)
+
+        # Summarize each region
+        for name, figures in summary.items():
+            reach = "no registers" if figures["distance"] is None else f"{figures['distance']:.1f} um"
+            decap = "not checked" if figures["decap"] is None else f"{figures['decap']:.1f} um2"
+            print(f"region {name}: {figures['clusters']} clusters, {figures['cells']} spare cells, "
+                  f"largest register distance {reach}, decap {decap}")
 
     print(f"{check.failed} of the checks failed" if check.failed else "floorplan checks passed")
     return 1 if check.failed else 0

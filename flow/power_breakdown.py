@@ -64,15 +64,20 @@ def read_instances(run):
     """Power of each SRAM in mW, and the cell of each hardened partition, from the instance table"""
     srams = {}
     blocks = {}
+    spares = {"count": 0, "total_w": 0.0, "leakage_w": 0.0}
     with open(run / "power" / "instances.tsv") as table:
         for row in csv.DictReader(table, delimiter="\t"):
+            if row["instance"].startswith("spare_"):
+                spares["count"] += 1
+                spares["total_w"] += float(row["total_w"])
+                spares["leakage_w"] += float(row["leakage_w"])
             if row["cell"] == SRAM:
                 srams[row["instance"]] = {key: float(row[key]) * 1e3 for key in ("internal_w", "switching_w", "leakage_w", "total_w")}
             elif not row["cell"].endswith("_ASAP7_75t_R") and not re.search(r"_ASAP7_75t_(L|SL)$", row["cell"]):
                 blocks[row["instance"]] = row["cell"]
     if not srams:
         fail(f"no {SRAM} in {run / 'power' / 'instances.tsv'}")
-    return srams, blocks
+    return srams, blocks, spares
 
 
 def read_activity(path, strict=False):
@@ -111,7 +116,7 @@ def main():
     adder = fixed_macro_mw(args.config)
 
     # Instance power by kind
-    srams, blocks = read_instances(run)
+    srams, blocks, spares = read_instances(run)
     activity = read_activity(run / "activity" / "activity.tcl")
 
     sram_liberty = sum(item["total_w"] for item in srams.values())
@@ -134,6 +139,8 @@ def main():
         line(f"  hardened partitions ({len(blocks)}, their own runs)", partitions)
     elif abs(partitions) > 0.01:
         fail(f"macro power {figures['macro_power_mw']:.3f} mW is not the SRAMs' {sram_liberty + sram_fixed:.3f} mW")
+    line(f"spare cells ({spares['count']}), all power", spares["total_w"] * 1e3)
+    line("  of which leakage", spares["leakage_w"] * 1e3)
     line("internal", figures["internal_power_mw"])
     line("switching", figures["switching_power_mw"])
     line("leakage", figures["leakage_power_mw"])

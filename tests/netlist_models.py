@@ -17,7 +17,7 @@ PACKAGE = Path("rtl/demap_pkg.sv")
 SRAM_LINE = re.compile(r"^\s*fakeram_256x128\s+\\?\S+\s*\(")
 FILL_CELL = re.compile(r"^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
 CELL_LINE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s+\S")
-SCAN_CELL = re.compile(r"^\s*SDF[HL]\w*_ASAP7_75t_(?:R|L|SL)\s")
+SCAN_CELL = re.compile(r"^\s*SDF[HL]\w*_ASAP7_75t_(?:R|L|SL)\s+\\?(\S+)")
 
 # Flops as clocked assignments: the kit's table models update in the active region, so in a
 # zero-delay run a flop on a short clock branch shifts into one on a longer branch in the same
@@ -96,7 +96,7 @@ def split_modules(text, keyword):
 
 
 def scan_netlist(path):
-    """Return the cells that a netlist uses and its count of scan flops"""
+    """Return the cells that a netlist uses and its count of scan flops, spare flops aside"""
     cells = set()
     scan_flops = 0
     with open(path) as netlist:
@@ -104,9 +104,21 @@ def scan_netlist(path):
             match = CELL_LINE.match(line)
             if match:
                 cells.add(match.group(1))
-                if SCAN_CELL.match(line):
+                flop = SCAN_CELL.match(line)
+                if flop and not flop.group(1).startswith("spare_"):
                     scan_flops += 1
     return cells, scan_flops
+
+
+def spare_flops(path):
+    """Return the names of a netlist's spare scan flops, which stay outside the chains"""
+    names = []
+    with open(path) as netlist:
+        for line in netlist:
+            flop = SCAN_CELL.match(line)
+            if flop and flop.group(1).startswith("spare_"):
+                names.append(flop.group(1))
+    return names
 
 
 def copy_without_fill(source, target):

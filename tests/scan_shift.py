@@ -12,7 +12,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, kit_folder, lane_match,  # noqa: E402
+from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, kit_folder, lane_match, spare_flops,  # noqa: E402
                             scan_netlist, settings, write_cells)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -271,6 +271,10 @@ def main():
           + (f" ({partition_count} partitions)" if partition_count else ""))
     names = [name for members in chains.values() for name in members if not PARTITION_HOP.match(name)]
     check(len(names) == len(set(names)), f"no flop listed twice ({len(names) - len(set(names))} repeats)")
+    spares = spare_flops(build / "netlist.v")
+    chained = sorted(set(spares) & {name.replace("\\", "") for name in names})
+    check(not chained, f"{len(spares)} spare flops outside the chains"
+          + (f", but {len(chained)} in them: {', '.join(chained[:3])}" if chained else ""))
 
     # Write the models and the harness
     missing = write_cells(cells, build / "cells.v")
