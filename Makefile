@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 LEVELS = antenna demap
 
-.PHONY: help cases model-check bench function place early floorplan-check check signoff views
+.PHONY: help cases model-check bench function place early floorplan-check check signoff views metal-start
 
 help:
 	@echo "make check             everything that CI runs"
@@ -23,6 +23,7 @@ help:
 	@echo "make early             sign-off's early checks on each placed level"
 	@echo "make signoff           both lane counts' levels to GDS, the sign-off command and the own checks"
 	@echo "                       (RECORD=1 records the figures, RELEASE=1 adds the release runs)"
+	@echo "make metal-start       each level's routed layout as the start of a metal-only change"
 	@echo "make views             hand-off views of the block from the final layouts, in BUILD/views"
 	@echo "                       (the one-lane derivative: make BUILD=build/lanes1 LANES=1 views)"
 
@@ -68,3 +69,10 @@ check:
 # on the same layouts
 signoff:
 	SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) tests/signoff.sh
+
+# Start of a metal-only change: each level's routed layout, built from the committed files
+metal-start: antenna-metal-start demap-metal-start
+
+antenna-metal-start demap-metal-start: %-metal-start: $(BUILD)/%/final.def
+	@mkdir -p $(BUILD)/$*/metal_start
+	cp $(BUILD)/$*/final.def $(BUILD)/$*/final.v $(BUILD)/$*/10_finish.odb $(BUILD)/$*/metal_start/

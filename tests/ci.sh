@@ -72,6 +72,8 @@ flow_chain() {
     step floorplan-antenna$suffix python3 flow/check_floorplan.py "$build/antenna/6_place.def"
   fi
   if step finish-antenna$suffix "${run_make[@]}" antenna-finish antenna-abstract; then
+    step spares-antenna$suffix python3 flow/check_floorplan.py "$build/antenna/6_place.def" \
+      --chains "$build/antenna/scan_chains.txt" --routed "$build/antenna/9_route.def"
     step equivalence-antenna$suffix tests/equivalence.sh antenna synth final
     step scan-shift-antenna$suffix python3 tests/scan_shift.py antenna --cpus "$cpus"
     step slvt-antenna$suffix python3 flow/cell_report.py "$build/antenna/final.v" --slvt-max 32
@@ -89,6 +91,8 @@ flow_chain() {
   if step finish-demap$suffix "${run_make[@]}" demap-finish; then
     step scan-shift-demap$suffix python3 tests/scan_shift.py demap --cpus "$cpus" &
     local scan_demap=$!
+    step spares-demap$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
+      "$build/demap/6_place.def" --chains "$build/demap/scan_chains.txt" --routed "$build/demap/9_route.def"
     step equivalence-demap$suffix tests/equivalence.sh demap final --budget 900
     step slvt-demap$suffix python3 flow/cell_report.py "$build/demap/final.v" --slvt-max 32
     step reset-4state-final$suffix python3 tests/reset_4state.py --top-netlist "$build/demap/final.v" \

@@ -6,8 +6,9 @@
 # (two lanes on 0 to 6 in build/, one lane on 7 to 14 in build/lanes1), so at most two top-level
 # sign-off runs go at once, one of about 23 GB and one of about 10 GB. SIGNOFF_RECORD=1 has the sign-off runs
 # write their figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 adds a release run of every level
-# on the same layouts, since a release run can't record. Each step runs even when an earlier one
-# failed, unless it needs that step's result. The last line counts the steps.
+# on the same layouts, since a release run can't record. Each level's layout is also the start of a
+# metal-only trial change, which sign-off's frozen check compares with it. Each step runs even when
+# an earlier one failed, unless it needs that step's result. The last line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -56,11 +57,18 @@ chain() {
 
   # Partition to GDS and its views, then its sign-off beside the top's flow
   if step flow-antenna$suffix make BUILD="$build" LANES="$lanes" CPUS="$cpus" antenna-finish antenna-abstract; then
+    step floorplan-antenna$suffix python3 flow/check_floorplan.py "$build/antenna/6_place.def" \
+      --chains "$build/antenna/scan_chains.txt" --routed "$build/antenna/9_route.def"
     (
       step signoff-antenna$suffix taskset -c "$signoff_cpus" signoff run signoff/antenna$suffix.toml -j "$jobs" \
         "${options[@]}" --out "$build/signoff/antenna$suffix"
       show signoff-antenna$suffix '^(PASS|FAIL|SIGNOFF|figures)'
       step sram-clocking-antenna$suffix python3 tests/sram_clocking.py signoff/antenna$suffix.toml "$build/signoff/antenna$suffix"
+      step metal-trial-antenna$suffix make BUILD="$build" LANES="$lanes" CPUS="$signoff_cpus" antenna-metal-start \
+        antenna-metal-trial
+      step frozen-antenna$suffix taskset -c "$signoff_cpus" signoff run signoff/antenna${suffix}_metal.toml --only frozen \
+        -D build="$build/metal_trial" -D start="$build" --out "$build/signoff/antenna$suffix-metal"
+      show frozen-antenna$suffix '^(PASS|FAIL|ERROR)'
       if [ "$release" = 1 ]; then
         step release-antenna$suffix taskset -c "$signoff_cpus" signoff run signoff/antenna$suffix.toml -j "$jobs" \
           --release --out "$build/signoff/antenna$suffix-release"
@@ -73,12 +81,19 @@ chain() {
 
     # Top to GDS, and its sign-off, after the partition's, beside the own checks
     if step flow-demap$suffix make BUILD="$build" LANES="$lanes" CPUS="$cpus" demap-finish; then
+      step floorplan-demap$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
+        "$build/demap/6_place.def" --chains "$build/demap/scan_chains.txt" --routed "$build/demap/9_route.def"
       wait "$partition_signoff"
       (
         step signoff-demap$suffix taskset -c "$signoff_cpus" \
           signoff run signoff/demap$suffix.toml -j "$jobs" "${options[@]}" --out "$build/signoff/demap$suffix"
         show signoff-demap$suffix '^(PASS|FAIL|SIGNOFF|figures)'
         step sram-clocking-demap$suffix python3 tests/sram_clocking.py signoff/demap$suffix.toml "$build/signoff/demap$suffix"
+        step metal-trial-demap$suffix make BUILD="$build" LANES="$lanes" CPUS="$signoff_cpus" demap-metal-start \
+          demap-metal-trial
+        step frozen-demap$suffix taskset -c "$signoff_cpus" signoff run signoff/demap${suffix}_metal.toml --only frozen \
+          -D build="$build/metal_trial" -D start="$build" --out "$build/signoff/demap$suffix-metal"
+        show frozen-demap$suffix '^(PASS|FAIL|ERROR)'
         if [ "$release" = 1 ]; then
           step release-demap$suffix taskset -c "$signoff_cpus" \
             signoff run signoff/demap$suffix.toml -j "$jobs" --release --out "$build/signoff/demap$suffix-release"
