@@ -329,6 +329,37 @@ slack that flat timing across both levels gives each port group are listed
 in *Adrift-DEMAP physical design*, section Port budgets, and the slack of
 each bus between the levels in *Adrift-DEMAP bus plan*, section Slack.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4, every level holds clusters of spare gates and decap cells
+in its base layers, so that a functional fix can be made in the metal
+layers alone while the base layers stay frozen. A cluster holds 6 NAND2,
+4 NOR2, 2 INV, a BUFx2, an AOI21, an OAI21, an AOI22, an OAI22 and a scan
+flop, all RVT, and its own TIELO cell. The clusters stand on a 43.2 um grid
+over every region that holds registers, so each register lies within 48 um
+of one. That is the longest wire that a metal-only connection can add
+within a tenth of the period at the slow corner. The physical design
+guide, section Spare cells and decoupling capacitance, derives the mix and
+the distances, and the floorplan check holds every level to them.
+
+Every spare cell is named ``spare_REGION_K_KIND_N``, where ``REGION_K`` is
+the cluster, and the cluster's inputs are held low on the net
+``spare_REGION_K_low``. Outputs are open. The spare flop's clock is on the
+tree, balanced with the registers, and its D, SE and SI inputs are tied
+low. It is not in a scan chain. To use a spare gate, you disconnect its
+inputs from the tie net, connect them and its output to the logic, and
+route only the changed nets. No cell is added, removed or moved.
+
+``make metal-start`` copies each level's routed layout to
+``build/LEVEL/metal_start``, from the committed files through the flow.
+``signoff/LEVEL_metal.toml`` holds a change to that start with sign-off's
+frozen check (``keep = ["base_layers", "ports", "pins", "pin_order",
+"outline"]``). Run on the release layout itself, the check passes, which
+shows that the release database serves as the start. A fix first applies
+its change in the RTL, whose synthesis sign-off's equivalence check then
+reads, and is signed off with that configuration.
+
 Estimates
 ---------
 

@@ -33,6 +33,7 @@ Target                Step                                         Result
 ``antenna-finish``    fill, final timing and the merged GDS        ``final.def``, ``final.gds``
 ``antenna-abstract``  LEF and Liberty views for the top level      ``abstract/``
 ``LEVEL-early``       constraint check on the synthesized netlist  sign-off report
+``metal-start``       each level's start of a metal-only change    ``metal_start/``
 ====================  ===========================================  ========================
 
 ``LEVEL`` is ``antenna`` or ``demap``. The stage logs print their main
@@ -663,6 +664,216 @@ The check reads the settings of the lane count in ``LANES`` (2 unless set).
 At one lane it expects one SRAM row, starting upright from the west, and the
 derivative's pin file, and it lets the south strip pass 12 um only by what
 the die's aspect ratio needs.
+
+Spare cells and decoupling capacitance
+--------------------------------------
+
+Every level carries spare gates and decap cells in its base layers, so that
+a later functional fix can be made in metal only. The placement stage puts
+clusters of spare cells on a grid over the logic regions right after global
+placement, and the route stage fills most of the free sites with decap after
+the last legalization. Both steps are procedures in ``flow/spares.tcl``, and
+their settings are in ``flow/flow.mk``.
+
+Spare cluster
+~~~~~~~~~~~~~
+
+The mix is sized from release 1.1, which made SEQ_ERRORS
+(``u_tracker.seq_errors``) and DROPS (``u_buffer.drops``) stop at 0xFFFF.
+As spare gates, each counter needs an all-ones detector over its 16 bits and
+a hold term in its enable, and keeps its registers and increment:
+
+=====================================  =====  =====
+Function                               Cells  Count
+=====================================  =====  =====
+pairs of bits                          NAND2  8
+groups of four                         NOR2   4
+groups of eight                        NAND2  2
+enable and not all ones (inverted)     OAI21  1
+enable                                 INV    1
+=====================================  =====  =====
+
+The two counters take 32 gates, and neither needs a flip-flop or a clock
+gate. The ECO that shipped release 1.1 added 87 cells and swept 76 instead,
+because synthesis mapped the whole counter cone again. One counter fills
+two clusters of this mix (``SPARE_CELLS``), all RVT so that the SLVT share
+does not rise:
+
+=========================  =====  ==========
+Cell                       Count  Area (um2)
+=========================  =====  ==========
+``NAND2x1_ASAP7_75t_R``    6      0.525
+``NOR2x1_ASAP7_75t_R``     4      0.350
+``INVx1_ASAP7_75t_R``      2      0.087
+``BUFx2_ASAP7_75t_R``      1      0.073
+``AOI21x1_ASAP7_75t_R``    1      0.117
+``OAI21x1_ASAP7_75t_R``    1      0.117
+``AOI22x1_ASAP7_75t_R``    1      0.146
+``OAI22x1_ASAP7_75t_R``    1      0.146
+``SDFHx1_ASAP7_75t_R``     1      0.365
+``TIELOx1_ASAP7_75t_R``    1      0.044
+total                      19     1.968
+=========================  =====  ==========
+
+The cluster holds no clock gate. The design gates only its SRAM clocks, and
+a gate added to a routed tree in metal alone would move the skew of every
+register behind it, which only a base-layer change can balance again.
+
+Every spare input is held low by the cluster's own tie cell, on the net
+``spare_REGION_K_low``, so that a metal change frees an input by cutting
+one wire without touching another cell. Outputs are left open. The spare
+flip-flop is the design's scan flop. Its clock pin is on the tree, unlike
+its other inputs, for three reasons:
+
+* A flop with a tied clock is an unclocked register, which the
+  constrained-endpoint check fails.
+* The tree builder balances the spare flop with the registers, so a path to
+  or from it after a metal change is timed and hold-repaired like any
+  other, and needs no new clock wire.
+* Its clock pin adds about 0.5 fF to a leaf net, under 0.1 uW at the TT
+  workload for all the spare flops of the block.
+
+With D, SE and SI held low the flop takes 0 at the first edge and never
+toggles after it. The stitching steps leave every ``spare_*`` flop out of
+the scan chains, so the chains are those of release 1.3 in length and
+order rule. A fix that puts a spare flop to use leaves it unscanned unless
+it also rewires the chain.
+
+The cells are placed FIRM, so repair, the tree builder and detailed
+placement leave them where they are. The gates and the tie are also
+dont_touch. The flop is not, because the tree builder refuses a dont_touch
+sink.
+
+Cluster spacing
+~~~~~~~~~~~~~~~
+
+A metal-only connection from a register to a spare gate may take 10% of the
+952 ps period (95 ps) at the slow corner. A fix has two such connections,
+out to the cluster and back, so a fifth of the period goes to wire, and the
+rest holds the register's clock-to-output, four or five spare gate levels
+and setup. The connection is driven by an x1 spare gate or by the register
+(6.4 ps per fF at the slow corner) over the mean R and C of M2 to M6 in the
+platform's RC settings (26.8 ohm/um and 0.175 fF/um), into a NAND2 input:
+
+========  ===========  =========  =========  =============  ==========
+L (um)    Driver (ps)  Wire (ps)  Slew (ps)  Receiver (ps)  Total (ps)
+========  ===========  =========  =========  =============  ==========
+20        22.8         1.4        73         17.0           41.3
+40        45.3         4.7        123        27.4           77.5
+48        54.3         6.6        143        31.4           92.3
+50        56.6         7.1        148        32.3           96.0
+========  ===========  =========  =========  =============  ==========
+
+Every register must therefore lie within D = 48 um (Manhattan) of a cluster
+(``SPARE_DISTANCE``). The clusters stand on a grid of 43.2 um
+(``SPARE_PITCH``) over each region, whose farthest point is 43.2 um from a
+grid point. That leaves 10% of D for a cluster that a tap cell or the
+region's edge pushes off its grid point. A grid point gets a cluster only
+where a register lies within D of it after global placement, so no cluster
+stands in an empty part of a region.
+
+The regions are found from the core and the macros, each macro grown by its
+halo:
+
+================  =====================================================
+Level             Regions
+================  =====================================================
+partition         ``logic_*`` beside the SRAM cluster (east at two
+                  lanes, south at one), ``edge_*`` strips under 8 um
+                  deep, ``channel_*`` between SRAM columns, and
+                  ``slot_*`` over a column with one SRAM
+top               ``column`` between the partition stacks, ``south``
+                  under them, ``channel_west`` and ``channel_east``
+                  between the partition rows
+================  =====================================================
+
+The SRAM pin channels and the slot are regions because they hold about half
+of the two-lane partition's registers, the SRAM read and write stages.
+The SRAM halos themselves take no spares. Every cell of a cluster is
+named ``spare_REGION_K_KIND_N`` (for example ``spare_channel_0_2_nand2x1_3``),
+so a later change can name them.
+
+Decap cells
+~~~~~~~~~~~
+
+The kit's Liberty has no decap cell, so the cells' capacitance and leakage
+come from the kit's cell netlist and transistor models at TT, 0.7 V and
+25 C (``flow/decap_capacitance.py``, run ``spare-plan-01``):
+
+========================  ==========  ==========  ========  =========
+Cell                      Area (um2)  C (fF)      fF/um2    Leakage
+========================  ==========  ==========  ========  =========
+``DECAPx1_ASAP7_75t_R``   0.0583      0.560       9.6       2.5 pA
+``DECAPx2_ASAP7_75t_R``   0.0875      1.134       13.0      10.9 pA
+``DECAPx4_ASAP7_75t_R``   0.1458      2.191       15.0      10.9 pA
+``DECAPx6_ASAP7_75t_R``   0.2041      3.248       15.9      14.6 pA
+``DECAPx10_ASAP7_75t_R``  0.3208      5.360       16.7      25.5 pA
+========================  ==========  ==========  ========  =========
+
+The decap must hold the supply while the clock network and the registers
+switch in one cycle, whose charge is
+
+.. math::
+
+   Q = \frac{(P_{clock} + P_{reg})\, T}{V_{DD}}
+
+with the two groups' power at the TT workload. The droop is held to 5% of
+VDD (35 mV). The slow corner is characterized 10% under the nominal supply,
+and the static drop limits take 0.5% in the partition and 2.5% in the top,
+so 5% of droop leaves 2% for the package and the regulator. Logic that does
+not switch in a cycle decouples the supply only through its nodes held
+high, so half of its capacitance is credited. With the power of run
+``signoff-06``:
+
+==============  ========  =========  ======  =======  ======  ========
+Level           Clock     Registers  Q (pC)  Need     Credit  Net need
+==============  ========  =========  ======  =======  ======  ========
+``antenna``     3.23 mW   11.51 mW   20.05   573 pF   36 pF   537 pF
+``antenna_1l``  2.12 mW   7.16 mW    12.62   361 pF   18 pF   343 pF
+``demap``       6.42 mW   19.72 mW   35.55   1016 pF  59 pF   957 pF
+``demap_1l``    4.53 mW   13.21 mW   24.13   689 pF   46 pF   644 pF
+==============  ========  =========  ======  =======  ======  ========
+
+At 16.7 fF/um2 a two-lane partition would need 32,100 um2 of decap, more
+than its die. The need exceeds the free sites of every partition region and
+of both top columns. Decap therefore takes 90% of the free sites of every
+region (``DECAP_SHARE``), and the last 10% stays for fill. In the top's
+south strips and channels, where the need is smaller, this adds decap
+beyond the need at no measurable cost. The partitions rest for the rest of
+their need on the top's decap and on the SRAMs' own supply capacitance,
+which this plan does not credit.
+
+Within a region, decap goes first into the gaps nearest to the clock gates
+and the tree's leaf drivers, the SRAM edges, where their supply straps come
+down, and the bus stations (the port registers of the bus plan and, in the
+top, ``u_station``). The cells are placed FIRM, after the route stage's
+repair and legalization and before the global route that detailed routing
+follows, so they move no logic, and the router sees them. Cells added after
+routing could break spacing to its wires. Every decap cell is named
+``decap_REGION_N``. Sign-off's ``cell_area_um2`` leaves decap out, so the
+decap area of each region is the floorplan check's figure.
+
+At TT the decap leaks 79 pA/um2 and a spare cluster about 1 nW, which is
+below 2 uW at every level and does not move the power figures at their
+resolution of 0.1 mW.
+
+Spare and decap check
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check holds each level to this plan. On the placed DEF it
+checks the cluster names, the mix of each cluster, the FIXED status, that
+every input is on the cluster's own tie net and every output is open, that
+the spare flop's clock is on ``clk_core``, the count of clusters in each
+region against the grid rule, and that no register in a region lies more
+than ``SPARE_DISTANCE`` from a cluster. With the stitched chain file it
+checks that no spare flop is in a chain, and with the routed DEF before fill
+(``9_route.def``) the decap names, status and regions and that decap takes
+at least ``DECAP_SHARE`` - 1 percent of each region's free sites:
+
+.. code-block:: sh
+
+   python3 flow/check_floorplan.py build/antenna/6_place.def \
+     --chains build/antenna/scan_chains.txt --routed build/antenna/9_route.def
 
 One-lane derivative
 -------------------
