@@ -64,6 +64,7 @@ chain() {
         "${options[@]}" --out "$build/signoff/antenna$suffix"
       show signoff-antenna$suffix '^(PASS|FAIL|SIGNOFF|figures)'
       step sram-clocking-antenna$suffix python3 tests/sram_clocking.py signoff/antenna$suffix.toml "$build/signoff/antenna$suffix"
+      step spare-activity-antenna$suffix python3 tests/spare_activity.py "$build/signoff/antenna$suffix"
       step metal-trial-antenna$suffix make BUILD="$build" LANES="$lanes" CPUS="$signoff_cpus" antenna-metal-start \
         antenna-metal-trial
       step frozen-antenna$suffix taskset -c "$signoff_cpus" signoff run signoff/antenna${suffix}_metal.toml --only frozen \
@@ -89,6 +90,7 @@ chain() {
           signoff run signoff/demap$suffix.toml -j "$jobs" "${options[@]}" --out "$build/signoff/demap$suffix"
         show signoff-demap$suffix '^(PASS|FAIL|SIGNOFF|figures)'
         step sram-clocking-demap$suffix python3 tests/sram_clocking.py signoff/demap$suffix.toml "$build/signoff/demap$suffix"
+        step spare-activity-demap$suffix python3 tests/spare_activity.py "$build/signoff/demap$suffix"
         step metal-trial-demap$suffix make BUILD="$build" LANES="$lanes" CPUS="$signoff_cpus" demap-metal-start \
           demap-metal-trial
         step frozen-demap$suffix taskset -c "$signoff_cpus" signoff run signoff/demap${suffix}_metal.toml --only frozen \

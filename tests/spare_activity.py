@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""Spare cell activity in a sign-off run's workload"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ACTIVITY = re.compile(r'^set "::so::activity\((\S+)\.(\w+)\)" \{(\S+) (\S+)\}\s*$')
+SPARE = re.compile(r"^spare_.+_\d+_([a-z0-9]+)_\d+$")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold every spare pin still in the workload, the flops' clocks aside")
+    parser.add_argument("run", help="a sign-off run's folder, such as build/signoff/antenna")
+    args = parser.parse_args()
+    path = Path(args.run) / "activity" / "activity.tcl"
+    print(f"reading {path}", flush=True)
+    if not path.is_file():
+        print(f"FAIL  no activity file {path}")
+        print("0 passed, 1 failed")
+        return 1
+
+    # Collect the spare pins
+    rates = defaultdict(dict)
+    unread = 0
+    for line in path.read_text().splitlines():
+        if "spare_" not in line:
+            continue
+        found = ACTIVITY.match(line)
+        if not found:
+            unread += 1
+            continue
+        instance, pin, rate, _ = found.groups()
+        if SPARE.match(instance):
+            rates[instance][pin] = float(rate)
+
+    # Judge the clocks and the other pins
+    results = []
+    flops = [name for name in rates if SPARE.match(name).group(1).startswith("sdf")]
+    moving = sorted(f"{name}/{pin}" for name, pins in rates.items() for pin, rate in pins.items()
+                    if rate > 0 and not (pin == "CLK" and name in flops))
+    unclocked = sorted(name for name in flops if rates[name].get("CLK", 0) <= 0)
+    results.append((unread == 0, f"every spare line read ({unread} not)"))
+    results.append((bool(rates), f"{len(rates)} spare cells, {len(flops)} of them flops"))
+    results.append((not moving, f"no spare pin toggles but the flops' clocks"
+                    + (f"; toggling: {', '.join(moving[:5])}" if moving else "")))
+    results.append((bool(flops) and not unclocked, f"every spare flop clocked"
+                    + (f"; not: {', '.join(unclocked[:5])}" if unclocked else "")))
+    for ok, text in results:
+        print(f"{'PASS' if ok else 'FAIL'}  {text}")
+    failed = sum(1 for ok, _ in results if not ok)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
