@@ -85,7 +85,7 @@ def check(config, run):
 
     # Collect the SRAMs from both netlist and instance table
     in_netlist = netlist_srams(run)
-    srams, _ = breakdown.read_instances(run)
+    srams, _, _ = breakdown.read_instances(run)
     say(f"{len(in_netlist)} SRAMs in the simulated netlist, {len(srams)} in the power instance table")
     for name in sorted(in_netlist - srams.keys(), key=natural):
         failures.append(f"{name} is in the netlist but not in the instance table")
