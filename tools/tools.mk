@@ -228,7 +228,8 @@ demap-drop: $(demap_DIR)/6_place.odb
 .PHONY: demap-drop
 
 # Metal-only trial change on each level's start, into METAL_TRIAL/LEVEL for sign-off's frozen check
-# The start is no prerequisite, so that make never rebuilds a level from here.
+# The start is no prerequisite, so that make never rebuilds a level from here. The top's trial takes
+# the partition's views and sign-off report along, which its configuration reads under the build.
 METAL_TRIAL ?= $(BUILD)/metal_trial
 antenna-metal-trial demap-metal-trial: %-metal-trial:
 	@echo "metal trial: $*"
@@ -241,5 +242,14 @@ antenna-metal-trial demap-metal-trial: %-metal-trial:
 	@mv $(BUILD)/$*/trial.def $(METAL_TRIAL)/$*/final.def
 	@mv $(BUILD)/$*/trial.odb $(METAL_TRIAL)/$*/final.odb
 	@cp $(BUILD)/$*/synth.v $(BUILD)/$*/final.gds $(METAL_TRIAL)/$*/
+	@if [ $* = demap ]; then \
+	  mkdir -p $(METAL_TRIAL)/antenna/abstract && cp $(BUILD)/antenna/abstract/antenna.lef $(BUILD)/antenna/abstract/antenna_*.lib \
+	    $(METAL_TRIAL)/antenna/abstract/ && \
+	  for run in antenna antenna_1l; do \
+	    if [ -f $(BUILD)/signoff/$$run/report.json ]; then \
+	      mkdir -p $(METAL_TRIAL)/signoff/$$run && cp $(BUILD)/signoff/$$run/report.json $(METAL_TRIAL)/signoff/$$run/; \
+	    fi; \
+	  done; \
+	fi
 
 .PHONY: antenna-metal-trial demap-metal-trial
