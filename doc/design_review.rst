@@ -216,3 +216,42 @@ cases D1 to D4 came from that reading.
      - Kept as specified at both lane counts. The integration guide states
        that the FFT block must be set to two carriers.
      - the integration guide's section on the derivative
+
+Spare cells and decap
+---------------------
+
+Release 1.4 puts spare cells and decap into the base layers of every level.
+Two cases of the release 1.3 layouts were read against that plan before
+the spares were placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The two-lane partition's setup fell from +23.0 ps to +16.4 ps when it
+       was placed again, and the spares and decap go into the same logic
+       region.
+     - medium
+     - The worst paths of both releases are named (sample inputs through
+       hold buffers, and lane datapath paths whose carry cells stayed LVT).
+       Setup repair keeps a 10 ps margin, and the decap goes in after the
+       last legalization, so it moves no logic.
+     - runs ``spares-01`` and ``signoff-07``: the partition's setup is
+       +36.0 ps, and 176 endpoints lie under 60 ps (196 at release 1.3)
+   * - E2
+     - The derivative's 67 um south strip is mostly empty, so a plan that
+       fills regions evenly would put spares where no logic is.
+     - low
+     - A grid point takes a cluster only where a register lies within
+       48 um of it after global placement. Decap takes 90% of every region's
+       free sites, the south strip's included.
+     - the floorplan check at ``demap_1l`` (cluster count against the grid
+       rule, decap share), in CI and in ``make signoff``; in run
+       ``signoff-07`` the strip holds 4,386 registers and 15 clusters, and
+       3 of its 18 grid points got none

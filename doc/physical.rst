@@ -730,8 +730,9 @@ its other inputs, for three reasons:
 * The tree builder balances the spare flop with the registers, so a path to
   or from it after a metal change is timed and hold-repaired like any
   other, and needs no new clock wire.
-* Its clock pin adds about 0.5 fF to a leaf net, under 0.1 uW at the TT
-  workload for all the spare flops of the block.
+* Clocking it costs about 1.3 uW a flop at the TT workload, mostly the
+  flop's own internal clock power, so 0.14 mW for the 111 spare flops of
+  the two-lane block (run ``signoff-07``).
 
 With D, SE and SI held low the flop takes 0 at the first edge and never
 toggles after it. The stitching steps leave every ``spare_*`` flop out of
@@ -853,9 +854,43 @@ routing could break spacing to its wires. Every decap cell is named
 ``decap_REGION_N``. Sign-off's ``cell_area_um2`` leaves decap out, so the
 decap area of each region is the floorplan check's figure.
 
-At TT the decap leaks 79 pA/um2 and a spare cluster about 1 nW, which is
-below 2 uW at every level and does not move the power figures at their
-resolution of 0.1 mW.
+At TT the decap leaks 79 pA/um2 and a spare cluster about 2 nW, which is
+below 2 uW at every level. The kit's Liberty has no decap cell, so
+sign-off's power leaves the decap out, and counts the spares' clock power.
+
+Placed spares and decap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-07`` placed these, as the floorplan check reads them. The
+farthest register is the largest distance from a register in a region to
+the centre of its nearest cluster, and the decap capacitance is taken at
+16.7 fF/um2:
+
+==============  ========  ===========  =========  ==========  ==========
+Level           Clusters  Spare cells  Farthest   Decap       Decap C
+==============  ========  ===========  =========  ==========  ==========
+``antenna``     19        361          28.9 um    2,008 um2   34 pF
+``demap``       35        665          43.8 um    21,302 um2  356 pF
+``antenna_1l``  16        304          30.3 um    1,308 um2   22 pF
+``demap_1l``    31        589          45.4 um    22,976 um2  384 pF
+==============  ========  ===========  =========  ==========  ==========
+
+By region, the two-lane partition holds 5 clusters in ``logic_east``, 4 in
+each of the three channels and 2 in ``slot_0``, and its top 24 in the
+column, 6 in the south strip, 4 in ``channel_west`` and 1 in
+``channel_east``. The one-lane partition holds 3 in ``edge_west``, 4 in
+``logic_south`` and 3 in each channel, and its top 10 in the column, 15 in
+the south strip and 4 and 2 in the channels. The one-lane top's south strip
+takes 18,067 um2 of its decap. Registers outside every region (311 in the
+two-lane partition, 201 in the one-lane one, in SRAM halos and margins
+under 2 um) still lie within 44.8 um and 37.9 um of a cluster.
+
+The spares add 37, 69, 32 and 61 um2 of cells (1.968 um2 a cluster).
+Sign-off's utilization, which leaves decap and fill out, moved from 80.20%
+to 80.25% in the two-lane partition and from 78.70% to 78.94% in the
+one-lane one, and from 82.56% to 82.57% and 73.51% to 73.55% in the tops.
+Repair placed a different set of cells on the new layouts, so the area of
+the other cells changed as well, by -25, -53, +9 and -13 um2.
 
 Spare and decap check
 ~~~~~~~~~~~~~~~~~~~~~

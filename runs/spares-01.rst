@@ -71,7 +71,7 @@ antenna                19, then 22 gcell edges   10 gcell edges over the
                        capacity, free tracks     with free tracks
 antenna_1l             1                         2, then 1
 demap                  2 first, 21 repaired      0 first, 3 repaired
-demap_1l               2 first, 3 repaired       1 first, 4 repaired
+demap_1l               2 first, 3 repaired       3 first, 4 repaired
 =====================  ========================  ========================
 
 Every level ended detailed routing with no violation, and the partitions'
