@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_dmrs.state_store[18][23]$_DFFE_PP_/CLK, late 353.6020, early 309.0279
-#   clk_reg: u_registers.copy[44]$_DFFE_PP_/CLK, late 165.6768, early 142.6550
+#   clk_core: u_dmrs.x2_jump[21]$_DFF_P_/CLK, late 360.7795, early 315.9866
+#   clk_reg: u_config_crossing.held[22]$_DFFE_PP_/CLK, late 193.3705, early 167.2136
 
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -37,25 +37,25 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample, LLR and core scan ports
-set_input_delay -clock clk_core -max 3353.6020 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 309.0279 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -max 3353.6020 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 309.0279 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -max 3353.6020 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 309.0279 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 2646.3980 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -309.0279 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -max 2646.3980 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -309.0279 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 3360.7795 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 315.9866 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 3360.7795 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 315.9866 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -max 3360.7795 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 315.9866 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 2639.2205 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -315.9866 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -max 2639.2205 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -315.9866 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # Register interface and register scan ports
-set_input_delay -clock clk_reg -max 3165.6768 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 142.6550 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -max 3165.6768 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 142.6550 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2834.3232 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -142.6550 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -max 2834.3232 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -142.6550 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_reg -max 3193.3705 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 167.2136 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -max 3193.3705 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 167.2136 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2806.6295 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -167.2136 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -max 2806.6295 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -167.2136 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that
