@@ -1,7 +1,7 @@
 Adrift-DEMAP integration guide
 ==============================
 
-``demap`` is a hard block of 452.304 x 376.920 um (run ``signoff-06``)
+``demap`` is a hard block of 452.304 x 376.920 um (run ``signoff-07``)
 in the ASAP7 kit. It holds four copies of the hardened partition
 ``antenna``, the top logic and four SRAMs, and it runs its datapath on
 clk_core at 1.05 GHz. The samples
@@ -14,19 +14,20 @@ interface*. This guide gives what you need to place, clock, power,
 constrain and test the block. The one-lane derivative ``demap_1l``, which
 has the same interface on a smaller outline, is described at the end.
 
-The block is signed off as release 1.3, together with the derivative. All
-four levels give SIGNOFF PASS in run ``signoff-06``, which ``make signoff``
+The block is signed off as release 1.4, together with the derivative. All
+four levels give SIGNOFF PASS in run ``signoff-07``, which ``make signoff``
 built from an empty build folder, and a release run of each level
 (``signoff run --release``) passed on the same layouts. ``signoff/pending``
 lists no item. Every figure below names the run that produced it, and the
 records are in ``runs/``.
 
-Release 1.3 has the function of release 1.2, and both levels' netlists are
-byte for byte release 1.2's. Its partition is placed again with setup
-repair on legal places, which met the partition's placed slack, so the
-layouts and the timing figures differ from release 1.2's. Its pins, outline,
-pin file, partition places and channels, grid and bumps are those of
-releases 1.0 to 1.2, and the timing budgets below hold for all four.
+Release 1.4 has the function of releases 1.2 and 1.3, and the netlists that
+synthesis writes are byte for byte release 1.3's. Its layouts add spare
+cells and decap to the base layers of every level (see Spare cells and
+metal-only changes), so the layouts and the timing figures differ from
+release 1.3's. Its pins, outline, pin file, partition places and channels,
+grid and bumps are those of releases 1.0 to 1.3, and the timing budgets
+below hold for all five.
 Figures of run ``signoff-03`` below are release 1.0's layout, which release
 1.1 kept.
 
@@ -98,14 +99,14 @@ master and is asynchronous to clk_core.
 Clock      Period                     Uncertainty  Insertion delay      Pin
                                       setup, hold  SS, TT, FF (ps)
 =========  =========================  ===========  ===================  ===================
-clk_core   0.952 ns (1.05 GHz)        30, 8 ps     485, 357, 285        west, y = 196.524
-clk_reg    5.0 ns (200 MHz)           150, 8 ps    224, 167, 133        west, y = 196.428
+clk_core   0.952 ns (1.05 GHz)        30, 8 ps     494, 365, 292        west, y = 196.524
+clk_reg    5.0 ns (200 MHz)           150, 8 ps    267, 194, 151        west, y = 196.428
 =========  =========================  ===========  ===================  ===================
 
 The insertion delay is the late clock arrival from the pin, with the on-chip
 derate, at the register nearest the mean arrival of the top's registers.
 These are the functional-mode arrivals that the hand-off constraints of run
-``signoff-06`` take (see Views). In shift mode both clocks run at 10 ns with
+``signoff-07`` take (see Views). In shift mode both clocks run at 10 ns with
 a setup uncertainty of 30 ps. The configuration and status handshakes
 assume that a clk_reg period is at most 20 clk_core periods.
 
@@ -161,10 +162,10 @@ Ports                                  Clock      Dir       Outside, func   Shif
 settle before the next clock edge whenever the test controller switches
 between shift and capture.
 
-With these budgets the routed top of run ``signoff-06`` leaves 32.5 ps of
-setup at SS and 4.8 ps of hold at FF over all its paths and both modes, as
+With these budgets the routed top of run ``signoff-07`` leaves 24.1 ps of
+setup at SS and 2.2 ps of hold at FF over all its paths and both modes, as
 timed by ``make block-sdc-check`` with the project's constraints. The sample
-inputs have the least hold of the buses in flat timing (10.0 ps at FF),
+inputs have the least hold of the buses in flat timing (5.5 ps at FF),
 because the minimum input delay of 0 leaves those paths
 only the pin buffer and a short wire. The neighbour must therefore not
 change a sample before the clock edge at the block's registers.
@@ -188,10 +189,11 @@ Chain          Clock      Partition flops     Top flops        Total   Inverts
 8              clk_reg    none                358              358     no
 =============  =========  ==================  ===============  ======  =========
 
-The chains are those of run ``signoff-06`` (``scan_chains.txt`` of each
-level), with the lengths of every earlier release. ``tests/scan_shift.py``
-shifts a pattern through every chain of a routed netlist, and in run
-``signoff-06`` it passed on both levels (19 and 20 checks). To shift, you hold ``scan_en`` at 1 and run both
+The chains are those of run ``signoff-07`` (``scan_chains.txt`` of each
+level), with the lengths of every earlier release. The spare flops are in
+no chain. ``tests/scan_shift.py`` shifts a pattern through every chain of a
+routed netlist, and in run ``signoff-07`` it passed on both levels (20 and
+21 checks). To shift, you hold ``scan_en`` at 1 and run both
 clocks at 10 ns (100 MHz), so a full load of the longest chain takes 4,992
 cycles (49.9 us). Clock gates take ``scan_en`` on their test
 enable, so every register shifts. Capture runs with ``scan_en`` at 0 under
@@ -232,23 +234,27 @@ Power and current
 =========================================  ==================  ===============
 Figure                                     Value               Run
 =========================================  ==================  ===============
-block power, TT                            377.0 mW            ``signoff-06``
-four partitions                            322.7 mW            ``signoff-06``
-one partition                              80.7 mW             ``signoff-06``
-current per rail at 0.70 V                 539 mA              ``signoff-06``
-current per partition                      115 mA              ``signoff-06``
-mean current per bump, VDD and VSS         4.7 and 5.1 mA      ``signoff-06``
+block power, TT                            377.7 mW            ``signoff-07``
+four partitions                            323.7 mW            ``signoff-07``
+one partition                              80.9 mW             ``signoff-07``
+current per rail at 0.70 V                 540 mA              ``signoff-07``
+current per partition                      116 mA              ``signoff-07``
+mean current per bump, VDD and VSS         4.7 and 5.1 mA      ``signoff-07``
 largest grid segment current, VDD and VSS  5.3 and 3.3 mA      ``signoff-06``
-static drop, VDD and VSS                   1.09% and 1.07%     ``signoff-06``
-                                           (7.6 and 7.5 mV)
-static drop inside a partition, VDD, VSS   0.27% and 0.27%     ``signoff-06``
+static drop, VDD and VSS                   0.97% and 1.11%     ``signoff-07``
+                                           (6.8 and 7.8 mV)
+static drop inside a partition, VDD, VSS   0.36% and 0.28%     ``signoff-07``
 =========================================  ==================  ===============
 
 The power is computed at TT with the switching activity of the testbench's
 sustained workload, which takes two REs in every cycle. Every SRAM adds a
 fixed 4.0 mW to it, 224 mW over the block, as the limits take each SRAM at
-full access for the power map. Release 1.2 drew 378.0 mW (run
-``signoff-05``) and release 1.1 526.5 mW (run ``signoff-04``). The current per
+full access for the power map. Release 1.3 drew 377.0 mW (run
+``signoff-06``), release 1.2 378.0 mW (run ``signoff-05``) and release 1.1
+526.5 mW (run ``signoff-04``). The spares add 0.14 mW, almost all the spare
+flops' clock power, and sign-off counts no power for the decap, which has
+no Liberty view. The largest grid segment currents were read in run
+``signoff-06`` and not again. The current per
 rail is the power over 0.70 V, and the current per bump assumes that the
 bumps share it evenly. They do not. Most of the current is drawn in the
 partitions, so the bumps over them carry more. The specification allows 3%
@@ -305,18 +311,18 @@ of the corner you time. ``make block-sdc-check`` times the routed top with
 both sets at every mode and corner, and they must agree on the worst slack
 and the number of endpoints of every path group and port group. Its
 ``BLOCK_SDC_WRITE=1`` writes the hand-off files again after the top is
-routed again. For run ``signoff-06`` the files were written and checked
+routed again. For run ``signoff-07`` the files were written and checked
 this way, and both sets agree on all 39 figures at every mode and corner.
 
 =====  ======  ==========  =========  =========
 Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
 =====  ======  ==========  =========  =========
-func   SS      32.5        24.4       27,310
-func   TT      165.7       23.7       27,310
-func   FF      225.6       10.4       27,310
-shift  SS      6,088.8     37.6       14,113
-shift  TT      6,371.3     27.7       14,113
-shift  FF      6,531.3     4.8        14,113
+func   SS      24.1        30.2       27,310
+func   TT      155.9       23.8       27,310
+func   FF      221.0       6.7        27,310
+shift  SS      6,052.9     40.2       14,073
+shift  TT      6,351.7     26.9       14,073
+shift  FF      6,519.1     2.2        14,073
 =====  ======  ==========  =========  =========
 
 The slacks are the worst of all path groups, and the endpoints are those
@@ -355,9 +361,13 @@ route only the changed nets. No cell is added, removed or moved.
 ``build/LEVEL/metal_start``, from the committed files through the flow.
 ``signoff/LEVEL_metal.toml`` holds a change to that start with sign-off's
 frozen check (``keep = ["base_layers", "ports", "pins", "pin_order",
-"outline"]``). Run on the release layout itself, the check passes, which
-shows that the release database serves as the start. A fix first applies
-its change in the RTL, whose synthesis sign-off's equivalence check then
+"outline"]``), with the change's own build folder given by ``-D
+build=FOLDER``. Sign-off refuses a start that equals the final layout, so
+``make LEVEL-metal-trial`` makes a trial change on the start, which drives
+one spare inverter from another by an incremental route of the two nets. In
+run ``signoff-07`` the trial passed the frozen check at all four levels,
+with no cell added, removed, resized or moved and 2 nets rerouted. A real
+fix also changes the RTL, whose synthesis sign-off's equivalence check then
 reads, and is signed off with that configuration.
 
 Estimates
@@ -376,17 +386,17 @@ should treat them as estimates.
   figure for full access.
 * The top's sign-off and the block's Liberty views time the partitions
   through their Liberty views. Flat timing of both netlists with their own
-  parasitics ran only at SS and FF. On the layouts of run ``signoff-06`` it
-  leaves 24.7 ps of setup at SS and 8.0 ps of hold at FF over all paths, and
+  parasitics ran only at SS and FF. On the layouts of run ``signoff-07`` it
+  leaves 23.5 ps of setup at SS and 5.5 ps of hold at FF over all paths, and
   every bus between the levels meets its budget (the tightest, ``smp``,
-  with 10.0 ps of hold at FF).
+  with 5.5 ps of hold at FF).
 * The static drop analysis feeds each pin shape's share of a partition's
   current in at the middle of that shape. The partition's supply pins are
   therefore pieces under the top's M7 pairs, and the analysis cannot see
-  the partition's own grid between them (0.27% and 0.27% in its own run).
+  the partition's own grid between them (0.36% and 0.28% in its own run).
 * Latency (28 cycles), the loop (21 cycles) and throughput (2 REs per
   cycle) were measured by the testbench on both final netlists of run
-  ``signoff-06`` (``tests/gate_bench.py``), in zero delay. Timing is left to
+  ``signoff-07`` (``tests/gate_bench.py``), in zero delay. Timing is left to
   the static analysis.
 
 One-lane derivative
@@ -450,26 +460,26 @@ You build and sign off the derivative with the two-lane block in one
 
 The views are those listed in Views, in ``build/lanes1/views``, and the
 hand-off constraints are ``constraints/demap_1l_block_MODE_CORNER.sdc``,
-written and checked on the routed top of run ``signoff-06`` in the same way
+written and checked on the routed top of run ``signoff-07`` in the same way
 as the two-lane block's. They take these clock arrivals, late at the
 register nearest the mean arrival:
 
 =========  ===================
 Clock      SS, TT, FF (ps)
 =========  ===================
-clk_core   434, 316, 251
-clk_reg    261, 191, 150
+clk_core   470, 344, 272
+clk_reg    277, 198, 152
 =========  ===================
 
 =====  ======  ==========  =========  =========
 Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
 =====  ======  ==========  =========  =========
-func   SS      34.9        40.2       20,633
-func   TT      168.6       28.2       20,633
-func   FF      233.3       13.6       20,633
-shift  SS      5,946.5     40.2       13,106
-shift  TT      6,283.3     28.2       13,106
-shift  FF      6,474.1     17.9       13,106
+func   SS      48.1        33.8       20,633
+func   TT      169.3       26.5       20,633
+func   FF      228.7       14.6       20,633
+shift  SS      5,984.2     45.8       13,107
+shift  TT      6,311.6     29.1       13,107
+shift  FF      6,491.2     12.2       13,107
 =====  ======  ==========  =========  =========
 
 Open items
