@@ -53,3 +53,9 @@ demap-1l-floorplan-01-r3,antenna_1l,final,18.8,0,7.5,,0,17636,61.5,20137,after l
 demap-1l-floorplan-01-r3,demap_1l,7_groute,0.0,0.0,,2,,116901,55.7,44363,374.544 x 312.120 um; column 69.7 um at 55%; south strip 66.96 um; 2 gcell edges at 105% (0 on the first placement)
 demap-1l-floorplan-01-r3,demap_1l,final,26.2,0,14.7,0,0,116901,,44363,flow's own final timing
 signoff-06,all,signoff,16.4,0.0,6.7,0,0,170482,,62535,make signoff RECORD=1 RELEASE=1 at 78827ba from an empty build; SIGNOFF PASS antenna (28) demap (29) antenna_1l (27) demap_1l (29) and release runs 29 30 28 30; 377.0 mW block 80.7 mW partition; derivative 216.9 mW 43.8 mW 116903 um2; own checks 46 passed 0 failed in 2 h 25 min
+spare-plan-01,all,plan,,,,,,,,,spare cluster of 19 RVT cells from release 1.1's change as spare gates; 48 um reach and 43.2 um grid at the slow corner; decap capacitance 5.36 fF a DECAPx10 (16.7 fF/um2) from the kit's models; decap need 537 and 957 pF two-lane
+spares-01-r1,antenna,final,38.3,0,9.4,,0,30530,,31044,first mix (20 cells) on a 50 um grid and decap in 50% of free sites; sign-off logic and timing checks passed with no entry for the spares
+spares-01-r2,antenna,final,10.9,0,7.1,,0,30530,,31044,planned mix and grid and decap in 90%; repair on the global routes left the multiply path at -3.0 ps
+spares-01-r3,antenna,final,25.8,0,7.5,,0,30530,,31044,setup repair with a 10 ps margin
+spares-01-r4,demap,final,15.6,0,6.0,3,0,170482,,62535,edge and slot regions and decap split at region edges; worst path llr_ready into the station
+signoff-07,all,signoff,24.1,0.0,6.7,0,0,170482,,62535,make signoff RECORD=1 RELEASE=1 at 59590b9 from an empty build; spares and decap at all four levels; SIGNOFF PASS antenna (28) demap (29) antenna_1l (27) demap_1l (29) and release runs 29 30 28 30; 377.7 mW block 80.9 mW partition; derivative 217.9 mW; own checks 52 passed 6 failed (two script faults fixed at 39ab07b and 894e459 and passed when run again) in 2 h 43 min

@@ -2,49 +2,49 @@ name,figure,value
 antenna,bench_latency_cycles,28
 antenna,bench_loop_cycles,21
 antenna,bench_res_per_cycle,2
-antenna,cell_area_um2,5470.17
+antenna,cell_area_um2,5483.1
 antenna,core_area_um2,29779.6
 antenna,die_area_um2,30529.8
 antenna,excepted_endpoints,0
 antenna,exceptions,1
-antenna,hold_slack_ns,0.008006
+antenna,hold_slack_ns,0.007417
 antenna,period_ns,0.952
-antenna,power_mw,80.6824
-antenna,setup_slack_ns,0.016377
+antenna,power_mw,80.9126
+antenna,setup_slack_ns,0.035954
 antenna,synth_cells,31044
 antenna,timed_endpoints,31280
-antenna,wire_length_um,390101
+antenna,wire_length_um,394823
 antenna_1l,bench_latency_cycles,28
 antenna_1l,bench_loop_cycles,21
 antenna_1l,bench_res_per_cycle,1
-antenna_1l,cell_area_um2,3488.19
+antenna_1l,cell_area_um2,3528.65
 antenna_1l,core_area_um2,17062.1
 antenna_1l,die_area_um2,17636
 antenna_1l,excepted_endpoints,0
 antenna_1l,exceptions,1
-antenna_1l,hold_slack_ns,0.00669
+antenna_1l,hold_slack_ns,0.006798
 antenna_1l,period_ns,0.952
-antenna_1l,power_mw,43.7528
-antenna_1l,setup_slack_ns,0.019208
+antenna_1l,power_mw,43.9545
+antenna_1l,setup_slack_ns,0.045734
 antenna_1l,synth_cells,20137
 antenna_1l,timed_endpoints,20524
-antenna_1l,wire_length_um,181391
+antenna_1l,wire_length_um,184251
 demap,bench_latency_cycles,28
 demap,bench_loop_cycles,21
 demap,bench_res_per_cycle,2
-demap,cell_area_um2,11320.8
+demap,cell_area_um2,11336.8
 demap,core_area_um2,168696
 demap,die_area_um2,170482
 demap,excepted_endpoints,1200
 demap,exceptions,9
-demap,hold_slack_ns,0.010434
+demap,hold_slack_ns,0.006668
 demap,max_delays_ns,15.952
 demap,period_ns,0.952
-demap,power_mw,376.986
-demap,setup_slack_ns,0.032492
+demap,power_mw,377.689
+demap,setup_slack_ns,0.024123
 demap,synth_cells,62535
 demap,timed_endpoints,54620
-demap,wire_length_um,675621
+demap,wire_length_um,670256
 demap-eco1,bench_latency_cycles,28
 demap-eco1,bench_loop_cycles,21
 demap-eco1,bench_res_per_cycle,2
@@ -64,16 +64,16 @@ demap-eco1,wire_length_um,676071
 demap_1l,bench_latency_cycles,28
 demap_1l,bench_loop_cycles,21
 demap_1l,bench_res_per_cycle,1
-demap_1l,cell_area_um2,8481.83
+demap_1l,cell_area_um2,8529.42
 demap_1l,core_area_um2,115424
 demap_1l,die_area_um2,116903
 demap_1l,excepted_endpoints,1056
 demap_1l,exceptions,9
-demap_1l,hold_slack_ns,0.013552
+demap_1l,hold_slack_ns,0.014591
 demap_1l,max_delays_ns,15.952
 demap_1l,period_ns,0.952
-demap_1l,power_mw,216.916
-demap_1l,setup_slack_ns,0.03493
+demap_1l,power_mw,217.877
+demap_1l,setup_slack_ns,0.048107
 demap_1l,synth_cells,44363
 demap_1l,timed_endpoints,41266
-demap_1l,wire_length_um,510143
+demap_1l,wire_length_um,512642

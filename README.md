@@ -11,32 +11,36 @@ top's own logic and its 4 SRAMs. The one-lane derivative `demap_1l` is the
 same RTL at one lane (one RE per cycle, two carriers), with seven SRAMs per
 partition and an outline of its own.
 
-![Merged two-lane block: the partitions' and the column's SRAMs (hatched), the placement, and the M7 to M9 grid dimmed](doc/demap_layout.png)
+![Merged two-lane block: the partitions' and the column's SRAMs (hatched), the placement with its decap, the spare clusters marked, and the M7 to M9 grid dimmed](doc/demap_layout.png)
 
 ![Merged one-lane derivative, drawn the same way](doc/demap_1l_layout.png)
 
 The pictures are drawn by `flow/block_picture.py` (`make demap-picture`)
-from the merged GDS of run `signoff-06`.
+from the merged GDS and the DEFs of run `signoff-07`.
 
-**Release 1.3: signed off.** Release 1.3 adds the derivative `demap_1l`
-beside the two-lane block and ships both. The two-lane block has release
-1.2's function and netlists (byte for byte), and its partition is placed
-again with setup repair on legal places, so the partition's placed slack
-is met (+14.7 ps with ideal clocks in run `antenna-place-05`, was -19.0 ps). The figures below come
-from run `signoff-06` (`runs/signoff-06.rst`), which `make signoff RECORD=1
-RELEASE=1` built from an empty build folder at commit `78827ba`: SIGNOFF PASS at all
-four levels (`antenna` 28 checks, `demap` 29, `antenna_1l` 27, `demap_1l`
-29), a release run of each on the same layouts passed (29, 30, 28 and 30
-checks), and the project's own checks passed (46 passed, 0 failed).
-Latency and loop are 28 and 21 cycles at both lane counts. The two-lane
-block draws 377.0 mW at the TT workload and the derivative 216.9 mW on
-116,903 um2. `signoff/pending` holds no row.
+**Release 1.4: signed off.** Release 1.4 puts spare cells and decoupling
+capacitance into the base layers of every level of both blocks, so that a
+later functional fix can be made in metal only. The function, the
+synthesized netlists (byte for byte release 1.3's at all four levels), the
+pins, outlines, partition places, channels, grid and bumps are release
+1.3's. The figures below come from run `signoff-07` (`runs/signoff-07.rst`),
+which `make signoff RECORD=1 RELEASE=1` built from an empty build folder at
+commit `59590b9`: SIGNOFF PASS at all four levels (`antenna` 28 checks,
+`demap` 29, `antenna_1l` 27, `demap_1l` 29), a release run of each on the
+same layouts passed (29, 30, 28 and 30 checks), and a metal-only trial change on each level's
+routed layout passed sign-off's frozen check with no cell added, removed or
+moved. Of the project's own checks in that run, six failed on two script
+faults and passed when run again on the run's folders after the fixes
+(commits `39ab07b` and `894e459`, see the record). The two-lane block draws
+377.7 mW at the TT workload and the derivative 217.9 mW. `signoff/pending`
+holds no row.
 
 ## Releases
 
 | release | commit | change | rebuild and sign off |
 |---|---|---|---|
-| 1.3 | this one (figures at `78827ba`) | one-lane derivative `demap_1l`; the two-lane partition placed again | `make signoff RECORD=1 RELEASE=1`, then `make views` and `make BUILD=build/lanes1 LANES=1 views` |
+| 1.4 | this one (figures at `59590b9`) | spare cells and decap in every level's base layers | `make signoff RECORD=1 RELEASE=1`, then `make views` and `make BUILD=build/lanes1 LANES=1 views` |
+| 1.3 | `3551b6e` (figures at `78827ba`) | one-lane derivative `demap_1l`; the two-lane partition placed again | `git checkout 3551b6e`, `make signoff RECORD=1 RELEASE=1` (run `signoff-06`), then the two `make views` |
 | 1.2 | `7eea7c3` (figures at `ac914a1`) | SRAM clock gates, new layout of both levels | `git checkout 7eea7c3`, `make signoff` (run `signoff-05`), then `make views` |
 | 1.1 | `e69b9b8` | SEQ_ERRORS and DROPS stop at 0xFFFF, as a functional ECO on release 1.0's routed top | `git checkout e69b9b8`, `make signoff` (builds release 1.0 and the ECO and signs off all three, run `signoff-04`), then `make views VIEWS_TOP_DIR=build/demap_eco1 VIEWS_DIR=build/views-1.1` |
 | 1.0 | `f81b64c` | first release | `git checkout f81b64c`, `make signoff` (run `signoff-03`), then `make views` |
@@ -49,23 +53,50 @@ other checks are as their records give them.
 
 ## Targets and results
 
-| target | limit | release 1.3 two-lane, run `signoff-06` | derivative `demap_1l`, run `signoff-06` | release 1.2, run `signoff-05` |
+| target | limit | release 1.4 two-lane, run `signoff-07` | derivative `demap_1l`, run `signoff-07` | release 1.3 two-lane, run `signoff-06` |
 |---|---|---|---|---|
 | throughput | at least 2 REs per cycle (derivative: 1) | 2.00, bench workload on the RTL and on both final netlists | 1.00, the same | 2.00 |
 | sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 |
 | decision loop | at most 32 cycles | 21 (LOOP_CYCLES) | 21 | 21 |
-| clk_core setup, SS with 5% OCV | non-negative | +16.4 ps partition, +32.5 ps top | +19.2 ps, +34.9 ps | +23.0 ps, +29.2 ps |
-| hold, every mode and corner | non-negative | +8.0 ps partition, +10.4 ps top | +6.7 ps, +13.6 ps | +7.0 ps, +12.1 ps |
-| placed setup, ideal clocks | non-negative (own check) | met at both levels | met at both levels | -19.0 ps partition, listed open |
-| flat timing across both levels | non-negative | +24.7 ps setup (SS), +8.0 ps hold (FF) | +25.6 ps, +8.6 ps | +29.1 ps, +9.3 ps |
-| static IR drop | 0.5% partition, 2.5% top | 0.27% and 0.27%; 1.09% VDD and 1.07% VSS | 0.32% and 0.29%; 1.21% and 1.02% | 0.24% and 0.26%; 1.13% and 1.10% |
-| power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane) | 80.7 mW partition, 377.0 mW block | 43.8 mW partition, 216.9 mW block | 80.9 mW, 378.0 mW |
-| outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um (170,482 um2), unchanged | 374.5 x 312.1 um (116,903 um2), 1.200:1 | 452.3 x 376.9 um |
+| clk_core setup, SS with 5% OCV | non-negative | +36.0 ps partition, +24.1 ps top | +45.7 ps, +48.1 ps | +16.4 ps, +32.5 ps |
+| hold, every mode and corner | non-negative | +7.4 ps partition, +6.7 ps top | +6.8 ps, +14.6 ps | +8.0 ps, +10.4 ps |
+| placed setup, ideal clocks | non-negative (own check) | met at both levels | met at both levels | met |
+| flat timing across both levels | non-negative | +23.5 ps setup (SS), +5.5 ps hold (FF) | +40.5 ps, +8.0 ps | +24.7 ps, +8.0 ps |
+| static IR drop | 0.5% partition, 2.5% top | 0.36% and 0.28%; 0.97% VDD and 1.11% VSS | 0.32% and 0.30%; 1.13% and 1.36% | 0.27% and 0.27%; 1.09% and 1.07% |
+| power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane) | 80.9 mW partition, 377.7 mW block | 44.0 mW partition, 217.9 mW block | 80.7 mW, 377.0 mW |
+| outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um (170,482 um2), unchanged | 374.5 x 312.1 um (116,903 um2), unchanged | 452.3 x 376.9 um |
 | channels between partitions | at most 12 um | 10.8 um | 10.8 um (south strip 67.0 um for the ratio) | 10.8 um |
-| pin file | the two-lane port list and order | `doc/pins.txt` matches, unchanged | `doc/pins_1l.txt` matches | `doc/pins.txt` |
-| SLVT share, final netlists | at most 32% per level | 12.3% partition, 7.8% top | 8.2% partition, 5.4% top | 13.5%, 8.0% |
+| pin file | the two-lane port list and order | `doc/pins.txt` matches, unchanged | `doc/pins_1l.txt` matches, unchanged | `doc/pins.txt` |
+| SLVT share, final netlists | at most 32% per level | 14.4% partition, 6.7% top | 8.2% partition, 6.1% top | 12.3%, 7.8% |
 | mutants, all and control | 85% and 70% | 27/30, 14/20 partition; 29/30, 20/20 top | 27/30, 15/20; 27/30, 19/20 | 27/30, 14/20; 29/30, 20/20 |
 | sign-off | SIGNOFF PASS at every level | PASS: partition 28, top 29 checks; release runs 29 and 30 | PASS: 27 and 29; release runs 28 and 30 | PASS, 28 and 29; release 29 and 30 |
+
+### Spare cells and decap
+
+Every cluster holds 6 NAND2x1, 4 NOR2x1, 2 INVx1, a BUFx2, an AOI21x1, an
+OAI21x1, an AOI22x1, an OAI22x1 and an SDFHx1 (all RVT) with a TIELO of its
+own, 1.968 um2. Clusters stand on a 43.2 um grid over every region that
+holds registers, so that every register in a region lies within 48 um of
+one, the longest connection that a metal-only fix can add in a tenth of the
+period at the slow corner. Decap fills 90% of each region's free sites,
+nearest the clock gates, leaf drivers, SRAM edges and bus stations first,
+before the last global route. The physical design guide, section Spare
+cells and decoupling capacitance, derives both. Run `signoff-07`:
+
+| level | clusters | spare cells | farthest register in a region | decap | utilization, decap and fill out |
+|---|---|---|---|---|---|
+| `antenna` | 19 | 361 | 28.9 um | 2,008 um2 (34 pF) | 80.25% (release 1.3: 80.20%) |
+| `demap` | 35 | 665 | 43.8 um | 21,302 um2 (356 pF) | 82.57% (82.56%) |
+| `antenna_1l` | 16 | 304 | 30.3 um | 1,308 um2 (22 pF) | 78.94% (78.70%) |
+| `demap_1l` | 31 | 589 | 45.4 um | 22,976 um2 (384 pF) | 73.55% (73.51%) |
+
+The spares draw 24 uW a partition and 44 uW in the two-lane top at the TT
+workload, almost all of it the spare flops' clock power (0.03 and 0.06 uW
+of leakage). Sign-off has no view of the decap cells, whose simulated
+leakage is 0.16 uA a partition and 1.7 uA in the top. The block's power
+rose by 0.70 mW, 0.14 mW of it the spares and the rest the new layouts.
+No spare pin but the spare flops' clocks toggles in the workload
+(`tests/spare_activity.py`).
 
 Slack through an SRAM rests on the SRAM's typical-only timing view with a
 10% derate, and its power on its Liberty view and the 4 mW that the limits
@@ -75,11 +106,11 @@ design change moves it. The gate-level figures come from a zero-delay
 simulation of the routed netlists, which checks function and cycle counts
 and leaves timing to static analysis.
 
-The derivative draws 216.9 mW at the TT workload: 43.8 mW in each partition
-(2.1 mW clock network, 7.2 mW registers, 4.2 mW logic, 2.2 mW SRAM Liberty
-power and the fixed 28 mW of its seven SRAMs) and 41.9 mW in the top's own
+The derivative draws 217.9 mW at the TT workload: 44.0 mW in each partition
+(2.2 mW clock network, 7.2 mW registers, 4.3 mW logic, 2.2 mW SRAM Liberty
+power and the fixed 28 mW of its seven SRAMs) and 42.1 mW in the top's own
 logic and SRAMs, of which the fixed SRAM adder is 16 mW. Each store SRAM is
-clocked in exactly the cycles in which it is enabled (`runs/signoff-06.rst`).
+clocked in exactly the cycles in which it is enabled (`runs/signoff-07.rst`).
 
 ## Repository
 
@@ -114,8 +145,10 @@ run sign-off's early checks and the floorplan check on each placed level,
 prove the synthesized and routed netlists equal to their RTL, shift through
 every scan chain, measure the SLVT share of each final netlist against 32%,
 run the four-state reset on both final netlists, check the pin file, time
-both levels flat, and fail on negative slack, router violations or a bump
-list that `signoff/pending` and the sign-off configuration do not match. It
+both levels flat, hold each level's spare clusters, scan chains and decap to
+the plan (`flow/check_floorplan.py` with `--chains` and `--routed`), and
+fail on negative slack, router violations or a bump list that
+`signoff/pending` and the sign-off configuration do not match. It
 ends with a line `N passed, N failed`. At commit `45e1fcc` it took 21 min 3 s in a clean
 clone with an empty home
 folder (47 passed, 0 failed), with the two-lane top's release run of
@@ -127,10 +160,14 @@ recorded, then a release run of each level on the same layouts, and the
 project's own checks on those layouts: scan shift, equivalence of every
 level, the SRAM gating proofs against release 1.1 (`make
 equivalence-gating`), the SRAM clocking check on the workload activity
-(`tests/sram_clocking.py`), the read timing runs, the four-state reset, the
+(`tests/sram_clocking.py`), the spare activity check
+(`tests/spare_activity.py`), the read timing runs, the four-state reset, the
 gate-level workload and back-pressure runs, flat timing, the pin file, the
-SLVT share and the slack check. Run `signoff-06` took 2 h 25 min, most of it
-in the two tops' sign-off and release runs, which went side by side.
+SLVT share, the floorplan check with the spares and decap, the slack check,
+and a metal-only trial change on each level's routed layout (`make
+LEVEL-metal-start LEVEL-metal-trial`) through sign-off's frozen check
+(`signoff/LEVEL_metal.toml`). Run `signoff-07` took 2 h 43 min, most of it in
+the two tops' sign-off and release runs, which went side by side.
 `make views` and `make BUILD=build/lanes1 LANES=1 views` then write the
 hand-off views of each, and `make block-sdc-check BLOCK_SDC_WRITE=1` (with
 the same `BUILD` and `LANES` for the derivative) rewrites and checks the
@@ -149,75 +186,82 @@ simulation and equivalence tools named in `tools/README.rst`. Only
 
 Closed:
 
-- Release 1.3: the one-lane derivative `demap_1l` as a block of its own,
-  with the levels `antenna_1l` and `demap_1l` in sign-off, their locked
-  limits, configurations and designs (`designs/antenna_1l.json`,
-  `designs/demap_1l.json`, with the define `DEMAP_LANES=1`). The estimate
-  store takes 7 SRAMs at one lane and 13 at two, and the two-lane netlists of
-  both levels are byte for byte release 1.2's (`runs/synth-lanes1-02.rst`).
-- The derivative's floorplan (`runs/demap-1l-floorplan-01.rst`): partitions
-  with their seven SRAMs in one row north of the logic (151.2 x 116.6 um at
-  61.3%), a top of 374.5 x 312.1 um at 1.200:1 whose south strip takes the
-  height that the ratio needs, a column of 69.7 um at 55% with its SRAMs in
-  two columns of two, its own pin list and pin file `doc/pins_1l.txt` with the
-  two-lane port list and order, and a grid with 152 bumps. The one-lane
-  partition's tree is built from SLVT buffers.
-- The review cases D1 to D4 of the derivative's plan, each with its covering
-  run, in the design review (`doc/design_review.rst`), and the integration
-  guide's section on the derivative (two carriers at the FFT block, unread
-  sample bits, `llr_data[127:64]` low).
-- The partition's placed slack: placement legalizes before setup repair, and
-  the placed WNS is +14.7 ps with ideal clocks at two lanes (was -19.0 ps)
-  and met at one lane (`runs/antenna-place-05.rst`). The open-list row is
-  gone and the slack check is unchanged.
-- The SRAM clock gating proved in two parts (`runs/equivalence-gating-01.rst`):
-  the RTL with every gate replaced by a plain clock equals release 1.1's RTL
-  at both levels and lane counts (`make equivalence-gating`), an assertion in
-  the SRAM wrapper checks in every bench run that each gate passes every edge
-  with chip enable or test enable, and `make read-timing` runs every bench
-  run with assertions that each SRAM's read data is taken only after an
-  enabled edge.
-- The SRAM clocking check (`tests/sram_clocking.py`, `runs/sram-clocking-01.rst`):
-  each SRAM is clocked in exactly the workload cycles in which it is enabled,
-  on the final netlist's activity at every level; it fails on a gate held open.
-- A held-part write that sign-off's mutant check read wrongly at one lane is
-  written part by part there; the one-lane `pilot_some` case catches the LLR
-  unit's negative saturation at one lane; the other new one-lane survivors are
-  listed with their reasons (`tb/README.rst`).
-- `make signoff` builds both lane counts side by side and adds the release
-  runs (`RELEASE=1`); CI builds both flows through detailed routing on cores
-  of their own.
-- Earlier releases' items stand: the specification, interface, integration
-  and physical design guides, bus plan and review table; the bit-exact model;
-  the static drop design of the top grid; port buffers and hold repair at
-  the top; the hand-off views and block SDC of each lane count.
+- Release 1.4: spare cells and decap in the base layers of `antenna`,
+  `demap`, `antenna_1l` and `demap_1l` (`flow/spares.tcl`). The cluster mix
+  is sized from release 1.1's change as spare gates (32 gates, two
+  clusters a counter), the 48 um reach and 43.2 um grid from the slow
+  corner's wire and drive, and the decap from the charge that the clock
+  network and registers switch in a cycle, which exceeds the free sites in
+  every partition region (`runs/spare-plan-01.rst`, with the decap cells'
+  capacitance and leakage simulated from the kit by
+  `flow/decap_capacitance.py`). The regions are found by query: the
+  partition's logic, edge strips, SRAM channels and the slot over its lone
+  SRAM, and the top's column, south strip and channels.
+- Spares are placed FIRM after global placement with their own tie cells,
+  the flops clocked on the tree and kept out of the scan chains; decap is
+  placed FIRM after the last legalization. No sign-off configuration needed
+  an entry for them, and every check passed with them in.
+- The floorplan check holds the spares (names, mix, status, own tie net,
+  open outputs, clock, count per region against the grid rule, 48 um reach),
+  the chain file and the decap share of each region to the plan, and fails
+  on a removed cluster, a moved input or a misplaced decap cell; the spare
+  activity check finds no spare pin toggling in the workload.
+- Each level's routed layout serves as the start of a metal-only change:
+  `make metal-start`, `signoff/LEVEL_metal.toml`, and a trial change that
+  passed the frozen check at all four levels (0 cells added, removed or
+  moved, 2 nets rerouted). The integration guide says how a fix uses them.
+- Review of release 1.3 (`doc/design_review.rst`, E1 and E2): the worst
+  paths of the two-lane partition at releases 1.2, 1.3 and 1.4 are named in
+  `runs/signoff-07.rst`, setup repair keeps a 10 ps margin, and the
+  partition's setup is +36.0 ps (was +16.4 ps). The derivative's south
+  strip takes spares only where registers are and 18,067 um2 of decap.
+- Scan chain ends keep off a synchronizer's first stage by moving the last
+  member that is none to the end; the old swap failed where two such stages
+  ended a chain (`runs/spares-01.rst`).
+- Earlier releases' items stand: the one-lane derivative and its floorplan,
+  the SRAM clock gating and its proofs and checks, the specification,
+  interface, integration and physical design guides, bus plan and review
+  table, the bit-exact model, the top grid, port buffers and hold repair,
+  the hand-off views and block SDC of each lane count.
 
 Open and known weaknesses:
 
+- In run `signoff-07` six of the project's own steps failed on two script
+  faults, not on the layouts: the SRAM clocking check at all four levels
+  (an interface change in the power breakdown) and the frozen check of both
+  tops (the trial folder lacked the partition's views). Both were fixed
+  after the run's commit and passed when run again on the run's folders;
+  no whole `make signoff` has run with the fixes.
+- Sign-off has no view of the decap cells, so their capacitance and leakage
+  are simulated figures, and supply droop is not simulated. The decap holds
+  about 6% of the charge need in each partition and 37% (two lanes) and 60%
+  (one lane) in the tops.
+- The decap share is 90% of the free sites that can take a decap cell, as
+  the insertion counts them. Partial fills leave slivers narrower than the
+  smallest decap, so the sites left for fill are mostly those slivers.
+- The two-lane partition's SLVT share rose from 12.3% to 14.4%, since
+  setup repair with its margin swaps more cells (limit 32%).
+- The two-lane top's setup fell from +32.5 to +24.1 ps and its hold from
+  +10.4 to +6.7 ps; its worst path is the LLR port's `llr_ready` into the
+  station. The decap cells carry M1 obstructions, and two decap placements
+  that differed only at region edges moved the top's flow slack by 14 ps.
+- 311 registers of the two-lane partition and 201 of the one-lane one lie
+  outside every region, in SRAM halos and margins under 2 um; they are
+  within 44.8 um and 37.9 um of a cluster.
+- No metal-only change that alters the function was tried.
+- The derivative's top global route ends with 4 gcell edges over the
+  detailed router's share (release 1.3: 3), with free tracks left, and
+  detailed routing ends with 0 violations; the two-lane top has 3 (21).
 - The proof that an SRAM's read data after a cycle without enable never
-  matters stays undecided: the equivalence checker finds no answer within
-  its budget at either level (`runs/equivalence-gating-01.rst`). The read
-  timing assertions that stand for it look one edge back, so they live in a
-  patch that `make read-timing` applies to a copy of the RTL, not in `rtl/`:
-  sign-off's gate-level runs start the RTL parts from random register values,
-  where such an assertion fires before the reset has come through. No bench
-  run raises `scan_en`, so the shift half of the gate assertion is never
-  exercised in simulation.
+  matters stays undecided (`runs/equivalence-gating-01.rst`). The read
+  timing assertions live in a patch that `make read-timing` applies to a
+  copy of the RTL, since they fire in sign-off's gate-level runs before the
+  reset has come through. No bench run raises `scan_en`, so the shift half
+  of the gate assertion is never exercised in simulation.
 - At one lane the gating proof compares against release 1.1 with the
-  one-lane store applied, since no release 1.1 has seven SRAMs; what the
-  gates do at one lane rests on the assertions and the one-lane bench.
-- The derivative's top global route check on the signed-off placement ends
-  with two gcell edges at 105% of the detailed router's share (one on M2,
-  one on M3, at the column's corner by `u_ant0`), with free tracks left; the
-  first placement of the same floorplan had none, and detailed routing ends
-  with 0 violations (`runs/demap-1l-floorplan-01.rst`).
-- The derivative's 1.2:1 outline leaves a south strip of 67 um under the
-  one-row partitions, which the top's logic fills only in part.
-- The two-lane partition's sign-off setup slack is +16.4 ps, against +23.0 ps
-  in release 1.2, after the new placement; hold is +8.0 ps.
+  one-lane store applied, since no release 1.1 has seven SRAMs.
 - The partition's control mutant score stays at 14 of 20 at two lanes,
-  exactly at the 70% bar, with the survivors listed in `tb/README.rst`; two of
-  them are power-only and are now caught by the SRAM clocking check.
+  exactly at the 70% bar, with the survivors listed in `tb/README.rst`.
 - The SRAM has only a typical timing view and no layout, so slack and power
   through it are estimates, and the chip must add its layout.
 - `noise_commit` runs in the project's bench and CI only, since the sign-off
