@@ -149,10 +149,10 @@ both levels flat, hold each level's spare clusters, scan chains and decap to
 the plan (`flow/check_floorplan.py` with `--chains` and `--routed`), and
 fail on negative slack, router violations or a bump list that
 `signoff/pending` and the sign-off configuration do not match. It
-ends with a line `N passed, N failed`. At commit `45e1fcc` it took 21 min 3 s in a clean
-clone with an empty home
-folder (47 passed, 0 failed), with the two-lane top's release run of
-`signoff-06` going on beside it.
+ends with a line `N passed, N failed`. At commit `804625a` it took 18 min
+33 s in a clean clone with an empty home folder (51 passed, 0 failed), with
+the two-lane top's release run of `signoff-07` going on beside it for its
+first 11 minutes.
 
 `make signoff RECORD=1 RELEASE=1` rebuilds both lane counts' levels to GDS
 side by side, runs the whole sign-off at each level with the figures
