@@ -93,6 +93,26 @@ release layout::
 A start equal to the final layout is refused ("frozen.start is the final
 layout itself"), so the check needs a change to compare.
 
+Checks seen to fail
+-------------------
+
+Each new check was run once on a bad copy of a layout or report:
+
+=====================================  ====================================================
+Bad input                              Result
+=====================================  ====================================================
+placed DEF, one cluster removed        FAIL spares in logic_east (3 clusters for 4 grid
+                                       points) and spare reach (54.4 um)
+placed DEF, input on another tie net   FAIL spare ties (an input elsewhere)
+chain file with a spare flop           FAIL scan chains (a spare flop in a chain)
+routed DEF, decap of another region    FAIL decap cells (outside its region)
+scan shift, a spare flop chained       FAIL (16 spare flops outside the chains, 1 in them)
+activity, a spare output toggling      FAIL (a spare pin toggles)
+=====================================  ====================================================
+
+The first three ran on round 1's layouts, with its mix in the check's
+settings, the others on round 4's.
+
 Not checked
 -----------
 
