@@ -27,11 +27,12 @@ pins, outlines, partition places, channels, grid and bumps are release
 which `make signoff RECORD=1 RELEASE=1` built from an empty build folder at
 commit `59590b9`: SIGNOFF PASS at all four levels (`antenna` 28 checks,
 `demap` 29, `antenna_1l` 27, `demap_1l` 29), a release run of each on the
-same layouts passed (29, 30, 28 and 30 checks), and a metal-only trial change on each level's
-routed layout passed sign-off's frozen check with no cell added, removed or
-moved. Of the project's own checks in that run, six failed on two script
-faults and passed when run again on the run's folders after the fixes
-(commits `39ab07b` and `894e459`, see the record). The two-lane block draws
+same layouts passed (29, 30, 28 and 30 checks). A metal-only trial change
+on each level's routed layout passes sign-off's frozen check with no cell
+added, removed or moved. Of the project's own steps in that run, six failed
+on two script faults, the SRAM clocking check at every level and the top's
+frozen check at both lane counts, and passed when run again on the run's
+folders after the fixes (commits `39ab07b` and `894e459`, see the record). The two-lane block draws
 377.7 mW at the TT workload and the derivative 217.9 mW. `signoff/pending`
 holds no row.
 
