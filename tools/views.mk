@@ -48,7 +48,7 @@ $(VIEWS_DIR)/demap_ss.spef: VIEWS_LEFS = $(abspath $(PARTITION_VIEWS))/antenna.l
 $(VIEWS_DIR)/%_ss.spef: $(VIEWS_DIR)/%_spef.sum
 	@echo "views: $* parasitics"
 	@mkdir -p $(VIEWS_DIR)/logs
-	@$(VIEWS_ENV) VIEWS_STEP=extract LEVEL=$* VIEWS_DEF=$(abspath $($*_DIR))/final.def \
+	@$(VIEWS_ENV) VIEWS_STEP=extract LEVEL=$* VIEWS_DEF=$(abspath $(views_$*_dir))/final.def \
 	  VIEWS_LEFS="$(VIEWS_LEFS)" $(VIEWS_RUN) > $(VIEWS_DIR)/logs/extract_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/extract_$*.log; exit 1; }; \
 	  echo "  $$(grep -h RCX-0045 $(VIEWS_DIR)/logs/extract_$*.log | sed 's/.*\] //'); $$($(call views_time,$(VIEWS_DIR)/logs/extract_$*.log))"
