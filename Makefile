@@ -5,6 +5,7 @@ LANES ?= 2
 
 include tools/tools.mk
 include tests/checks.mk
+include eco/release.mk
 
 .DEFAULT_GOAL := help
 

@@ -163,17 +163,22 @@ start with symbol field 0. A write of a larger value is ignored, and the
 other bits are not used. Writes of 1 to STATUS[4] or STATUS[5] clear those
 flags in the core with the next configuration transfer. SLOT and STATUS writes start
 such a transfer themselves. SLOT[9] reads 1 and the cleared flags read 0 from
-the write on, so a read straight after the write already shows it.
+the write on, so a read straight after the write already shows it. From
+release 1.5 the same transfer also sets DROPS (with STATUS[4]) or SEQ_ERRORS
+(with STATUS[5]) to 0, as Clearing the counters describes.
 
 SEQ_ERRORS counts every sequence error and DROPS every dropped transfer,
-one a cycle at most. The two releases differ at the top count:
+one a cycle at most. The releases differ at the top count and in what sets
+the counters to 0:
 
-=======  ==========================================================
-Release  SEQ_ERRORS and DROPS at 0xFFFF
-=======  ==========================================================
-1.0      wrap to 0 at the next event
-1.1      stay at 0xFFFF until a core reset clears them
-=======  ==========================================================
+==========  ========================  =============================================
+Release     at 0xFFFF                 set to 0 by
+==========  ========================  =============================================
+1.0         wrap to 0 at next event   a core reset
+1.1 to 1.4  stay at 0xFFFF            a core reset
+1.5         stay at 0xFFFF            a core reset, or a write of 1 to STATUS[5]
+                                      (SEQ_ERRORS) or STATUS[4] (DROPS)
+==========  ========================  =============================================
 
 Under a sustained overflow DROPS can step in every clk_core cycle, so a
 release 1.0 counter wraps within about 62 us and a count read now and then
@@ -186,11 +191,88 @@ most 40 clk_reg cycles old. During a core reset they read their reset values,
 and a register reset does not interrupt the copies. LOOP_CYCLES holds the
 largest count of the four partitions.
 
+Clearing the counters
+---------------------
+
+From release 1.5 you clear a counter together with its flag. A write of 1 to
+STATUS[5] clears the sequence error flag and sets SEQ_ERRORS to 0, and a write
+of 1 to STATUS[4] does the same for the overflow flag and DROPS. Both bits can
+be written at once. The core takes the clear from the configuration transfer
+that the write starts, and the counter is 0 after that clk_core cycle and
+counts every later event.
+
+SEQ_ERRORS and DROPS are read from the status copy, like every status
+register. After the write they keep showing the old count until a copy that
+was sampled after the core took the clear reaches the register file. They are
+not masked in the meantime, unlike the cleared flags. Masking would need new
+gates in the register file, and release 1.5 is a metal-only change that only
+re-uses each counter's own reset logic in the core.
+
+Read rule and bound
+~~~~~~~~~~~~~~~~~~~
+
+Once STATUS[6] reads 0 after the write, SEQ_ERRORS and DROPS show the clear.
+You can therefore poll STATUS until bit 6 is low and then read the counters.
+The register file keeps STATUS[6] high until two status copies have arrived
+after the core acknowledged the transfer. It counts only copies that arrive
+after the fourth clk_reg edge that follows the core's capture edge (two
+synchronizer edges for the acknowledge, then the handshake state and its done
+flag). A copy arrives at the third clk_reg edge after its sample, so even the
+first copy counted was sampled after the second of those edges, which is
+after the capture. The second copy is a margin, which also covers a
+synchronizer that resolves an edge late.
+
+If STATUS[6] read 0 before the write, so that no other transfer is pending or
+under way, a read acknowledged 25 or more clk_reg cycles after the write's
+acknowledge shows the clear. The bound adds the worst case of each step at the
+nominal periods (``T_reg`` 5.0 ns and ``T_core`` 0.952 ns):
+
+============================================================  ============================
+step                                                          worst case
+============================================================  ============================
+register file starts the transfer at the next edge             1 ``T_reg``
+request through its synchronizer to the capture edge           3 ``T_core``
+capture held off by a bank switch just before it               64 ``T_core``
+next status sample after the capture (one handshake round)     6 ``T_reg`` + 7 ``T_core``
+that sample through the status handshake into the copy         3 ``T_reg``
+total                                                          10 ``T_reg`` + 74 ``T_core``
+============================================================  ============================
+
+The total is 120.4 ns, or 24.1 clk_reg cycles, so the copy lands at the 24th
+clk_reg edge after the acknowledge at the latest. Five synchronizer passes lie
+on this path, three into clk_core and two into clk_reg. If each resolves an
+edge late, they add 3 ``T_core`` + 2 ``T_reg`` (2.6 cycles), so allow 27 cycles
+when you rely on the time alone in silicon. The STATUS[6] rule needs no such
+allowance.
+
+In the bench runs ``+case=seq_error +clear=timing`` of ``make
+release15-bench``, in both simulators and at both lane counts, the old count
+was read up to 18 clk_reg cycles after the acknowledge, a restarted count
+first appeared 15 to 21 cycles after it, and STATUS[6] read 0 from 18 to 30
+cycles after it.
+
+Telling release 1.5 apart
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ID reads the same in release 1.5 as before, so software can't tell the
+release by ID. A probe needs a counter that is not zero and a time without
+new events (for DROPS, while ``llr_ready`` stays high). Write 1 to the
+counter's STATUS bit, wait for STATUS[6] to read 0, and read the counter. A
+release 1.5 block shows it restarted at 0, an earlier one shows the old count.
+With a zero count the probe tells nothing.
+
 Requests that meet
 ------------------
 
 * A status flag that the core sets in the same cycle as a W1C clear is
   captured stays set, because the set wins.
+* From release 1.5, an event in the clk_core cycle in which the core takes
+  the clear of its counter is not counted. The counter reads 0 after that
+  cycle, as after a core reset, while the event sets the flag.
+* A clear of a counter that stands at 0xFFFF sets it to 0, and it counts
+  again from the next event.
+* Under a sustained overflow DROPS steps in every clk_core cycle. A read after
+  the clear returns the drops after the clear's cycle.
 * A configuration write during a transfer to the core is not lost: the busy
   flag stays high and a further transfer follows.
 * A SLOT write that is still pending when a second SLOT write arrives is
@@ -217,6 +299,15 @@ rst_reg_n alone    registers to their defaults, ``reg_ack`` low; the core keeps
                    running and takes the defaults at its next symbol start
 both               both of the above
 =================  ===============================================================
+
+A counter always follows its flag, because both are cleared by the same
+transfer. A clear that is pending or under way when ``rst_core_n`` falls is
+dropped. The core reset sets both counters and both flags to 0 itself, and
+the transfer sent after it carries no clear, so every event after the reset is
+counted. A register reset drops a pending clear, and also a clear under way
+whose capture the core has not made when the reset takes effect (for example
+one held off by a bank switch). A clear that the core has taken stays in
+effect.
 
 Each reset must be held low for at least 16 cycles of its own clock, and
 ``rst_core_n`` for at least 2 clk_reg cycles as well. After ``rst_core_n``

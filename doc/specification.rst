@@ -472,12 +472,39 @@ dropped. The decision is taken at the buffer's input register (edge 25). A
 transfer counts as stored from that decision until it passes the LLR port, so
 the output station is included. A header waits from its symbol's first kept
 transfer until the last kept one has moved into the buffer's output register. The kept transfers of a symbol are therefore always its first ones.
-Each dropped transfer is counted, and the overflow sticky flag is set. Both
-event counters, of drops and of sequence errors, are 16 bits wide. In release
-1.0 they wrap. From release 1.1 they stop at 0xFFFF and hold until a core
-reset (*Adrift-DEMAP interface*, Registers).
+Each dropped transfer is counted, and the overflow sticky flag is set (see
+Event counters).
 
 An output station with a two-entry skid buffer drives the LLR port.
+
+Event counters
+~~~~~~~~~~~~~~
+
+The symbol tracker counts sequence errors and the LLR buffer counts dropped
+transfers, each in a 16-bit counter with a sticky flag beside it (SEQ_ERRORS
+with STATUS[5], DROPS with STATUS[4]). In release 1.0 the counters wrap. From
+release 1.1 they stop at 0xFFFF. From release 1.5 the W1C clear of a flag,
+taken by the core from a configuration transfer, also sets that flag's
+counter to 0. The clear uses the counter's own reset path, so in each
+clk_core cycle the counter and its flag take the following values:
+
+===================================  ========================  ============
+in the cycle                         counter after the edge    flag
+===================================  ========================  ============
+core reset                           0                         0
+clear, with or without an event      0                         1 with an
+                                                               event, else 0
+event, no clear                      count + 1, held at        1
+                                     0xFFFF
+neither                              held                      held
+===================================  ========================  ============
+
+So an event in the clear's cycle is not counted, while it sets the flag. A
+write of both STATUS bits clears both counters in the same cycle. A sequence
+error is counted at edge 2 of its transfer, and a drop at edge 26, one cycle
+after the buffer's input register takes the decision. A one-transfer symbol
+that is dropped is therefore counted in DROPS 24 cycles after its sequence
+error.
 
 Latency
 ~~~~~~~

@@ -6,7 +6,8 @@
 # A run is a plusargs string such as "+case=workload"; with none, every run is taken.
 # LANES (default 2) sets the lane count through the define DEMAP_LANES; other than 2 it builds
 # in build/tb-lanes<N> and the cases come from tests/cases/lanes<N>. BENCH_BUILD overrides the folder.
-# BENCH_SOURCES names another folder that holds rtl/ and tb/; the cases still come from tests/cases.
+# BENCH_SOURCES names another folder that holds rtl/ and tb/; the cases still come from tests/cases
+# unless BENCH_CASES names the folder that holds the case folders, which the bench takes as +cases.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -21,6 +22,7 @@ else
   build=${BENCH_BUILD:-build/tb-lanes$lanes}
 fi
 src=${BENCH_SOURCES:+${BENCH_SOURCES%/}/}
+cases=${BENCH_CASES:++cases=${BENCH_CASES%/}}
 mkdir -p "$build/logs"
 echo "lanes: $lanes, build: $build"
 
@@ -93,7 +95,7 @@ if [ "$sims" = verilator ] || [ "$sims" = both ]; then
       log="$build/logs/verilator_$name.log"
       start=$(date +%s.%N)
       # shellcheck disable=SC2086
-      "$build/verilator/demap_tb" $run +period_ns=$period_ns > "$log" 2>&1
+      "$build/verilator/demap_tb" $run $cases +period_ns=$period_ns > "$log" 2>&1
       status=$?
       seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
       check_log "verilator $name" "$log" "$seconds" "$status"
@@ -108,7 +110,7 @@ if [ "$sims" = 4state ] || [ "$sims" = both ]; then
     log="$build/logs/4state_$name.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    tools/sim4.sh "$build/files.f" "$build" $run +period_ns=$period_ns > "$log" 2>&1
+    tools/sim4.sh "$build/files.f" "$build" $run $cases +period_ns=$period_ns > "$log" 2>&1
     status=$?
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
     check_log "4state $name" "$log" "$seconds" "$status"
