@@ -26,6 +26,8 @@ SIGNAL_TOP = {"antenna": "M6", "demap": "M7"}
 SUPPLY_TOP = {"antenna": "M6", "demap": "M9"}
 SKIP = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(SDFH|SDFL|DFFH|DFFL|ASYNC_DFF)")
+# Once the tree is built, a spare flop hangs on one of its leaf nets
+CLOCK_LEAF = re.compile(r"^clknet_leaf_\d+_clk_core$")
 SPARE_NAME = re.compile(r"^spare_(\w+)_(\d+)_([a-z][a-z0-9]*)_(\d+)$")
 DECAP_NAME = re.compile(r"^decap_(\w+)_(\d+)$")
 REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|split|wire|hold|input|output|place|clkbuf|clkload)\d+$")
@@ -283,7 +285,7 @@ def check_entries(check, layout, label):
     return ok
 
 
-def check_spares(check, config, layout, sizes, lefs, regions):
+def check_spares(check, config, layout, sizes, lefs, regions, used=None):
     scale = layout["scale"]
     components = layout["components"]
     nets = layout["nets"]
@@ -298,7 +300,8 @@ def check_spares(check, config, layout, sizes, lefs, regions):
     boxes = defaultdict(list)
     for name, box in regions:
         boxes[name].append(box)
-    summary = {name: {"clusters": 0, "cells": 0, "distance": None, "decap": None} for name in boxes}
+    summary = {name: {"clusters": 0, "cells": 0, "distance": None, "decap": None, "left": None} for name in boxes}
+    used = set(used or ())
 
     # Parse the names into clusters
     clusters = defaultdict(list)
@@ -352,16 +355,24 @@ def check_spares(check, config, layout, sizes, lefs, regions):
             if instance.startswith("spare_"):
                 joined[(instance, pin)].append(net)
     off_tie, driving, unclocked, intruders, flops = [], [], [], [], 0
+    idle_used = []
     for (region, k), members in clusters.items():
         tie_net = f"spare_{region}_{k}_low"
         expected = set()
         for member in members:
             master = components[member][0]
+
+            # Hold a spare that a metal-only change used to its output only
+            if member in used:
+                outputs = [pin for pin, direction in pins[master].items() if direction == "OUTPUT"]
+                if not any(joined.get((member, pin)) for pin in outputs):
+                    idle_used.append(member)
+                continue
             for pin, direction in pins[master].items():
                 on = joined.get((member, pin), [])
                 if pin == "CLK":
                     flops += 1
-                    if clock is None or on != [clock]:
+                    if clock is None or len(on) != 1 or not (on[0] == clock or CLOCK_LEAF.match(on[0])):
                         unclocked.append(f"{member}/CLK")
                 elif direction == "INPUT" or master == tie:
                     expected.add((member, pin))
@@ -381,8 +392,18 @@ def check_spares(check, config, layout, sizes, lefs, regions):
                  + (f"; outputs connected: {', '.join(driving[:3])}" if driving else "")
                  + (f"; nets of no cluster: {', '.join(stray[:3])}" if stray else "")
                  + (f"; pins of missing cells: {', '.join(ghosts[:3])}" if ghosts else ""))
+    if used:
+        unknown = sorted(name for name in used if name not in components or not SPARE_NAME.match(name))
+        check.report("used spares", not unknown and not idle_used,
+                     f"{len(used)} spare cells listed as used, each driving a net"
+                     + (f"; not spare cells of this layout: {', '.join(unknown[:3])}" if unknown else "")
+                     + (f"; output open: {', '.join(idle_used[:3])}" if idle_used else ""))
+        for (region, k), members in clusters.items():
+            gates = [m for m in members if not components[m][0].startswith(("SDF", tie.split("_")[0]))]
+            left = summary[region]["left"] or 0
+            summary[region]["left"] = left + sum(1 for m in gates if m not in used)
     check.report("spare clocks", clock is not None and flops > 0 and not unclocked,
-                 f"{flops} spare flops clocked by the net of port clk_core"
+                 f"{flops} spare flops clocked by the net of port clk_core or a leaf of its tree"
                  + ("" if clock else "; no net on clk_core") + ("" if flops else "; no spare flops")
                  + (f"; elsewhere: {', '.join(unclocked[:3])}" if unclocked else ""))
 
@@ -581,6 +602,7 @@ def main():
     parser.add_argument("--pin-file", help="committed top pin file (default: the lane count's TOP_PIN_FILE)")
     parser.add_argument("--chains", help="scan_chains.txt of the stitched level, to keep the spare flops out")
     parser.add_argument("--routed", help="routed DEF of the level before fill, for the decap")
+    parser.add_argument("--used", help="list of the spare cells that a metal-only change used, one name a line")
     args = parser.parse_args()
 
     config = settings(args.settings, os.environ.get("LANES", "2"))
@@ -743,7 +765,14 @@ def main():
         layout = read_layout(args.def_file, True)
         regions = level_regions(layout, sizes, int(round(halo * layout["scale"])))
         check_entries(check, layout, "placed DEF")
-        summary = check_spares(check, config, layout, sizes, lefs + args.lef, regions)
+        used = None
+        if args.used:
+            try:
+                used = [line.strip() for line in open(args.used) if line.strip()]
+            except OSError as error:
+                check.report("used spares", False, f"no list of used spares: {error}")
+                used = []
+        summary = check_spares(check, config, layout, sizes, lefs + args.lef, regions, used)
 
         # Check the scan chains and the decap
         if args.chains:
@@ -755,7 +784,8 @@ def main():
         for name, figures in summary.items():
             reach = "no registers" if figures["distance"] is None else f"{figures['distance']:.1f} um"
             decap = "not checked" if figures["decap"] is None else f"{figures['decap']:.1f} um2"
-            print(f"region {name}: {figures['clusters']} clusters, {figures['cells']} spare cells, "
+            left = "" if figures["left"] is None else f", {figures['left']} spare gates left"
+            print(f"region {name}: {figures['clusters']} clusters, {figures['cells']} spare cells{left}, "
                   f"largest register distance {reach}, decap {decap}")
 
     print(f"{check.failed} of the checks failed" if check.failed else "floorplan checks passed")

@@ -140,6 +140,24 @@ $(BUILD)/demap/5_grid.sum: flow/top_load.tcl flow/top_grid.tcl
 $(BUILD)/demap/6_place.sum: flow/top_load.tcl flow/top_place.tcl $(PARTITION_VIEWS)/antenna_ss.lib
 $(BUILD)/demap/demap_place.png: export BLOCK_LEFS = $(TOP_PARTITION_VIEWS)/antenna.lef
 
+# Release 1.5, the counter clear made in metal on release 1.4's routed top
+# The plan is taken from the start's netlist. The clear enters the counters' logic in one gate
+# where a reset pin lies COUNTER_CLEAR_DEEP gates or more ahead of a register, and through a buffer
+# nearer. The change routes on COUNTER_CLEAR_LAYERS only, the fewest that routed it clean.
+RELEASE15_DIR = $(BUILD)/demap_r15
+RELEASE15_SOURCES = $(RELEASE15_DIR)/src
+RELEASE15_PATCHED = $(RELEASE15_SOURCES)/patched
+METAL_START = $(BUILD)/demap/metal_start
+COUNTER_CLEAR_DEEP = 3
+COUNTER_CLEAR_LAYERS = M2-M4
+$(RELEASE15_DIR)/plan.sum: $(METAL_START)/final.v flow/counter_clear.py FORCE
+	$(call stamp,$(METAL_START)/final.v flow/counter_clear.py,)
+$(RELEASE15_DIR)/plan.tcl: $(RELEASE15_DIR)/plan.sum
+	@echo "plan: counter clear"
+	@$(PYTHON) flow/counter_clear.py $(METAL_START)/final.v --liberty $(PLATFORM_DIR)/lib/NLDM --output $@ \
+	  > $(RELEASE15_DIR)/plan.log 2>&1 || { cat $(RELEASE15_DIR)/plan.log; rm -f $@; exit 1; }
+	@grep -v "reading" $(RELEASE15_DIR)/plan.log | sed 's/^plan: /  /'
+
 # Stages after synthesis, in order
 STAGES = 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_place 7_groute
 

@@ -2,8 +2,9 @@
 # Continuous integration steps
 #
 # The two-lane block and the one-lane derivative are each built from synthesis through detailed
-# routing, side by side on cores of their own (0 to 3 in build/, 4 to 7 in build/lanes1). The
-# function checks don't depend on the layouts, so they run beside both flows on cores 8 to 14.
+# routing and the release 1.5 change, side by side on cores of their own (0 to 3 in build/, 4 to 7
+# in build/lanes1). The function checks don't depend on the layouts, so they run beside both flows
+# on cores 8 to 14.
 # Each step runs even when an earlier one failed, unless it needs that step's result. The last
 # line counts the steps.
 
@@ -101,6 +102,14 @@ flow_chain() {
       --placement "flow/top_pins$suffix.txt"
     step flat-timing$suffix "${run_make[@]}" flat-timing
     wait "$scan_demap"
+
+    # Release 1.5: the counter clear in metal on the routed top, proved equal to the patched RTL
+    if step metal-start$suffix "${run_make[@]}" demap-metal-start \
+        && step release15$suffix "${run_make[@]}" release15-sources demap-release15-synth demap-release15; then
+      step equivalence-r15$suffix tests/equivalence.sh demap --eco "$build/demap_r15" final --budget 900
+      step floorplan-r15$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
+        "$build/demap_r15/final.def" --used "$build/demap_r15/used_spares.txt"
+    fi
   fi
   [ -n "${early_demap:-}" ] && wait "$early_demap"
 
@@ -120,6 +129,8 @@ flow_chain() {
   step reset-4state-lanes1 env LANES=1 BUILD=build/lanes1 python3 tests/reset_4state.py
   step read-timing make read-timing
   step read-timing-lanes1 make read-timing LANES=1 BUILD=build/lanes1
+  step bench-r15 make release15-bench
+  step bench-r15-lanes1 make release15-bench LANES=1 BUILD=build/lanes1
   function_level "" build/signoff &
   function_level _1l build/lanes1/signoff
   wait

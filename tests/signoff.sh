@@ -7,8 +7,10 @@
 # sign-off runs go at once, one of about 23 GB and one of about 10 GB. SIGNOFF_RECORD=1 has the sign-off runs
 # write their figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 adds a release run of every level
 # on the same layouts, since a release run can't record. Each level's layout is also the start of a
-# metal-only trial change, which sign-off's frozen check compares with it. Each step runs even when
-# an earlier one failed, unless it needs that step's result. The last line counts the steps.
+# metal-only trial change, which sign-off's frozen check compares with it. Release 1.5 is then made
+# from each lane count's routed top by tests/release15.sh, whose own checks go beside the top's and
+# whose sign-off runs follow the release 1.4 top's on the same cores. Each step runs even when an
+# earlier one failed, unless it needs that step's result. The last line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -54,6 +56,7 @@ chain() {
   results=$log_dir/results.txt
   mkdir -p "$log_dir"
   : > "$results"
+  rm -f "$log_dir/top-signoff.done" "$log_dir/results-r15.txt"
 
   # Partition to GDS and its views, then its sign-off beside the top's flow
   if step flow-antenna$suffix make BUILD="$build" LANES="$lanes" CPUS="$cpus" antenna-finish antenna-abstract; then
@@ -101,8 +104,12 @@ chain() {
             signoff run signoff/demap$suffix.toml -j "$jobs" --release --out "$build/signoff/demap$suffix-release"
           show release-demap$suffix '^(FAIL|SIGNOFF)'
         fi
+        touch "$log_dir/top-signoff.done"
       ) &
       local top_signoff=$!
+      tests/release15.sh "$lanes" "$build" "$cpus" "$signoff_cpus" "$log_dir/top-signoff.done" \
+        > "$log_dir/release15.log" 2>&1 &
+      local release15_run=$!
       step scan-shift-demap$suffix python3 tests/scan_shift.py demap --cpus "$cpus"
       step equivalence-demap$suffix tests/equivalence.sh demap final --budget 900
 
@@ -121,6 +128,7 @@ chain() {
       show flat-timing$suffix '^(PASS|FAIL|[0-9]+ passed)'
       step pin-file$suffix python3 flow/pin_file.py "$build/demap/final.def" --pin-file "$pins" --placement "$placement"
       wait "$top_signoff"
+      wait "$release15_run"
     else
       wait "$partition_signoff"
     fi
@@ -154,8 +162,8 @@ two_lanes=$!
 one_lane=$!
 wait "$two_lanes" "$one_lane" "$gating"
 
-cat build/signoff/logs/results-gating.txt build/signoff/logs/results.txt build/lanes1/signoff/logs/results.txt \
-  > build/signoff/results.txt
+cat build/signoff/logs/results-gating.txt build/signoff/logs/results.txt build/signoff/logs/results-r15.txt \
+  build/lanes1/signoff/logs/results.txt build/lanes1/signoff/logs/results-r15.txt > build/signoff/results.txt
 passed=$(grep -c '^PASS' build/signoff/results.txt)
 failed=$(grep -c '^FAIL' build/signoff/results.txt)
 if [ "$failed" -gt 0 ]; then
