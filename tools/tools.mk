@@ -200,12 +200,16 @@ flat-timing:
 
 # Picture of the merged top: placement, decap, spare clusters, SRAMs and partitions, the M7-M9 grid dimmed
 # The layout is no prerequisite, so that make never rebuilds the top from here.
+# PICTURE_TOP_DIR draws another routed top, and PICTURE_USED marks the clusters of the spares that a
+# metal-only change lists as used.
 PICTURE_DIR ?= $(BUILD)/checks/picture
+PICTURE_TOP_DIR ?= $(demap_DIR)
+PICTURE_USED ?=
 demap-picture:
 	@echo "picture: $(PICTURE_DIR)/demap_layout.png"
 	@mkdir -p $(PICTURE_DIR)
-	@$(PINNED) $(PYTHON) flow/block_picture.py $(demap_DIR)/final.gds --def $(demap_DIR)/final.def \
-	  --partition-def $(antenna_DIR)/final.def \
+	@$(PINNED) $(PYTHON) flow/block_picture.py $(PICTURE_TOP_DIR)/final.gds --def $(PICTURE_TOP_DIR)/final.def \
+	  --partition-def $(antenna_DIR)/final.def $(if $(PICTURE_USED),--used $(PICTURE_USED)) \
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --output $(PICTURE_DIR)/demap_layout.png > $(PICTURE_DIR)/demap_layout.log 2>&1 \
 	  || { tail -20 $(PICTURE_DIR)/demap_layout.log; exit 1; }
