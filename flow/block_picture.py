@@ -43,6 +43,7 @@ LABEL = (1006, 0)
 PLATE = (1007, 0)
 DECAP = (1008, 0)
 SPARE = (1009, 0)
+USED = (1010, 0)
 
 KINDS = [  # first match wins; fillers get no box
     (re.compile(r"^FILLER"), None),
@@ -209,6 +210,7 @@ def main():
     parser.add_argument("--def", dest="def_file",
                         help="the block's DEF, for the partitions' instance names and placement and the top's spares")
     parser.add_argument("--partition-def", help="the partition's DEF, for its spares (needs --def)")
+    parser.add_argument("--used", help="list of the top's spare cells that a metal-only change used, marked apart")
     parser.add_argument("--lyp", default=os.path.join(PLATFORM, "KLayout", "asap7.lyp"), help="kit layer properties")
     parser.add_argument("--lef", nargs="*", default=[os.path.join(PLATFORM, "lef", "fakeram_256x128.lef")],
                         help="LEFs giving the outline of macros whose GDS cell is empty")
@@ -337,19 +339,30 @@ def main():
         report("read %d spare cells per copy from %s" % (len(spares), args.partition_def))
 
     layers = {spec: layout.layer(*spec)
-              for spec in (SRAM, LOGIC, FLOP, BUFFER, TAP, PARTITION, LABEL, PLATE, DECAP, SPARE)}
+              for spec in (SRAM, LOGIC, FLOP, BUFFER, TAP, PARTITION, LABEL, PLATE, DECAP, SPARE, USED)}
     for cell, spec, box in boxes:
         cell.shapes(layers[spec]).insert(box)
     line = die.width() / 400.0
     for name, box in partitions.items():
         layout.cell(name).shapes(layers[PARTITION]).insert(frame(box, line, layout.dbu))
 
-    # Mark the spare clusters, a square at least a few um across
+    # Mark the spare clusters, a square at least a few um across, and twice that where spares were used
+    used = set()
+    if args.used:
+        used = {line.strip() for line in open(args.used) if line.strip()}
+        unknown = sorted(name for name in used if not SPARE_NAME.match(name) or (top.name, SPARE_NAME.match(name).group(1))
+                         not in clusters)
+        if unknown:
+            sys.exit("used spares that are no spare cells of the top's DEF: %s" % ", ".join(unknown[:3]))
+    used_clusters = {(top.name, SPARE_NAME.match(name).group(1)) for name in used}
     mark = die.width() / 100.0
-    for box in clusters.values():
-        side = max(mark, box.width(), box.height())
-        top.shapes(layers[SPARE]).insert(pya.DBox(box.center().x - side / 2, box.center().y - side / 2,
-                                                  box.center().x + side / 2, box.center().y + side / 2))
+    for key, box in clusters.items():
+        side = max(mark, box.width(), box.height()) * (2 if key in used_clusters else 1)
+        top.shapes(layers[USED if key in used_clusters else SPARE]).insert(
+            pya.DBox(box.center().x - side / 2, box.center().y - side / 2,
+                     box.center().x + side / 2, box.center().y + side / 2))
+    if used:
+        report("marked %d used spares in %d clusters" % (len(used), len(used_clusters)))
 
     # Partition labels on white plates: instance names from the DEF, else the cell name
     label_size = die.width() / 42.0
@@ -379,6 +392,8 @@ def main():
             "%s %s%d (%s%d cells)" % (level, "%d x " % number if number > 1 else "", cluster_count,
                                       "%d x " % number if number > 1 else "", cell_count)
             for level, cluster_count, cell_count, number in spare_levels)))
+    if used:
+        items.append((USED, "clusters of the %d spares that release 1.5 uses" % len(used)))
     x, y = die.left, die.bottom - row
     shapes = top.shapes(layers[LABEL])
     for spec, text in items:
@@ -388,9 +403,9 @@ def main():
         swatch = pya.DBox(x, y - size * 0.45, x + size * 1.6, y + size * 0.45)
         if spec == PARTITION:
             top.shapes(layers[PARTITION]).insert(frame(swatch, line, layout.dbu))
-        elif spec == SPARE:
-            top.shapes(layers[SPARE]).insert(pya.DBox(swatch.center().x - size * 0.45, swatch.bottom,
-                                                      swatch.center().x + size * 0.45, swatch.top))
+        elif spec in (SPARE, USED):
+            top.shapes(layers[spec]).insert(pya.DBox(swatch.center().x - size * 0.45, swatch.bottom,
+                                                     swatch.center().x + size * 0.45, swatch.top))
         elif spec in UPPER:
             for upper in UPPER:  # the three layers over each other, as in the picture
                 top.shapes(layout.layer(*upper)).insert(swatch)
@@ -448,6 +463,7 @@ def main():
     add_layer(view, PARTITION, "partition", colour=0x000000)
     add_layer(view, DIE, "die", colour=0x000000, dither=1, width=1)
     add_layer(view, SPARE, "spare clusters", colour=0xff10c0, frame_colour=0x000000, width=1)
+    add_layer(view, USED, "used spare clusters", colour=0x00c8ff, frame_colour=0x000000, width=2)
     add_layer(view, PLATE, "label plates", colour=0xffffff, frame_colour=0x000000, width=1)
     add_layer(view, LABEL, "labels", colour=0x000000, width=0)
 

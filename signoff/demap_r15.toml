@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 17
 
 # Release 1.2's power at the TT workload, 20% below release 1.1's 526.5 mW (run signoff-04)
 [[goal]]

@@ -112,11 +112,14 @@ run_checks() {
   show gate-clear-r15$suffix '^RUN'
 
   # Flat timing with the changed top, the hand-off views and the block SDC on them
+  # The metal change moves the mean register clock arrival by a few fs to about 1 ps, so the
+  # changed top has hand-off constraints of its own (constraints/demap*_r15_block_MODE_CORNER.sdc).
   step flat-timing-r15$suffix "${run_make[@]}" flat-timing FLAT_TOP_DIR="$r15" FLAT_DIR="$build/flat_r15"
   show flat-timing-r15$suffix '^(PASS|FAIL|[0-9]+ passed)'
-  step views-r15$suffix "${run_make[@]}" views VIEWS_TOP_DIR="$r15" VIEWS_DIR="$build/views_r15"
+  step views-r15$suffix "${run_make[@]}" views VIEWS_TOP_DIR="$r15" VIEWS_DIR="$build/views_r15" \
+    BLOCK_SDC_NAME="demap${suffix}_r15_block"
   step block-sdc-r15$suffix "${run_make[@]}" block-sdc-check VIEWS_TOP_DIR="$r15" VIEWS_DIR="$build/views_r15" \
-    BLOCK_SDC_DIR="$build/checks/block_sdc_r15"
+    BLOCK_SDC_DIR="$build/checks/block_sdc_r15" BLOCK_SDC_NAME="demap${suffix}_r15_block"
   show block-sdc-r15$suffix '(passed|FAIL)'
 }
 
