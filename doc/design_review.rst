@@ -255,3 +255,40 @@ the spares were placed.
        rule, decap share), in CI and in ``make signoff``; in run
        ``signoff-07`` the strip holds 4,386 registers and 15 clusters, and
        3 of its 18 grid points got none
+
+Counter clear in metal
+----------------------
+
+Release 1.5 clears SEQ_ERRORS and DROPS with their flags as a metal-only
+change on release 1.4's routed tops. Two cases of release 1.4 were read
+against it before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - Six of the project's own steps failed in run ``signoff-07`` on two
+       script faults and passed only when run again on the run's folders.
+     - medium
+     - Both faults were fixed after that run. Release 1.5's own steps run
+       in ``tests/release15.sh``, which ``make signoff`` calls for each
+       lane count and which also runs alone on a built release 1.4.
+     - run ``release15-01`` (every step of ``tests/release15.sh`` at both
+       lane counts); no whole ``make signoff`` has run yet with release 1.5
+   * - F2
+     - The two-lane top's worst paths run from ``llr_ready`` into the LLR
+       station through the decap, and two decap placements moved its flow
+       slack by 14 ps, so new wires near the station could take the top
+       below zero.
+     - medium
+     - The change script times the ``llr_ready`` paths before and after the
+       change and lists their nets, and the change uses a cluster beside
+       the counters, about 310 um from the station region.
+     - run ``release15-01``: SS setup +15.6 to +15.7 ps, FF hold +32.0 ps
+       before and after, none of the 100 nets of those paths changed

@@ -21,6 +21,15 @@ built from an empty build folder, and a release run of each level
 lists no item. Every figure below names the run that produced it, and the
 records are in ``runs/``.
 
+Release 1.5 changes the function of two registers (see Event counters) by a
+metal-only change on release 1.4's routed tops of both lane counts. Its
+changed tops give SIGNOFF PASS in run ``release15-01``, on release 1.4's
+layouts as the flow rebuilds them, with the frozen check against release
+1.4 (see Spare cells and metal-only changes). Its pins, outline, pin files,
+partitions, grid and bumps are release 1.4's, and so are its timing
+budgets, while its hand-off SDC numbers moved by up to 1.2 ps (see Views).
+No whole ``make signoff`` has yet run with release 1.5.
+
 Release 1.4 has the function of releases 1.2 and 1.3, and the netlists that
 synthesis writes are byte for byte release 1.3's. Its layouts add spare
 cells and decap to the base layers of every level (see Spare cells and
@@ -274,6 +283,15 @@ changes. To take the layouts of another build folder, you set ``BUILD`` on
 the command line. The views of run ``signoff-03`` took 8 min 10 s on one
 thread.
 
+Release 1.5's views come from the changed top: ``tests/release15.sh`` runs
+``make views VIEWS_TOP_DIR=BUILD/demap_r15 VIEWS_DIR=BUILD/views_r15
+BLOCK_SDC_NAME=demap_r15_block`` (``demap_1l_r15_block`` at one lane). The
+partition's views are release 1.4's. The change moved the mean register
+clock arrival that the port budgets count from by up to 1.2 ps, so release
+1.5 has hand-off SDC of its own (``constraints/demap_r15_block_*`` and
+``constraints/demap_1l_r15_block_*``), written and checked on the changed
+tops with ``make block-sdc-check BLOCK_SDC_WRITE=1``.
+
 =====================  =====================================  ==============================================
 View                   Files                                  How it is made
 =====================  =====================================  ==============================================
@@ -369,6 +387,68 @@ run ``signoff-07`` the trial passed the frozen check at all four levels,
 with no cell added, removed, resized or moved and 2 nets rerouted. A real
 fix also changes the RTL, whose synthesis sign-off's equivalence check then
 reads, and is signed off with that configuration.
+
+Release 1.5 is such a fix. It clears SEQ_ERRORS and DROPS with their STATUS
+flags (see Event counters). The RTL change travels as
+``eco/release-1.5.patch``, which ``make release15-sources`` applies to a
+copy of the sources in ``build/demap_r15/src``, and ``make
+demap-release15-synth`` synthesizes that copy with release 1.4's settings
+for the proofs. The patch gives each counter the clear as a second reset
+term, so the layout change re-uses the counter's own reset logic.
+``flow/counter_clear.py`` finds, in the start's netlist, every pin of each
+counter's own logic that reads the core reset, the held configuration bit
+and the capture net, and ``flow/counter_clear.tcl`` (``make
+demap-release15``) moves those pins to new nets driven by spare gates of the
+nearest cluster: an AOI21 or AOI22 forms not (reset or (held and capture)),
+an inverter the high-active copy and the buffer the copy for the pins
+nearest the registers. Only the changed nets are routed, on M2 to M4. The
+script writes the list of used spares (``used_spares.txt``) and the changed
+nets, and times the paths from ``llr_ready`` into the LLR station before and
+after, since those are the top's worst paths.
+
+The change is checked four ways. ``tests/equivalence.sh demap --eco
+build/demap_r15`` proves the changed netlist equal to the patched RTL.
+``signoff/demap_r15.toml`` and ``signoff/demap_1l_r15.toml`` sign off the
+changed tops with the frozen check against release 1.4's routed DEF
+(base layers, ports, pins, pin order, outline, and M8 and M9) and goals of
+no cell added, removed, resized or moved. The floorplan check and the spare
+activity check take the list of used spares, hold every other spare to the
+plan and report the spares left per region. ``flow/mask_layers.py`` lists
+the mask layers whose shapes differ between the two GDS files and fails if
+one lies below M1. ``tests/release15.sh`` runs all of these with the bench,
+scan shift, four-state reset, gate-level runs, flat timing, views and block
+SDC check of the changed top, and ``make signoff`` calls it for both lane
+counts. Run ``release15-01`` records the change.
+
+=========================  ======================  ======================
+Figure                     ``demap``               ``demap_1l``
+=========================  ======================  ======================
+spare gates used           5, in one cluster       9, in one cluster
+reset pins moved           38                      36
+new nets, rewired nets     5, 7                    9, 11
+nets rerouted              14                      24
+longest new connection     25.2 um                 50.7 um (reach 48 um)
+=========================  ======================  ======================
+
+Event counters
+--------------
+
+SEQ_ERRORS and DROPS count sequence errors and dropped LLR transfers in 16
+bits and stop at 0xFFFF. In releases 1.1 to 1.4 only a core reset sets them
+to 0. From release 1.5 a write of 1 to STATUS[5] also sets SEQ_ERRORS to 0,
+and a write of 1 to STATUS[4] sets DROPS to 0, with the same configuration
+transfer that clears the flag, so software can measure a rate over an
+interval or restart a saturated counter without resetting the datapath.
+The core takes the clear in one clk_core cycle, and an event in that cycle
+is not counted, although it sets the flag. The counters are read from the
+status copy and are not masked while the clear travels, so a read shows the
+old count until a copy sampled after the clear arrives. Once STATUS[6]
+reads 0 after the write, the counts show the clear, and a read 25 clk_reg
+cycles or more after the write does as well (allow 27 in silicon, for late
+synchronizers). ID is unchanged, so software can tell a release 1.5 block
+only by clearing a nonzero counter and reading it back. *Adrift-DEMAP
+interface*, section Clearing the counters, gives the rule, the bound and
+what happens when a clear meets a reset.
 
 Estimates
 ---------

@@ -34,6 +34,7 @@ Target                Step                                         Result
 ``antenna-abstract``  LEF and Liberty views for the top level      ``abstract/``
 ``LEVEL-early``       constraint check on the synthesized netlist  sign-off report
 ``metal-start``       each level's start of a metal-only change    ``metal_start/``
+``demap-release15``   release 1.5's counter clear on that start    ``demap_r15/final.def``, GDS
 ====================  ===========================================  ========================
 
 ``LEVEL`` is ``antenna`` or ``demap``. The stage logs print their main
@@ -793,6 +794,20 @@ of the two-lane partition's registers, the SRAM read and write stages.
 The SRAM halos themselves take no spares. Every cell of a cluster is
 named ``spare_REGION_K_KIND_N`` (for example ``spare_channel_0_2_nand2x1_3``),
 so a later change can name them.
+
+The first use
+~~~~~~~~~~~~~
+
+Release 1.5 (run ``release15-01``) used 5 spare gates in the two-lane top,
+all in ``spare_column_12`` beside the counters, and 9 in the one-lane top,
+in ``spare_channel_west_3``. The clear acts through each counter's own
+reset logic, so a counter took an AOI, an inverter and a buffer rather than
+a gate a bit, as the mix had allowed for (two clusters a counter). The
+longest new connection was 25.2 um at two lanes. At one lane the held
+configuration bits lie 45.5 and 50.7 um from the cluster, and no cluster
+lies within 48 um of both them and the counters, so one connection runs
+2.7 um beyond the reach on a crossing path with 316 ps of slack. The
+spares left per region are in the README.
 
 Decap cells
 ~~~~~~~~~~~
