@@ -61,6 +61,22 @@ demap-eco1,setup_slack_ns,0.018479
 demap-eco1,synth_cells,62954
 demap-eco1,timed_endpoints,54612
 demap-eco1,wire_length_um,676071
+demap-r15,bench_latency_cycles,28
+demap-r15,bench_loop_cycles,21
+demap-r15,bench_res_per_cycle,2
+demap-r15,cell_area_um2,11336.8
+demap-r15,core_area_um2,168696
+demap-r15,die_area_um2,170482
+demap-r15,excepted_endpoints,1328
+demap-r15,exceptions,9
+demap-r15,hold_slack_ns,0.006779
+demap-r15,max_delays_ns,15.952
+demap-r15,period_ns,0.952
+demap-r15,power_mw,377.689
+demap-r15,setup_slack_ns,0.023904
+demap-r15,synth_cells,62908
+demap-r15,timed_endpoints,54620
+demap-r15,wire_length_um,670347
 demap_1l,bench_latency_cycles,28
 demap_1l,bench_loop_cycles,21
 demap_1l,bench_res_per_cycle,1
@@ -77,3 +93,19 @@ demap_1l,setup_slack_ns,0.048107
 demap_1l,synth_cells,44363
 demap_1l,timed_endpoints,41266
 demap_1l,wire_length_um,512642
+demap_1l-r15,bench_latency_cycles,28
+demap_1l-r15,bench_loop_cycles,21
+demap_1l-r15,bench_res_per_cycle,1
+demap_1l-r15,cell_area_um2,8529.42
+demap_1l-r15,core_area_um2,115424
+demap_1l-r15,die_area_um2,116903
+demap_1l-r15,excepted_endpoints,1184
+demap_1l-r15,exceptions,9
+demap_1l-r15,hold_slack_ns,0.014686
+demap_1l-r15,max_delays_ns,15.952
+demap_1l-r15,period_ns,0.952
+demap_1l-r15,power_mw,217.877
+demap_1l-r15,setup_slack_ns,0.048108
+demap_1l-r15,synth_cells,44420
+demap_1l-r15,timed_endpoints,41266
+demap_1l-r15,wire_length_um,512830

@@ -11,35 +11,41 @@ top's own logic and its 4 SRAMs. The one-lane derivative `demap_1l` is the
 same RTL at one lane (one RE per cycle, two carriers), with seven SRAMs per
 partition and an outline of its own.
 
-![Merged two-lane block: the partitions' and the column's SRAMs (hatched), the placement with its decap, the spare clusters marked, and the M7 to M9 grid dimmed](doc/demap_layout.png)
+![Merged two-lane block of release 1.5: the partitions' and the column's SRAMs (hatched), the placement with its decap, the spare clusters marked, the cluster whose spares release 1.5 uses marked larger, and the M7 to M9 grid dimmed](doc/demap_layout.png)
 
-![Merged one-lane derivative, drawn the same way](doc/demap_1l_layout.png)
+![Merged one-lane derivative of release 1.4, drawn the same way](doc/demap_1l_layout.png)
 
-The pictures are drawn by `flow/block_picture.py` (`make demap-picture`)
-from the merged GDS and the DEFs of run `signoff-07`.
+The pictures are drawn by `flow/block_picture.py` (`make demap-picture`,
+with `PICTURE_TOP_DIR=build/demap_r15 PICTURE_USED=build/demap_r15/used_spares.txt`
+for release 1.5) from the merged GDS and the DEFs of run `release15-01`
+(two lanes) and run `signoff-07` (one lane).
 
-**Release 1.4: signed off.** Release 1.4 puts spare cells and decoupling
-capacitance into the base layers of every level of both blocks, so that a
-later functional fix can be made in metal only. The function, the
-synthesized netlists (byte for byte release 1.3's at all four levels), the
-pins, outlines, partition places, channels, grid and bumps are release
-1.3's. The figures below come from run `signoff-07` (`runs/signoff-07.rst`),
-which `make signoff RECORD=1 RELEASE=1` built from an empty build folder at
-commit `59590b9`: SIGNOFF PASS at all four levels (`antenna` 28 checks,
-`demap` 29, `antenna_1l` 27, `demap_1l` 29), a release run of each on the
-same layouts passed (29, 30, 28 and 30 checks). A metal-only trial change
-on each level's routed layout passes sign-off's frozen check with no cell
-added, removed or moved. Of the project's own steps in that run, six failed
-on two script faults, the SRAM clocking check at every level and the top's
-frozen check at both lane counts, and passed when run again on the run's
-folders after the fixes (commits `39ab07b` and `894e459`, see the record). The two-lane block draws
-377.7 mW at the TT workload and the derivative 217.9 mW. `signoff/pending`
-holds no row.
+**Release 1.5: made in metal and signed off at both tops; the whole
+`make signoff` with it has not run yet.** Release 1.5 clears SEQ_ERRORS and
+DROPS with their STATUS flags (a write of 1 to STATUS[5] or STATUS[4]), as a
+metal-only change on release 1.4's routed tops of both lane counts. The
+partitions are release 1.4's. The change rewires 5 spare gates in the
+two-lane top and 9 in the one-lane top, adds no cell and moves none, and
+routes on M2 to M4. Run `release15-01` (`runs/release15-01.rst`) ran
+`tests/release15.sh` at commit `15a738a` on both lane counts, on release
+1.4's layouts as the flow rebuilds them byte for byte from run `signoff-07`:
+SIGNOFF PASS at `demap-r15` (30 checks) and `demap_1l-r15` (30), with the
+frozen check (0 cells added, removed, resized or moved; 14 and 24 nets
+rerouted) and the figures recorded, and a release run of each on the same
+layouts passed (31 checks each). The changed netlists are proved equal to
+the patched RTL, and every own step passed but the block SDC check, which
+compared the changed tops with release 1.4's hand-off SDC; release 1.5 now
+has hand-off SDC of its own, which passes the check (commit `1e1a274`).
+Release 1.4 (run `signoff-07`, commit `59590b9`) stays signed off at all
+four levels and is what `make signoff` builds first. The two-lane block
+draws 377.7 mW at the TT workload and the derivative 217.9 mW, as in release
+1.4. `signoff/pending` holds no row.
 
 ## Releases
 
 | release | commit | change | rebuild and sign off |
 |---|---|---|---|
+| 1.5 | this one (figures at `15a738a`, run `release15-01`) | SEQ_ERRORS and DROPS cleared with their STATUS flags, in metal on release 1.4's routed tops | `make signoff RECORD=1 RELEASE=1` builds release 1.4 and then 1.5 (about 4 h 30 min, not yet run whole); on a built release 1.4, `tests/release15.sh 2 build 10-12 0-5 -` and `tests/release15.sh 1 build/lanes1 13-14 6-9 -` (with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`) make the change, sign it off and write its views into `BUILD/views_r15` |
 | 1.4 | this one (figures at `59590b9`) | spare cells and decap in every level's base layers | `make signoff RECORD=1 RELEASE=1`, then `make views` and `make BUILD=build/lanes1 LANES=1 views` |
 | 1.3 | `3551b6e` (figures at `78827ba`) | one-lane derivative `demap_1l`; the two-lane partition placed again | `git checkout 3551b6e`, `make signoff RECORD=1 RELEASE=1` (run `signoff-06`), then the two `make views` |
 | 1.2 | `7eea7c3` (figures at `ac914a1`) | SRAM clock gates, new layout of both levels | `git checkout 7eea7c3`, `make signoff` (run `signoff-05`), then `make views` |
@@ -54,23 +60,48 @@ other checks are as their records give them.
 
 ## Targets and results
 
-| target | limit | release 1.4 two-lane, run `signoff-07` | derivative `demap_1l`, run `signoff-07` | release 1.3 two-lane, run `signoff-06` |
-|---|---|---|---|---|
-| throughput | at least 2 REs per cycle (derivative: 1) | 2.00, bench workload on the RTL and on both final netlists | 1.00, the same | 2.00 |
-| sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 |
-| decision loop | at most 32 cycles | 21 (LOOP_CYCLES) | 21 | 21 |
-| clk_core setup, SS with 5% OCV | non-negative | +36.0 ps partition, +24.1 ps top | +45.7 ps, +48.1 ps | +16.4 ps, +32.5 ps |
-| hold, every mode and corner | non-negative | +7.4 ps partition, +6.7 ps top | +6.8 ps, +14.6 ps | +8.0 ps, +10.4 ps |
-| placed setup, ideal clocks | non-negative (own check) | met at both levels | met at both levels | met |
-| flat timing across both levels | non-negative | +23.5 ps setup (SS), +5.5 ps hold (FF) | +40.5 ps, +8.0 ps | +24.7 ps, +8.0 ps |
-| static IR drop | 0.5% partition, 2.5% top | 0.36% and 0.28%; 0.97% VDD and 1.11% VSS | 0.32% and 0.30%; 1.13% and 1.36% | 0.27% and 0.27%; 1.09% and 1.07% |
-| power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane) | 80.9 mW partition, 377.7 mW block | 44.0 mW partition, 217.9 mW block | 80.7 mW, 377.0 mW |
-| outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um (170,482 um2), unchanged | 374.5 x 312.1 um (116,903 um2), unchanged | 452.3 x 376.9 um |
-| channels between partitions | at most 12 um | 10.8 um | 10.8 um (south strip 67.0 um for the ratio) | 10.8 um |
-| pin file | the two-lane port list and order | `doc/pins.txt` matches, unchanged | `doc/pins_1l.txt` matches, unchanged | `doc/pins.txt` |
-| SLVT share, final netlists | at most 32% per level | 14.4% partition, 6.7% top | 8.2% partition, 6.1% top | 12.3%, 7.8% |
-| mutants, all and control | 85% and 70% | 27/30, 14/20 partition; 29/30, 20/20 top | 27/30, 15/20; 27/30, 19/20 | 27/30, 14/20; 29/30, 20/20 |
-| sign-off | SIGNOFF PASS at every level | PASS: partition 28, top 29 checks; release runs 29 and 30 | PASS: 27 and 29; release runs 28 and 30 | PASS, 28 and 29; release 29 and 30 |
+| target | limit | release 1.5 two-lane, run `release15-01` | release 1.5 `demap_1l`, run `release15-01` | release 1.4 two-lane, run `signoff-07` | release 1.4 `demap_1l`, run `signoff-07` |
+|---|---|---|---|---|---|
+| throughput | at least 2 REs per cycle (derivative: 1) | 2.00, bench workload on the patched RTL and on both final netlists | 1.00, the same | 2.00 | 1.00 |
+| sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 | 28 |
+| decision loop | at most 32 cycles | 21 (LOOP_CYCLES) | 21 | 21 | 21 |
+| clk_core setup, SS with 5% OCV | non-negative | +23.9 ps top (partition +36.0 ps, release 1.4's) | +48.1 ps (partition +45.7 ps) | +36.0 ps partition, +24.1 ps top | +45.7 ps, +48.1 ps |
+| hold, every mode and corner | non-negative | +6.8 ps top (partition +7.4 ps) | +14.7 ps (partition +6.8 ps) | +7.4 ps partition, +6.7 ps top | +6.8 ps, +14.6 ps |
+| flat timing across both levels | non-negative | +23.5 ps setup (SS), +5.5 ps hold (FF) | +40.5 ps, +8.0 ps | +23.5 ps, +5.5 ps | +40.5 ps, +8.0 ps |
+| static IR drop | 0.5% partition, 2.5% top | 0.97% VDD and 1.11% VSS (partition 0.36% and 0.28%) | 1.13% and 1.36% (partition 0.32% and 0.30%) | 0.36% and 0.28%; 0.97% and 1.11% | 0.32% and 0.30%; 1.13% and 1.36% |
+| power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane) | 377.7 mW block | 217.9 mW block | 80.9 mW partition, 377.7 mW block | 44.0 mW partition, 217.9 mW block |
+| outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um, unchanged | 374.5 x 312.1 um, unchanged | 452.3 x 376.9 um (170,482 um2) | 374.5 x 312.1 um (116,903 um2) |
+| pin file | the two-lane port list and order | `doc/pins.txt` matches, unchanged | `doc/pins_1l.txt` matches, unchanged | `doc/pins.txt` | `doc/pins_1l.txt` |
+| SLVT share, final netlists | at most 32% per level | 6.7% top | 6.1% top | 14.4% partition, 6.7% top | 8.2% partition, 6.1% top |
+| mutants, all and control | 85% and 70% | 29/30, 20/20 top (patched RTL) | 27/30, 19/20 | 27/30, 14/20 partition; 29/30, 20/20 top | 27/30, 15/20; 27/30, 19/20 |
+| metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 14 nets rerouted (goal 17) | 0, 0, 0, 0; 24 nets rerouted (goal 25) | | |
+| sign-off | SIGNOFF PASS at every level | PASS, 30 checks; release run PASS, 31 | PASS, 30 checks; release run PASS, 31 | PASS: partition 28, top 29 checks; release runs 29 and 30 | PASS: 27 and 29; release runs 28 and 30 |
+
+The partitions of release 1.5 are release 1.4's layouts, so their figures
+are those of run `signoff-07`; flat timing was run again with each changed
+top.
+
+### Release 1.5's change
+
+Each counter's clear acts through its own reset logic: every pin of the
+counter's logic that reads the core reset moves to a net that carries the
+reset or the clear, driven by spare gates of the nearest cluster. The
+physical design guide (section Spare cells and decoupling capacitance) and
+run `release15-01` give the plan, the rounds and the timing.
+
+| figure | `demap` | `demap_1l` |
+|---|---|---|
+| spares used | 5 in `spare_column_12`: AOI21, AOI22, 2 INV, BUF | 9 in `spare_channel_west_3`: AOI21, AOI22, BUF, 2 INV, 4 NAND2 |
+| spare gates left | column 403, south 102, channel_west 68, channel_east 17 | column 170, south 255, channel_west 59, channel_east 34 |
+| reset pins moved, new nets, rewired nets | 38, 5, 7 | 36, 9, 11 |
+| longest new connection (reach 48 um) | 25.2 um | 50.7 um, to the DROPS held bit |
+| mask layers changed (XOR of the GDS) | M2 to M6, V1 to V5 | M2 to M7, V1 to V6 |
+| `llr_ready` paths, SS setup and FF hold, before and after | +15.6 to +15.7 ps and +32.0 ps, none of their nets changed | +51.1 to +51.0 ps and +33.9 ps, none changed |
+
+The new wires run on M2 to M4. The other layers change because the nets
+whose pins moved (the core reset's buffered branches, the held bits, the
+capture and the clusters' tie nets) are routed again whole, and their old
+wires ran up to M6 (M7 at one lane). No layer below M1 differs.
 
 ### Spare cells and decap
 
@@ -120,11 +151,13 @@ clocked in exactly the cycles in which it is enabled (`runs/signoff-07.rst`).
 | `rtl/` | SystemVerilog, one module per file; `demap_pkg.sv` holds the sizes, the lane count, bus layouts and fixed distances between the levels |
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` and `rtl/demap_tables_pkg.sv` |
 | `tb/` | self-checking top-level testbench (`tb/README.rst` lists the runs) |
+| `eco/` | release 1.5's RTL, model and bench change as a patch (`release-1.5.patch`) and its make steps |
+| `designs/` | sign-off's design files of the partitions, the derivative's top and release 1.5's tops (the two-lane top's is `design.json`) |
 | `tests/` | generated cases, the bench script, CI and sign-off steps, scan shift, four-state reset, gate-level bench, equivalence and gating proofs, SRAM clocking and read timing, block SDC and slack checks |
 | `constraints/` | SDC by level, each serving both modes (func, shift), and the generated stand-alone block SDC of each lane count, mode and corner |
 | `flow/` | layout stages as OpenROAD Tcl, with Python for the floorplan, pins, pin file and picture; `flow.mk` holds the settings of each lane count |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
-| `signoff/` | sign-off configuration per level (`antenna`, `demap`, `antenna_1l`, `demap_1l`), the locked limits and the open list (`signoff/pending`) |
+| `signoff/` | sign-off configuration per level (`antenna`, `demap`, `antenna_1l`, `demap_1l`), of release 1.5's tops (`demap_r15`, `demap_1l_r15`) and of metal-only changes, the locked limits and the open list (`signoff/pending`) |
 | `doc/` | specification, interface, integration guide, physical design guide, bus plan, design review and the generated pin files |
 | `runs/` | the runs table, the sign-off record and a short record of each run that decided something |
 
@@ -149,11 +182,14 @@ run the four-state reset on both final netlists, check the pin file, time
 both levels flat, hold each level's spare clusters, scan chains and decap to
 the plan (`flow/check_floorplan.py` with `--chains` and `--routed`), and
 fail on negative slack, router violations or a bump list that
-`signoff/pending` and the sign-off configuration do not match. It
-ends with a line `N passed, N failed`. At commit `804625a` it took 18 min
-33 s in a clean clone with an empty home folder (51 passed, 0 failed), with
-the two-lane top's release run of `signoff-07` going on beside it for its
-first 11 minutes.
+`signoff/pending` and the sign-off configuration do not match. On each
+routed top it then makes release 1.5's change (`make demap-metal-start
+release15-sources demap-release15-synth demap-release15`), proves the
+changed netlist equal to the patched RTL and holds the used spares to the
+floorplan check, and the function checks run the patched bench at both lane
+counts (`make release15-bench`). It ends with a line `N passed, N failed`.
+At commit `2ba972e` it took 16 min 35 s in a clean clone with an empty home
+folder (61 passed, 0 failed), with nothing else running.
 
 `make signoff RECORD=1 RELEASE=1` rebuilds both lane counts' levels to GDS
 side by side, runs the whole sign-off at each level with the figures
@@ -167,8 +203,16 @@ gate-level workload and back-pressure runs, flat timing, the pin file, the
 SLVT share, the floorplan check with the spares and decap, the slack check,
 and a metal-only trial change on each level's routed layout (`make
 LEVEL-metal-start LEVEL-metal-trial`) through sign-off's frozen check
-(`signoff/LEVEL_metal.toml`). Run `signoff-07` took 2 h 43 min, most of it in
-the two tops' sign-off and release runs, which went side by side.
+(`signoff/LEVEL_metal.toml`). Release 1.5 follows on each lane count's
+routed top (`tests/release15.sh`): the change, the proof against the patched
+RTL, the floorplan and spare activity checks with the used spares, the mask
+layers, the pin file, the SLVT share, the patched bench, scan shift, the
+four-state reset, the gate-level workload, back-pressure and clear runs,
+flat timing with the changed top, its views and block SDC check, then its
+sign-off and release runs after the release 1.4 top's. Run `signoff-07`
+(release 1.4 alone) took 2 h 43 min. With release 1.5 the two-lane top has
+four sign-off runs of about an hour in a row, so a whole run takes about
+4 h 30 min; it has not run yet.
 `make views` and `make BUILD=build/lanes1 LANES=1 views` then write the
 hand-off views of each, and `make block-sdc-check BLOCK_SDC_WRITE=1` (with
 the same `BUILD` and `LANES` for the derivative) rewrites and checks the
@@ -187,6 +231,44 @@ simulation and equivalence tools named in `tools/README.rst`. Only
 
 Closed:
 
+- Release 1.5: SEQ_ERRORS and DROPS set to 0 by a write of 1 to their
+  STATUS bit, with the flag's configuration transfer. The RTL, model and
+  bench change is `eco/release-1.5.patch`, which make applies to a copy
+  (`make release15-sources`, `release15-cases`, `release15-bench`); `rtl/`,
+  `model/` and `tb/` stay release 1.4's. The specification and interface
+  give the rule (the clear wins in the counter and the event sets the flag),
+  the read rule (old count until STATUS[6] reads 0, at most 25 clk_reg
+  cycles after the write, 27 with late synchronizers), what a clear meets
+  at each reset, and a probe for the release, since ID is unchanged. The
+  patched bench tests each case in mid-traffic, in both simulators at both
+  lane counts, and each new check was seen to fail on release 1.4's RTL or
+  a hand mutant (`tb/README.rst`).
+- The change in metal: `flow/counter_clear.py` finds each counter's reset
+  pins, the held bit and the capture by query, and `flow/counter_clear.tcl`
+  wires them to the nearest cluster's AOI, inverter and buffer, routes only
+  the changed nets on M2 to M4, lists the used spares and the changed nets,
+  and times the `llr_ready` paths before and after. No cell is added,
+  removed, resized or moved; fill, decap, the grid and M8 and M9 are
+  untouched (sign-off's frozen check). Proved equal to the patched RTL at
+  both lane counts (`tests/equivalence.sh demap --eco`), in CI too.
+- Sign-off configurations `signoff/demap_r15.toml` and
+  `signoff/demap_1l_r15.toml` include the locked limits, freeze release
+  1.4's routed DEF and set goals of no cell changed and at most 17 and 25
+  rerouted nets. SIGNOFF PASS at both in run `release15-01`, and the
+  release runs passed (31 checks each).
+- The floorplan check and the spare activity check take the list of used
+  spares, hold every other spare to the plan and report the spares left per
+  region; both were seen to fail on a list one spare short.
+  `flow/mask_layers.py` lists the changed mask layers by XOR and fails on a
+  layer below M1 (seen to fail on an Active shape).
+- Hand-off views of release 1.5 for both lane counts (`BUILD/views_r15`)
+  with hand-off SDC of their own (`constraints/demap_r15_block_*`,
+  `constraints/demap_1l_r15_block_*`), checked against the project's SDC on
+  the changed tops. The two-lane layout picture shows release 1.5.
+- Review of release 1.4 (`doc/design_review.rst`, F1 and F2): release 1.5's
+  own steps live in one script that `make signoff` calls and that also runs
+  alone, and the `llr_ready` paths are named before and after the change,
+  with no net of theirs changed.
 - Release 1.4: spare cells and decap in the base layers of `antenna`,
   `demap`, `antenna_1l` and `demap_1l` (`flow/spares.tcl`). The cluster mix
   is sized from release 1.1's change as spare gates (32 gates, two
@@ -227,12 +309,42 @@ Closed:
 
 Open and known weaknesses:
 
-- In run `signoff-07` six of the project's own steps failed on two script
-  faults, not on the layouts: the SRAM clocking check at all four levels
-  (an interface change in the power breakdown) and the frozen check of both
-  tops (the trial folder lacked the partition's views). Both were fixed
-  after the run's commit and passed when run again on the run's folders;
-  no whole `make signoff` has run with the fixes.
+- No whole `make signoff RECORD=1 RELEASE=1` has run with release 1.5, nor
+  with the fixes of the six own steps that failed in run `signoff-07` on two
+  script faults (the SRAM clocking check and the tops' frozen check, which
+  passed when run again on that run's folders). It takes about 4 h 30 min.
+  Run `release15-01` signed off release 1.5 on release 1.4's layouts as the
+  flow rebuilds them byte for byte, with its own steps run by the same
+  script, not in one run from an empty build.
+- In run `release15-01` the block SDC check failed at both lane counts: it
+  compared the changed tops with release 1.4's hand-off SDC, whose port
+  budgets count from a register arrival that the change moved by up to
+  1.2 ps (figures up to 2.4 ps apart). Release 1.5's own hand-off SDC was
+  then written and checked (6 of 6 mode and corner pairs at each lane
+  count), but not inside that run.
+- At one lane the DROPS held bit joins 50.7 um from its nearest pin, 2.7 um
+  beyond the 48 um reach, since no cluster lies within reach of both the
+  register file's corner and the counters. It is a crossing under a 952 ps
+  maximum delay with 316 ps of slack.
+- The change routes again, whole, every net whose pins moved, so its mask
+  cost is M2 to M6 and V1 to V5 (two lanes) and M2 to M7 and V1 to V6 (one
+  lane), although the new wires run on M2 to M4. The router also rerouted 2
+  neighbouring signal nets at two lanes and 4 at one lane, one of them a
+  gated clock leaf; timing and the `llr_ready` paths are unchanged.
+- The counters read the old count until the clear reaches the register
+  side (no mask in metal). The bench's timing sweep measured 18 clk_reg
+  cycles against the derived 24. Three checks of the patched bench were
+  never seen failing: an old count read after a restarted one, both
+  outcomes of the same-cycle test, and the flags set again in the saturated
+  test. The model has no drop counter, so DROPS is checked by the bench's
+  own tests only.
+- The sign-off mutant draws on the patched RTL drew no mutant in the
+  changed counter logic; the hand mutants of `tb/README.rst` stand for it.
+- The plan's check of the change samples random states and is no proof: a
+  first version that left a DROPS reset pin in place passed it, and was
+  caught by sign-off's equivalence and gate-level runs
+  (`runs/release15-01.rst`). The project's own proof of that version ended
+  without an answer, not with a difference.
 - Sign-off has no view of the decap cells, so their capacitance and leakage
   are simulated figures, and supply droop is not simulated. The decap holds
   about 6% of the charge need in each partition and 37% (two lanes) and 60%
@@ -249,7 +361,6 @@ Open and known weaknesses:
 - 311 registers of the two-lane partition and 201 of the one-lane one lie
   outside every region, in SRAM halos and margins under 2 um; they are
   within 44.8 um and 37.9 um of a cluster.
-- No metal-only change that alters the function was tried.
 - The derivative's top global route ends with 4 gcell edges over the
   detailed router's share (release 1.3: 3), with free tracks left, and
   detailed routing ends with 0 violations; the two-lane top has 3 (21).
