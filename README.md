@@ -241,8 +241,8 @@ Closed:
   cycles after the write, 27 with late synchronizers), what a clear meets
   at each reset, and a probe for the release, since ID is unchanged. The
   patched bench tests each case in mid-traffic, in both simulators at both
-  lane counts, and each new check was seen to fail on release 1.4's RTL or
-  a hand mutant (`tb/README.rst`).
+  lane counts, and each new check but two (see Open) was seen to fail on
+  release 1.4's RTL or a hand mutant (`tb/README.rst`).
 - The change in metal: `flow/counter_clear.py` finds each counter's reset
   pins, the held bit and the capture by query, and `flow/counter_clear.tcl`
   wires them to the nearest cluster's AOI, inverter and buffer, routes only
