@@ -65,6 +65,15 @@ def main():
                         + (f"; not found: {', '.join(unknown[:5])}" if unknown else "")))
         toggling = sorted(name for name in used if any(rate > 0 for rate in rates.get(name, {}).values()))
         print(f"info  used spares toggling in the workload: {len(toggling)} of {len(used)}")
+
+        # Count the spare gates left in each region
+        left = defaultdict(int)
+        for name in rates:
+            kind = SPARE.match(name).group(1)
+            region = re.match(r"^spare_(.+)_\d+_[a-z0-9]+_\d+$", name).group(1)
+            if not kind.startswith(("sdf", "tie")) and name not in used:
+                left[region] += 1
+        print("info  spare gates left: " + ", ".join(f"{region} {count}" for region, count in sorted(left.items())))
     if args.netlist:
         try:
             text = Path(args.netlist).read_text()
