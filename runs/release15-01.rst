@@ -227,6 +227,19 @@ own hand-off SDC after the run (``make block-sdc-check BLOCK_SDC_WRITE=1
 BLOCK_SDC_NAME=demap_r15_block``, and ``demap_1l_r15_block`` at one lane):
 6 of 6 mode and corner pairs agree at each lane count, commit ``1e1a274``.
 
+Run release15-02
+----------------
+
+``tests/release15.sh`` ran again at commit ``3b6429b``, with release 1.5's
+hand-off SDC and without the release runs (``SIGNOFF_RELEASE=0``), side by
+side on the same cores, in 62 min. Every step passed at both lane counts
+(``17 passed, 0 failed`` each): the block SDC check agreed at 6 of 6 mode
+and corner pairs, and sign-off gave ``SIGNOFF PASS demap-r15: 31 passed``
+and ``SIGNOFF PASS demap_1l-r15: 31 passed``, its record check comparing
+the figures of run ``release15-01``. The spare activity check reported the
+spare gates left per region from the workload: column 403, south 102,
+channel_west 68 and channel_east 17 at two lanes.
+
 Checks seen failing
 -------------------
 

@@ -61,3 +61,5 @@ spares-01-r4,demap,final,15.6,0,6.0,3,0,170482,,62535,edge and slot regions and 
 signoff-07,all,signoff,24.1,0.0,6.7,0,0,170482,,62535,make signoff RECORD=1 RELEASE=1 at 59590b9 from an empty build; spares and decap at all four levels; SIGNOFF PASS antenna (28) demap (29) antenna_1l (27) demap_1l (29) and release runs 29 30 28 30; 377.7 mW block 80.9 mW partition; derivative 217.9 mW; own checks 52 passed 6 failed (two script faults fixed at 39ab07b and 894e459 and passed when run again) in 2 h 43 min
 release15-01,demap,signoff,23.9,0.0,6.8,,0,170482,,62908,release 1.5 counter clear in metal on release 1.4's routed top at 15a738a; 5 spare gates; 0 cells added removed resized or moved; 14 nets rerouted; SIGNOFF PASS (30); release run PASS (31); 377.7 mW
 release15-01,demap_1l,signoff,48.1,0.0,14.7,,0,116903,,44420,release 1.5 counter clear in metal on release 1.4's routed derivative top at 15a738a; 9 spare gates; 0 cells changed; 24 nets rerouted; SIGNOFF PASS (30); release run PASS (31); 217.9 mW
+release15-02,demap,signoff,23.9,0.0,6.8,,0,170482,,62908,tests/release15.sh again at 3b6429b without release runs; 17 of 17 own steps passed incl. block SDC with release 1.5 hand-off SDC; SIGNOFF PASS (31)
+release15-02,demap_1l,signoff,48.1,0.0,14.7,,0,116903,,44420,tests/release15.sh again at 3b6429b without release runs; 17 of 17 passed; SIGNOFF PASS (31)

@@ -34,8 +34,10 @@ frozen check (0 cells added, removed, resized or moved; 14 and 24 nets
 rerouted) and the figures recorded, and a release run of each on the same
 layouts passed (31 checks each). The changed netlists are proved equal to
 the patched RTL, and every own step passed but the block SDC check, which
-compared the changed tops with release 1.4's hand-off SDC; release 1.5 now
-has hand-off SDC of its own, which passes the check (commit `1e1a274`).
+compared the changed tops with release 1.4's hand-off SDC. Release 1.5 now
+has hand-off SDC of its own (commit `1e1a274`), and run `release15-02` ran
+the script again at commit `3b6429b` without the release runs: every step
+passed at both lane counts (17 each), SIGNOFF PASS included.
 Release 1.4 (run `signoff-07`, commit `59590b9`) stays signed off at all
 four levels and is what `make signoff` builds first. The two-lane block
 draws 377.7 mW at the TT workload and the derivative 217.9 mW, as in release
@@ -320,8 +322,9 @@ Open and known weaknesses:
   compared the changed tops with release 1.4's hand-off SDC, whose port
   budgets count from a register arrival that the change moved by up to
   1.2 ps (figures up to 2.4 ps apart). Release 1.5's own hand-off SDC was
-  then written and checked (6 of 6 mode and corner pairs at each lane
-  count), but not inside that run.
+  then written, and in run `release15-02` (the script again, without the
+  release runs) it passed at 6 of 6 mode and corner pairs at each lane
+  count, with every other step.
 - At one lane the DROPS held bit joins 50.7 um from its nearest pin, 2.7 um
   beyond the 48 um reach, since no cluster lies within reach of both the
   register file's corner and the counters. It is a crossing under a 952 ps
