@@ -336,10 +336,10 @@ Open and known weaknesses:
   gated clock leaf; timing and the `llr_ready` paths are unchanged.
 - The counters read the old count until the clear reaches the register
   side (no mask in metal). The bench's timing sweep measured 18 clk_reg
-  cycles against the derived 24. Two checks of the patched bench were
-  never seen failing: an old count read after a restarted one, and both
-  outcomes of the same-cycle test. The model has no drop counter, so DROPS
-  is checked by the bench's own tests only.
+  cycles against the derived 24. The model has no drop counter, so DROPS
+  is checked by the bench's own tests only. (Every check of the patched
+  bench has now been seen failing on a bad input; `tb/README.rst` names
+  them.)
 - The sign-off mutant draws on the patched RTL drew no mutant in the
   changed counter logic; the hand mutants of `tb/README.rst` stand for it.
 - The plan's check of the change samples random states and is no proof: a
