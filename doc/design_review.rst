@@ -279,9 +279,9 @@ against it before the change was made.
      - Both faults were fixed after that run. Release 1.5's own steps run
        in ``tests/release15.sh``, which ``make signoff`` calls for each
        lane count and which also runs alone on a built release 1.4.
-     - run ``release15-02`` (every step of ``tests/release15.sh`` passed at
-       both lane counts in one run); no whole ``make signoff`` has run yet
-       with release 1.5
+     - run ``signoff-08`` (one whole ``make signoff RECORD=1 RELEASE=1``
+       from an empty build at commit ``8d5c39a``: every own step of
+       releases 1.4 and 1.5 passed at both lane counts in that run)
    * - F2
      - The two-lane top's worst paths run from ``llr_ready`` into the LLR
        station through the decap, and two decap placements moved its flow

@@ -14,21 +14,24 @@ interface*. This guide gives what you need to place, clock, power,
 constrain and test the block. The one-lane derivative ``demap_1l``, which
 has the same interface on a smaller outline, is described at the end.
 
-The block is signed off as release 1.4, together with the derivative. All
-four levels give SIGNOFF PASS in run ``signoff-07``, which ``make signoff``
-built from an empty build folder, and a release run of each level
-(``signoff run --release``) passed on the same layouts. ``signoff/pending``
+The block is signed off as release 1.5, together with the derivative. In
+run ``signoff-08``, which ``make signoff`` built from an empty build folder,
+release 1.4's four levels and both release 1.5 tops give SIGNOFF PASS, and
+a release run of each (``signoff run --release``) passed on the same
+layouts. Release 1.4's figures are those of run ``signoff-07``, which the
+later run gave again. ``signoff/pending``
 lists no item. Every figure below names the run that produced it, and the
 records are in ``runs/``.
 
 Release 1.5 changes the function of two registers (see Event counters) by a
 metal-only change on release 1.4's routed tops of both lane counts. Its
-changed tops give SIGNOFF PASS in run ``release15-01``, on release 1.4's
-layouts as the flow rebuilds them, with the frozen check against release
-1.4 (see Spare cells and metal-only changes). Its pins, outline, pin files,
-partitions, grid and bumps are release 1.4's, and so are its timing
-budgets, while its hand-off SDC numbers moved by up to 1.2 ps (see Views).
-No whole ``make signoff`` has yet run with release 1.5.
+changed tops give SIGNOFF PASS in run ``signoff-08``, one whole ``make
+signoff`` from an empty build that made release 1.4 and then the change,
+with the frozen check against release 1.4 (see Spare cells and metal-only
+changes); run ``release15-01`` records the change itself. Its pins,
+outline, pin files, partitions, grid and bumps are release 1.4's, and so
+are its timing budgets, while its hand-off SDC numbers moved by up to
+1.2 ps (see Views).
 
 Release 1.4 has the function of releases 1.2 and 1.3, and the netlists that
 synthesis writes are byte for byte release 1.3's. Its layouts add spare

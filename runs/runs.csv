@@ -63,3 +63,4 @@ release15-01,demap,signoff,23.9,0.0,6.8,,0,170482,,62908,release 1.5 counter cle
 release15-01,demap_1l,signoff,48.1,0.0,14.7,,0,116903,,44420,release 1.5 counter clear in metal on release 1.4's routed derivative top at 15a738a; 9 spare gates; 0 cells changed; 24 nets rerouted; SIGNOFF PASS (30); release run PASS (31); 217.9 mW
 release15-02,demap,signoff,23.9,0.0,6.8,,0,170482,,62908,tests/release15.sh again at 3b6429b without release runs; 17 of 17 own steps passed incl. block SDC with release 1.5 hand-off SDC; SIGNOFF PASS (31)
 release15-02,demap_1l,signoff,48.1,0.0,14.7,,0,116903,,44420,tests/release15.sh again at 3b6429b without release runs; 17 of 17 passed; SIGNOFF PASS (31)
+signoff-08,all,signoff,24.1,0.0,6.7,0,0,170482,,62535,make signoff RECORD=1 RELEASE=1 at 8d5c39a from an empty build; releases 1.4 and 1.5; SIGNOFF PASS antenna (28) demap (29) antenna_1l (27) demap_1l (29) demap-r15 (30) demap_1l-r15 (30) and release runs 29 30 28 30 31 31; figures equal to signoff-07 and release15-01 (1.5 top +23.9/+6.8 ps; one-lane 1.5 top +48.1/+14.7 ps); own checks 98 passed 0 failed in 3 h 47 min

@@ -20,8 +20,8 @@ with `PICTURE_TOP_DIR=build/demap_r15 PICTURE_USED=build/demap_r15/used_spares.t
 for release 1.5) from the merged GDS and the DEFs of run `release15-01`
 (two lanes) and run `signoff-07` (one lane).
 
-**Release 1.5: made in metal and signed off at both tops; the whole
-`make signoff` with it has not run yet.** Release 1.5 clears SEQ_ERRORS and
+**Release 1.5: made in metal and signed off at both tops, in one whole
+`make signoff` run (`signoff-08`, commit `8d5c39a`).** Release 1.5 clears SEQ_ERRORS and
 DROPS with their STATUS flags (a write of 1 to STATUS[5] or STATUS[4]), as a
 metal-only change on release 1.4's routed tops of both lane counts. The
 partitions are release 1.4's. The change rewires 5 spare gates in the
@@ -37,9 +37,16 @@ the patched RTL, and every own step passed but the block SDC check, which
 compared the changed tops with release 1.4's hand-off SDC. Release 1.5 now
 has hand-off SDC of its own (commit `1e1a274`), and run `release15-02` ran
 the script again at commit `3b6429b` without the release runs: every step
-passed at both lane counts (17 each), SIGNOFF PASS included.
-Release 1.4 (run `signoff-07`, commit `59590b9`) stays signed off at all
-four levels and is what `make signoff` builds first. The two-lane block
+passed at both lane counts (17 each), SIGNOFF PASS included. Run
+`signoff-08` (`runs/signoff-08.rst`) then ran `make signoff RECORD=1
+RELEASE=1` in a fresh clone of commit `8d5c39a` from an empty build: SIGNOFF
+PASS with the figures recorded and a passing release run at all six levels
+(`antenna`, `demap`, `antenna_1l`, `demap_1l`, `demap-r15`,
+`demap_1l-r15`), and every own step of both releases passed in that run
+(98 passed, 0 failed, 3 h 47 min). Its layouts and figures equal those of runs
+`signoff-07` and `release15-01`.
+Release 1.4 (runs `signoff-07` at commit `59590b9` and `signoff-08`) stays
+signed off at all four levels and is what `make signoff` builds first. The two-lane block
 draws 377.7 mW at the TT workload and the derivative 217.9 mW, as in release
 1.4. `signoff/pending` holds no row.
 
@@ -47,7 +54,7 @@ draws 377.7 mW at the TT workload and the derivative 217.9 mW, as in release
 
 | release | commit | change | rebuild and sign off |
 |---|---|---|---|
-| 1.5 | this one (figures at `15a738a`, run `release15-01`) | SEQ_ERRORS and DROPS cleared with their STATUS flags, in metal on release 1.4's routed tops | `make signoff RECORD=1 RELEASE=1` builds release 1.4 and then 1.5 (about 4 h 30 min, not yet run whole); on a built release 1.4, `tests/release15.sh 2 build 10-12 0-5 -` and `tests/release15.sh 1 build/lanes1 13-14 6-9 -` (with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`) make the change, sign it off and write its views into `BUILD/views_r15` |
+| 1.5 | this one (figures at `8d5c39a`, run `signoff-08`; the change's own figures at `15a738a`, run `release15-01`) | SEQ_ERRORS and DROPS cleared with their STATUS flags, in metal on release 1.4's routed tops | `make signoff RECORD=1 RELEASE=1` builds release 1.4 and then 1.5 (run `signoff-08`, 3 h 47 min); on a built release 1.4, `tests/release15.sh 2 build 10-12 0-5 -` and `tests/release15.sh 1 build/lanes1 13-14 6-9 -` (with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`) make the change, sign it off and write its views into `BUILD/views_r15` |
 | 1.4 | this one (figures at `59590b9`) | spare cells and decap in every level's base layers | `make signoff RECORD=1 RELEASE=1`, then `make views` and `make BUILD=build/lanes1 LANES=1 views` |
 | 1.3 | `3551b6e` (figures at `78827ba`) | one-lane derivative `demap_1l`; the two-lane partition placed again | `git checkout 3551b6e`, `make signoff RECORD=1 RELEASE=1` (run `signoff-06`), then the two `make views` |
 | 1.2 | `7eea7c3` (figures at `ac914a1`) | SRAM clock gates, new layout of both levels | `git checkout 7eea7c3`, `make signoff` (run `signoff-05`), then `make views` |
@@ -62,7 +69,7 @@ other checks are as their records give them.
 
 ## Targets and results
 
-| target | limit | release 1.5 two-lane, run `release15-01` | release 1.5 `demap_1l`, run `release15-01` | release 1.4 two-lane, run `signoff-07` | release 1.4 `demap_1l`, run `signoff-07` |
+| target | limit | release 1.5 two-lane, runs `release15-01` and `signoff-08` | release 1.5 `demap_1l`, runs `release15-01` and `signoff-08` | release 1.4 two-lane, runs `signoff-07` and `signoff-08` | release 1.4 `demap_1l`, runs `signoff-07` and `signoff-08` |
 |---|---|---|---|---|---|
 | throughput | at least 2 REs per cycle (derivative: 1) | 2.00, bench workload on the patched RTL and on both final netlists | 1.00, the same | 2.00 | 1.00 |
 | sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 | 28 |
@@ -81,7 +88,8 @@ other checks are as their records give them.
 
 The partitions of release 1.5 are release 1.4's layouts, so their figures
 are those of run `signoff-07`; flat timing was run again with each changed
-top.
+top. Run `signoff-08` rebuilt every level from an empty build and gave each
+figure of this table again, to the digit.
 
 ### Release 1.5's change
 
@@ -213,8 +221,8 @@ four-state reset, the gate-level workload, back-pressure and clear runs,
 flat timing with the changed top, its views and block SDC check, then its
 sign-off and release runs after the release 1.4 top's. Run `signoff-07`
 (release 1.4 alone) took 2 h 43 min. With release 1.5 the two-lane top has
-four sign-off runs of about an hour in a row, so a whole run takes about
-4 h 30 min; it has not run yet.
+four sign-off runs of 45 to 60 minutes in a row, and run `signoff-08`, the
+whole of it, took 3 h 47 min (98 passed, 0 failed).
 `make views` and `make BUILD=build/lanes1 LANES=1 views` then write the
 hand-off views of each, and `make block-sdc-check BLOCK_SDC_WRITE=1` (with
 the same `BUILD` and `LANES` for the derivative) rewrites and checks the
@@ -243,8 +251,8 @@ Closed:
   cycles after the write, 27 with late synchronizers), what a clear meets
   at each reset, and a probe for the release, since ID is unchanged. The
   patched bench tests each case in mid-traffic, in both simulators at both
-  lane counts, and each new check but two (see Open) was seen to fail on
-  release 1.4's RTL or a hand mutant (`tb/README.rst`).
+  lane counts, and each new check was seen to fail on release 1.4's RTL,
+  a hand mutant or a cut-down test (`tb/README.rst`).
 - The change in metal: `flow/counter_clear.py` finds each counter's reset
   pins, the held bit and the capture by query, and `flow/counter_clear.tcl`
   wires them to the nearest cluster's AOI, inverter and buffer, routes only
@@ -257,7 +265,20 @@ Closed:
   `signoff/demap_1l_r15.toml` include the locked limits, freeze release
   1.4's routed DEF and set goals of no cell changed and at most 17 and 25
   rerouted nets. SIGNOFF PASS at both in run `release15-01`, and the
-  release runs passed (31 checks each).
+  release runs passed (31 checks each); again in run `signoff-08`.
+- One whole `make signoff RECORD=1 RELEASE=1` from an empty build with
+  release 1.5 (run `signoff-08` at `8d5c39a`): SIGNOFF PASS and a release
+  run at all six levels, and every own step of both releases passing in
+  that run, the block SDC check with release 1.5's hand-off SDC, the
+  floorplan and spare activity checks with the used spares, flat timing
+  with the changed tops, and the six steps that failed in run `signoff-07`
+  included. This answers review item F1.
+- Release 1.5 has hand-off SDC of its own: in run `release15-01` the block
+  SDC check failed at both lane counts against release 1.4's, whose port
+  budgets count from a register arrival that the change moved by up to
+  1.2 ps (figures up to 2.4 ps apart). With its own it passed at 6 of 6
+  mode and corner pairs at each lane count in runs `release15-02` and
+  `signoff-08`.
 - The floorplan check and the spare activity check take the list of used
   spares, hold every other spare to the plan and report the spares left per
   region; both were seen to fail on a list one spare short.
@@ -311,20 +332,6 @@ Closed:
 
 Open and known weaknesses:
 
-- No whole `make signoff RECORD=1 RELEASE=1` has run with release 1.5, nor
-  with the fixes of the six own steps that failed in run `signoff-07` on two
-  script faults (the SRAM clocking check and the tops' frozen check, which
-  passed when run again on that run's folders). It takes about 4 h 30 min.
-  Run `release15-01` signed off release 1.5 on release 1.4's layouts as the
-  flow rebuilds them byte for byte, with its own steps run by the same
-  script, not in one run from an empty build.
-- In run `release15-01` the block SDC check failed at both lane counts: it
-  compared the changed tops with release 1.4's hand-off SDC, whose port
-  budgets count from a register arrival that the change moved by up to
-  1.2 ps (figures up to 2.4 ps apart). Release 1.5's own hand-off SDC was
-  then written, and in run `release15-02` (the script again, without the
-  release runs) it passed at 6 of 6 mode and corner pairs at each lane
-  count, with every other step.
 - At one lane the DROPS held bit joins 50.7 um from its nearest pin, 2.7 um
   beyond the 48 um reach, since no cluster lies within reach of both the
   register file's corner and the counters. It is a crossing under a 952 ps
