@@ -198,7 +198,7 @@ release15-sources demap-release15-synth demap-release15`), proves the
 changed netlist equal to the patched RTL and holds the used spares to the
 floorplan check, and the function checks run the patched bench at both lane
 counts (`make release15-bench`). It ends with a line `N passed, N failed`.
-At commit `2ba972e` it took 16 min 35 s in a clean clone with an empty home
+At commit `de455b1` it took 16 min 16 s in a clean clone with an empty home
 folder (61 passed, 0 failed), with nothing else running.
 
 `make signoff RECORD=1 RELEASE=1` rebuilds both lane counts' levels to GDS
