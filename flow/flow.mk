@@ -1,18 +1,33 @@
 # Physical design settings
 
+# Speed grade: empty for the 1.05 GHz block, 1g2 for the 1.2 GHz grade (make GRADE=1g2), which
+# builds the two-lane block at clk_core 0.833 ns in its own folder, with the define DEMAP_1G2 and
+# constraints of its own
+GRADE ?=
+ifeq ($(GRADE),1g2)
+ifneq ($(or $(LANES),2),2)
+$(error the 1.2 GHz grade is built at two lanes only)
+endif
+BUILD ?= build/grade1g2
+else ifneq ($(GRADE),)
+$(error GRADE is empty or 1g2)
+endif
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 THREADS ?= 4
 CPUS ?= 0-3
 
+# The grade's files carry this suffix
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+
 # Sources
 RTL_PACKAGE = rtl/demap_pkg.sv $(filter-out rtl/demap_pkg.sv,$(wildcard rtl/*_pkg.sv))
 RTL_MODULES = $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 ANTENNA_RTL ?= $(RTL_PACKAGE) $(filter-out rtl/demap.sv,$(RTL_MODULES))
 DEMAP_RTL ?= $(RTL_PACKAGE) $(RTL_MODULES)
-ANTENNA_SDC = constraints/antenna.sdc
-DEMAP_SDC = constraints/demap.sdc
+ANTENNA_SDC = constraints/antenna$(GRADE_SUFFIX).sdc
+DEMAP_SDC = constraints/demap$(GRADE_SUFFIX).sdc
 DEMAP_BLACKBOX = antenna
 
 # Modules kept as their own hierarchy in synthesis
@@ -38,8 +53,13 @@ CORE_MARGIN = 1.08
 # floorplan and pins, stay as they are. The utilization above then only checks that the logic fits.
 # The one-lane partition's 7 SRAMs stand in one row north of the logic, and its height is derived
 # for the utilization.
+# The 1.2 GHz grade's partition takes the width that its logic needs at the utilization, and
+# grows into the top's column, whose outline (TOP_DIE) is the two-lane block's.
 ifeq ($(LANES),1)
 SRAM_ARRANGEMENT = row
+PARTITION_DIE_WIDTH =
+else ifeq ($(GRADE),1g2)
+SRAM_ARRANGEMENT = columns
 PARTITION_DIE_WIDTH =
 else
 SRAM_ARRANGEMENT = columns
@@ -121,14 +141,21 @@ else
 TOP_UTILIZATION = 60
 TOP_SRAM_COLUMNS = 1
 TOP_PIN_FILE = flow/top_pins.txt
-BLOCK_SDC_NAME = demap_block
+BLOCK_SDC_NAME = demap$(GRADE_SUFFIX)_block
 endif
 PARTITION_VIEWS ?= $(BUILD)/antenna/abstract
 # The routed partition's layout, merged into the top's GDS
 PARTITION_GDS ?= $(BUILD)/antenna/final.gds
 demap_PREFIX = top_
-demap_SETTINGS = TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT TOP_SRAM_COLUMNS PARTITION_VIEWS
-export TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT TOP_SRAM_COLUMNS
+ifeq ($(GRADE),1g2)
+TOP_DIE = 452.304 376.920
+TOP_PINS_KEPT = 1
+else
+TOP_DIE =
+TOP_PINS_KEPT =
+endif
+demap_SETTINGS = TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT TOP_SRAM_COLUMNS PARTITION_VIEWS $(if $(TOP_DIE),TOP_DIE)
+export TOP_UTILIZATION TOP_CHANNEL TOP_ASPECT TOP_SRAM_COLUMNS TOP_DIE TOP_PINS_KEPT
 export TOP_PARTITION_VIEWS = $(abspath $(PARTITION_VIEWS))
 export TOP_PIN_FILE := $(abspath $(TOP_PIN_FILE))
 

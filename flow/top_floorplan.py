@@ -72,6 +72,9 @@ def main():
                         help="SRAMs stacked on the column's axis, or in two columns facing across a channel")
     parser.add_argument("--hold-buffers", type=int, default=5, help="hold buffers per SRAM input")
     parser.add_argument("--channel-density", type=float, default=30.0, help="percent")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="an outline to keep (um): the partitions' height must give its height, and the "
+                             "column takes the width that they leave, which must hold its logic at the utilization")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -115,6 +118,18 @@ def main():
     north_y += extra
     die_height += extra
     core_height += extra
+    if args.die is not None:
+        # Keep the outline: the east copies stand as far east as the margin lets them, on their grid
+        keep_width, keep_height = args.die
+        if abs(die_height - keep_height) > 1e-6 or extra:
+            raise SystemExit(f"the partitions give a die {die_height:.3f} um high, not the {keep_height:.3f} um to keep")
+        east_x = math.floor((keep_width - args.margin - part_width - M5_PITCH / 2) / M5_PITCH + 1e-9) * M5_PITCH \
+            + M5_PITCH / 2
+        need = (column_cells + sram_blocked) / core_height + 2 * args.halo
+        if east_x - column_west + 1e-9 < need:
+            raise SystemExit(f"the column needs {need:.3f} um at the utilization, over the "
+                             f"{east_x - column_west:.3f} um that the outline leaves")
+        die_width = keep_width
     column_east = east_x
 
     slots = []

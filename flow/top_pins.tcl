@@ -30,6 +30,23 @@ set chain3 [lindex [sample_span u_ant3] 0]
 set chain0 [expr {$chain1 - $count * $pitch}]
 set chain2 [expr {$chain3 - $count * $pitch}]
 
+# A top that replaces the block in place (TOP_PINS_KEPT) takes each chain's first pin from the
+# committed pin file instead, since its partitions' pins need not stand where the block's did.
+if {[info exists ::env(TOP_PINS_KEPT)] && $::env(TOP_PINS_KEPT) ne ""} {
+  set starts {}
+  foreach line [split [exec cat $::env(TOP_PIN_FILE)] \n] {
+    if {[regexp {^(smp_i[0-3])\[0\] south M5 ([0-9.]+) } $line -> bus x]} {
+      dict set starts $bus $x
+    }
+  }
+  foreach bus {smp_i0 smp_i1 smp_i2 smp_i3} chain {chain0 chain1 chain2 chain3} {
+    if {![dict exists $starts $bus]} {
+      error "no first pin of $bus in $::env(TOP_PIN_FILE)"
+    }
+    set $chain [dict get $starts $bus]
+  }
+}
+
 # Centre the west pins on the channel between the west partitions
 set south_top [expr {[[[$block findInst u_ant0] getBBox] yMax] / double($dbu)}]
 set north_bottom [expr {[[[$block findInst u_ant1] getBBox] yMin] / double($dbu)}]
