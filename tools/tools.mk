@@ -8,9 +8,10 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PINNED = taskset -c $(CPUS)
 
-# A lane count other than 2 (make LANES=1) is read as the define DEMAP_LANES and stamped
-SYNTH_LANES = $(if $(filter-out 2,$(LANES)),LANES)
-SYNTH_DEFINES = $(if $(SYNTH_LANES),DEMAP_LANES=$(LANES))
+# A lane count other than 2 (make LANES=1) is read as the define DEMAP_LANES and stamped, and the
+# 1.2 GHz grade (make GRADE=1g2) as the define DEMAP_1G2
+SYNTH_LANES = $(if $(filter-out 2,$(LANES)),LANES) $(if $(GRADE),GRADE)
+SYNTH_DEFINES = $(if $(filter-out 2,$(LANES)),DEMAP_LANES=$(LANES)) $(if $(filter 1g2,$(GRADE)),DEMAP_1G2)
 
 # One level's rules: $(1) level, $(2) RTL, $(3) SDC, $(4) black boxes
 define level_rules
@@ -305,3 +306,18 @@ $(RELEASE15_DIR)/final.gds: $(RELEASE15_DIR)/final_gds.sum
 demap-release15: $(RELEASE15_DIR)/final.def $(RELEASE15_DIR)/final.gds
 
 .PHONY: demap-release15-synth demap-release15
+
+# Setup path classes of a level by laypnr: every endpoint under PATH_SLACK ps at the slow corner, on
+# the placement (PATH_STAGE=6_place) or the routed layout (10_finish), grouped by flow/path_classes.py
+# The layout is no prerequisite, so that make never rebuilds a level from here.
+PATH_STAGE ?= 6_place
+PATH_SLACK ?= 0
+antenna-path-classes demap-path-classes: %-path-classes:
+	@test -f $(BUILD)/$*/$(PATH_STAGE).odb || { echo "no $(BUILD)/$*/$(PATH_STAGE).odb"; exit 1; }
+	@cd $(BUILD)/$* && LEVEL=$* STAGE=$(PATH_STAGE) SDC=$(CURDIR)/$(if $(filter demap,$*),$(DEMAP_SDC),$(ANTENNA_SDC)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) SLACK_MAX=$(PATH_SLACK) \
+	  OUTPUT=path_classes_$(PATH_STAGE).tsv $(PINNED) $(LAYPNR) -exit $(CURDIR)/flow/path_classes.tcl \
+	  > path_classes_$(PATH_STAGE).log 2>&1 || { tail -20 path_classes_$(PATH_STAGE).log; exit 1; }
+	@$(PYTHON) flow/path_classes.py $(BUILD)/$*/path_classes_$(PATH_STAGE).tsv --top 100
+
+.PHONY: antenna-path-classes demap-path-classes
