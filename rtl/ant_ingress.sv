@@ -15,18 +15,21 @@ module ant_ingress
   output cfg_t                        configuration
 );
 
-  // Samples arrive CTL_LAG cycles ahead of their control word
-  logic [CTL_LAG:0][2*LANES*Y_W-1:0] sample_pipe;
+  // Samples arrive CTL_LAG cycles ahead of their control word, or one cycle less where the top's
+  // sample station has registered them (SMP_STATION)
+  localparam int SAMPLE_LAG = CTL_LAG - SMP_STATION;
+
+  logic [SAMPLE_LAG:0][2*LANES*Y_W-1:0] sample_pipe;
 
   always_ff @(posedge clk) begin
     sample_pipe[0] <= {smp_q, smp_i};
-    for (int n = 1; n <= CTL_LAG; n++) begin
+    for (int n = 1; n <= SAMPLE_LAG; n++) begin
       sample_pipe[n] <= sample_pipe[n-1];
     end
   end
 
-  assign sample_i = sample_pipe[CTL_LAG][LANES*Y_W-1:0];
-  assign sample_q = sample_pipe[CTL_LAG][2*LANES*Y_W-1:LANES*Y_W];
+  assign sample_i = sample_pipe[SAMPLE_LAG][LANES*Y_W-1:0];
+  assign sample_q = sample_pipe[SAMPLE_LAG][2*LANES*Y_W-1:LANES*Y_W];
 
   // Control word, valid bit under reset
   ctl_t control_port;

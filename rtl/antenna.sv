@@ -23,6 +23,8 @@ module antenna
   localparam int PREDICTION_EDGE = CTL_LAG + 5;
   localparam int DECISION_EDGE = CTL_LAG + MF_LAG + DEC_LAG + 1;
   localparam int RETURN_DEPTH = DECISION_EDGE - PREDICTION_EDGE;
+  // Edge of the update's write, 25 unless the grade adds update stages
+  localparam int UPDATE_EDGE = 25 + UPDATE_EXTRA;
 
   typedef struct packed {
     logic        probe;
@@ -53,14 +55,14 @@ module antenna
     .configuration (configuration)
   );
 
-  // Transfer valid per stage, edges 5 to 25
-  logic [25:5] valid;
+  // Transfer valid per stage, edges 5 to UPDATE_EDGE
+  logic [UPDATE_EDGE:5] valid;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[24:5], control.valid};
+      valid <= {valid[UPDATE_EDGE-1:5], control.valid};
     end
   end
 
@@ -127,6 +129,7 @@ module antenna
 
   logic [LANES-1:0][WORD_W-1:0] previous;
   logic [LANES-1:0][WORD_W-1:0] updated;
+  // The context at the update's write (edge UPDATE_EDGE, 25 at 1.05 GHz)
   context_t                     context25;
 
   estimate_store u_estimate_store (
@@ -140,7 +143,7 @@ module antenna
     .lookup_part     (ctl5.segment[WORD_LSB-1:0]),
     .lookup_time     (ctl5.chvalid),
     .previous        (previous),
-    .update_valid    (valid[25]),
+    .update_valid    (valid[UPDATE_EDGE]),
     .update_part     (context25.segment[WORD_LSB-1:0]),
     .update_address  (context25.addr),
     .update_lanes    (updated),
@@ -153,7 +156,7 @@ module antenna
 
   segment_store u_segment_store (
     .clk           (gated_clk),
-    .write         (valid[25]),
+    .write         (valid[UPDATE_EDGE]),
     .write_segment (context25.segment),
     .write_data    (updated[LANES-1]),
     .read_segment  (ctl5.segment),
@@ -256,7 +259,7 @@ module antenna
 
     ant_delay_line #(
       .WIDTH (L_W),
-      .DEPTH (RETURN_DEPTH + 4)
+      .DEPTH (RETURN_DEPTH + 4 + UPDATE_EXTRA)
     ) u_variance_delay (
       .clk (gated_clk),
       .d   (L_new[lane]),
@@ -314,7 +317,7 @@ module antenna
 
   ant_delay_line #(
     .WIDTH ($bits(context_t)),
-    .DEPTH (7)
+    .DEPTH (7 + UPDATE_EXTRA)
   ) u_context_return (
     .clk (gated_clk),
     .d   (context18),
@@ -342,7 +345,7 @@ module antenna
     .clk         (clk_core),
     .rst_n       (rst_n),
     .start       (valid[5]),
-    .finish      (valid[25] & context25.probe),
+    .finish      (valid[UPDATE_EDGE] & context25.probe),
     .launch      (launch),
     .loop_cycles (loop_cycles)
   );

@@ -374,8 +374,24 @@ module demap
   // and the flow stitches the top's own clk_core flops between u_ant2 and scan_out. Wiring
   // the partition hops here keeps every partition input the same in the RTL and the netlist.
 
+`ifdef DEMAP_1G2
+  // Sample station of the 1.2 GHz grade: every chain's samples are registered next to their pins,
+  // so that all four chains keep one schedule, and each partition's ingress takes them one edge
+  // later (SMP_STATION)
+  logic [CHAINS-1:0][31:0] smp_station_i;
+  logic [CHAINS-1:0][31:0] smp_station_q;
+
+  always_ff @(posedge clk_core) begin
+    smp_station_i <= {smp_i3, smp_i2, smp_i1, smp_i0};
+    smp_station_q <= {smp_q3, smp_q2, smp_q1, smp_q0};
+  end
+
+  assign smp_i = smp_station_i;
+  assign smp_q = smp_station_q;
+`else
   assign smp_i = {smp_i3, smp_i2, smp_i1, smp_i0};
   assign smp_q = {smp_q3, smp_q2, smp_q1, smp_q0};
+`endif
 
   antenna u_ant0 (
     .clk_core    (clk_core),
@@ -668,6 +684,32 @@ module demap
     .out_ready      (station_ready)
   );
 
+`ifdef DEMAP_1G2
+  // The grade's station takes the port's ready into its control registers alone, and resets them
+  // from a synchronizer of its own in the station's region, so that llr_valid stays one register
+  // from a synchronizer of rst_core_n. Its release can differ from the core's by one cycle, while
+  // the pipeline behind the station is empty.
+  logic station_rst_n;
+
+  reset_sync u_station_reset (
+    .clk         (clk_core),
+    .rst_async_n (rst_core_n),
+    .rst_n       (station_rst_n)
+  );
+
+  llr_station #(
+    .WIDTH (144)
+  ) u_station (
+    .clk       (clk_core),
+    .rst_n     (station_rst_n),
+    .in_valid  (buf_valid),
+    .in_data   ({buf_tag, buf_data}),
+    .in_ready  (station_ready),
+    .out_valid (llr_valid),
+    .out_data  ({llr_tag, llr_data}),
+    .out_ready (llr_ready)
+  );
+`else
   llr_output #(
     .WIDTH (144)
   ) u_station (
@@ -680,6 +722,7 @@ module demap
     .out_data  ({llr_tag, llr_data}),
     .out_ready (llr_ready)
   );
+`endif
 
   // Status word
   logic [5:0] loop_largest;

@@ -10,6 +10,18 @@ package demap_pkg;
 `else
   localparam int LANES = 2;
 `endif
+  // The 1.2 GHz grade (make GRADE=1g2) is built with the define DEMAP_1G2. Its top registers every
+  // chain's samples in a station next to their pins, so the partition's ingress takes them one
+  // edge later (SMP_STATION), and its partition adds two stages to the update (UPDATE_EXTRA), two
+  // so that the store's writes keep their cycle against its reads. Every other distance is the
+  // 1.05 GHz block's.
+`ifdef DEMAP_1G2
+  localparam bit GRADE_1G2 = 1'b1;
+`else
+  localparam bit GRADE_1G2 = 1'b0;
+`endif
+  localparam int SMP_STATION = GRADE_1G2 ? 1 : 0;
+  localparam int UPDATE_EXTRA = GRADE_1G2 ? 2 : 0;
   localparam int CHAINS = 4;
   localparam int CARRIERS = 4;
   localparam int SEGMENTS = 32;

@@ -46,7 +46,7 @@ module update_unit
 
   ant_delay_line #(
     .WIDTH (2 * H_W + 1),
-    .DEPTH (6)
+    .DEPTH (6 + UPDATE_EXTRA)
   ) u_prediction_delay (
     .clk (clk),
     .d   ({pilot, h_pred_q, h_pred_i}),
@@ -55,7 +55,7 @@ module update_unit
 
   ant_delay_line #(
     .WIDTH (10),
-    .DEPTH (5)
+    .DEPTH (5 + UPDATE_EXTRA / 2)
   ) u_gain_delay (
     .clk (clk),
     .d   (gain),
@@ -68,12 +68,45 @@ module update_unit
   logic signed [PRODUCT_W-1:0] product_qi;
   logic signed [PRODUCT_W-1:0] product_iq;
 
+`ifdef DEMAP_1G2
+  // The grade multiplies in two stages: the error by the decision's signed upper and unsigned lower
+  // five bits, then the sum of the two, exact at every width
+  localparam int PART_W = E_W + 6;
+
+  logic signed [PART_W-1:0] high_ii;
+  logic signed [PART_W-1:0] high_qq;
+  logic signed [PART_W-1:0] high_qi;
+  logic signed [PART_W-1:0] high_iq;
+  logic signed [PART_W-1:0] low_ii;
+  logic signed [PART_W-1:0] low_qq;
+  logic signed [PART_W-1:0] low_qi;
+  logic signed [PART_W-1:0] low_iq;
+
+  always_ff @(posedge clk) begin
+    high_ii <= e_i * $signed(x_i_error[X_W-1:5]);
+    high_qq <= e_q * $signed(x_q_error[X_W-1:5]);
+    high_qi <= e_q * $signed(x_i_error[X_W-1:5]);
+    high_iq <= e_i * $signed(x_q_error[X_W-1:5]);
+    low_ii <= e_i * $signed({1'b0, x_i_error[4:0]});
+    low_qq <= e_q * $signed({1'b0, x_q_error[4:0]});
+    low_qi <= e_q * $signed({1'b0, x_i_error[4:0]});
+    low_iq <= e_i * $signed({1'b0, x_q_error[4:0]});
+  end
+
+  always_ff @(posedge clk) begin
+    product_ii <= PRODUCT_W'(high_ii) * 32 + PRODUCT_W'(low_ii);
+    product_qq <= PRODUCT_W'(high_qq) * 32 + PRODUCT_W'(low_qq);
+    product_qi <= PRODUCT_W'(high_qi) * 32 + PRODUCT_W'(low_qi);
+    product_iq <= PRODUCT_W'(high_iq) * 32 + PRODUCT_W'(low_iq);
+  end
+`else
   always_ff @(posedge clk) begin
     product_ii <= e_i * x_i_error;
     product_qq <= e_q * x_q_error;
     product_qi <= e_q * x_i_error;
     product_iq <= e_i * x_q_error;
   end
+`endif
 
   // Sum, round and saturate the innovation
   localparam logic signed [PRODUCT_W:0] U_HALF = 128;
@@ -107,10 +140,33 @@ module update_unit
   logic signed [GAIN_PRODUCT_W-1:0] step_i;
   logic signed [GAIN_PRODUCT_W-1:0] step_q;
 
+`ifdef DEMAP_1G2
+  // The grade scales in two stages as well: the innovation by the gain's upper and lower five bits,
+  // then the sum of the two
+  localparam int SCALE_W = U_W + 6;
+
+  logic signed [SCALE_W-1:0] scale_high_i;
+  logic signed [SCALE_W-1:0] scale_high_q;
+  logic signed [SCALE_W-1:0] scale_low_i;
+  logic signed [SCALE_W-1:0] scale_low_q;
+
+  always_ff @(posedge clk) begin
+    scale_high_i <= $signed({1'b0, gain_late[9:5]}) * u_i;
+    scale_high_q <= $signed({1'b0, gain_late[9:5]}) * u_q;
+    scale_low_i <= $signed({1'b0, gain_late[4:0]}) * u_i;
+    scale_low_q <= $signed({1'b0, gain_late[4:0]}) * u_q;
+  end
+
+  always_ff @(posedge clk) begin
+    step_i <= GAIN_PRODUCT_W'(scale_high_i) * 32 + GAIN_PRODUCT_W'(scale_low_i);
+    step_q <= GAIN_PRODUCT_W'(scale_high_q) * 32 + GAIN_PRODUCT_W'(scale_low_q);
+  end
+`else
   always_ff @(posedge clk) begin
     step_i <= $signed({1'b0, gain_late}) * u_i;
     step_q <= $signed({1'b0, gain_late}) * u_q;
   end
+`endif
 
   // Add to the prediction, with the rounding half below the estimate's LSB
   logic signed [H_SUM_W-1:0]    h_sum_i;
@@ -188,7 +244,7 @@ module update_unit
 
     ant_delay_line #(
       .WIDTH (2 * H_W),
-      .DEPTH (4)
+      .DEPTH (4 + UPDATE_EXTRA)
     ) u_pilot_delay (
       .clk (clk),
       .d   ({h_pilot_q, h_pilot_i}),

@@ -5,7 +5,11 @@
 # The four-state simulator is called through tools/sim4.sh.
 # A run is a plusargs string such as "+case=workload"; with none, every run is taken.
 # LANES (default 2) sets the lane count through the define DEMAP_LANES; other than 2 it builds
-# in build/tb-lanes<N> and the cases come from tests/cases/lanes<N>. BENCH_BUILD overrides the folder.
+# in build/tb-lanes<N> and the cases come from tests/cases/lanes<N>. GRADE=1g2 builds the 1.2 GHz
+# grade (define DEMAP_1G2) in build/tb-grade1g2 and runs it on the two-lane cases with the period
+# of its design file, 0.8325 ns: the bench toggles the clock every half period rounded to the
+# picosecond, so this runs at 832 ps, where 0.833 would run at 834 ps, slower than the grade.
+# BENCH_BUILD overrides the folder.
 # BENCH_SOURCES names another folder that holds rtl/ and tb/; the cases still come from tests/cases
 # unless BENCH_CASES names the folder that holds the case folders, which the bench takes as +cases.
 
@@ -16,7 +20,15 @@ sims=${1:-both}
 shift || true
 period_ns=0.952
 lanes=${LANES:-2}
-if [ "$lanes" = 2 ]; then
+grade=${GRADE:-}
+if [ -n "$grade" ]; then
+  if [ "$grade" != 1g2 ] || [ "$lanes" != 2 ]; then
+    echo "GRADE is 1g2, at two lanes" >&2
+    exit 2
+  fi
+  period_ns=0.8325
+  build=${BENCH_BUILD:-build/tb-grade$grade}
+elif [ "$lanes" = 2 ]; then
   build=${BENCH_BUILD:-build/tb}
 else
   build=${BENCH_BUILD:-build/tb-lanes$lanes}
@@ -24,7 +36,7 @@ fi
 src=${BENCH_SOURCES:+${BENCH_SOURCES%/}/}
 cases=${BENCH_CASES:++cases=${BENCH_CASES%/}}
 mkdir -p "$build/logs"
-echo "lanes: $lanes, build: $build"
+echo "lanes: $lanes, grade: ${grade:-1.05 GHz}, clk_core: $period_ns ns, build: $build"
 
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -52,6 +64,7 @@ fi
 # List the sources, packages first
 {
   [ "$lanes" = 2 ] || echo "+define+DEMAP_LANES=$lanes"
+  [ -z "$grade" ] || echo "+define+DEMAP_1G2"
   echo "${src}rtl/demap_pkg.sv"
   echo "${src}rtl/demap_tables_pkg.sv"
   ls "$src"rtl/*.sv | grep -v -x -F -e "${src}rtl/demap_pkg.sv" -e "${src}rtl/demap_tables_pkg.sv"
