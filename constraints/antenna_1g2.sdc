@@ -48,8 +48,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 3000 [concat $bus_outputs $scan_outputs]
   set_output_delay {*}$core -min 0 [concat $bus_outputs $scan_outputs]
 } else {
-  # Samples come from the top's pins over its wiring only: 380 ps at the pin plus 320 ps to this edge.
-  set_input_delay {*}$core -max 700 $sample_ports
+  # Samples come from the top's sample station, a port register next to the top's pins, as the
+  # buses below do.
+  set_input_delay {*}$core -max 500 $sample_ports
   set_input_delay {*}$core -min 0 $sample_ports
 
   # Control, configuration and decision buses have a port register at both ends: 60% of the period.

@@ -18,13 +18,46 @@ odb::dbBox_create $region $west $south $east $north
 set group [odb::dbGroup_create $region llr_station]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match {u_station.*} [$inst getName]]} {
+  if {[string match {u_station.*} [$inst getName]] || [string match {u_station_reset.*} [$inst getName]]} {
     $group addInst $inst
     incr members
   }
 }
 puts [format "report: %d station registers kept in the south strip from %.1f to %.1f um" $members \
   [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
+
+# Keep a sample station above its pins
+# A top that registers the samples (the 1.2 GHz grade) holds those registers in a region of the
+# south strip under the span of the sample pins, so that each chain's schedule starts at its pins
+# and the wire to a north partition has the whole period.
+set sample_registers {}
+foreach inst [$block getInsts] {
+  if {[string match {smp_station_*} [$inst getName]]} {
+    lappend sample_registers $inst
+  }
+}
+if {[llength $sample_registers]} {
+  set pins_west {}
+  set pins_east {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^smp_[iq][0-3]\[} [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend pins_west [$box xMin]
+      lappend pins_east [$box xMax]
+    }
+  }
+  set sample_west [expr {[tcl::mathfunc::min {*}$pins_west] - $margin}]
+  set sample_east [expr {[tcl::mathfunc::max {*}$pins_east] + $margin}]
+  set sample_north [expr {[[[$block findInst u_ant0] getBBox] yMin] - int(2.0 * $dbu)}]
+  set sample_region [odb::dbRegion_create $block sample_station]
+  odb::dbBox_create $sample_region $sample_west $south $sample_east $sample_north
+  set sample_group [odb::dbGroup_create $sample_region sample_station]
+  foreach inst $sample_registers {
+    $sample_group addInst $inst
+  }
+  puts [format "report: %d sample station registers kept in the south strip from %.1f to %.1f um" \
+    [llength $sample_registers] [expr {$sample_west / double($dbu)}] [expr {$sample_east / double($dbu)}]]
+}
 
 # Place
 # Signals may use M7, the top's own layer above the partitions. M8 and M9 carry power only.
