@@ -61,8 +61,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 500 $bus_outputs
   set_output_delay {*}$core -min 0 $bus_outputs
 
-  # Scan ports, half a period each way
-  set_input_delay {*}$core -max 416 $scan_inputs
+  # Scan ports, half a period each way. The inputs also carry the top's wire from its west scan
+  # pins around the south-west copy to these pins, 124 ps.
+  set_input_delay {*}$core -max 540 $scan_inputs
   set_input_delay {*}$core -min 0 $scan_inputs
   set_output_delay {*}$core -max 416 $scan_outputs
   set_output_delay {*}$core -min 0 $scan_outputs

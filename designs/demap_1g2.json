@@ -40,7 +40,7 @@
     {
       "port": "clk_core",
       "period_ns": 0.8325,
-      "target_ns": 0.8325
+      "target_ns": 0.833
     },
     {
       "port": "clk_reg",

@@ -26,39 +26,6 @@ foreach inst [$block getInsts] {
 puts [format "report: %d station registers kept in the south strip from %.1f to %.1f um" $members \
   [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
 
-# Keep a sample station above its pins
-# A top that registers the samples (the 1.2 GHz grade) holds those registers in a region of the
-# south strip under the span of the sample pins, so that each chain's schedule starts at its pins
-# and the wire to a north partition has the whole period.
-set sample_registers {}
-foreach inst [$block getInsts] {
-  if {[string match {smp_station_*} [$inst getName]]} {
-    lappend sample_registers $inst
-  }
-}
-if {[llength $sample_registers]} {
-  set pins_west {}
-  set pins_east {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^smp_[iq][0-3]\[} [$bterm getName]]} {
-      set box [$bterm getBBox]
-      lappend pins_west [$box xMin]
-      lappend pins_east [$box xMax]
-    }
-  }
-  set sample_west [expr {[tcl::mathfunc::min {*}$pins_west] - $margin}]
-  set sample_east [expr {[tcl::mathfunc::max {*}$pins_east] + $margin}]
-  set sample_north [expr {[[[$block findInst u_ant0] getBBox] yMin] - int(2.0 * $dbu)}]
-  set sample_region [odb::dbRegion_create $block sample_station]
-  odb::dbBox_create $sample_region $sample_west $south $sample_east $sample_north
-  set sample_group [odb::dbGroup_create $sample_region sample_station]
-  foreach inst $sample_registers {
-    $sample_group addInst $inst
-  }
-  puts [format "report: %d sample station registers kept in the south strip from %.1f to %.1f um" \
-    [llength $sample_registers] [expr {$sample_west / double($dbu)}] [expr {$sample_east / double($dbu)}]]
-}
-
 # Place
 # Signals may use M7, the top's own layer above the partitions. M8 and M9 carry power only.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -67,6 +34,34 @@ global_placement -timing_driven -routability_driven -density 0.70
 # Place the spare clusters before repair moves the logic around them
 source $::env(FLOW_DIR)/spares.tcl
 place_spare_clusters
+
+# Put the sample station above its pins
+# A top that registers the samples (the 1.2 GHz grade) moves each station register to the south
+# strip right above the pin it takes, so that each chain's schedule starts at its pins and the wire
+# to a north partition has the whole period. Legalization spreads them over the nearest rows. A
+# region for them drove the column's global placement to -1159 ps.
+set core_south [[$block getCoreArea] yMin]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match {smp_station_*} [$inst getName]]} continue
+  set net [[$inst findITerm D] getNet]
+  for {set level 0} {$level < 2 && [llength [$net getBTerms]] == 0} {incr level} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set ports [$net getBTerms]
+  if {[llength $ports] != 1} {
+    error "[$inst getName] takes no sample pin through at most two inverters or buffers"
+  }
+  set pin_box [[lindex $ports 0] getBBox]
+  set box [$inst getBBox]
+  $inst setLocation [expr {round(([$pin_box xMin] + [$pin_box xMax] - [$box getDX]) / 2.0)}] $core_south
+  incr moved
+}
+if {$moved} {
+  puts "report: $moved sample station registers moved above their pins"
+}
 
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement

@@ -35,18 +35,24 @@ module llr_station #(
   logic [1:0][WIDTH-1:0]  entry;
 
   logic       push;
-  logic       pop;
   logic       tail;
-  logic       head_next;
-  logic [1:0] used_next;
+  logic       head_pop;
+  logic [1:0] used_stay;
+  logic [1:0] used_pop;
+  logic [1:0] show_stay;
+  logic [1:0] show_pop;
 
   assign in_ready = !full;
   assign push = in_valid && !full;
-  assign pop = out_valid && out_ready;
   // The entry after the one at the port, or the one at the port while the station is empty
   assign tail = head ^ (used == 2'd1);
-  assign head_next = head ^ pop;
-  assign used_next = used + 2'(push) - 2'(pop);
+
+  // Next state for either value of the port's ready, which then only selects between the two
+  assign head_pop = head ^ out_valid;
+  assign used_stay = used + 2'(push);
+  assign used_pop = used + 2'(push) - 2'(out_valid);
+  assign show_stay = (used_stay != 2'd0) ? (head ? 2'b10 : 2'b01) : 2'b00;
+  assign show_pop = (used_pop != 2'd0) ? (head_pop ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,12 +62,12 @@ module llr_station #(
       out_valid <= 1'b0;
       show <= '0;
     end else begin
-      head <= head_next;
-      used <= used_next;
-      full <= used_next == 2'd2;
-      out_valid <= used_next != 2'd0;
+      head <= out_ready ? head_pop : head;
+      used <= out_ready ? used_pop : used_stay;
+      full <= out_ready ? (used_pop == 2'd2) : (used_stay == 2'd2);
+      out_valid <= out_ready ? (used_pop != 2'd0) : (used_stay != 2'd0);
       for (int g = 0; g < GROUPS; g++) begin
-        show[g] <= (used_next != 2'd0) ? (head_next ? 2'b10 : 2'b01) : 2'b00;
+        show[g] <= out_ready ? show_pop : show_stay;
       end
     end
   end

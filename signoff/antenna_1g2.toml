@@ -43,6 +43,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.540]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "smp_*"
 modes = ["func"]
 input_ns = [0.0, 0.500]
