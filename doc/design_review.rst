@@ -293,3 +293,64 @@ against it before the change was made.
        the counters, about 310 um from the station region.
      - run ``release15-01``: SS setup +15.6 to +15.7 ps, FF hold +32.0 ps
        before and after, none of the 100 nets of those paths changed
+
+1.2 GHz speed grade
+-------------------
+
+The grade's plan (the two-lane block at clk_core 0.833 ns in the same outline
+and pins) was read against the requirements, the grade's limits and the
+specification before any stage was chosen. The cases G1 to G4 came from that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The noise estimator commits a pilot symbol's error power one cycle
+       before the same carrier's next symbol disarms it. Two new stages
+       ahead of the error power would move the commit two edges later, so
+       it would be dropped and the next data symbol would take a stale noise
+       figure.
+     - high
+     - Every cycle added between the tracker output and the commit must be
+       added to the estimator's load, default and arm taps. The grade adds
+       none there: the trial closed the error power's classes on faster
+       cells, and its two new stages are in the update, after the error
+       power leaves for the top (specification, section 1.2 GHz speed grade).
+     - bench case ``workload`` (a pilot symbol followed directly by a data
+       symbol of the same carriers at full rate, NOISE_LOG read and every LLR
+       checked) and ``noise_commit`` on the grade's RTL in both simulators
+   * - G2
+     - The core reset reached the LLR station's registers in the south strip
+       at 864 ps on ideal clocks at the plan's first placement. A pipelined
+       reset would let ``llr_valid`` rise one cycle after the bench's reset
+       grace.
+     - high
+     - The station's control registers take the reset from a second
+       synchronizer of ``rst_core_n`` in the station's region, and the data
+       reaches the port only through the registered selects, which the reset
+       clears.
+     - bench run ``test=reset_core`` (a core reset at every delay of a
+       burst) on the grade's RTL in both simulators
+   * - G3
+     - The stage budget counted 65 ps for clock-to-output and setup, where
+       the kit's RVT scan flop takes 91 to 103 ps and about 30 ps at the
+       slow corner.
+     - medium
+     - About 630 ps a stage for logic and wire, and 328 ps at the LLR outputs
+       and ``llr_ready`` (physical design guide, section 1.2 GHz grade).
+     - run ``grade-trial-01``: release 1.4's RTL placed and routed at
+       0.833 ns, with the failing path classes and what each needed
+   * - G4
+     - The 1.05 GHz power goals (88.6 mW a partition, 420 mW the block)
+       would carry into the grade and fail a correct design.
+     - medium
+     - The grade's configurations carry goals of 100 mW a partition and
+       465 mW the block, derived in the physical design guide.
+     - ``signoff/antenna_1g2.toml`` and ``demap_1g2.toml`` goals

@@ -998,3 +998,119 @@ inside the die. The committed pin list is ``flow/top_pins_1l.txt``, and the
 pin file ``doc/pins_1l.txt``. The grid is built by the same stage as the
 two-lane grid, and it writes 152 bumps, which ``signoff/demap_1l.toml``
 takes as its supply sources.
+
+1.2 GHz grade
+-------------
+
+The grade ``antenna_1g2`` and ``demap_1g2`` is the two-lane block at a
+clk_core period of 0.833 ns. ``GRADE=1g2`` selects its settings in
+``flow/flow.mk``: the define ``DEMAP_1G2``, the constraints
+``constraints/antenna_1g2.sdc`` and ``demap_1g2.sdc``, and a build folder of
+its own:
+
+.. code-block:: sh
+
+   make GRADE=1g2 antenna-finish antenna-abstract demap-finish
+   make GRADE=1g2 PATH_STAGE=6_place demap-path-classes
+
+The first timing of the 1.05 GHz RTL at this period, with the path classes
+that failed and what each needed, is ``runs/grade-trial-01.rst``.
+
+Stage budget
+~~~~~~~~~~~~
+
+A register path has about 630 ps for logic and wire. The kit's RVT scan flop
+(``SDFHx1``) at the slow corner takes 91 to 103 ps from clock to ``QN`` for an
+input slew of 10 to 40 ps into 2.9 fF, and its setup is 24 to 33 ps for a data
+slew of 20 to 40 ps. Most of the slew and load of a placed register fall in
+that range.
+
+=====================================  =======  =======
+Share of the period (ps)               0.833    0.952
+=====================================  =======  =======
+period                                 833      952
+setup uncertainty                      -30      -30
+clock to output                        -100     -100
+setup                                  -30      -30
+clock path OCV, 5% of about 300 ps     -15      -15
+left for the 5% data derate            658      777
+logic and wire                         627      740
+=====================================  =======  =======
+
+Every path loses 119 ps at 0.833 ns, so the trial listed every class under
+about 130 ps at 1.05 GHz. An LLR output and ``llr_ready`` have 833 - 475 - 30 =
+328 ps for clock-to-output and wire, and the OCV comes out of that.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top registers the samples in a station next to their pins, so the
+samples reach the partition from a port register as the buses do. Every bus
+with a port register at both ends gets 60% of the period, 500 ps, and the
+scan ports get half of it, 416 ps. ``signoff/antenna_1g2.toml`` holds the
+partition to these, and ``constraints/antenna_1g2.sdc`` sets the same delays.
+
+=========================  =======  =====  =======  =======
+Ports                      Dir      Mode   Budget   Inside
+=========================  =======  =====  =======  =======
+``smp_i``, ``smp_q``       in       func   500 ps   303 ps
+``ctl``, ``cfg``, ``dec``  in       func   500 ps   303 ps
+``rst_n``                  in       func   500 ps   303 ps
+``mf``, ``loop_cycles``    out      func   500 ps   303 ps
+``scan_in``, ``scan_out``  in, out  func   416 ps   387 ps
+every port                 in, out  shift  3000 ps  6970 ps
+=========================  =======  =====  =======  =======
+
+Floorplan
+~~~~~~~~~
+
+The partition starts at 62% like the two-lane partition, but its width
+follows from the utilization (``PARTITION_DIE_WIDTH`` is empty), because the
+grade's stages and faster cells no longer fit the 172.368 um of the 1.05 GHz
+die. The top keeps the block's outline (``TOP_DIE``, 452.304 x 376.920 um),
+so the wider partitions take their width from the column. The pins are those
+of ``flow/top_pins.txt`` (``TOP_PINS_KEPT``): each sample chain's first pin
+comes from the committed file, since the partitions' sample pins no longer
+stand where the block's did, and the stage still fails on any pin that
+differs from the file.
+
+Stations
+~~~~~~~~
+
+The sample station's 256 registers are moved to the south strip above their
+own pins right after global placement, and legalization spreads them over the
+nearest rows. A region for them, like the LLR station's, upset the global
+placement of the whole column: the LLR buffer's header logic spread into the
+east channel and the placed top came to -1159 ps. Moved after global
+placement, the same netlist placed at -0.6 ps.
+
+The LLR station (``rtl/llr_station.sv``) takes ``llr_ready`` into its control
+registers only: the head and count, the full and valid bits, and nine copies
+of the one-hot select, one for each 16 output bits. The data registers load
+from the buffer when the station is not full, at the entry after the one on
+the port, and the output is an AND-OR of the two entries under the selects.
+``llr_ready`` also reaches the buffer's registered pass bit. The station's
+region keeps all of these and the station's own reset synchronizer beside
+the LLR pins.
+
+Power goals
+~~~~~~~~~~~
+
+The 1.05 GHz goals do not carry over, so the grade's configurations carry
+their own, derived from release 1.5's breakdown (run ``signoff-08``) scaled by
+the clock (833 to 952, a factor of 1.143), the SRAM figure (4.6 mW at full
+access, the specification's 4 mW scaled to the clock) and the cell growth.
+
+====================================  ===========  ===========
+Power at the TT workload (mW)         partition    block
+====================================  ===========  ===========
+release 1.5                           80.9         377.7
+fixed SRAM figure                     52.0         224.0
+the rest, scaled by 1.143             33.0         175.8
+SRAM figure at 4.6 mW                 59.8         257.6
+about 10% more cells, on the rest     3.3          17.6
+estimate                              96.1         451.0
+goal                                  100          465
+====================================  ===========  ===========
+
+The static drop split stays 0.5% inside a partition and 2.5% in the top.

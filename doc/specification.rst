@@ -549,6 +549,43 @@ edge   event
 The partition schedules its own stages between edges 4 and 10 and after the
 decision returns, within the loop limit of 32 cycles.
 
+1.2 GHz speed grade
+~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade is the two-lane block built with the define ``DEMAP_1G2``
+and run at a clk_core period of 0.833 ns. Its ports, pin positions, registers
+and behaviour at the ports are those of the two-lane block, and every edge of
+the table above holds at 0.833 ns. The define changes only the following.
+
+=====================================  ==============  ==============
+Register edge                          1.05 GHz        1.2 GHz grade
+=====================================  ==============  ==============
+sample port registers                  1, partitions   1, top
+partition's sample input register      1               2
+partition's update written to store    25              27
+=====================================  ==============  ==============
+
+The top registers every chain's samples next to its pins, and each partition
+takes them one edge later, so the control word still meets its samples at
+edge 4. The partition's error multiply and its gain scaling each take two
+stages, which moves the store write and the last-update write two edges
+later. The decision loop is 23 cycles (21 at 1.05 GHz) and the latency stays
+28 cycles.
+
+No cycle is added between the tracker output and the noise estimator's
+commit, so its load, default and arm taps are those of the table above.
+
+The LLR output station resets its control registers from a second
+two-register synchronizer of ``rst_core_n``, so ``llr_valid`` stays one
+register from a synchronizer. The two synchronizers can release one cycle
+apart. The buffer behind the station is empty for more than 25 cycles after a
+core reset, so nothing at the ports changes. While ``llr_valid`` is low the
+station drives zero on ``llr_data`` and ``llr_tag``, and it holds at most two
+transfers, as at 1.05 GHz.
+
+Release 1.5's clear of SEQ_ERRORS and DROPS is not part of the grade, which
+has release 1.4's function.
+
 Clocks and resets
 -----------------
 
