@@ -250,7 +250,7 @@ antenna-metal-trial demap-metal-trial: %-metal-trial:
 	@if [ $* = demap ]; then \
 	  mkdir -p $(METAL_TRIAL)/antenna/abstract && cp $(BUILD)/antenna/abstract/antenna.lef $(BUILD)/antenna/abstract/antenna_*.lib \
 	    $(METAL_TRIAL)/antenna/abstract/ && \
-	  for run in antenna antenna_1l; do \
+	  for run in antenna antenna_1l antenna_1g2; do \
 	    if [ -f $(BUILD)/signoff/$$run/report.json ]; then \
 	      mkdir -p $(METAL_TRIAL)/signoff/$$run && cp $(BUILD)/signoff/$$run/report.json $(METAL_TRIAL)/signoff/$$run/; \
 	    fi; \
