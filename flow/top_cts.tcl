@@ -167,6 +167,26 @@ foreach port [$block getBTerms] {
 }
 puts "report: [expr {[info exists buffered] ? $buffered : 0}] inputs buffered"
 
+# Buffer the outputs that logic drives
+# Every output must leave through a buffer or an inverter of its own. The 1.2 GHz grade's LLR
+# station drives its pins from AND-OR gates.
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  set net [$port getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net
+  incr output_buffered
+}
+if {[info exists output_buffered]} {
+  puts "report: $output_buffered outputs buffered"
+}
+
 # Keep the port buffers through repair
 # Setup repair took 15 of them out again, the resets among them, and a later remap took in
 # a buffer that synthesis had put on reg_wdata[16], so the buffers found on the ports are kept too.
