@@ -1,6 +1,7 @@
 # Adrift-DEMAP build
 
 # Lane count, 2 or 1 (make bench LANES=1): the model, bench and synthesis get it as DEMAP_LANES
+# The speed grade GRADE (empty, or 1g2 for the 1.2 GHz grade at two lanes) is set in flow/flow.mk.
 LANES ?= 2
 
 include tools/tools.mk
@@ -12,18 +13,24 @@ include eco/release.mk
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 LEVELS = antenna demap
+# Products of make signoff: the two-lane block, the one-lane derivative and the 1.2 GHz grade
+PRODUCTS ?= block lanes1 grade1g2
 
 .PHONY: help cases model-check bench function place early floorplan-check check signoff views metal-start
 
 help:
 	@echo "make check             everything that CI runs"
 	@echo "make cases             regenerate the model's tables and test cases (LANES=1: the one-lane cases)"
-	@echo "make bench             every bench run in both simulators"
+	@echo "make bench             every bench run in both simulators (GRADE=1g2: the 1.2 GHz grade's RTL)"
 	@echo "make function          sign-off lock, design, bench, coverage and mutants at both levels"
+	@echo "                       (GRADE=1g2: the grade's levels antenna_1g2 and demap_1g2)"
 	@echo "make LEVEL-place       one level through placement (LEVEL is antenna or demap)"
 	@echo "make early             sign-off's early checks on each placed level"
-	@echo "make signoff           both lane counts' levels to GDS, the sign-off command and the own checks"
+	@echo "make signoff           each product's levels to GDS, the sign-off command and the own checks"
 	@echo "                       (RECORD=1 records the figures, RELEASE=1 adds the release runs)"
+	@echo "                       PRODUCTS picks some of block, lanes1 and grade1g2 (default all three),"
+	@echo "                       such as make signoff PRODUCTS=grade1g2"
+	@echo "make netlist-hashes    the built netlists against release 1.5's (tests/netlist_hashes.txt)"
 	@echo "make metal-start       each level's routed layout as the start of a metal-only change"
 	@echo "make release15-bench   release 1.5's patched RTL and bench in both simulators (build/demap_r15/src)"
 	@echo "make demap-release15   release 1.5's counter clear on the top's metal-only start, in BUILD/demap_r15"
@@ -44,20 +51,24 @@ model-check:
 
 # Testbench in both simulators
 bench:
-	LANES=$(LANES) tests/run_bench.sh both
+	LANES=$(LANES) GRADE=$(GRADE) tests/run_bench.sh both
 
 # Sign-off function checks, one output folder per level
 function:
-	$(SIGNOFF) run signoff/antenna.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/antenna-function
-	$(SIGNOFF) run signoff/demap.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/demap-function
+	$(SIGNOFF) run signoff/antenna$(GRADE_SUFFIX).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/antenna$(GRADE_SUFFIX)-function
+	$(SIGNOFF) run signoff/demap$(GRADE_SUFFIX).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/demap$(GRADE_SUFFIX)-function
 
 # Both levels through placement
 place: antenna-place demap-place
 
 # Constraints and taps on each placed level
 early: place
-	$(SIGNOFF) run signoff/antenna.toml --early $(BUILD)/antenna/6_place.def --out $(BUILD)/signoff/antenna-early
-	$(SIGNOFF) run signoff/demap.toml --early $(BUILD)/demap/6_place.def --out $(BUILD)/signoff/demap-early
+	$(SIGNOFF) run signoff/antenna$(GRADE_SUFFIX).toml --early $(BUILD)/antenna/6_place.def \
+	  --out $(BUILD)/signoff/antenna$(GRADE_SUFFIX)-early
+	$(SIGNOFF) run signoff/demap$(GRADE_SUFFIX).toml --early $(BUILD)/demap/6_place.def \
+	  --out $(BUILD)/signoff/demap$(GRADE_SUFFIX)-early
 
 # Floorplan, pin and scan targets of the placed levels, and placed slack against the open list
 floorplan-check: place
@@ -69,10 +80,10 @@ floorplan-check: place
 check:
 	tests/ci.sh
 
-# Both levels from synthesis to GDS, the sign-off command at each, then the project's own checks
-# on the same layouts
+# Each product's levels from synthesis to GDS, the sign-off command at each, then the project's own
+# checks on the same layouts
 signoff:
-	SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) tests/signoff.sh
+	SIGNOFF_RECORD=$(RECORD) SIGNOFF_RELEASE=$(RELEASE) SIGNOFF_PRODUCTS="$(PRODUCTS)" tests/signoff.sh
 
 # Start of a metal-only change: each level's routed layout, built from the committed files
 metal-start: antenna-metal-start demap-metal-start

@@ -43,19 +43,25 @@ class Check:
             self.failed += 1
 
 
-def settings(path, lanes):
-    # Follow the lane count's branch of each ifeq on LANES
+def settings(path, lanes, grade=""):
+    # Follow the branch of the lane count and speed grade in each ifeq or ifneq on LANES or GRADE
+    # Each level holds whether its branch is taken and whether an earlier one was. Any other
+    # condition only guards an error, so its body is skipped.
+    known = {"LANES": lanes, "GRADE": grade}
     values = {}
-    taking = [True]
+    levels = [[True, True]]
     for line in re.sub(r"\\\n", " ", open(path).read()).splitlines():
-        branch = re.match(r"^ifeq \(\$\(LANES\),(\w+)\)", line)
-        if branch:
-            taking.append(taking[-1] and branch.group(1) == lanes)
-        elif line.startswith("else"):
-            taking[-1] = taking[-2] and not taking[-1]
+        condition = re.match(r"^(?:else\s+)?(ifeq|ifneq)\s*\(\$\((\w+)\),(\w*)\)\s*$", line)
+        understood = bool(condition) and condition.group(2) in known
+        holds = understood and (known[condition.group(2)] == condition.group(3)) == (condition.group(1) == "ifeq")
+        if line.startswith("else"):
+            taking = levels[-2][0] and not levels[-1][1] and (holds if condition else True)
+            levels[-1] = [taking, levels[-1][1] or taking]
+        elif line.startswith(("ifeq", "ifneq", "ifdef", "ifndef")):
+            levels.append([levels[-1][0] and holds, holds or not understood])
         elif line.startswith("endif"):
-            taking.pop()
-        elif taking[-1]:
+            levels.pop()
+        elif levels[-1][0]:
             found = re.match(r"^(\w+)\s*\??=\s*(.*?)\s*$", line)
             if found:
                 values[found.group(1)] = re.sub(r"\s+", " ", found.group(2))
@@ -605,7 +611,10 @@ def main():
     parser.add_argument("--used", help="list of the spare cells that a metal-only change used, one name a line")
     args = parser.parse_args()
 
-    config = settings(args.settings, os.environ.get("LANES", "2"))
+    lanes, grade = os.environ.get("LANES", "2"), os.environ.get("GRADE", "")
+    if grade not in ("", "1g2") or (grade and lanes != "2"):
+        raise SystemExit(f"GRADE is empty or 1g2, and 1g2 is built at two lanes only (GRADE={grade}, LANES={lanes})")
+    config = settings(args.settings, lanes, grade)
     if args.pin_file is None:
         args.pin_file = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), config["TOP_PIN_FILE"])
     halo = float(config["SRAM_HALO"])

@@ -48,8 +48,8 @@ BUDGETS = {
         (None, "llr_ready", "clk_core", "input", 475, 0),
         ("Register interface", REG_IN, "clk_reg", "input", 2250, 0),
         (None, REG_OUT, "clk_reg", "output", 2250, 0),
-        ("Scan ports, half a period each way", CORE_SCAN_IN, "clk_core", "input", 476, 0),
-        (None, CORE_SCAN_OUT, "clk_core", "output", 476, 0),
+        ("Scan ports, half a period each way", CORE_SCAN_IN, "clk_core", "input", "half", 0),
+        (None, CORE_SCAN_OUT, "clk_core", "output", "half", 0),
         (None, "scan_in[8]", "clk_reg", "input", 2500, 0),
         (None, "scan_out[8]", "clk_reg", "output", 2500, 0),
     ],
@@ -65,20 +65,28 @@ BUDGETS = {
         (None, "scan_out[8]", "clk_reg", "output", 3000, 0),
     ],
 }
-PERIODS = {"func": (952, 5000), "shift": (10000, 10000)}
+# Clock periods (clk_core, clk_reg) by speed grade, empty for the 1.05 GHz block, and mode
+# The core scan ports take half the clk_core period, rounded down as the grade's SDC gives it.
+PERIODS = {
+    "": {"func": (952, 5000), "shift": (10000, 10000)},
+    "1g2": {"func": (833, 5000), "shift": (10000, 10000)},
+}
 REG_SETUP_UNCERTAINTY = {"func": 150, "shift": 30}
+GRADE = os.environ.get("GRADE") or ""
+GRADE_SUFFIX = f"_{GRADE}" if GRADE else ""
 
 
-def block_sdc_text(mode, corner, references, source):
+def block_sdc_text(mode, corner, references, source, project="constraints/demap.sdc", grade=""):
     """The hand-off SDC of one mode and corner, from the reference arrivals {clock: (pin, late, early)}."""
-    core_period, reg_period = PERIODS[mode]
+    core_period, reg_period = PERIODS[grade][mode]
+    title = "Demapper block constraints" + (" of the 1.2 GHz grade" if grade == "1g2" else "")
     lines = [
-        f"# Demapper block constraints for integration: {mode} mode, {corner.upper()} corner",
+        f"# {title} for integration: {mode} mode, {corner.upper()} corner",
         "#",
         "# Written by tests/check_block_sdc.py --write, which checks that this file times the routed top as",
-        f"# constraints/demap.sdc does ({source}). Times in ps, as in the Liberty views.",
+        f"# {project} does ({source}). Times in ps, as in the Liberty views.",
         "#",
-        "# The port delays are plain numbers, with no helper file. Each is a budget of constraints/demap.sdc,",
+        f"# The port delays are plain numbers, with no helper file. Each is a budget of {project},",
         "# which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock",
         "# arrival at the register nearest that mean at this corner: the late arrival for -max and the early",
         "# one for -min. Time the block with its clocks propagated.",
@@ -119,6 +127,8 @@ def block_sdc_text(mode, corner, references, source):
         if comment:
             lines.append(f"# {comment}")
         _, late, early = references[clock]
+        if late_budget == "half":
+            late_budget = core_period // 2
         sign = 1 if kind == "input" else -1
         for side, budget, arrival in (("max", late_budget, late), ("min", early_budget, early)):
             value = budget + sign * arrival
@@ -237,7 +247,8 @@ def check_pair(args, netlist, mode, corner):
     if args.write:
         with open(block_sdc, "w") as output:
             output.write(block_sdc_text(mode, corner, references,
-                                        f"routed top {os.path.basename(netlist)}, parasitics demap_{corner}.spef"))
+                                        f"routed top {os.path.basename(netlist)}, parasitics demap_{corner}.spef",
+                                        args.project, GRADE))
         say(f"wrote {block_sdc}")
     if not os.path.exists(block_sdc):
         return False, [say(f"FAIL {mode} {corner}: no {block_sdc}")]
@@ -264,15 +275,18 @@ def check_pair(args, netlist, mode, corner):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--project", default="constraints/demap.sdc", help="the project's SDC")
-    parser.add_argument("--block", default="constraints/demap_block_{mode}_{corner}.sdc",
-                        help="the hand-off SDC, with {mode} and {corner}")
+    parser.add_argument("--project", default=f"constraints/demap{GRADE_SUFFIX}.sdc",
+                        help="the project's SDC (default %(default)s, by GRADE)")
+    parser.add_argument("--block", default=f"constraints/demap{GRADE_SUFFIX}_block_{{mode}}_{{corner}}.sdc",
+                        help="the hand-off SDC, with {mode} and {corner} (default %(default)s, by GRADE)")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
-    parser.add_argument("--out", default="build/checks/block_sdc")
+    parser.add_argument("--out", default=f"build{'/grade' + GRADE if GRADE else ''}/checks/block_sdc")
     parser.add_argument("--jobs", type=int, default=1, help="mode and corner pairs timed side by side")
     parser.add_argument("--write", action="store_true", help="write the hand-off SDC from the project's sessions first")
     args = parser.parse_args()
+    if GRADE not in PERIODS:
+        sys.exit(f"check_block_sdc: GRADE is empty or 1g2, not {GRADE}")
 
     netlist = env_path("TOP_NETLIST")
     views = env_path("VIEWS_DIR")

@@ -38,7 +38,7 @@ def last_matches(log, pattern):
 
 def main():
     try:
-        build_folder, lanes, _ = settings()
+        build_folder, lanes, grade, _ = settings()
     except ValueError as error:
         print(f"FAIL, {error}")
         return 1
@@ -50,7 +50,7 @@ def main():
     build = Path(args.build)
     keys = open_items(args.pending)
     stages = args.stages.split(",")
-    top = signoff_level("demap", lanes)
+    top = signoff_level("demap", lanes, grade)
     passed = 0
     failed = 0
 
@@ -93,7 +93,7 @@ def main():
 
     # Each level's reports lie in its own build subfolder, and its keys carry its sign-off name
     for folder in LEVELS:
-        level = signoff_level(folder, lanes)
+        level = signoff_level(folder, lanes, grade)
         if "place" in stages:
             log = build / folder / "6_place.log"
             found = last_matches(log, PLACED) if log.exists() else []

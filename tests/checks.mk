@@ -1,11 +1,12 @@
-# Checks outside sign-off: scan shift, four-state reset and equivalence
+# Checks outside sign-off: scan shift, four-state reset, equivalence and netlist hashes
+# Scan shift, four-state reset and equivalence follow GRADE as well as LANES (make GRADE=1g2 reset-4state).
 
 PYTHON ?= python3
 BUILD ?= build
 RESET_4STATE_NETLIST ?= $(BUILD)/antenna/final.v
 EQUIVALENCE_RTL_REV ?=
 
-.PHONY: scan-shift-antenna scan-shift-demap reset-4state equivalence-antenna equivalence-gating read-timing
+.PHONY: scan-shift-antenna scan-shift-demap reset-4state equivalence-antenna equivalence-gating read-timing netlist-hashes
 
 # Shift through every chain of a routed level
 scan-shift-antenna:
@@ -32,3 +33,7 @@ equivalence-gating:
 # Bench runs with the SRAM read timing assertions added to a copy of the RTL
 read-timing:
 	BUILD=$(BUILD) LANES=$(LANES) tests/read_timing.sh
+
+# Release 1.5's netlists of both lane counts in build/ against their listed hashes
+netlist-hashes:
+	$(PYTHON) tests/check_netlist_hashes.py --build build

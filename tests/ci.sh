@@ -1,12 +1,9 @@
 #!/usr/bin/env bash
 # Continuous integration steps
 #
-# The two-lane block and the one-lane derivative are each built from synthesis through detailed
-# routing and the release 1.5 change, side by side on cores of their own (0 to 3 in build/, 4 to 7
-# in build/lanes1). The function checks don't depend on the layouts, so they run beside both flows
-# on cores 8 to 14.
-# Each step runs even when an earlier one failed, unless it needs that step's result. The last
-# line counts the steps.
+# The two-lane block, the one-lane derivative and the 1.2 GHz grade are each built from synthesis
+# through detailed routing, with release 1.5's change on the two 1.05 GHz tops. Each step runs even
+# when an earlier one failed, unless it needs that step's result. The last line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -45,7 +42,7 @@ group() {
   : > "$results"
 }
 
-# Function checks of one lane count's levels
+# Function checks of one product's levels
 # Arguments: level suffix, sign-off output folder
 function_level() {
   local suffix=$1 out=$2
@@ -57,13 +54,33 @@ function_level() {
   verdicts function-demap$suffix
 }
 
-# One lane count's levels from synthesis to GDS, with the checks on each layout
-# Arguments: lane count, build folder, level suffix, cores
+# Bench runs of every product, and of release 1.5's patched sources
+# Arguments: cores
+bench_runs() {
+  export GRADE= SIM4_CPUS=$1
+  group build/ci bench
+  step bench tests/run_bench.sh both && grep -h 'FIGURE' build/tb/logs/verilator_case=workload.log | sed 's/^/  bench: /'
+  step bench-lanes1 make bench LANES=1
+  step bench-grade1g2 make bench GRADE=1g2 \
+    && grep -h 'FIGURE' build/tb-grade1g2/logs/verilator_case=workload.log | sed 's/^/  bench-grade1g2: /'
+  step reset-4state python3 tests/reset_4state.py
+  step reset-4state-lanes1 env LANES=1 BUILD=build/lanes1 python3 tests/reset_4state.py
+  step reset-4state-grade1g2 env GRADE=1g2 BUILD=build/grade1g2 python3 tests/reset_4state.py
+  step read-timing make read-timing
+  step read-timing-lanes1 make read-timing LANES=1 BUILD=build/lanes1
+  step bench-r15 make release15-bench
+  step bench-r15-lanes1 make release15-bench LANES=1 BUILD=build/lanes1
+}
+
+# One product's levels from synthesis to GDS, with the checks on each layout
+# Arguments: lane count, speed grade (empty or 1g2), build folder, level suffix, cores
 flow_chain() {
-  local lanes=$1 build=$2 suffix=$3 cpus=$4
-  export BUILD=$build LANES=$lanes SIM4_CPUS=$cpus EQUIVALENCE_CPUS=$cpus
+  local lanes=$1 grade=$2 build=$3 suffix=$4 cpus=$5
+  export BUILD=$build LANES=$lanes GRADE=$grade SIM4_CPUS=$cpus EQUIVALENCE_CPUS=$cpus
   group "$build/ci" flow
-  local run_make=(make BUILD="$build" LANES="$lanes" CPUS="$cpus")
+  local run_make=(make BUILD="$build" LANES="$lanes" GRADE="$grade" CPUS="$cpus")
+  local lane_suffix=
+  [ "$lanes" = 1 ] && lane_suffix=_1l
 
   # Partition, with its early check beside the back end
   if step place-antenna$suffix "${run_make[@]}" antenna-place; then
@@ -98,13 +115,13 @@ flow_chain() {
     step slvt-demap$suffix python3 flow/cell_report.py "$build/demap/final.v" --slvt-max 32
     step reset-4state-final$suffix python3 tests/reset_4state.py --top-netlist "$build/demap/final.v" \
       --netlist "$build/antenna/final.v"
-    step pin-file$suffix python3 flow/pin_file.py "$build/demap/final.def" --pin-file "doc/pins$suffix.txt" \
-      --placement "flow/top_pins$suffix.txt"
+    step pin-file$suffix python3 flow/pin_file.py "$build/demap/final.def" --pin-file "doc/pins$lane_suffix.txt" \
+      --placement "flow/top_pins$lane_suffix.txt"
     step flat-timing$suffix "${run_make[@]}" flat-timing
     wait "$scan_demap"
 
-    # Release 1.5: the counter clear in metal on the routed top, proved equal to the patched RTL
-    if step metal-start$suffix "${run_make[@]}" demap-metal-start \
+    # Release 1.5: the counter clear in metal on the routed 1.05 GHz top, proved equal to the patched RTL
+    if [ -z "$grade" ] && step metal-start$suffix "${run_make[@]}" demap-metal-start \
         && step release15$suffix "${run_make[@]}" release15-sources demap-release15-synth demap-release15; then
       step equivalence-r15$suffix tests/equivalence.sh demap --eco "$build/demap_r15" final --budget 900
       step floorplan-r15$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
@@ -116,34 +133,57 @@ flow_chain() {
   # Slack and router violations against the open list
   step flow-slack$suffix python3 tests/check_flow.py "$build" signoff/pending
   sed "s/^/  flow-slack$suffix: /" "$log_dir/flow-slack$suffix.log"
+
+  # Release 1.5's synthesized and routed netlists, byte for byte
+  if [ -z "$grade" ]; then
+    local listed=
+    [ "$lanes" = 1 ] && listed=lanes1/
+    step netlist-hashes$suffix python3 tests/check_netlist_hashes.py --build build \
+      "${listed}antenna/*" "${listed}demap/*" "${listed}demap_r15/*"
+  fi
 }
 
-# Function checks on cores of their own
+# Model and cases first, since the model rewrites files that the other groups read
+group build/ci model
+step model make model-check
+
+# Groups on cores of their own, of four threads or three sign-off jobs each: the two-lane flow on
+# 0 to 3, the bench runs and then the grade's flow on 4 to 7, the one-lane flow and then the grade's
+# function checks on 8 to 11, and the function checks of the 1.05 GHz products on 12 to 14. The
+# function checks don't depend on the layouts.
 (
-  taskset -cp 8-14 $BASHPID > /dev/null
+  taskset -cp 0-3 $BASHPID > /dev/null
+  flow_chain 2 "" build "" 0-3
+) &
+two_lanes=$!
+
+(
+  taskset -cp 4-7 $BASHPID > /dev/null
+  bench_runs 4-7
+  flow_chain 2 1g2 build/grade1g2 _1g2 4-7
+) &
+grade=$!
+
+(
+  taskset -cp 8-11 $BASHPID > /dev/null
+  flow_chain 1 "" build/lanes1 _1l 8-11
+  group build/grade1g2/ci function
+  function_level _1g2 build/grade1g2/signoff
+) &
+one_lane=$!
+
+(
+  taskset -cp 12-14 $BASHPID > /dev/null
   group build/ci function
-  step model make model-check
-  step bench tests/run_bench.sh both && grep -h 'FIGURE' build/tb/logs/verilator_case=workload.log | sed 's/^/  bench: /'
-  step bench-lanes1 make bench LANES=1
-  step reset-4state python3 tests/reset_4state.py
-  step reset-4state-lanes1 env LANES=1 BUILD=build/lanes1 python3 tests/reset_4state.py
-  step read-timing make read-timing
-  step read-timing-lanes1 make read-timing LANES=1 BUILD=build/lanes1
-  step bench-r15 make release15-bench
-  step bench-r15-lanes1 make release15-bench LANES=1 BUILD=build/lanes1
-  function_level "" build/signoff &
+  function_level "" build/signoff
   function_level _1l build/lanes1/signoff
-  wait
 ) &
 functions=$!
+wait "$two_lanes" "$grade" "$one_lane" "$functions"
 
-(flow_chain 2 build "" 0-3) &
-two_lanes=$!
-(flow_chain 1 build/lanes1 _1l 4-7) &
-one_lane=$!
-wait "$functions" "$two_lanes" "$one_lane"
-
-cat build/ci/results-function.txt build/ci/results-flow.txt build/lanes1/ci/results-flow.txt > "$results_all"
+cat build/ci/results-model.txt build/ci/results-bench.txt build/ci/results-function.txt build/ci/results-flow.txt \
+  build/lanes1/ci/results-flow.txt build/grade1g2/ci/results-flow.txt build/grade1g2/ci/results-function.txt \
+  > "$results_all"
 passed=$(grep -c '^PASS' "$results_all")
 failed=$(grep -c '^FAIL' "$results_all")
 if [ "$failed" -gt 0 ]; then

@@ -10,7 +10,9 @@
 # A proof without an answer (the checker's exit 2, also at the budget) fails like a difference.
 # BUILD (default build) holds the level's netlists, and LANES (default 2) is the lane count that the
 # reference and the top's stages are built for. LANES=1 needs a build folder of its own, such as
-# build/lanes1. The work goes to CHECKS_DIR (default BUILD/checks).
+# build/lanes1. GRADE=1g2 proves the 1.2 GHz grade at two lanes, with the define DEMAP_1G2 and its
+# own SDC, in build/grade1g2 unless BUILD names another folder of its own. The work goes to
+# CHECKS_DIR (default BUILD/checks).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,21 +37,38 @@ if [ "$level" != antenna ] && [ "$level" != demap ]; then
 fi
 [ ${#netlists[@]} -gt 0 ] || netlists=(synth final)
 
-# Build folder and lane count
-build_root=${BUILD:-build}
+# Build folder, lane count and speed grade
 lanes=${LANES:-2}
+grade=${GRADE:-}
 if [ "$lanes" != 1 ] && [ "$lanes" != 2 ]; then
   echo "LANES must be 1 or 2, not $lanes"
   echo "0 passed, 1 failed"
   exit 1
 fi
+if [ -n "$grade" ] && { [ "$grade" != 1g2 ] || [ "$lanes" != 2 ]; }; then
+  echo "GRADE is empty or 1g2, and 1g2 is built at two lanes only (GRADE=$grade, LANES=$lanes)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+build_root=${BUILD:-build${grade:+/grade$grade}}
 if [ "$lanes" != 2 ] && [ "$(realpath -m "$build_root")" = "$(realpath -m build)" ]; then
   echo "LANES=$lanes needs a build folder of its own, such as BUILD=build/lanes$lanes"
   echo "0 passed, 1 failed"
   exit 1
 fi
+if [ -n "$grade" ]; then
+  case $(realpath -m "$build_root") in
+    "$(realpath -m build)" | "$(realpath -m build/lanes1)")
+      echo "GRADE=$grade needs a build folder of its own, such as BUILD=build/grade$grade"
+      echo "0 passed, 1 failed"
+      exit 1
+      ;;
+  esac
+fi
 defines=
 [ "$lanes" = 2 ] || defines=DEMAP_LANES=$lanes
+[ -z "$grade" ] || defines=DEMAP_1G2
+sdc_name=$level${grade:+_$grade}.sdc
 checks=${CHECKS_DIR:-$build_root/checks}
 level_dir=$build_root/$level
 build=$checks/equivalence_$level
@@ -58,7 +77,7 @@ if [ -n "$eco" ]; then
   build=$checks/equivalence_$(basename "$eco")
 fi
 mkdir -p "$build"
-echo "lanes: $lanes, netlists from $level_dir, work in $build"
+echo "lanes: $lanes${grade:+, grade $grade}, netlists from $level_dir, work in $build"
 
 passed=0
 failed=0
@@ -87,7 +106,7 @@ if [ -n "$rtl_rev" ]; then
   for file in $files; do
     git show "$rtl_rev:$file" > "$rtl_dir/$(basename "$file")"
   done
-  git show "$rtl_rev:constraints/$level.sdc" > "$rtl_dir/$level.sdc"
+  git show "$rtl_rev:constraints/$sdc_name" > "$rtl_dir/$sdc_name"
   git show "$rtl_rev:tools/synth.tcl" > "$rtl_dir/synth.tcl"
   echo "RTL taken from revision $rtl_rev"
 fi
@@ -103,10 +122,10 @@ done
 # Stages of the top's synthesis as hints, as the flow's synthesis runs it (flow/flow.mk, tools/tools.mk)
 hints=
 if [ "$level" = demap ]; then
-  sdc=constraints/$level.sdc
+  sdc=constraints/$sdc_name
   synth_tcl=tools/synth.tcl
   if [ -n "$rtl_rev" ]; then
-    sdc=$rtl_dir/$level.sdc
+    sdc=$rtl_dir/$sdc_name
     synth_tcl=$rtl_dir/synth.tcl
   fi
   start=$SECONDS

@@ -17,15 +17,14 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, case_folder, kit_folder, lane_defines,  # noqa: E402
-                            lane_match, settings, signoff_level, write_top_sources)
+from netlist_models import (CLOCK_GATE_MODEL, SIMULATION_PERIOD_NS, SRAM_MODEL, case_folder, kit_folder,  # noqa: E402
+                            lane_defines, lane_match, settings, signoff_level, write_top_sources)
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = Path("tb/demap_tb.sv")
 PACKAGE = Path("rtl/demap_pkg.sv")
 SIMULATOR = Path("tools/sim4_top.sh")
 RUNS = ("+case=workload", "+case=overflow")
-PERIOD_NS = 0.952
 
 passed = 0
 failed = 0
@@ -67,10 +66,10 @@ def delays_line(cells, sources):
             f"(-nospecify), no other delay in the netlists and models; flops and SRAMs update at clock edges")
 
 
-def simulate(run, file_list, build, log, env):
+def simulate(run, file_list, build, log, env, period_ns):
     """Run one bench run and echo its progress lines; return (exit, seconds)"""
     command = [str(SIMULATOR), "demap_tb", str(file_list), str(build), "netlist", *run.split(),
-               f"+period_ns={PERIOD_NS}"]
+               f"+period_ns={period_ns}"]
     with open(log.with_suffix(".cmd"), "w") as writer:
         writer.write(" ".join(f"{key}={value}" for key, value in env.items() if key.startswith("SIM4_"))
                      + " " + " ".join(command) + "\n")
@@ -113,9 +112,9 @@ def judge(run, log, status, seconds, targets, workload):
     return ok
 
 
-def read_targets(lanes):
-    """Return the top's limits file at a lane count and its bench goals as {figure: (limit, above)}"""
-    path = Path(f"signoff/{signoff_level('demap', lanes)}.limits.toml")
+def read_targets(lanes, grade):
+    """Return the top's limits file at a lane count and grade and its bench goals as {figure: (limit, above)}"""
+    path = Path(f"signoff/{signoff_level('demap', lanes, grade)}.limits.toml")
     goals = {}
     if not path.exists():
         return path, goals
@@ -128,7 +127,7 @@ def read_targets(lanes):
 
 def main():
     try:
-        build_folder, lanes, checks = settings()
+        build_folder, lanes, grade, checks = settings()
     except ValueError as error:
         check(False, str(error))
         finish()
@@ -155,10 +154,15 @@ def main():
     runs = args.run or list(RUNS)
     build = Path(args.build)
     overall = time.time()
-    print(f"lanes {args.lanes}, build {build_folder}, work folder {build}", flush=True)
+    period_ns = SIMULATION_PERIOD_NS[grade]
+    print(f"lanes {args.lanes}, build {build_folder}, work folder {build}"
+          + (f", grade {grade}, clk_core {period_ns} ns" if grade else ""), flush=True)
+    if grade and args.lanes != 2:
+        check(False, f"GRADE={grade} is built at two lanes only, not --lanes {args.lanes}")
+        finish()
 
     # Take the targets from the top's limits, unless given
-    limits, goals = read_targets(args.lanes)
+    limits, goals = read_targets(args.lanes, grade)
     given = {"res_per_cycle": args.min_res_per_cycle, "latency_cycles": args.max_latency, "loop_cycles": args.max_loop}
     targets = []
     for name, above in (("res_per_cycle", True), ("latency_cycles", False), ("loop_cycles", False)):
@@ -202,7 +206,8 @@ def main():
         finish()
     file_list = build / "files.f"
     # The bench reads its sizes from the package, which the netlists no longer need
-    file_list.write_text("\n".join([*lane_defines(args.lanes), *sources, str(package.resolve()), str(bench.resolve())]) + "\n")
+    file_list.write_text("\n".join([*lane_defines(args.lanes, grade), *sources, str(package.resolve()), str(bench.resolve())])
+                         + "\n")
     print(delays_line(build / "cells.v", sources), flush=True)
 
     # Runs, sharing one build cache
@@ -210,7 +215,7 @@ def main():
     for run in runs:
         log = build / f"{run_name(run)}.log"
         print(f"simulating {run} on the netlists, cores {args.cpus}, {args.threads} threads, log {log}", flush=True)
-        status, seconds = simulate(run, file_list, build, log, env)
+        status, seconds = simulate(run, file_list, build, log, env, period_ns)
         workload = "case=workload" in run
         ok = judge(run, log, status, seconds, targets, workload)
         print(f"RUN {'PASS' if ok else 'FAIL'} {run} on the netlists ({seconds:.0f} s)", flush=True)

@@ -32,29 +32,49 @@ FLOP_MODELS = (
 )
 
 
+# Simulated clk_core period of each speed grade, in ns
+# The benches toggle the clock every half period rounded to the picosecond, so the 1.2 GHz grade
+# is simulated at 0.8325 ns (832 ps), because at 0.833 (834 ps) Verilator misses a falling edge
+# that meets a core reset drive and the SRAM wrapper's assertion fails.
+SIMULATION_PERIOD_NS = {"": 0.952, "1g2": 0.8325}
+
+
 def settings():
-    """Return (build, lanes, checks) from BUILD, LANES and CHECKS_DIR, or raise ValueError
+    """Return (build, lanes, grade, checks) from BUILD, LANES, GRADE and CHECKS_DIR, or raise ValueError
 
     The one-lane checks must never write into the two-lane build folder, so LANES=1 needs a
-    BUILD of its own (build/lanes1).
+    BUILD of its own (build/lanes1). The 1.2 GHz grade (GRADE=1g2) is built at two lanes in
+    build/grade1g2, which is also its default, and never in the other products' folders.
     """
-    build = Path(os.environ.get("BUILD") or "build")
     lanes = os.environ.get("LANES") or "2"
     if lanes not in ("1", "2"):
         raise ValueError(f"LANES must be 1 or 2, not {lanes}")
+    grade = os.environ.get("GRADE") or ""
+    if grade not in SIMULATION_PERIOD_NS:
+        raise ValueError(f"GRADE must be empty or 1g2, not {grade}")
+    if grade and lanes != "2":
+        raise ValueError(f"GRADE={grade} is built at two lanes only, not LANES={lanes}")
+    build = Path(os.environ.get("BUILD") or (f"build/grade{grade}" if grade else "build"))
     if lanes != "2" and os.path.normpath(build) == "build":
         raise ValueError(f"LANES={lanes} needs a build folder of its own, such as BUILD=build/lanes{lanes}")
+    if grade and os.path.normpath(build) in ("build", "build/lanes1"):
+        raise ValueError(f"GRADE={grade} needs a build folder of its own, such as BUILD=build/grade{grade}")
     checks = Path(os.environ.get("CHECKS_DIR") or build / "checks")
-    return build, int(lanes), checks
+    return build, int(lanes), grade, checks
 
 
-def signoff_level(level, lanes):
-    """Name of a level in sign-off, such as antenna_1l at one lane"""
-    return level if lanes == 2 else f"{level}_{lanes}l"
+def signoff_level(level, lanes, grade=""):
+    """Name of a level in sign-off, such as antenna_1l at one lane or demap_1g2 for the grade"""
+    name = level if lanes == 2 else f"{level}_{lanes}l"
+    return f"{name}_{grade}" if grade else name
 
 
-def lane_defines(lanes):
-    return [] if lanes == 2 else [f"+define+DEMAP_LANES={lanes}"]
+def lane_defines(lanes, grade=""):
+    """Simulator defines of a lane count and grade"""
+    defines = [] if lanes == 2 else [f"+define+DEMAP_LANES={lanes}"]
+    if grade == "1g2":
+        defines.append("+define+DEMAP_1G2")
+    return defines
 
 
 def case_folder(lanes):

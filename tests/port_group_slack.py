@@ -30,23 +30,43 @@ BUSES = {
     "scan_out": ["scan_out"],
 }
 
-# Derivation of each budget of the partition's sign-off, with the delay it was worked out for
-# A budget that changes in signoff/antenna.toml stops the script until its derivation is rewritten.
-PERIOD_PS = {"func": 952, "shift": 10000}
+# Derivation of each budget of the partition's sign-off, with the delay it was worked out for, by
+# speed grade (empty for the 1.05 GHz block)
+# A budget that changes in signoff/antenna.toml or antenna_1g2.toml stops the script until its
+# derivation is rewritten.
+PERIOD_PS = {"": {"func": 952, "shift": 10000}, "1g2": {"func": 833, "shift": 10000}}
 SETUP_UNCERTAINTY_PS = 30
 DERIVATIONS = {
-    ("smp_*", "func"): (700, "380 ps before the top's pins (the specification's sample budget) "
-                             "and 320 ps of buffered top wire to a north copy"),
-    ("ctl*", "func"): (570, "60% of the period for the clock-to-output, buffers and wire from the "
-                            "top's port register in the column"),
-    ("cfg*", "func"): (570, "as ``ctl``"),
-    ("dec*", "func"): (570, "as ``ctl``"),
-    ("rst_n", "func"): (570, "as ``ctl``"),
-    ("mf*", "func"): (570, "60% of the period for the wire and buffers to the top's port register "
-                           "in the column"),
-    ("loop_cycles*", "func"): (570, "as ``mf``"),
-    ("*", "func"): (476, "half the period, as at the top's own scan ports"),
-    ("*", "shift"): (3000, "3 ns each way of the 10 ns shift period"),
+    "": {
+        ("smp_*", "func"): (700, "380 ps before the top's pins (the specification's sample budget) "
+                                 "and 320 ps of buffered top wire to a north copy"),
+        ("ctl*", "func"): (570, "60% of the period for the clock-to-output, buffers and wire from the "
+                                "top's port register in the column"),
+        ("cfg*", "func"): (570, "as ``ctl``"),
+        ("dec*", "func"): (570, "as ``ctl``"),
+        ("rst_n", "func"): (570, "as ``ctl``"),
+        ("mf*", "func"): (570, "60% of the period for the wire and buffers to the top's port register "
+                               "in the column"),
+        ("loop_cycles*", "func"): (570, "as ``mf``"),
+        ("*", "func"): (476, "half the period, as at the top's own scan ports"),
+        ("*", "shift"): (3000, "3 ns each way of the 10 ns shift period"),
+    },
+    "1g2": {
+        ("smp_*", "func"): (500, "60% of the period for the clock-to-output, buffers and wire from the "
+                                 "top's sample station beside the top's pins"),
+        ("ctl*", "func"): (500, "60% of the period for the clock-to-output, buffers and wire from the "
+                                "top's port register in the column"),
+        ("cfg*", "func"): (500, "as ``ctl``"),
+        ("dec*", "func"): (500, "as ``ctl``"),
+        ("rst_n", "func"): (500, "as ``ctl``"),
+        ("mf*", "func"): (500, "60% of the period for the wire and buffers to the top's port register "
+                               "in the column"),
+        ("loop_cycles*", "func"): (500, "as ``mf``"),
+        ("scan_in*", "func"): (540, "half the period and the top's 124 ps of wire from its west scan pins "
+                                    "around the south-west copy"),
+        ("*", "func"): (416, "half the period, as at the top's own scan ports"),
+        ("*", "shift"): (3000, "3 ns each way of the 10 ns shift period"),
+    },
 }
 
 
@@ -215,16 +235,16 @@ def format_slack(value):
     return "none" if value is None else f"{value:.1f}"
 
 
-def partition_block(run, rows, inputs, groups):
+def partition_block(run, rows, inputs, groups, grade):
     table = []
     bus_order = list(BUSES)
     ordered = sorted(groups, key=lambda group: (group[1] == "shift", min(bus_order.index(bus) for bus in group[4])))
     for pattern, mode, direction, delay, members in ordered:
-        expected, derivation = DERIVATIONS.get((pattern, mode), (None, None))
+        expected, derivation = DERIVATIONS[grade].get((pattern, mode), (None, None))
         if expected != delay:
             fail(f"the {pattern} budget in {mode} mode is {delay} ps, but its derivation was written for "
                  f"{expected} ps: rewrite it in {os.path.relpath(__file__, ROOT)}")
-        inside = PERIOD_PS[mode] - SETUP_UNCERTAINTY_PS - delay
+        inside = PERIOD_PS[grade][mode] - SETUP_UNCERTAINTY_PS - delay
         ports = "every port" if mode == "shift" else ", ".join(f"``{port}``" for bus in members for port in BUSES[bus])
         setup = worst(rows, members, [mode], 0)
         hold = worst(rows, members, [mode], 1)
@@ -301,12 +321,12 @@ def update(path, name, block):
 
 def main():
     try:
-        build, lanes, checks = settings()
+        build, lanes, grade, checks = settings()
     except ValueError as error:
         fail(str(error))
     parser = argparse.ArgumentParser(description="Worst flat slack of each partition port group and bus")
     parser.add_argument("--flat", default=os.path.join(build, "flat"), help="folder of make flat-timing")
-    parser.add_argument("--budgets", default=f"signoff/{signoff_level('antenna', lanes)}.toml",
+    parser.add_argument("--budgets", default=f"signoff/{signoff_level('antenna', lanes, grade)}.toml",
                         help="partition sign-off with the port budgets")
     parser.add_argument("--top-def", default=os.path.join(build, "demap", "final.def"),
                         help="top layout to compare with the reports")
@@ -367,7 +387,7 @@ def main():
                 if path is not None:
                     print(f"  {bus} {label} {path[1]:.2f} ps at {session[1]}: {path[2]} to {path[3]}", flush=True)
 
-    partition = partition_block(args.run, rows, inputs, groups)
+    partition = partition_block(args.run, rows, inputs, groups, grade)
     buses = bus_block(args.run, rows, inputs, paths, args.flat)
     os.makedirs(os.path.dirname(args.output), exist_ok=True)
     with open(args.output, "w") as handle:
@@ -375,16 +395,19 @@ def main():
     print(f"wrote {args.output}", flush=True)
 
     # Rewrite the documents' tables
+    # The grade's tables have markers of their own (partition_1g2, buses_1g2), so that its figures
+    # never overwrite the 1.05 GHz block's.
     if problems and args.update:
         print(f"not rewriting {' '.join(args.update)}, since the reports have problems", flush=True)
         args.update = []
+    suffix = f"_{grade}" if grade else ""
     for path in args.update:
         text = open(path).read()
-        names = [name for name in ("partition", "buses") if f".. {MARKER}: begin {name}" in text]
+        names = [name for name in ("partition", "buses") if f".. {MARKER}: begin {name}{suffix}" in text]
         if not names:
-            fail(f"{path} has no '.. {MARKER}: begin' comment")
+            fail(f"{path} has no '.. {MARKER}: begin' comment" + (f" for {suffix[1:]}" if suffix else ""))
         for name in names:
-            update(path, name, partition if name == "partition" else buses)
+            update(path, name + suffix, partition if name == "partition" else buses)
 
     if problems:
         for problem in problems:

@@ -10,13 +10,14 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_models import (CLOCK_GATE_MODEL, SRAM_MODEL, copy_without_fill, lane_defines, lane_match,  # noqa: E402
-                            scan_netlist, settings, write_cells, write_top_sources)
+from netlist_models import (CLOCK_GATE_MODEL, SIMULATION_PERIOD_NS, SRAM_MODEL, copy_without_fill, lane_defines,  # noqa: E402
+                            lane_match, scan_netlist, settings, write_cells, write_top_sources)
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = Path("tests/reset_4state_tb.sv")
 SIMULATOR = Path("tools/sim4_top.sh")
 PACKAGES = ("rtl/demap_pkg.sv", "rtl/demap_tables_pkg.sv")
+PERIOD_LINE = re.compile(r"^(\s*localparam real CORE_PERIOD_NS = )[0-9.]+;", re.M)
 
 passed = 0
 failed = 0
@@ -40,7 +41,7 @@ def finish():
 
 def main():
     try:
-        build_folder, lanes, checks = settings()
+        build_folder, lanes, grade, checks = settings()
     except ValueError as error:
         check(False, str(error))
         finish()
@@ -59,7 +60,8 @@ def main():
         args.netlist = str(build_folder / "antenna/final.v")
     kind = "netlist" if args.netlist else "rtl"
     build = Path(args.build or checks / f"reset_4state_{'top' if args.top_netlist else kind}")
-    print(f"lanes {lanes}, build {build_folder}, work folder {build}", flush=True)
+    print(f"lanes {lanes}, build {build_folder}, work folder {build}"
+          + (f", grade {grade}, clk_core {SIMULATION_PERIOD_NS[grade]} ns" if grade else ""), flush=True)
     replaced = dict(item.split("=", 1) for item in args.replace)
     inputs = [BENCH, SIMULATOR, SRAM_MODEL, CLOCK_GATE_MODEL, *map(Path, PACKAGES), *map(Path, replaced.values())]
     if args.netlist:
@@ -109,8 +111,18 @@ def main():
         if not check(original in sources, f"{original} replaced by {copy}"):
             finish()
         sources[sources.index(original)] = copy
+
+    # Run the grade's clock in a copy of the bench, whose period is a localparam
+    if grade:
+        bench_text, count = PERIOD_LINE.subn(rf"\g<1>{SIMULATION_PERIOD_NS[grade]};", Path(sources[-1]).read_text())
+        if not check(count == 1, f"clk_core period of {sources[-1]} set to {SIMULATION_PERIOD_NS[grade]} ns in a copy"
+                     + ("" if count == 1 else f" ({count} CORE_PERIOD_NS lines)")):
+            finish()
+        bench_copy = build / BENCH.name
+        bench_copy.write_text(bench_text)
+        sources[-1] = str(bench_copy)
     file_list = build / "files.f"
-    file_list.write_text("\n".join([*lane_defines(lanes), *sources]) + "\n")
+    file_list.write_text("\n".join([*lane_defines(lanes, grade), *sources]) + "\n")
 
     # Simulate
     log = build / "sim.log"

@@ -185,7 +185,7 @@ def run(command, log, cwd=None):
 
 def main():
     try:
-        build_folder, lanes, checks = settings()
+        build_folder, lanes, grade, checks = settings()
     except ValueError as error:
         check(False, str(error))
         finish()
@@ -206,7 +206,7 @@ def main():
     netlist = Path(args.netlist or build_folder / level / "final.v")
     chain_file = Path(args.chains or build_folder / level / "scan_chains.txt")
     build = Path(args.build or checks / f"scan_{level}").resolve()
-    print(f"lanes {lanes}, build {build_folder}, work folder {build}", flush=True)
+    print(f"lanes {lanes}, build {build_folder}, work folder {build}" + (f", grade {grade}" if grade else ""), flush=True)
     kit = kit_folder()
     models = [SRAM_MODEL, CLOCK_GATE_MODEL]
 
