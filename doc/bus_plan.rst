@@ -193,3 +193,56 @@ own registers, as in the top's sign-off. While the constraints are read, the
 clock input inside each copy is cut, so that the partitions' registers stay
 out of that mean. Without the cut the mean lies 17 ps later at the fast
 corner, and the samples' hold reads 17 ps better than it is.
+
+1.2 GHz grade
+-------------
+
+The grade ``demap_1g2`` keeps the nine buses, their widths and their stations
+but one: the top registers the samples in a station of 256 registers
+(``smp_station_i``, ``smp_station_q``) in the south strip above the sample
+pins, and each partition's ingress register takes them one edge later. So
+every bus but the reset and the scan hops now has a port register at both
+ends, and the samples get the buses' budget of 500 ps. The partition's scan
+inputs carry the top's 124 ps of wire around the south-west copy in their
+budget. There are still no feedthrough pins.
+
+The layers, buffers and longest bit come from ``flow/bus_layers.py`` on the
+grade's routed top of run ``grade-01`` (the buffer count is the most on one
+bit, the longest the wire of that bit with the branches of shared nets):
+
+===============  ===========================================  =======  =======
+Bus              Layers (share of wire)                       Buffers  Longest
+===============  ===========================================  =======  =======
+``smp``, south   M4 53%, M3 16%, M2 16%                       up to 2  68 um
+``smp``, north   M5 33%, M7 24%, M3 20%, M4 11%               up to 7  310 um
+``ctl``          M6 40%, M5 28%, M7 18%                       up to 8  389 um
+``cfg``          M6 38%, M5 25%, M7 17%, M4 13%               up to 7  585 um
+``dec``          M6 40%, M5 28%, M7 17%                       up to 8  399 um
+``rst_n``        M5 41%, M6 38%, M4 11%                       up to 5  387 um
+``mf``           M5 51%, M7 22%, M3 14%                       up to 4  220 um
+``loop_cycles``  M5 40%, M7 21%, M4 17%, M3 11%, M6 11%       up to 2  218 um
+``scan_in``      M5 28%, M6 28%, M7 16%, M4 13%, M3 13%       up to 3  216 um
+``scan_out``     M5 38%, M7 20%, M3 18%, M4 12%, M6 10%       up to 3  216 um
+===============  ===========================================  =======  =======
+
+Flat timing across both levels at 0.833 ns (``make GRADE=1g2 flat-timing``,
+run ``grade-01``), the worst over the four copies:
+
+===============  ==========  ========  =========  ==============
+Bus              Setup (ps)  Where     Hold (ps)  Where
+===============  ==========  ========  =========  ==============
+``smp``          117.9       SS, func  58.4       FF, both modes
+``ctl``          184.5       SS, func  81.9       FF, both modes
+``cfg``          137.5       SS, func  48.6       FF, both modes
+``dec``          149.3       SS, func  72.4       FF, both modes
+``rst_n``        252.1       SS, func  103.1      FF, both modes
+``mf``           267.4       SS, func  34.2       SS, both modes
+``loop_cycles``  413.9       SS, func  45.6       FF, both modes
+``scan_in``      39.6        SS, func  37.3       FF, both modes
+``scan_out``     141.0       SS, func  44.6       FF, both modes
+all paths        21.9        SS, func  2.2        FF, both modes
+===============  ==========  ========  =========  ==============
+
+The samples gained 13 ps of setup over the 1.05 GHz block at a period 119 ps
+shorter, since their path now starts at the station rather than at the
+specification's 380 ps before the pins.

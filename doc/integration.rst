@@ -565,6 +565,38 @@ shift  TT      6,311.6     29.1       13,107
 shift  FF      6,491.2     12.2       13,107
 =====  ======  ==========  =========  =========
 
+1.2 GHz speed grade
+-------------------
+
+``demap_1g2`` is the two-lane block built for clk_core at 0.833 ns (1.2 GHz,
+2.4 G RE/s). It replaces ``demap`` in place: the outline (452.304 x
+376.920 um), the port list and order, every pin position (``doc/pins.txt``),
+the supply bumps, the scan chains at the ports, the registers and the
+behaviour at the ports are the two-lane block's. What differs for you:
+
+* clk_core runs at 0.833 ns. The port budgets are the specification's and
+  stay in ns (samples 380 ps, LLRs and ``llr_ready`` 475 ps, register port
+  2.25 ns), so the block's side of each port is 119 ps shorter and your side
+  keeps what it had. The core scan ports take half the period, 416 ps.
+* The function is release 1.4's. Release 1.5's clear of SEQ_ERRORS and
+  DROPS is not in the grade: a write of 1 to STATUS[5] or STATUS[4] clears
+  only the sticky flag, and the counters clear only on a core reset.
+* LOOP_CYCLES reads 23, not 21. The latency from sample to LLR stays 28
+  cycles.
+* The block draws more power, and its partitions carry goals of their own
+  (see Power and current for the grade's figures).
+
+You build the grade with ``GRADE=1g2``, in ``build/grade1g2``, and its views
+and hand-off constraints the same way as the block's:
+
+.. code-block:: sh
+
+   make GRADE=1g2 views
+   python3 flow/pin_file.py build/grade1g2/demap/final.def --pin-file doc/pins.txt \
+       --placement flow/top_pins.txt
+
+The hand-off constraints are ``constraints/demap_1g2_block_MODE_CORNER.sdc``.
+
 Open items
 ----------
 

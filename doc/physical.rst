@@ -1047,7 +1047,11 @@ Port budgets
 The top registers the samples in a station next to their pins, so the
 samples reach the partition from a port register as the buses do. Every bus
 with a port register at both ends gets 60% of the period, 500 ps, and the
-scan ports get half of it, 416 ps. ``signoff/antenna_1g2.toml`` holds the
+scan ports get half of it, 416 ps. The scan inputs also carry the top's wire
+from its west scan pins around the south-west copy to that copy's pins on the
+column side, 124 ps on the grade's first routed top, where ``scan_in`` into
+``u_ant0`` missed by 29.7 ps against a partition that had met 416 ps with
+93 ps to spare. ``signoff/antenna_1g2.toml`` holds the
 partition to these, and ``constraints/antenna_1g2.sdc`` sets the same delays.
 
 =========================  =======  =====  =======  =======
@@ -1057,7 +1061,8 @@ Ports                      Dir      Mode   Budget   Inside
 ``ctl``, ``cfg``, ``dec``  in       func   500 ps   303 ps
 ``rst_n``                  in       func   500 ps   303 ps
 ``mf``, ``loop_cycles``    out      func   500 ps   303 ps
-``scan_in``, ``scan_out``  in, out  func   416 ps   387 ps
+``scan_in``                in       func   540 ps   263 ps
+``scan_out``               out      func   416 ps   387 ps
 every port                 in, out  shift  3000 ps  6970 ps
 =========================  =======  =====  =======  =======
 
