@@ -179,6 +179,18 @@ proc spread_station {} {
       dict set anchored $cell 1
     }
   }
+  # Hold the ready side of the 1.2 GHz grade's station at the ready pin
+  # Its head, count, full bit and output selects are the only registers that llr_ready reaches
+  # there. Left to the averaging below, the full bit sat 74 um from the pin, and the ready paths
+  # kept 8 ps of setup, too little for hold repair to add the delay that the fast corner wants.
+  set ready_box [[$::block findBTerm llr_ready] getBBox]
+  set ready_x [expr {([$ready_box xMin] + [$ready_box xMax]) / 2}]
+  foreach inst [$group getInsts] {
+    if {[regexp {^u_station\.(show|head|used|full)\M} [$inst getName]]} {
+      move_to $inst $ready_x
+      dict set anchored $inst 1
+    }
+  }
   for {set round 0} {$round < 3} {incr round} {
     foreach inst [$group getInsts] {
       if {[dict exists $anchored $inst]} continue
