@@ -64,3 +64,7 @@ release15-01,demap_1l,signoff,48.1,0.0,14.7,,0,116903,,44420,release 1.5 counter
 release15-02,demap,signoff,23.9,0.0,6.8,,0,170482,,62908,tests/release15.sh again at 3b6429b without release runs; 17 of 17 own steps passed incl. block SDC with release 1.5 hand-off SDC; SIGNOFF PASS (31)
 release15-02,demap_1l,signoff,48.1,0.0,14.7,,0,116903,,44420,tests/release15.sh again at 3b6429b without release runs; 17 of 17 passed; SIGNOFF PASS (31)
 signoff-08,all,signoff,24.1,0.0,6.7,0,0,170482,,62535,make signoff RECORD=1 RELEASE=1 at 8d5c39a from an empty build; releases 1.4 and 1.5; SIGNOFF PASS antenna (28) demap (29) antenna_1l (27) demap_1l (29) demap-r15 (30) demap_1l-r15 (30) and release runs 29 30 28 30 31 31; figures equal to signoff-07 and release15-01 (1.5 top +23.9/+6.8 ps; one-lane 1.5 top +48.1/+14.7 ps); own checks 98 passed 0 failed in 3 h 47 min
+grade-trial-01,antenna_1g2,route,-17.8,-872,-18.5,,0,30683,61.6,32447,release 1.4's RTL at 0.833 ns; placed -48.1 ps (update multiply); routed fails only on the samples (700 ps budget)
+grade-trial-01,demap_1g2,route,-38.2,-646,10.5,3,0,170482,34.7,64820,release 1.4's RTL at 0.833 ns; placed 0.0 ps on ideal clocks; routed fails on llr_ready into the station (-38.2 ps) and the LLR unit (-14.0 ps)
+grade-close-01,antenna_1g2,route,13.0,0,7.9,,0,31371,61.5,34522,grade RTL (update multiply and scaling in two stages each); placed 0.0 ps; scan inputs at 540 ps
+grade-close-01,demap_1g2,route,18.8,0,14.6,12,0,170482,39.0,66030,round 5: sample station moved above its pins; LLR station with ready into its control registers held at the pin; outputs buffered
