@@ -207,42 +207,42 @@ inputs carry the top's 124 ps of wire around the south-west copy in their
 budget. There are still no feedthrough pins.
 
 The layers, buffers and longest bit come from ``flow/bus_layers.py`` on the
-grade's routed top of run ``grade-01`` (the buffer count is the most on one
+grade's routed top of run ``signoff-09`` (the buffer count is the most on one
 bit, the longest the wire of that bit with the branches of shared nets):
 
 ===============  ===========================================  =======  =======
 Bus              Layers (share of wire)                       Buffers  Longest
 ===============  ===========================================  =======  =======
-``smp``, south   M4 53%, M3 16%, M2 16%                       up to 2  68 um
-``smp``, north   M5 33%, M7 24%, M3 20%, M4 11%               up to 7  310 um
-``ctl``          M6 40%, M5 28%, M7 18%                       up to 8  389 um
-``cfg``          M6 38%, M5 25%, M7 17%, M4 13%               up to 7  585 um
-``dec``          M6 40%, M5 28%, M7 17%                       up to 8  399 um
-``rst_n``        M5 41%, M6 38%, M4 11%                       up to 5  387 um
-``mf``           M5 51%, M7 22%, M3 14%                       up to 4  220 um
+``smp``, south   M4 53%, M3 16%, M2 14%                       up to 2  67 um
+``smp``, north   M5 33%, M7 23%, M3 21%, M4 11%               up to 7  316 um
+``ctl``          M6 40%, M5 26%, M7 21%                       up to 9  388 um
+``cfg``          M6 39%, M5 25%, M7 17%, M4 12%               up to 8  583 um
+``dec``          M6 39%, M5 30%, M7 15%                       up to 10 404 um
+``rst_n``        M6 47%, M5 34%, M3 16%                       up to 4  385 um
+``mf``           M5 50%, M7 21%, M3 16%                       up to 8  220 um
 ``loop_cycles``  M5 40%, M7 21%, M4 17%, M3 11%, M6 11%       up to 2  218 um
-``scan_in``      M5 28%, M6 28%, M7 16%, M4 13%, M3 13%       up to 3  216 um
-``scan_out``     M5 38%, M7 20%, M3 18%, M4 12%, M6 10%       up to 3  216 um
+``scan_in``      M5 29%, M6 23%, M4 18%, M7 17%, M3 12%       up to 3  216 um
+``scan_out``     M5 38%, M7 20%, M3 17%, M4 12%, M6 10%       up to 3  216 um
 ===============  ===========================================  =======  =======
 
 Flat timing across both levels at 0.833 ns (``make GRADE=1g2 flat-timing``,
-run ``grade-01``), the worst over the four copies:
+run ``signoff-09``), the worst over the four copies:
 
 ===============  ==========  ========  =========  ==============
 Bus              Setup (ps)  Where     Hold (ps)  Where
 ===============  ==========  ========  =========  ==============
-``smp``          117.9       SS, func  58.4       FF, both modes
-``ctl``          184.5       SS, func  81.9       FF, both modes
-``cfg``          137.5       SS, func  48.6       FF, both modes
-``dec``          149.3       SS, func  72.4       FF, both modes
-``rst_n``        252.1       SS, func  103.1      FF, both modes
-``mf``           267.4       SS, func  34.2       SS, both modes
-``loop_cycles``  413.9       SS, func  45.6       FF, both modes
-``scan_in``      39.6        SS, func  37.3       FF, both modes
-``scan_out``     141.0       SS, func  44.6       FF, both modes
-all paths        21.9        SS, func  2.2        FF, both modes
+``smp``          141.5       SS, func  41.1       FF, both modes
+``ctl``          188.0       SS, func  72.4       FF, both modes
+``cfg``          125.2       SS, func  43.6       FF, both modes
+``dec``          167.5       SS, func  70.1       FF, both modes
+``rst_n``        223.7       SS, func  112.5      FF, both modes
+``mf``           244.2       SS, func  39.2       FF, both modes
+``loop_cycles``  389.3       SS, func  42.7       FF, both modes
+``scan_in``      56.9        SS, func  27.4       FF, both modes
+``scan_out``     150.1       SS, func  47.9       FF, both modes
+all paths        22.8        SS, func  4.6        FF, func
 ===============  ==========  ========  =========  ==============
 
-The samples gained 13 ps of setup over the 1.05 GHz block at a period 119 ps
+The samples gained 37 ps of setup over the 1.05 GHz block at a period 119 ps
 shorter, since their path now starts at the station rather than at the
 specification's 380 ps before the pins.

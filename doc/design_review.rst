@@ -325,7 +325,9 @@ reading.
        power leaves for the top (specification, section 1.2 GHz speed grade).
      - bench case ``workload`` (a pilot symbol followed directly by a data
        symbol of the same carriers at full rate, NOISE_LOG read and every LLR
-       checked) and ``noise_commit`` on the grade's RTL in both simulators
+       checked) and ``noise_commit`` on the grade's RTL in both simulators;
+       ``workload`` on both final netlists in sign-off's gate-level runs and
+       ``tests/gate_bench.py`` (run ``signoff-09``)
    * - G2
      - The core reset reached the LLR station's registers in the south strip
        at 864 ps on ideal clocks at the plan's first placement. A pipelined
@@ -337,7 +339,9 @@ reading.
        reaches the port only through the registered selects, which the reset
        clears.
      - bench run ``test=reset_core`` (a core reset at every delay of a
-       burst) on the grade's RTL in both simulators
+       burst) on the grade's RTL in both simulators and on both final
+       netlists in sign-off's gate-level runs, the four-state reset runs and
+       flat timing (run ``signoff-09``)
    * - G3
      - The stage budget counted 65 ps for clock-to-output and setup, where
        the kit's RVT scan flop takes 91 to 103 ps and about 30 ps at the
@@ -353,4 +357,5 @@ reading.
      - medium
      - The grade's configurations carry goals of 100 mW a partition and
        465 mW the block, derived in the physical design guide.
-     - ``signoff/antenna_1g2.toml`` and ``demap_1g2.toml`` goals
+     - ``signoff/antenna_1g2.toml`` and ``demap_1g2.toml`` goals, met in run
+       ``signoff-09`` (94.7 mW and 443.9 mW)

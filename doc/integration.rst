@@ -12,7 +12,10 @@ chip-level wire can cross the block. The behaviour is defined in
 *Adrift-DEMAP specification* and the ports and registers in *Adrift-DEMAP
 interface*. This guide gives what you need to place, clock, power,
 constrain and test the block. The one-lane derivative ``demap_1l``, which
-has the same interface on a smaller outline, is described at the end.
+has the same interface on a smaller outline, and the 1.2 GHz grade
+``demap_1g2`` (release 1.6), which replaces the block in place at a clk_core
+period of 0.833 ns, are described at the end. The grade is signed off in run
+``signoff-09``.
 
 The block is signed off as release 1.5, together with the derivative. In
 run ``signoff-08``, which ``make signoff`` built from an empty build folder,
@@ -595,7 +598,33 @@ and hand-off constraints the same way as the block's:
    python3 flow/pin_file.py build/grade1g2/demap/final.def --pin-file doc/pins.txt \
        --placement flow/top_pins.txt
 
-The hand-off constraints are ``constraints/demap_1g2_block_MODE_CORNER.sdc``.
+The hand-off constraints are ``constraints/demap_1g2_block_MODE_CORNER.sdc``,
+written and checked on the grade's routed top as for the block (39 figures
+agree at each mode and corner). They take these clock arrivals, late at the
+register nearest the mean arrival:
+
+=========  ===================
+Clock      SS, TT, FF (ps)
+=========  ===================
+clk_core   477, 356, 286
+clk_reg    260, 190, 148
+=========  ===================
+
+=====  ======  ==========  =========  =========
+Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
+=====  ======  ==========  =========  =========
+func   SS      28.1        18.1       27,868
+func   TT      115.6       20.6       27,868
+func   FF      165.4       16.6       27,868
+shift  SS      6,065.4     25.1       14,664
+shift  TT      6,360.0     21.1       14,664
+shift  FF      6,521.8     16.6       14,664
+=====  ======  ==========  =========  =========
+
+The grade draws 443.9 mW at the TT workload (goal 465 mW), each
+partition 94.7 mW (goal 100 mW), with the SRAMs counted at 4.6 mW each.
+The static drop is 0.42% and 0.34% inside a partition and 1.29% and 1.18% in the
+top (run ``signoff-09``).
 
 Open items
 ----------

@@ -1094,9 +1094,10 @@ registers only: the head and count, the full and valid bits, and nine copies
 of the one-hot select, one for each 16 output bits. The data registers load
 from the buffer when the station is not full, at the entry after the one on
 the port, and the output is an AND-OR of the two entries under the selects.
-``llr_ready`` also reaches the buffer's registered pass bit. The station's
-region keeps all of these and the station's own reset synchronizer beside
-the LLR pins.
+The stitch stage holds these at the ``llr_ready`` pin, and the station's
+region keeps its own reset synchronizer beside the LLR pins. ``llr_ready``
+also reaches the buffer's registered pass bit (``u_buffer.pass_q``), which
+the placer keeps outside the region with about 60 ps of setup to spare.
 
 Power goals
 ~~~~~~~~~~~
@@ -1119,3 +1120,6 @@ goal                                  100          465
 ====================================  ===========  ===========
 
 The static drop split stays 0.5% inside a partition and 2.5% in the top.
+Run ``signoff-09`` measured 94.7 mW a partition and 443.9 mW the block, and
+a drop of 0.42% and 0.34% (VDD, VSS) in the partition and 1.29% and 1.18% in
+the top.
