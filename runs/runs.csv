@@ -68,3 +68,4 @@ grade-trial-01,antenna_1g2,route,-17.8,-872,-18.5,,0,30683,61.6,32447,release 1.
 grade-trial-01,demap_1g2,route,-38.2,-646,10.5,3,0,170482,34.7,64820,release 1.4's RTL at 0.833 ns; placed 0.0 ps on ideal clocks; routed fails on llr_ready into the station (-38.2 ps) and the LLR unit (-14.0 ps)
 grade-close-01,antenna_1g2,route,13.0,0,7.9,,0,31371,61.5,34522,grade RTL (update multiply and scaling in two stages each); placed 0.0 ps; scan inputs at 540 ps
 grade-close-01,demap_1g2,route,18.8,0,14.6,12,0,170482,39.0,66030,round 5: sample station moved above its pins; LLR station with ready into its control registers held at the pin; outputs buffered
+signoff-09,grade,signoff,13.2/28.1,0.0,8.7/16.6,12,0,170482,,66030,make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2 at 5c97392 from an empty build; SIGNOFF PASS antenna_1g2 (28) demap_1g2 (29) and release runs 29 30; flat +22.8/+4.6 ps; power 94.72 and 443.88 mW; own checks 31 passed 0 failed in 1 h 34 min

@@ -14,6 +14,21 @@ antenna,setup_slack_ns,0.035954
 antenna,synth_cells,31044
 antenna,timed_endpoints,31280
 antenna,wire_length_um,394823
+antenna_1g2,bench_latency_cycles,28
+antenna_1g2,bench_loop_cycles,23
+antenna_1g2,bench_res_per_cycle,2
+antenna_1g2,cell_area_um2,6064.96
+antenna_1g2,core_area_um2,30611
+antenna_1g2,die_area_um2,31371.5
+antenna_1g2,excepted_endpoints,0
+antenna_1g2,exceptions,1
+antenna_1g2,hold_slack_ns,0.00872
+antenna_1g2,period_ns,0.833
+antenna_1g2,power_mw,94.7215
+antenna_1g2,setup_slack_ns,0.013195
+antenna_1g2,synth_cells,34522
+antenna_1g2,timed_endpoints,34104
+antenna_1g2,wire_length_um,398631
 antenna_1l,bench_latency_cycles,28
 antenna_1l,bench_loop_cycles,21
 antenna_1l,bench_res_per_cycle,1
@@ -77,6 +92,22 @@ demap-r15,setup_slack_ns,0.023904
 demap-r15,synth_cells,62908
 demap-r15,timed_endpoints,54620
 demap-r15,wire_length_um,670347
+demap_1g2,bench_latency_cycles,28
+demap_1g2,bench_loop_cycles,23
+demap_1g2,bench_res_per_cycle,2
+demap_1g2,cell_area_um2,11946.9
+demap_1g2,core_area_um2,168696
+demap_1g2,die_area_um2,170482
+demap_1g2,excepted_endpoints,1204
+demap_1g2,exceptions,9
+demap_1g2,hold_slack_ns,0.016594
+demap_1g2,max_delays_ns,15.833
+demap_1g2,period_ns,0.833
+demap_1g2,power_mw,443.885
+demap_1g2,setup_slack_ns,0.028142
+demap_1g2,synth_cells,66030
+demap_1g2,timed_endpoints,55736
+demap_1g2,wire_length_um,694117
 demap_1l,bench_latency_cycles,28
 demap_1l,bench_loop_cycles,21
 demap_1l,bench_res_per_cycle,1

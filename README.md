@@ -9,16 +9,40 @@ resource element to the fronthaul framer. It is built in the ASAP7 kit at
 antenna partition (`antenna`, 13 SRAMs each) around a central column with the
 top's own logic and its 4 SRAMs. The one-lane derivative `demap_1l` is the
 same RTL at one lane (one RE per cycle, two carriers), with seven SRAMs per
-partition and an outline of its own.
+partition and an outline of its own. The 1.2 GHz grade `demap_1g2` is the
+two-lane block at a clk_core period of 0.833 ns (2.4 G RE/s) in the same
+outline and pins, so it replaces the block in place. It adds a sample station
+in the top, two stages to each partition's update and an LLR station whose
+ready reaches only its control registers, all chosen by the define
+`DEMAP_1G2`, so the 1.05 GHz netlists stay as they were.
 
 ![Merged two-lane block of release 1.5: the partitions' and the column's SRAMs (hatched), the placement with its decap, the spare clusters marked, the cluster whose spares release 1.5 uses marked larger, and the M7 to M9 grid dimmed](doc/demap_layout.png)
 
 ![Merged one-lane derivative of release 1.4, drawn the same way](doc/demap_1l_layout.png)
 
+![Merged 1.2 GHz grade of release 1.6, drawn the same way: wider partitions and a narrower column in the same outline](doc/demap_1g2_layout.png)
+
 The pictures are drawn by `flow/block_picture.py` (`make demap-picture`,
 with `PICTURE_TOP_DIR=build/demap_r15 PICTURE_USED=build/demap_r15/used_spares.txt`
-for release 1.5) from the merged GDS and the DEFs of run `release15-01`
-(two lanes) and run `signoff-07` (one lane).
+for release 1.5, and `GRADE=1g2` for the grade) from the merged GDS and the
+DEFs of run `release15-01` (two lanes), run `signoff-07` (one lane) and run
+`signoff-09` (the grade).
+
+**Release 1.6: the 1.2 GHz grade, signed off at `antenna_1g2` and
+`demap_1g2` in run `signoff-09` (commit `5c97392`).** `make signoff
+RECORD=1 RELEASE=1 PRODUCTS=grade1g2` built the grade from an empty build in
+a fresh clone and gave SIGNOFF PASS at both levels with the figures recorded
+(28 and 29 checks) and a passing release run of each on the same layouts,
+and every own step of the grade passed in that run
+(31 passed, 0 failed, 1 h 34 min). The grade closes at 0.833 ns in the
+flow with no ECO. Sign-off gives the partition +13.2 ps of setup and the top
++28.1 ps, and flat timing across both levels +22.8 ps of setup and +4.6 ps
+of hold. It has release 1.4's function
+(no counter clear), a decision loop of 23 cycles and a latency of 28. The
+whole `make signoff` of all three products was not run, since its two-lane
+tops' sign-off runs go one after another and it would take about six hours;
+the 1.05 GHz products' last whole run is `signoff-08`, and CI shows their
+synthesized and routed netlists byte for byte equal to that run's.
 
 **Release 1.5: made in metal and signed off at both tops, in one whole
 `make signoff` run (`signoff-08`, commit `8d5c39a`).** Release 1.5 clears SEQ_ERRORS and
@@ -54,6 +78,7 @@ draws 377.7 mW at the TT workload and the derivative 217.9 mW, as in release
 
 | release | commit | change | rebuild and sign off |
 |---|---|---|---|
+| 1.6 | this one (figures at `5c97392`, run `signoff-09`) | the 1.2 GHz grade `antenna_1g2`, `demap_1g2` at clk_core 0.833 ns, in the two-lane outline and pins, with release 1.4's function | `make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2` (run `signoff-09`, 1 h 34 min), then `make GRADE=1g2 views` |
 | 1.5 | this one (figures at `8d5c39a`, run `signoff-08`; the change's own figures at `15a738a`, run `release15-01`) | SEQ_ERRORS and DROPS cleared with their STATUS flags, in metal on release 1.4's routed tops | `make signoff RECORD=1 RELEASE=1` builds release 1.4 and then 1.5 (run `signoff-08`, 3 h 47 min); on a built release 1.4, `tests/release15.sh 2 build 10-12 0-5 -` and `tests/release15.sh 1 build/lanes1 13-14 6-9 -` (with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`) make the change, sign it off and write its views into `BUILD/views_r15` |
 | 1.4 | this one (figures at `59590b9`) | spare cells and decap in every level's base layers | `make signoff RECORD=1 RELEASE=1`, then `make views` and `make BUILD=build/lanes1 LANES=1 views` |
 | 1.3 | `3551b6e` (figures at `78827ba`) | one-lane derivative `demap_1l`; the two-lane partition placed again | `git checkout 3551b6e`, `make signoff RECORD=1 RELEASE=1` (run `signoff-06`), then the two `make views` |
@@ -69,27 +94,70 @@ other checks are as their records give them.
 
 ## Targets and results
 
-| target | limit | release 1.5 two-lane, runs `release15-01` and `signoff-08` | release 1.5 `demap_1l`, runs `release15-01` and `signoff-08` | release 1.4 two-lane, runs `signoff-07` and `signoff-08` | release 1.4 `demap_1l`, runs `signoff-07` and `signoff-08` |
-|---|---|---|---|---|---|
-| throughput | at least 2 REs per cycle (derivative: 1) | 2.00, bench workload on the patched RTL and on both final netlists | 1.00, the same | 2.00 | 1.00 |
-| sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 | 28 |
-| decision loop | at most 32 cycles | 21 (LOOP_CYCLES) | 21 | 21 | 21 |
-| clk_core setup, SS with 5% OCV | non-negative | +23.9 ps top (partition +36.0 ps, release 1.4's) | +48.1 ps (partition +45.7 ps) | +36.0 ps partition, +24.1 ps top | +45.7 ps, +48.1 ps |
-| hold, every mode and corner | non-negative | +6.8 ps top (partition +7.4 ps) | +14.7 ps (partition +6.8 ps) | +7.4 ps partition, +6.7 ps top | +6.8 ps, +14.6 ps |
-| flat timing across both levels | non-negative | +23.5 ps setup (SS), +5.5 ps hold (FF) | +40.5 ps, +8.0 ps | +23.5 ps, +5.5 ps | +40.5 ps, +8.0 ps |
-| static IR drop | 0.5% partition, 2.5% top | 0.97% VDD and 1.11% VSS (partition 0.36% and 0.28%) | 1.13% and 1.36% (partition 0.32% and 0.30%) | 0.36% and 0.28%; 0.97% and 1.11% | 0.32% and 0.30%; 1.13% and 1.36% |
-| power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane) | 377.7 mW block | 217.9 mW block | 80.9 mW partition, 377.7 mW block | 44.0 mW partition, 217.9 mW block |
-| outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um, unchanged | 374.5 x 312.1 um, unchanged | 452.3 x 376.9 um (170,482 um2) | 374.5 x 312.1 um (116,903 um2) |
-| pin file | the two-lane port list and order | `doc/pins.txt` matches, unchanged | `doc/pins_1l.txt` matches, unchanged | `doc/pins.txt` | `doc/pins_1l.txt` |
-| SLVT share, final netlists | at most 32% per level | 6.7% top | 6.1% top | 14.4% partition, 6.7% top | 8.2% partition, 6.1% top |
-| mutants, all and control | 85% and 70% | 29/30, 20/20 top (patched RTL) | 27/30, 19/20 | 27/30, 14/20 partition; 29/30, 20/20 top | 27/30, 15/20; 27/30, 19/20 |
-| metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 14 nets rerouted (goal 17) | 0, 0, 0, 0; 24 nets rerouted (goal 25) | | |
-| sign-off | SIGNOFF PASS at every level | PASS, 30 checks; release run PASS, 31 | PASS, 30 checks; release run PASS, 31 | PASS: partition 28, top 29 checks; release runs 29 and 30 | PASS: 27 and 29; release runs 28 and 30 |
+| target | limit | release 1.6 grade `demap_1g2`, run `signoff-09` | release 1.5 two-lane, runs `release15-01` and `signoff-08` | release 1.5 `demap_1l`, runs `release15-01` and `signoff-08` | release 1.4 two-lane, runs `signoff-07` and `signoff-08` | release 1.4 `demap_1l`, runs `signoff-07` and `signoff-08` |
+|---|---|---|---|---|---|---|
+| throughput | at least 2 REs per cycle (derivative: 1) | 2.00 (2.4 G RE/s), bench workload on the RTL and on both final netlists | 2.00, bench workload on the patched RTL and on both final netlists | 1.00, the same | 2.00 | 1.00 |
+| sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 | 28 | 28 |
+| decision loop | at most 32 cycles | 23 (LOOP_CYCLES) | 21 (LOOP_CYCLES) | 21 | 21 | 21 |
+| clk_core setup, SS with 5% OCV | non-negative | +13.2 ps partition, +28.1 ps top, at 0.833 ns | +23.9 ps top (partition +36.0 ps, release 1.4's) | +48.1 ps (partition +45.7 ps) | +36.0 ps partition, +24.1 ps top | +45.7 ps, +48.1 ps |
+| hold, every mode and corner | non-negative | +8.7 ps partition, +16.6 ps top | +6.8 ps top (partition +7.4 ps) | +14.7 ps (partition +6.8 ps) | +7.4 ps partition, +6.7 ps top | +6.8 ps, +14.6 ps |
+| flat timing across both levels | non-negative | +22.8 ps setup (SS), +4.6 ps hold (FF), at 0.833 ns | +23.5 ps setup (SS), +5.5 ps hold (FF) | +40.5 ps, +8.0 ps | +23.5 ps, +5.5 ps | +40.5 ps, +8.0 ps |
+| static IR drop | 0.5% partition, 2.5% top | 0.42% and 0.34%; 1.29% and 1.18% (sums 1.71% and 1.52% of 3%) | 0.97% VDD and 1.11% VSS (partition 0.36% and 0.28%) | 1.13% and 1.36% (partition 0.32% and 0.30%) | 0.36% and 0.28%; 0.97% and 1.11% | 0.32% and 0.30%; 1.13% and 1.36% |
+| power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane); grade 465 mW and 100 mW | 94.7 mW partition, 443.9 mW block | 377.7 mW block | 217.9 mW block | 80.9 mW partition, 377.7 mW block | 44.0 mW partition, 217.9 mW block |
+| outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um, the two-lane block's | 452.3 x 376.9 um, unchanged | 374.5 x 312.1 um, unchanged | 452.3 x 376.9 um (170,482 um2) | 374.5 x 312.1 um (116,903 um2) |
+| pin file | the two-lane port list and order | `doc/pins.txt` matches | `doc/pins.txt` matches, unchanged | `doc/pins_1l.txt` matches, unchanged | `doc/pins.txt` | `doc/pins_1l.txt` |
+| SLVT share, final netlists | at most 32% per level | 13.4% partition, 12.9% top | 6.7% top | 6.1% top | 14.4% partition, 6.7% top | 8.2% partition, 6.1% top |
+| mutants, all and control | 85% and 70% | 27/30, 14/20 partition; 29/30, 20/20 top | 29/30, 20/20 top (patched RTL) | 27/30, 19/20 | 27/30, 14/20 partition; 29/30, 20/20 top | 27/30, 15/20; 27/30, 19/20 |
+| metal-only change | no cell added, removed, resized or moved | none made; each level's start passed the frozen check with a trial change | 0, 0, 0, 0; 14 nets rerouted (goal 17) | 0, 0, 0, 0; 24 nets rerouted (goal 25) | | |
+| sign-off | SIGNOFF PASS at every level | PASS: partition 28, top 29 checks; release runs 29 and 30 | PASS, 30 checks; release run PASS, 31 | PASS, 30 checks; release run PASS, 31 | PASS: partition 28, top 29 checks; release runs 29 and 30 | PASS: 27 and 29; release runs 28 and 30 |
 
 The partitions of release 1.5 are release 1.4's layouts, so their figures
 are those of run `signoff-07`; flat timing was run again with each changed
 top. Run `signoff-08` rebuilt every level from an empty build and gave each
 figure of this table again, to the digit.
+
+### The 1.2 GHz grade
+
+The grade's trial (`runs/grade-trial-01.rst`) placed and routed release
+1.4's RTL at 0.833 ns and listed what failed: the update's multiply and
+scaling in the partition (-48.1 and -19.8 ps placed), the samples into the
+partition (-17.8 ps routed, from the pins through 700 ps of budget), and
+`llr_ready` into the LLR station at the top (-38.2 ps routed). Every other
+class closed on faster cells. The grade therefore
+
+- registers every chain's samples in a station in the top, above their pins,
+  and takes them into the partition one edge later, so the control word
+  still meets its samples at edge 4;
+- splits the update's error multiply and its gain scaling into two stages
+  each, which moves the store write from edge 25 to 27 (loop 23 cycles) and
+  keeps the writes on the cycle parity that keeps them from the reads;
+- drives the LLR port from a two-entry station (`rtl/llr_station.sv`) whose
+  data registers load from registered state and whose ready reaches only its
+  head, count, full bit and output selects, which stand at the `llr_ready`
+  pin, reset from a synchronizer of `rst_core_n` of their own (review G2).
+
+No cycle is added between the tracker output and the noise commit, so the
+estimator's taps are unchanged (review G1). The partition is 177.12 um
+square at 62% and the column 95.7 um wide. The closing rounds are
+`runs/grade-close-01.rst`.
+
+| figure | `antenna_1g2` | `demap_1g2` |
+|---|---|---|
+| synthesized cells | 34,522 (1.05 GHz: 31,044) | 66,030 (62,535) |
+| setup, SS (sign-off) | +13.2 ps | +28.1 ps |
+| hold, worst corner | +8.7 ps | +16.6 ps |
+| power, TT workload (goal) | 94.7 mW (100 mW) | 443.9 mW (465 mW) |
+| static drop VDD, VSS (0.5% and 2.5%) | 0.42% and 0.34% | 1.29% and 1.18% |
+
+The partition draws 94.7 mW: 4.2 mW clock network, 14.5 mW registers,
+11.5 mW logic, 4.7 mW SRAM Liberty power and the fixed 59.8 mW of its 13
+SRAMs at 4.6 mW each. The block draws 443.9 mW: the four partitions
+378.9 mW and the top's own 65.0 mW (7.6 mW clock network, 23.4 mW
+registers, 15.1 mW logic, 0.5 mW SRAM Liberty power and the fixed 18.4 mW
+of its 4 SRAMs), against the 451 mW that the guide estimated (run
+`signoff-09`, `flow/power_breakdown.py`). The physical design guide,
+section 1.2 GHz grade, derives the goals, the stage budget of about 630 ps and the grade's port budgets, and the bus plan gives
+its buses with their flat slack.
 
 ### Release 1.5's change
 
@@ -162,12 +230,12 @@ clocked in exactly the cycles in which it is enabled (`runs/signoff-07.rst`).
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` and `rtl/demap_tables_pkg.sv` |
 | `tb/` | self-checking top-level testbench (`tb/README.rst` lists the runs) |
 | `eco/` | release 1.5's RTL, model and bench change as a patch (`release-1.5.patch`) and its make steps |
-| `designs/` | sign-off's design files of the partitions, the derivative's top and release 1.5's tops (the two-lane top's is `design.json`) |
+| `designs/` | sign-off's design files of the partitions, the derivative's top, release 1.5's tops and the grade's levels (the two-lane top's is `design.json`) |
 | `tests/` | generated cases, the bench script, CI and sign-off steps, scan shift, four-state reset, gate-level bench, equivalence and gating proofs, SRAM clocking and read timing, block SDC and slack checks |
-| `constraints/` | SDC by level, each serving both modes (func, shift), and the generated stand-alone block SDC of each lane count, mode and corner |
+| `constraints/` | SDC by level and grade, each serving both modes (func, shift), and the generated stand-alone block SDC of each product, mode and corner |
 | `flow/` | layout stages as OpenROAD Tcl, with Python for the floorplan, pins, pin file and picture; `flow.mk` holds the settings of each lane count |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
-| `signoff/` | sign-off configuration per level (`antenna`, `demap`, `antenna_1l`, `demap_1l`), of release 1.5's tops (`demap_r15`, `demap_1l_r15`) and of metal-only changes, the locked limits and the open list (`signoff/pending`) |
+| `signoff/` | sign-off configuration per level (`antenna`, `demap`, `antenna_1l`, `demap_1l`, `antenna_1g2`, `demap_1g2`), of release 1.5's tops (`demap_r15`, `demap_1l_r15`) and of metal-only changes, the locked limits and the open list (`signoff/pending`) |
 | `doc/` | specification, interface, integration guide, physical design guide, bus plan, design review and the generated pin files |
 | `runs/` | the runs table, the sign-off record and a short record of each run that decided something |
 
@@ -197,9 +265,17 @@ routed top it then makes release 1.5's change (`make demap-metal-start
 release15-sources demap-release15-synth demap-release15`), proves the
 changed netlist equal to the patched RTL and holds the used spares to the
 floorplan check, and the function checks run the patched bench at both lane
-counts (`make release15-bench`). It ends with a line `N passed, N failed`.
-At commit `de455b1` it took 16 min 16 s in a clean clone with an empty home
-folder (61 passed, 0 failed), with nothing else running.
+counts (`make release15-bench`). The 1.2 GHz grade runs as a third flow
+(`build/grade1g2`) through detailed routing, with its early, floorplan,
+equivalence, scan shift, SLVT, four-state reset, pin file and flat timing
+steps, its bench in both simulators and its function checks, and CI checks
+release 1.5's synthesized and routed netlists of both lane counts against
+their SHA-256 in `tests/netlist_hashes.txt` (`tests/check_netlist_hashes.py`,
+seen failing on a changed byte, a missing file and a bad list line). It ends
+with a line `N passed, N failed`. At commit `5c97392` it took 34 min 25 s
+in a clean clone with an empty home folder (87 passed, 0 failed), while run
+`signoff-09` held 12 of the 15 cores; the grade's top-level mutant draw on
+three cores was its longest step.
 
 `make signoff RECORD=1 RELEASE=1` rebuilds both lane counts' levels to GDS
 side by side, runs the whole sign-off at each level with the figures
@@ -222,9 +298,15 @@ flat timing with the changed top, its views and block SDC check, then its
 sign-off and release runs after the release 1.4 top's. Run `signoff-07`
 (release 1.4 alone) took 2 h 43 min. With release 1.5 the two-lane top has
 four sign-off runs of 45 to 60 minutes in a row, and run `signoff-08`, the
-whole of it, took 3 h 47 min (98 passed, 0 failed).
-`make views` and `make BUILD=build/lanes1 LANES=1 views` then write the
-hand-off views of each, and `make block-sdc-check BLOCK_SDC_WRITE=1` (with
+whole of it, took 3 h 47 min (98 passed, 0 failed). `PRODUCTS` picks some
+of `block`, `lanes1` and `grade1g2` (default all three, whose two-lane tops'
+sign-off runs take turns, about 23 GB each). The grade's chain adds the
+static drop of both levels summed per rail (`tests/drop_sum.py`) and its
+block SDC check, and runs no release 1.5 step; alone (`make signoff
+RECORD=1 RELEASE=1 PRODUCTS=grade1g2`, run `signoff-09`) it took 1 h 34 min
+(31 passed, 0 failed).
+`make views`, `make BUILD=build/lanes1 LANES=1 views` and `make GRADE=1g2
+views` then write the hand-off views of each, and `make block-sdc-check BLOCK_SDC_WRITE=1` (with
 the same `BUILD` and `LANES` for the derivative) rewrites and checks the
 stand-alone block SDC. `python3 flow/power_breakdown.py build/signoff/LEVEL
 signoff/LEVEL.toml` splits a level's sign-off power by group and by SRAM.
@@ -241,6 +323,22 @@ simulation and equivalence tools named in `tools/README.rst`. Only
 
 Closed:
 
+- Release 1.6, the 1.2 GHz grade: the trial of release 1.4's RTL at
+  0.833 ns with its failing path classes (`runs/grade-trial-01.rst`,
+  review G3), the grade's stages under `DEMAP_1G2` with the 1.05 GHz and
+  one-lane netlists unchanged byte for byte (CI), both levels placed with no
+  failing path and routed with positive slack at the slow corner, the bench
+  on the grade's RTL in both simulators (latency 28, loop 23), the
+  specification's schedule of the grade, the workload's pilot symbol
+  followed by a data symbol at full rate with NOISE_LOG and every LLR
+  checked (review G1), the station's own reset synchronizer with the reset
+  sweep (G2), the grade's power goals (G4), its floorplan, stations, spare
+  clusters and decap by release 1.4's rules, metal-only start
+  configurations, hand-off SDC checked at six mode and corner pairs, bus
+  plan, integration guide and layout picture.
+- SIGNOFF PASS at `antenna_1g2` and `demap_1g2` with the figures recorded
+  and a release run of each, from an empty build, with every own step of
+  the grade passing in that run (run `signoff-09`, `runs/signoff-09.rst`).
 - Release 1.5: SEQ_ERRORS and DROPS set to 0 by a write of 1 to their
   STATUS bit, with the flag's configuration transfer. The RTL, model and
   bench change is `eco/release-1.5.patch`, which make applies to a copy
@@ -332,6 +430,28 @@ Closed:
 
 Open and known weaknesses:
 
+- The grade's bench and sign-off runs take clk_core at 0.8325 ns. The bench
+  toggles the clock every half period rounded to the picosecond, so 0.833 ns
+  runs at 834 ps, slower than the grade, and there a core reset driven 50 ps
+  after a clk_reg edge falls on a clk_core falling edge, which Verilator
+  misses: the SRAM wrapper's assertion then fails in `test=reset_core` with
+  the 1.05 GHz RTL as well. At 834 ps Verilator passes the other 12 runs of
+  the grade's RTL and the four-state simulator all 13. At 0.8325 ns the bench
+  runs at 832 ps, faster than the grade, and no clk_reg drive can meet a
+  clk_core edge there.
+- The whole `make signoff` of the three products was not run: its two-lane
+  tops' six sign-off runs go one after another under the memory lock, about
+  six hours. Run `signoff-09` signs off the grade alone and run `signoff-08`
+  the 1.05 GHz products, whose netlists are unchanged (CI).
+- The grade's partition mutant draw leaves 27 of 30 and 14 of 20 control
+  mutants, at the bar, with survivors of the kinds reasoned in
+  `tb/README.rst`; the top's draw leaves the write queue's count bit.
+- The grade's partition scan inputs take 540 ps of budget because the top's
+  wire from its west scan pins to the south-west copy's column-side pins
+  takes 124 ps; only flat timing sees the two together.
+- The trial's named paths into the station from the core reset (review G2)
+  had over 60 ps at the trial's top; the grade keeps the reset one register
+  from a synchronizer anyway.
 - At one lane the DROPS held bit joins 50.7 um from its nearest pin, 2.7 um
   beyond the 48 um reach, since no cluster lies within reach of both the
   register file's corner and the counters. It is a crossing under a 952 ps
