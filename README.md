@@ -272,10 +272,11 @@ steps, its bench in both simulators and its function checks, and CI checks
 release 1.5's synthesized and routed netlists of both lane counts against
 their SHA-256 in `tests/netlist_hashes.txt` (`tests/check_netlist_hashes.py`,
 seen failing on a changed byte, a missing file and a bad list line). It ends
-with a line `N passed, N failed`. At commit `5c97392` it took 34 min 25 s
-in a clean clone with an empty home folder (87 passed, 0 failed), while run
-`signoff-09` held 12 of the 15 cores; the grade's top-level mutant draw on
-three cores was its longest step.
+with a line `N passed, N failed`. At commit `64ce609` it took 29 min 5 s
+in a clean clone with an empty home folder (87 passed, 0 failed), with
+nothing else running; the grade's top-level mutant draw on three cores is
+its longest step. At `5c97392`, beside run `signoff-09` on 12 cores, it took
+34 min 25 s (87 passed, 0 failed).
 
 `make signoff RECORD=1 RELEASE=1` rebuilds both lane counts' levels to GDS
 side by side, runs the whole sign-off at each level with the figures
