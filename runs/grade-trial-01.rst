@@ -13,8 +13,8 @@ in after the floorplan, the RTL's clock gates, the partition's port budgets at
 still at the partition's 700 ps (380 ps at the top's pins and 320 ps of top
 wire), since today's top does not register them.
 
-The classes were listed by ``make GRADE=1g2 LEVEL-path-classes`` (laypnr with
-``flow/path_classes.tcl``, grouped by ``flow/path_classes.py``): every
+The classes were listed by ``make GRADE=1g2 LEVEL-path-classes`` (the layout
+tool with ``flow/path_classes.tcl``, grouped by ``flow/path_classes.py``): every
 endpoint under a slack limit, with its worst path's start and end register,
 bit indices, lanes and partition copies taken out. "Placed" is the placement
 stage's timing after its setup repair, on ideal clocks and the placement's wire
