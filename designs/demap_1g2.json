@@ -73,15 +73,15 @@
     "plusargs": [
       "+case=workload",
       "+case=gaps",
-      "+case=overflow",
+      "+case=overflow +clear=saturated",
       "+case=config_change",
       "+case=slot_wrap",
       "+case=pilot_some",
-      "+case=seq_error",
+      "+case=seq_error +clear=timing",
       "+case=core_reset",
       "+case=reg_reset",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core +clear=core_reset",
+      "+test=reset_reg +clear=reg_reset",
       "+test=reset_both"
     ],
     "defines": {

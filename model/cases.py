@@ -344,8 +344,42 @@ def noise_commit(gaps=(1, 23, 24), name="noise_commit"):
                   "default loaded by the new symbol, then data")
 
 
+def noise_cut():
+    # Carrier 0 takes 256-QAM, whose LLRs stay below saturation at this noise level
+    case = Scenario("noise_cut", seed=1313, snr_db=26)
+    case.setup(mods=(3, 1, 2, 0), crbs=(120, 240, 360, 480), n_id=2718, slot=12,
+               noise=(0x80, 0xE0))
+
+    # Set the valid flags and commit an estimate on every carrier
+    case.send(case.symbol(0, 12, pilots=ALL))
+    case.send(case.symbol(1, 12, pilots=ALL))
+    case.idle(600)
+    case.read(NOISE_LOG, cycle=case.cycle - 250)
+
+    # Cut a data symbol after segment 7 of visit 3, a transfer of carrier 0. The start of
+    # the pilot symbol in the next cycle loads the default of 0xE0 for carrier 0 while the
+    # cut symbol's last transfers still need the committed estimate in the LLR unit.
+    case.send(case.symbol(2, 12, count=3 * SEGMENTS + 8))
+    start = case.cycle
+    case.read(NOISE_LOG, cycle=start + 400)
+    case.write(NOISE, 0x0080, cycle=start + 1000)
+    case.send(case.symbol(3, 12, pilots=ALL))
+
+    # Commit again, then cut after segment 7 of visit 1 with a default of 0, which
+    # saturates the LLRs of any transfer that takes it
+    case.send(case.symbol(4, 12, pilots=ALL))
+    case.send(case.symbol(5, 12, count=SEGMENTS + 8))
+    case.send(case.symbol(6, 12, count=800))
+    case.idle(300)
+    case.reads([NOISE_LOG, SEQ_ERRORS, STATUS])
+    return case, ("data symbols cut after segment 7 of visit 3 and of visit 1 by a symbol "
+                  "start in the next cycle that loads a noise default of 0xE0 and then 0 for "
+                  "carrier 0, while the cut symbols' LLRs still take the committed estimate")
+
+
 CASES = (workload, gaps, overflow, config_change, slot_wrap, pilot_some, seq_error,
          core_reset, reg_reset)
 # The one-lane build holds its commit until the next first transfer, so the case is two-lane only
 if LANES == 2:
     CASES += (noise_commit,)
+CASES += (noise_cut,)

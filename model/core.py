@@ -203,6 +203,7 @@ class Demapper:
         self.sequence_errors = 0
         self.sequence_flag = False
         self.overflow_flag = False
+        self.counter_clear = 0
         self.events = [event for event in self.events if event[1] == "config"]
         self._close_output()
 
@@ -277,6 +278,10 @@ class Demapper:
         self.uncertain[STATUS].append((cycle, cycle + CONFIG_DELAY))
         if operation.register == SLOT:
             self.uncertain[SLOT].append((cycle, cycle + CONFIG_DELAY))
+        if operation.register == STATUS:
+            for bit, register in ((0x20, SEQ_ERRORS), (0x10, DROPS)):
+                if operation.data & bit:
+                    self.uncertain[register].append((cycle, cycle + CONFIG_DELAY))
 
     def _schedule(self, cycle, kind, payload, setup):
         due = -1 if setup else cycle + CONFIG_DELAY
@@ -296,7 +301,15 @@ class Demapper:
                     self.overflow_flag = False
                 if payload & 0x20:
                     self.sequence_flag = False
+                self.counter_clear = payload
         self.events = remaining
+
+    def _clear_counters(self):
+        # A clear restarts its counter after the cycle's events, so an error in the same cycle
+        # is not counted, while it sets the flag that was cleared before them
+        if self.counter_clear & 0x20:
+            self.sequence_errors = 0
+        self.counter_clear = 0
 
     # Symbol tracking
 
@@ -486,6 +499,7 @@ class Demapper:
                 index += 1
             self._apply_events(cycle)
             self._step(cycle, line)
+            self._clear_counters()
             previous = self._log_status(cycle, previous)
         if index < len(pending) or (pending and pending[-1].cycle > len(lines) - END_MARGIN):
             raise CaseError("register operations too close to the end of the stimulus")

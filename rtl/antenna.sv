@@ -198,7 +198,20 @@ module antenna
   decision_t [LANES-1:0]            decision;
   context_t                         context18;
 
-  assign L_N = configuration.noise_log[ctl8.carrier];
+  // Carry each transfer's noise log to the update
+  // The configuration shows at stage 5 the top's L_N of the cycle after the transfer left the
+  // tracker, so a load or commit of a later symbol can't reach the transfer.
+  logic [L_W-1:0] noise6;
+  logic [L_W-1:0] noise7;
+  logic [L_W-1:0] noise8;
+
+  always_ff @(posedge gated_clk) begin
+    noise6 <= configuration.noise_log[ctl5.carrier];
+    noise7 <= noise6;
+    noise8 <= noise7;
+  end
+
+  assign L_N = noise8;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     predictor u_predictor (

@@ -359,6 +359,18 @@ module demap
     end
   end
 
+  // Carry each transfer's noise log to the LLR unit
+  // The transfer takes L_N in the cycle after the tracker stage, when its own first transfer's load
+  // has landed, so that a load or commit of a later symbol can't reach it.
+  logic [LLR_TAP-1:2][7:0] line_noise;
+
+  always_ff @(posedge line_clk) begin
+    line_noise[2] <= noise_log[line[1].carrier];
+    for (int d = 3; d <= LLR_TAP - 1; d++) begin
+      line_noise[d] <= line_noise[d-1];
+    end
+  end
+
   // Partitions
   logic [CHAINS-1:0][31:0]   smp_i;
   logic [CHAINS-1:0][31:0]   smp_q;
@@ -609,7 +621,7 @@ module demap
   assign llr_config = line[LLR_TAP-1].bank ? bank1 : bank0;
   assign llr_modulation = llr_config.modulation[2*line[LLR_TAP-1].carrier +: 2];
   assign llr_shift = llr_config.llr_shift;
-  assign llr_noise = noise_log[line[LLR_TAP-1].carrier];
+  assign llr_noise = line_noise[LLR_TAP-1];
   assign llr_zero = !line[LLR_TAP-1].chvalid || line[LLR_TAP-1].pilot;
 
   llr_unit u_llr (

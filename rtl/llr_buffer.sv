@@ -142,7 +142,6 @@ module llr_buffer
       stored <= '0;
       pass_q <= 1'b0;
       dropping <= 1'b0;
-      drops <= '0;
       overflow <= 1'b0;
     end else begin
       pass_q <= port_pass;
@@ -150,14 +149,22 @@ module llr_buffer
       if (i_valid) begin
         dropping <= drop;
       end
-      if (drop && drops != '1) begin
-        drops <= drops + 1'b1;
-      end
       if (drop) begin
         overflow <= 1'b1;
       end else if (clear_overflow) begin
         overflow <= 1'b0;
       end
+    end
+  end
+
+  // Count drops, holding at the top count
+  // The overflow clear restarts the count through the reset term, so it wins over a drop in
+  // the same cycle, where the flag above lets the drop win.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_overflow) begin
+      drops <= '0;
+    end else if (drop && drops != '1) begin
+      drops <= drops + 1'b1;
     end
   end
 

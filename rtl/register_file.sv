@@ -84,6 +84,7 @@ module register_file
   logic        slot_pending;
   logic [6:0]  slot_value;
   logic        slot_flight;
+  logic        core_reset_seen;
   logic [1:0]  clear_pending;
   logic [1:0]  clear_flight;
   logic [1:0]  settle;
@@ -176,6 +177,15 @@ module register_file
   assign send_start = send;
   assign send_data = {clear_pending, slot_pending, slot_value, config_word};
 
+  // Note the core reset, so that a SLOT write from before it is dropped once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b0;
+    end else begin
+      core_reset_seen <= !core_rst_n;
+    end
+  end
+
   // Track what is pending and what is under way
   // A core reset loses whatever the core held, so the registers are sent again.
   // SLOT and STATUS bits stay masked until two status copies have arrived after
@@ -197,6 +207,8 @@ module register_file
       settle <= 2'd0;
       if (slot_write) begin
         slot_pending <= 1'b1;
+      end else if (!core_reset_seen) begin
+        slot_pending <= 1'b0;
       end
       clear_pending <= 2'b00;
     end else begin

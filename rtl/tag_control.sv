@@ -88,19 +88,23 @@ module tag_control
   end
 
   // Count sequence errors, holding at the top count
+  // The flag's clear also restarts the count through the reset term, so it wins over an
+  // error in the same cycle, where the flag below lets the error win.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_seq_error) begin
+      seq_errors <= '0;
+    end else if (error && seq_errors != '1) begin
+      seq_errors <= seq_errors + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_errors <= '0;
       seq_error <= 1'b0;
-    end else begin
-      if (error && seq_errors != '1) begin
-        seq_errors <= seq_errors + 1'b1;
-      end
-      if (error) begin
-        seq_error <= 1'b1;
-      end else if (clear_seq_error) begin
-        seq_error <= 1'b0;
-      end
+    end else if (error) begin
+      seq_error <= 1'b1;
+    end else if (clear_seq_error) begin
+      seq_error <= 1'b0;
     end
   end
 

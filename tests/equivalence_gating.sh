@@ -3,9 +3,12 @@
 #
 # Usage: tests/equivalence_gating.sh antenna|demap [--budget SECONDS] [--read-unknown]
 # A copy of the working tree's RTL takes tests/equivalence/sram_plain_clock.sv for every SRAM
-# wrapper and is proved against release 1.1's RTL, which is rtl/ of e69b9b8 with the RTL part of
-# that revision's eco/release-1.1.patch. At LANES=1 both sides are read with DEMAP_LANES=1, and
-# release 1.1's RTL also takes the one-lane store of 03aa73b (7 SRAMs in place of 13).
+# wrapper and is proved against release 1.1's RTL with the same functional changes: rtl/ of
+# e69b9b8, the RTL part of that revision's eco/release-1.1.patch, then
+# tests/equivalence/functional_changes.patch (counter clears, carried noise logs, SLOT write
+# dropped at a core reset). Only the gating and the enable restructuring then differ.
+# At LANES=1 both sides are read with DEMAP_LANES=1, and the reference also takes the one-lane
+# store of 03aa73b (7 SRAMs in place of 13), which touches none of the patched files.
 # --read-unknown proves the same copy, one way, against one whose SRAM read data is unknown after
 # an edge without chip enable (tests/equivalence/sram_idle_unknown.sv).
 # The work goes to CHECKS_DIR (default BUILD/checks).
@@ -14,6 +17,7 @@ cd "$(dirname "$0")/.."
 
 release_rev=e69b9b8
 release_patch=eco/release-1.1.patch
+functional_patch=tests/equivalence/functional_changes.patch
 one_lane_from=c1e0c2c
 one_lane_to=03aa73b
 
@@ -111,9 +115,14 @@ else
     finish
   fi
   echo "reference: rtl/ of $release_rev with the RTL part of $release_patch"
+  if ! apply_patch < "$functional_patch"; then
+    result 1 "$functional_patch does not apply to release 1.1"
+    finish
+  fi
+  echo "reference: with $functional_patch"
   if [ "$lanes" = 1 ]; then
     if ! git diff "$one_lane_from" "$one_lane_to" -- rtl/ | apply_patch; then
-      result 1 "the one-lane store of $one_lane_to does not apply to release 1.1"
+      result 1 "the one-lane store of $one_lane_to does not apply to the reference"
       finish
     fi
     echo "reference: with the one-lane store of $one_lane_to"
