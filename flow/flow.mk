@@ -147,8 +147,14 @@ PARTITION_VIEWS ?= $(BUILD)/antenna/abstract
 # The routed partition's layout, merged into the top's GDS
 PARTITION_GDS ?= $(BUILD)/antenna/final.gds
 demap_PREFIX = top_
+# A top whose partitions' sample pins need not stand under the committed pins keeps the committed
+# pins (TOP_PINS_KEPT): the grade, whose partitions are wider, and the one-lane top, whose column
+# width follows its logic and moves the east partitions by a track or so with each change of it.
 ifeq ($(GRADE),1g2)
 TOP_DIE = 452.304 376.920
+TOP_PINS_KEPT = 1
+else ifeq ($(LANES),1)
+TOP_DIE =
 TOP_PINS_KEPT = 1
 else
 TOP_DIE =

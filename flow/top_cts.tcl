@@ -179,7 +179,11 @@ foreach port [$block getBTerms] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+  if {$driver eq ""} continue
+  if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    lappend port_loads $driver
+    continue
+  }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net
   incr output_buffered
 }
@@ -189,12 +193,13 @@ if {[info exists output_buffered]} {
 
 # Keep the port buffers through repair
 # Setup repair took 15 of them out again, the resets among them, and a later remap took in
-# a buffer that synthesis had put on reg_wdata[16], so the buffers found on the ports are kept too.
+# a buffer that synthesis had put on reg_wdata[16], and one on an output of the grade's LLR
+# station, so the buffers found on the ports are kept too.
 set_dont_touch [get_cells port_buffer*]
 foreach load $port_loads {
   $load setDoNotTouch true
 }
-puts "report: [llength $port_loads] buffers found on inputs kept"
+puts "report: [llength $port_loads] buffers found on ports kept"
 
 # Repair timing with the port budgets on the built trees
 read_constraints 1

@@ -62,8 +62,7 @@ m7_pairs [expr {($column_west + $column_east) / 2}] \
   [expr {int(floor(($column_east - $column_west - 2 * $column_margin - $pair_width) / $m7_pitch)) + 1}]
 
 # Lay the M8 and M9 mesh
-# M9 has a strap of each net every 40 um. M8 has one every 20 um, which halves the run on M7 to
-# the next M8 strap of the same net.
+# Each layer has a strap of each net every 10 um.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 3.0
 
