@@ -6,7 +6,6 @@ LANES ?= 2
 
 include tools/tools.mk
 include tests/checks.mk
-include eco/release.mk
 
 .DEFAULT_GOAL := help
 
@@ -30,11 +29,8 @@ help:
 	@echo "                       (RECORD=1 records the figures, RELEASE=1 adds the release runs)"
 	@echo "                       PRODUCTS picks some of block, lanes1 and grade1g2 (default all three),"
 	@echo "                       such as make signoff PRODUCTS=grade1g2"
-	@echo "make netlist-hashes    the built netlists against release 1.5's (tests/netlist_hashes.txt)"
+	@echo "make netlist-hashes    the built netlists against the signed-off ones (tests/netlist_hashes.txt)"
 	@echo "make metal-start       each level's routed layout as the start of a metal-only change"
-	@echo "make release15-bench   release 1.5's patched RTL and bench in both simulators (build/demap_r15/src)"
-	@echo "make demap-release15   release 1.5's counter clear on the top's metal-only start, in BUILD/demap_r15"
-	@echo "                       (tests/release15.sh LANES BUILD CPUS SIGNOFF_CPUS - runs it with every check)"
 	@echo "make views             hand-off views of the block from the final layouts, in BUILD/views"
 	@echo "                       (the one-lane derivative: make BUILD=build/lanes1 LANES=1 views)"
 

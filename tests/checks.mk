@@ -34,6 +34,6 @@ equivalence-gating:
 read-timing:
 	BUILD=$(BUILD) LANES=$(LANES) tests/read_timing.sh
 
-# Release 1.5's netlists of both lane counts in build/ against their listed hashes
+# Netlists of every product in build/ against the signed-off ones
 netlist-hashes:
 	$(PYTHON) tests/check_netlist_hashes.py --build build

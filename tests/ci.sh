@@ -2,8 +2,8 @@
 # Continuous integration steps
 #
 # The two-lane block, the one-lane derivative and the 1.2 GHz grade are each built from synthesis
-# through detailed routing, with release 1.5's change on the two 1.05 GHz tops. Each step runs even
-# when an earlier one failed, unless it needs that step's result. The last line counts the steps.
+# through detailed routing. Each step runs even when an earlier one failed, unless it needs that
+# step's result. The last line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -54,7 +54,7 @@ function_level() {
   verdicts function-demap$suffix
 }
 
-# Bench runs of every product, and of release 1.5's patched sources
+# Bench runs of every product
 # Arguments: cores
 bench_runs() {
   export GRADE= SIM4_CPUS=$1
@@ -68,8 +68,6 @@ bench_runs() {
   step reset-4state-grade1g2 env GRADE=1g2 BUILD=build/grade1g2 python3 tests/reset_4state.py
   step read-timing make read-timing
   step read-timing-lanes1 make read-timing LANES=1 BUILD=build/lanes1
-  step bench-r15 make release15-bench
-  step bench-r15-lanes1 make release15-bench LANES=1 BUILD=build/lanes1
 }
 
 # One product's levels from synthesis to GDS, with the checks on each layout
@@ -119,14 +117,6 @@ flow_chain() {
       --placement "flow/top_pins$lane_suffix.txt"
     step flat-timing$suffix "${run_make[@]}" flat-timing
     wait "$scan_demap"
-
-    # Release 1.5: the counter clear in metal on the routed 1.05 GHz top, proved equal to the patched RTL
-    if [ -z "$grade" ] && step metal-start$suffix "${run_make[@]}" demap-metal-start \
-        && step release15$suffix "${run_make[@]}" release15-sources demap-release15-synth demap-release15; then
-      step equivalence-r15$suffix tests/equivalence.sh demap --eco "$build/demap_r15" final --budget 900
-      step floorplan-r15$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
-        "$build/demap_r15/final.def" --used "$build/demap_r15/used_spares.txt"
-    fi
   fi
   [ -n "${early_demap:-}" ] && wait "$early_demap"
 
@@ -134,13 +124,11 @@ flow_chain() {
   step flow-slack$suffix python3 tests/check_flow.py "$build" signoff/pending
   sed "s/^/  flow-slack$suffix: /" "$log_dir/flow-slack$suffix.log"
 
-  # Release 1.5's synthesized and routed netlists, byte for byte
-  if [ -z "$grade" ]; then
-    local listed=
-    [ "$lanes" = 1 ] && listed=lanes1/
-    step netlist-hashes$suffix python3 tests/check_netlist_hashes.py --build build \
-      "${listed}antenna/*" "${listed}demap/*" "${listed}demap_r15/*"
-  fi
+  # Synthesized and routed netlists against the signed-off ones, byte for byte
+  local listed=
+  [ "$lanes" = 1 ] && listed=lanes1/
+  [ -n "$grade" ] && listed=grade$grade/
+  step netlist-hashes$suffix python3 tests/check_netlist_hashes.py --build build "${listed}antenna/*" "${listed}demap/*"
 }
 
 # Model and cases first, since the model rewrites files that the other groups read

@@ -6,10 +6,8 @@
 # grade1g2"), which run side by side on cores of their own. SIGNOFF_RECORD=1 has the sign-off runs
 # write their figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 adds a release run of every level
 # on the same layouts, since a release run can't record. Each level's layout is also the start of a
-# metal-only trial change, which sign-off's frozen check compares with it. Release 1.5 is then made
-# from each lane count's routed 1.05 GHz top by tests/release15.sh, whose own checks go beside the
-# top's and whose sign-off runs follow the release 1.4 top's on the same cores. Each step runs even
-# when an earlier one failed, unless it needs that step's result. The last line counts the steps.
+# metal-only trial change, which sign-off's frozen check compares with it. Each step runs even when
+# an earlier one failed, unless it needs that step's result. The last line counts the steps.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -78,7 +76,6 @@ chain() {
   results=$log_dir/results.txt
   mkdir -p "$log_dir"
   : > "$results"
-  rm -f "$log_dir/top-signoff.done" "$log_dir/results-r15.txt" "$log_dir/release15.done"
 
   # Partition to GDS and its views, then its sign-off beside the top's flow
   if step flow-antenna$suffix make BUILD="$build" LANES="$lanes" GRADE="$grade" CPUS="$cpus" \
@@ -107,22 +104,12 @@ chain() {
     step equivalence-antenna$suffix tests/equivalence.sh antenna synth final
 
     # Top to GDS, and its sign-off, after the partition's, beside the own checks
-    # Release 1.5 is made on the 1.05 GHz tops alone, and its sign-off runs wait for the top's.
     if step flow-demap$suffix make BUILD="$build" LANES="$lanes" GRADE="$grade" CPUS="$cpus" demap-finish; then
       step floorplan-demap$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
         "$build/demap/6_place.def" --chains "$build/demap/scan_chains.txt" --routed "$build/demap/9_route.def"
       wait "$partition_signoff"
-      local release15_run=
-      if [ -z "$grade" ]; then
-        (
-          tests/release15.sh "$lanes" "$build" "$cpus" "$signoff_cpus" "$log_dir/top-signoff.done" \
-            > "$log_dir/release15.log" 2>&1
-          touch "$log_dir/release15.done"
-        ) &
-        release15_run=$!
-      fi
       (
-        # Take the two-lane tops' lock, and keep it through release 1.5's sign-off runs on this top
+        # Take the two-lane tops' lock
         if [ "$lanes" = 2 ]; then
           echo "signoff: demap$suffix waiting for the two-lane tops' sign-off lock"
           flock 9
@@ -146,13 +133,7 @@ chain() {
             signoff run signoff/demap$suffix.toml -j "$jobs" --release --out "$build/signoff/demap$suffix-release"
           show release-demap$suffix '^(FAIL|SIGNOFF)'
         fi
-        touch "$log_dir/top-signoff.done"
         if [ "$lanes" = 2 ]; then
-          if [ -n "$release15_run" ]; then
-            while [ ! -e "$log_dir/release15.done" ]; do
-              sleep 20
-            done
-          fi
           echo "signoff: demap$suffix gave the sign-off lock back"
         fi
       ) 9> "$top_lock" &
@@ -175,13 +156,10 @@ chain() {
       show flat-timing$suffix '^(PASS|FAIL|[0-9]+ passed)'
       step pin-file$suffix python3 flow/pin_file.py "$build/demap/final.def" --pin-file "$pins" --placement "$placement"
 
-      # The grade's hand-off constraints against its own, on its routed top
-      if [ -n "$grade" ]; then
-        step block-sdc$suffix make BUILD="$build" LANES="$lanes" GRADE="$grade" CPUS="$cpus" block-sdc-check
-        show block-sdc$suffix '(passed|FAIL)'
-      fi
+      # The hand-off constraints against the project's own, on the routed top
+      step block-sdc$suffix make BUILD="$build" LANES="$lanes" GRADE="$grade" CPUS="$cpus" block-sdc-check
+      show block-sdc$suffix '(passed|FAIL)'
       wait "$top_signoff"
-      [ -z "$release15_run" ] || wait "$release15_run"
     else
       wait "$partition_signoff"
     fi
@@ -226,7 +204,7 @@ count=$(echo $products | wc -w)
 if selected block; then
   if [ "$count" = 1 ]; then (chain 2 "" build "" 0-7 0-11) & else (chain 2 "" build "" 0-3 0-4) & fi
   chains+=($!)
-  result_files+=(build/signoff/logs/results.txt build/signoff/logs/results-r15.txt)
+  result_files+=(build/signoff/logs/results.txt)
 fi
 if selected grade1g2; then
   if [ "$count" = 1 ]; then (chain 2 1g2 build/grade1g2 _1g2 0-7 0-11) & else (chain 2 1g2 build/grade1g2 _1g2 5-8 5-9) & fi
@@ -236,7 +214,7 @@ fi
 if selected lanes1; then
   if [ "$count" = 1 ]; then (chain 1 "" build/lanes1 _1l 0-7 0-11) & else (chain 1 "" build/lanes1 _1l 10-13 10-13) & fi
   chains+=($!)
-  result_files+=(build/lanes1/signoff/logs/results.txt build/lanes1/signoff/logs/results-r15.txt)
+  result_files+=(build/lanes1/signoff/logs/results.txt)
 fi
 wait "${chains[@]}"
 
