@@ -65,7 +65,8 @@ LLR output
 
 A transfer is passed in every cycle in which ``llr_valid`` and ``llr_ready``
 are both high. While ``llr_valid`` is high and ``llr_ready`` is low, the
-outputs hold. ``llr_valid`` never falls without a transfer.
+outputs hold. ``llr_valid`` never falls without a transfer. While
+``llr_valid`` is low, ``llr_data`` and ``llr_tag`` are zero.
 
 Lane 0 (the even subcarrier) is in ``llr_data[63:0]`` and lane 1 in
 ``llr_data[127:64]``. LLR *k* of a lane (bit ``b(k)`` of TS 38.211, clause
@@ -138,11 +139,14 @@ number  name         access  fields                                             
 Configuration registers (MOD to CRB23) read back what was written. A write
 to any of them marks the configuration busy. The register file then sends
 all of them to the core, which captures them into its spare bank and switches
-to it at the next symbol start. STATUS[6] stays high from the write until the
-core has captured the values. SLOT writes and STATUS clears also travel to
-the core, and STATUS[6] covers them in the same way. Writes made while a transfer is under way are
-sent in a further transfer. STATUS[6] also reads 1 after a reset of either
-domain until the core holds the register values again.
+to it at the next symbol start. SLOT writes and STATUS clears also travel to
+the core, and STATUS[6] is high from the write on. For a transfer that
+carries configuration alone, STATUS[6] falls once the core has acknowledged
+it. A transfer that carries a SLOT value or a clear keeps it high until two
+status copies have arrived after the acknowledge. Writes made while a
+transfer is under way are sent in a further transfer. STATUS[6] also reads 1
+after a reset of either domain until the core holds the register values
+again.
 
 The core captures a write within 300 clk_core cycles of the start of its
 request, provided that the write starts at least 200 clk_core cycles after
@@ -159,11 +163,12 @@ at the next symbol start that comes 300 or more cycles after it.
 
 A SLOT write with a value up to 79 in bits [6:0] is sent to the core with the
 next configuration transfer and loads the slot counter at the next symbol
-start with symbol field 0. A write of a larger value is ignored, and the
-other bits are not used. Writes of 1 to STATUS[4] or STATUS[5] clear those
-flags in the core with the next configuration transfer. SLOT and STATUS writes start
-such a transfer themselves. SLOT[9] reads 1 and the cleared flags read 0 from
-the write on, so a read straight after the write already shows it. From
+start with symbol field 0. A write of a larger value is ignored, and the other
+bits are not used. Writes of 1 to STATUS[4] or STATUS[5] clear those flags in
+the core with the next configuration transfer. SLOT and STATUS writes start
+such a transfer themselves. A STATUS write without bit 4 or 5 set, like a SLOT
+write above 79, starts no transfer. SLOT[9] reads 1 and the cleared flags read
+0 from the write on, so a read straight after the write already shows it. From
 release 1.5 the same transfer also sets DROPS (with STATUS[4]) or SEQ_ERRORS
 (with STATUS[5]) to 0, as Clearing the counters describes.
 
@@ -178,6 +183,8 @@ Release     at 0xFFFF                 set to 0 by
 1.1 to 1.4  stay at 0xFFFF            a core reset
 1.5         stay at 0xFFFF            a core reset, or a write of 1 to STATUS[5]
                                       (SEQ_ERRORS) or STATUS[4] (DROPS)
+1.6 grade   stay at 0xFFFF            a core reset
+1.7         stay at 0xFFFF            as release 1.5, in every product
 ==========  ========================  =============================================
 
 Under a sustained overflow DROPS can step in every clk_core cycle, so a
@@ -188,8 +195,11 @@ count or more.
 Status registers (SLOT read fields, STATUS, SEQ_ERRORS, DROPS, LOOP_CYCLES,
 NOISE_LOG) are copied from the core continuously. A read returns a copy at
 most 40 clk_reg cycles old. During a core reset they read their reset values,
-and a register reset does not interrupt the copies. LOOP_CYCLES holds the
-largest count of the four partitions.
+and a register reset does not interrupt the copies. STATUS[6] is kept by the
+register file, not copied. During a core reset it reads 1 once the register
+file's synchronizer has seen the reset. LOOP_CYCLES holds the largest count
+of the four partitions. LOOP_CYCLES reads 0 after a core reset until a
+transfer's update has gone round the loop.
 
 Clearing the counters
 ---------------------
@@ -204,23 +214,24 @@ counts every later event.
 SEQ_ERRORS and DROPS are read from the status copy, like every status
 register. After the write they keep showing the old count until a copy that
 was sampled after the core took the clear reaches the register file. They are
-not masked in the meantime, unlike the cleared flags. Masking would need new
-gates in the register file, and release 1.5 is a metal-only change that only
-re-uses each counter's own reset logic in the core.
+not masked in the meantime, unlike the cleared flags. Masking would have needed
+new gates in the register file, which release 1.5, a metal-only change, could
+not add, and release 1.7 keeps its behaviour.
 
 Read rule and bound
 ~~~~~~~~~~~~~~~~~~~
 
 Once STATUS[6] reads 0 after the write, SEQ_ERRORS and DROPS show the clear.
 You can therefore poll STATUS until bit 6 is low and then read the counters.
-The register file keeps STATUS[6] high until two status copies have arrived
-after the core acknowledged the transfer. It counts only copies that arrive
-after the fourth clk_reg edge that follows the core's capture edge (two
-synchronizer edges for the acknowledge, then the handshake state and its done
-flag). A copy arrives at the third clk_reg edge after its sample, so even the
-first copy counted was sampled after the second of those edges, which is
-after the capture. The second copy is a margin, which also covers a
-synchronizer that resolves an edge late.
+For a transfer that carries configuration alone, STATUS[6] falls once the core
+has acknowledged it. A transfer that carries a SLOT value or a clear keeps it
+high until two status copies have arrived after the acknowledge. The register
+file counts only copies that arrive after the fourth clk_reg edge that follows
+the core's capture edge (two synchronizer edges for the acknowledge, then the
+handshake state and its done flag). A copy arrives at the third clk_reg edge
+after its sample, so even the first copy counted was sampled after the second
+of those edges, which is after the capture. The second copy is a margin, which
+also covers a synchronizer that resolves an edge late.
 
 If STATUS[6] read 0 before the write, so that no other transfer is pending or
 under way, a read acknowledged 25 or more clk_reg cycles after the write's
@@ -245,8 +256,8 @@ edge late, they add 3 ``T_core`` + 2 ``T_reg`` (2.6 cycles), so allow 27 cycles
 when you rely on the time alone in silicon. The STATUS[6] rule needs no such
 allowance.
 
-In the bench runs ``+case=seq_error +clear=timing`` of ``make
-release15-bench``, in both simulators and at both lane counts, the old count
+In the bench runs ``+case=seq_error +clear=timing`` of ``make bench``, in
+both simulators and at both lane counts, the old count
 was read up to 18 clk_reg cycles after the acknowledge, a restarted count
 first appeared 15 to 21 cycles after it, and STATUS[6] read 0 from 18 to 30
 cycles after it.
@@ -258,7 +269,8 @@ ID reads the same in release 1.5 as before, so software can't tell the
 release by ID. A probe needs a counter that is not zero and a time without
 new events (for DROPS, while ``llr_ready`` stays high). Write 1 to the
 counter's STATUS bit, wait for STATUS[6] to read 0, and read the counter. A
-release 1.5 block shows it restarted at 0, an earlier one shows the old count.
+block of release 1.5 or later shows it restarted at 0. An earlier block, or
+the grade of release 1.6, shows the old count.
 With a zero count the probe tells nothing.
 
 Requests that meet

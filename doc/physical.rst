@@ -509,8 +509,8 @@ Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 Signals use M2 to M7, and M8 and M9 carry power only. Each partition draws
-about 119 mW, so most of the top's current passes straight down to the
-partitions' pins.
+about 80.9 mW (run ``signoff-07``), so most of the top's current passes
+straight down to the partitions' pins.
 
 =====  ==========  =====================  ========================================
 Layer  Width (um)  Pitch (um)             Cover

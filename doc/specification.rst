@@ -41,8 +41,9 @@ page describes ``LANES = 2``. A one-lane build takes one RE per cycle
   the decision zero, and its new estimate and log variance are its segment's
   latest update, that of the even visit before it. Only even visits add to the
   noise estimate. Its value is held from the last even visit, armed by the
-  carrier's last transfer and taken at the carrier's next first transfer whose
-  ``chvalid`` is set, so NOISE_LOG changes only then.
+  carrier's last transfer and taken at the carrier's next first transfer if its
+  ``chvalid`` is set, so NOISE_LOG changes only then. A first transfer with
+  ``chvalid`` clear loads NOISE_DEFAULT and drops the held value.
 * An LLR buffer row holds eight transfers, so the capacity is 2,048 transfers,
   still 2,048 REs.
 
@@ -106,8 +107,16 @@ A symbol start with symbol field 0 steps the slot counter, modulo 80. If a
 slot value written to the SLOT register is pending, that symbol start loads
 it instead and sets the *slot loaded* flag. Values above 79 are ignored on
 write. A core reset clears the counter, the pending value and the slot loaded
-flag, so software must write SLOT after every core reset. The slot number of
-a symbol is the counter value after its symbol start has been handled.
+flag, so software must write SLOT after every core reset. The reset reaches
+the register file through a synchronizer on clk_core and then one on clk_reg,
+at a clk_reg edge 2 to 3 clk_core cycles plus 2 to 3 clk_reg cycles after
+``rst_core_n`` falls. A SLOT write acknowledged at that edge or before it is
+lost with the reset, as is one whose transfer to the core is under way. A
+SLOT write acknowledged after that edge is kept, and one acknowledged before
+``rst_core_n`` rises loads at the first symbol start with symbol field 0
+after the reset. You should write SLOT once ``rst_core_n`` has risen, and no
+earlier than 4 clk_reg cycles after it fell. The slot number of a symbol is
+the counter value after its symbol start has been handled.
 
 Carrier valid flags
 ~~~~~~~~~~~~~~~~~~~
@@ -116,7 +125,9 @@ Each carrier has a valid flag, cleared by a core reset and by every sequence
 error. It is set when the last transfer (visit 197, segment ``8c + 7``) of a
 pilot symbol of that carrier is accepted, provided the slot loaded flag was
 set once that symbol's start had been handled and the symbol had no sequence
-error. A symbol 0 that loads the slot therefore counts. The pilot bit is that
+error. A symbol 0 that loads the slot therefore counts. The error that a
+symbol start counts belongs to the symbol that it cuts, so a complete pilot
+symbol that begins with such a start sets the flag. The pilot bit is that
 of the last transfer itself. The flag takes effect from the next symbol on.
 The flag of the transfer's carrier travels with every transfer as
 ``chvalid``.
@@ -420,7 +431,10 @@ by all commits and loads made by transfers of earlier symbols, and by the
 load at the carrier's own first transfer of symbol *k*. The pipeline
 schedule keeps this exactly at any input gap pattern, because in a whole
 symbol the last transfer of a carrier and its first transfer of the next
-symbol are at least 25 transfers apart. A symbol start that counts a
+symbol are at least 25 transfers apart. The LLR unit and the partition's
+update take a transfer's ``L_N`` as it stands after edge 3, one edge after the
+tracker output, and the value travels with the transfer, so a load or commit
+made by a later transfer cannot reach it. A symbol start that counts a
 sequence error can come as early as the cycle after a carrier's last
 transfer, while that transfer's commit is still in the pipeline. A commit
 therefore lands only while its carrier is armed, which its last transfer
@@ -466,14 +480,15 @@ A symbol's fields (symbol, slot, pilot bits per carrier) and its count of
 kept transfers wait in a header FIFO of four entries. The output side
 rebuilds each tag from the header and the segment rotation.
 
-When a transfer finds 1,024 or more transfers stored behind the LLR port (or
-four headers waiting, at a symbol start), it and the rest of its symbol are
-dropped. The decision is taken at the buffer's input register (edge 25). A
-transfer counts as stored from that decision until it passes the LLR port, so
-the output station is included. A header waits from its symbol's first kept
-transfer until the last kept one has moved into the buffer's output register. The kept transfers of a symbol are therefore always its first ones.
-Each dropped transfer is counted, and the overflow sticky flag is set (see
-Event counters).
+When a transfer finds the capacity (1,024 transfers, 2,048 at one lane) or
+more stored behind the LLR port (or four headers waiting, at a symbol start),
+it and the rest of its symbol are dropped. The decision is taken at the
+buffer's input register (edge 25). A transfer counts as stored from that
+decision until it passes the LLR port, so the output station is included. A
+header waits from its symbol's first kept transfer until the last kept one has
+moved into the buffer's output register. The kept transfers of a symbol are
+therefore always its first ones. Each dropped transfer is counted, and the
+overflow sticky flag is set (see Event counters).
 
 An output station with a two-entry skid buffer drives the LLR port.
 
@@ -483,10 +498,10 @@ Event counters
 The symbol tracker counts sequence errors and the LLR buffer counts dropped
 transfers, each in a 16-bit counter with a sticky flag beside it (SEQ_ERRORS
 with STATUS[5], DROPS with STATUS[4]). In release 1.0 the counters wrap. From
-release 1.1 they stop at 0xFFFF. From release 1.5 the W1C clear of a flag,
-taken by the core from a configuration transfer, also sets that flag's
-counter to 0. The clear uses the counter's own reset path, so in each
-clk_core cycle the counter and its flag take the following values:
+release 1.1 they stop at 0xFFFF. From release 1.5 (the grade from 1.7) the
+W1C clear of a flag, taken by the core from a configuration transfer, also
+sets that flag's counter to 0. The clear uses the counter's own reset path,
+so in each clk_core cycle the counter and its flag take the following values:
 
 ===================================  ========================  ============
 in the cycle                         counter after the edge    flag
@@ -583,8 +598,8 @@ core reset, so nothing at the ports changes. While ``llr_valid`` is low the
 station drives zero on ``llr_data`` and ``llr_tag``, and it holds at most two
 transfers, as at 1.05 GHz.
 
-Release 1.5's clear of SEQ_ERRORS and DROPS is not part of the grade, which
-has release 1.4's function.
+From release 1.7 the grade has the block's function, release 1.5's clear of
+SEQ_ERRORS and DROPS included. Release 1.6 had release 1.4's function.
 
 Clocks and resets
 -----------------
