@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_dmrs.state_store[11][32]$_DFFE_PP_/CLK, late 272.4600, early 239.3157
-#   clk_reg: u_config_crossing.held[50]$_DFFE_PP_/CLK, late 152.3574, early 132.9092
+#   clk_core: u_buffer.byp_data[117]$_DFFE_PP_/CLK, late 233.9842, early 203.0273
+#   clk_reg: u_registers.copy[38]$_DFFE_PP_/CLK, late 114.5942, early 100.3106
 
 # Clocks
 create_clock -name clk_core -period 952 [get_ports clk_core]
@@ -37,27 +37,27 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 652.4600 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 239.3157 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 613.9842 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 203.0273 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 202.5400 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -239.3157 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 747.4600 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 239.3157 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 241.0158 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -203.0273 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 708.9842 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 203.0273 [get_ports {llr_ready}]
 # Register interface
-set_input_delay -clock clk_reg -max 2402.3574 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 132.9092 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -max 2097.6426 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -132.9092 [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay -clock clk_reg -max 2364.5942 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 100.3106 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -max 2135.4058 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -100.3106 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 748.4600 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 239.3157 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 203.5400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -239.3157 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_reg -max 2652.3574 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 132.9092 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2347.6426 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -132.9092 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -max 709.9842 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 203.0273 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 242.0158 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -203.0273 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_reg -max 2614.5942 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 100.3106 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2385.4058 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -100.3106 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: mf_q[200]$_DFF_P_/CLK, late 469.9392, early 410.8029
-#   clk_reg: u_config_crossing.held[61]$_DFFE_PP_/CLK, late 277.0328, early 239.9584
+#   clk_core: u_buffer.pk_data[307]$_DFFE_PP_/CLK, late 386.1824, early 335.1523
+#   clk_reg: u_registers.clear_flight[0]$_DFFE_PP_/CLK, late 191.5040, early 165.8318
 
 # Clocks
 create_clock -name clk_core -period 952 [get_ports clk_core]
@@ -37,27 +37,27 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 849.9392 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 410.8029 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 766.1824 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 335.1523 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 5.0608 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -410.8029 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 944.9392 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 410.8029 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 88.8176 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -335.1523 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 861.1824 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 335.1523 [get_ports {llr_ready}]
 # Register interface
-set_input_delay -clock clk_reg -max 2527.0328 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 239.9584 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -max 1972.9672 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -239.9584 [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay -clock clk_reg -max 2441.5040 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 165.8318 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -max 2058.4960 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -165.8318 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 945.9392 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 410.8029 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 6.0608 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -410.8029 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_reg -max 2777.0328 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 239.9584 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2222.9672 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -239.9584 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -max 862.1824 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 335.1523 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 89.8176 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -335.1523 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_reg -max 2691.5040 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 165.8318 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2308.4960 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -165.8318 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_dmrs.state_store[18][18]$_DFFE_PP_/CLK, late 344.4517, early 300.5373
-#   clk_reg: u_registers.slot_value[2]$_DFFE_PP_/CLK, late 198.2813, early 172.3531
+#   clk_core: u_normalizer.product_low[46]$_DFF_P_/CLK, late 287.5051, early 250.2789
+#   clk_reg: u_registers.copy[69]$_DFFE_PP_/CLK, late 142.3776, early 124.1042
 
 # Clocks
 create_clock -name clk_core -period 952 [get_ports clk_core]
@@ -37,27 +37,27 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 724.4517 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 300.5373 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 667.5051 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 250.2789 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 130.5483 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -300.5373 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 819.4517 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 300.5373 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 187.4949 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -250.2789 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 762.5051 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 250.2789 [get_ports {llr_ready}]
 # Register interface
-set_input_delay -clock clk_reg -max 2448.2813 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 172.3531 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -max 2051.7187 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -172.3531 [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay -clock clk_reg -max 2392.3776 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 124.1042 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -max 2107.6224 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -124.1042 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 820.4517 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 300.5373 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 131.5483 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -300.5373 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_reg -max 2698.2813 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 172.3531 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2301.7187 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -172.3531 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -max 763.5051 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 250.2789 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 188.4949 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -250.2789 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_reg -max 2642.3776 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 124.1042 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2357.6224 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -124.1042 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

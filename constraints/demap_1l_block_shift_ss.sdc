@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_station.out_data[47]$_DFFE_PP_/CLK, late 469.4112, early 409.8826
-#   clk_reg: u_registers.copy[15]$_DFFE_PP_/CLK, late 276.8465, early 238.8137
+#   clk_core: u_dmrs.x2_jump[108]$_DFF_P_/CLK, late 384.1864, early 333.6858
+#   clk_reg: u_config_crossing.held[2]$_DFFE_PP_/CLK, late 190.9063, early 167.2466
 
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -37,25 +37,25 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample, LLR and core scan ports
-set_input_delay -clock clk_core -max 3469.4112 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 409.8826 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -max 3469.4112 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 409.8826 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -max 3469.4112 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 409.8826 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 2530.5888 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -409.8826 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -max 2530.5888 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -409.8826 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 3384.1864 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 333.6858 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 3384.1864 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 333.6858 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -max 3384.1864 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 333.6858 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 2615.8136 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -333.6858 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -max 2615.8136 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -333.6858 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # Register interface and register scan ports
-set_input_delay -clock clk_reg -max 3276.8465 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 238.8137 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -max 3276.8465 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 238.8137 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2723.1535 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -238.8137 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -max 2723.1535 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -238.8137 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_reg -max 3190.9063 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 167.2466 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -max 3190.9063 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 167.2466 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2809.0937 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -167.2466 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -max 2809.0937 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -167.2466 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

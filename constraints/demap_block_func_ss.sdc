@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_slicer.magnitude_2[76]$_DFF_P_/CLK, late 494.0631, early 431.5688
-#   clk_reg: u_config_crossing.held[101]$_DFFE_PP_/CLK, late 267.4097, early 228.3476
+#   clk_core: u_status_crossing.held[41]$_DFFE_PP_/CLK, late 450.1487, early 387.6831
+#   clk_reg: u_registers.copy[78]$_DFFE_PP_/CLK, late 264.8907, early 224.9851
 
 # Clocks
 create_clock -name clk_core -period 952 [get_ports clk_core]
@@ -37,27 +37,27 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 874.0631 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 431.5688 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 830.1487 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 387.6831 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max -19.0631 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -431.5688 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 969.0631 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 431.5688 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 24.8513 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -387.6831 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 925.1487 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 387.6831 [get_ports {llr_ready}]
 # Register interface
-set_input_delay -clock clk_reg -max 2517.4097 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 228.3476 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -max 1982.5903 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -228.3476 [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay -clock clk_reg -max 2514.8907 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 224.9851 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -max 1985.1093 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -224.9851 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 970.0631 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 431.5688 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max -18.0631 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -431.5688 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_reg -max 2767.4097 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 228.3476 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2232.5903 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -228.3476 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -max 926.1487 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 387.6831 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 25.8513 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -387.6831 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_reg -max 2764.8907 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 224.9851 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2235.1093 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -224.9851 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

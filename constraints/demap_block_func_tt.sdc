@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_buffer.out_data[33]$_DFFE_PP_/CLK, late 365.1948, early 318.8217
-#   clk_reg: u_config_crossing.held[25]$_DFFE_PP_/CLK, late 193.5762, early 167.3569
+#   clk_core: u_buffer.byp_data[175]$_DFFE_PP_/CLK, late 332.3539, early 287.1065
+#   clk_reg: u_registers.copy[7]$_DFFE_PP_/CLK, late 193.1804, early 167.2878
 
 # Clocks
 create_clock -name clk_core -period 952 [get_ports clk_core]
@@ -37,27 +37,27 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 745.1948 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 318.8217 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 712.3539 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 287.1065 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 109.8052 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -318.8217 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 840.1948 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 318.8217 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 142.6461 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -287.1065 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 807.3539 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 287.1065 [get_ports {llr_ready}]
 # Register interface
-set_input_delay -clock clk_reg -max 2443.5762 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 167.3569 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -max 2056.4238 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -167.3569 [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay -clock clk_reg -max 2443.1804 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 167.2878 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -max 2056.8196 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -167.2878 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 841.1948 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 318.8217 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 110.8052 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -318.8217 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_reg -max 2693.5762 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 167.3569 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2306.4238 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -167.3569 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -max 808.3539 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 287.1065 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 143.6461 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -287.1065 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_reg -max 2693.1804 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 167.2878 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2306.8196 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -167.2878 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that
