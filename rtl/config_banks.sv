@@ -73,4 +73,27 @@ module config_banks #(
     end
   end
 
+  // Check only after a whole reset
+  // Sign-off's gate-level runs start the RTL beside the netlist from random register values, so
+  // rst_n can pulse low for a cycle or two before its synchronizer passes the real reset on. A
+  // reset counts once it has been held for 16 cycles, the specification's minimum. Synthesis
+  // reads neither the count nor the checks.
+`ifndef SYNTHESIS
+  int   low_cycles = 0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      low_cycles <= low_cycles + 1;
+    end else begin
+      low_cycles <= 0;
+    end
+    if (rst_n === 1'b0 && low_cycles >= 15) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  copies_agree: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bank_copy == {GROUPS{bank}});
+`endif
+
 endmodule

@@ -190,6 +190,31 @@ module estimate_store
     .next_data  (next_head)
   );
 
+  // Check only after a whole reset
+  // Sign-off's gate-level runs start the RTL beside the netlist from random register values, so
+  // rst_n can pulse low for a cycle or two before its synchronizer passes the real reset on. A
+  // reset counts once it has been held for 16 cycles, the specification's minimum. Synthesis
+  // reads neither the count nor the checks.
+`ifndef SYNTHESIS
+  int   low_cycles = 0;
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      low_cycles <= low_cycles + 1;
+    end else begin
+      low_cycles <= 0;
+    end
+    if (rst_n === 1'b0 && low_cycles >= 15) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  single_access: assert property (@(posedge clk) disable iff (!reset_seen) $onehot0(enable));
+  head_decoded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    write_select == (queue_valid ? STORE_MACROS'(1) << queue_head[ENTRY_W-1:136] : '0));
+`endif
+
   assign write_pending = queue_valid;
 
 endmodule

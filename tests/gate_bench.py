@@ -3,7 +3,8 @@
 
 The top's routed netlist runs with the partition's routed netlist in each of its copies and
 the kit's cell models (fill and tap cells removed), under tools/sim4_top.sh. Each run's
-bench checks must pass, and the workload run's FIGURE lines must meet the targets.
+bench checks must pass, and the workload run's FIGURE lines must meet the targets, with the
+loop figure equal to the schedule's loop.
 """
 
 import argparse
@@ -18,13 +19,16 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist_models import (CLOCK_GATE_MODEL, SIMULATION_PERIOD_NS, SRAM_MODEL, case_folder, kit_folder,  # noqa: E402
-                            lane_defines, lane_match, settings, signoff_level, write_top_sources)
+                            lane_defines, lane_match, settings, signoff_level, write_netlist_checks, write_top_sources)
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = Path("tb/demap_tb.sv")
 PACKAGE = Path("rtl/demap_pkg.sv")
 SIMULATOR = Path("tools/sim4_top.sh")
 RUNS = ("+case=workload", "+case=overflow")
+# Decision loop of the 1.05 GHz schedule, from the prediction at edge 5 to the update's store
+# write at edge 25; the grade adds the package's UPDATE_EXTRA
+LOOP_BASE = 21
 
 passed = 0
 failed = 0
@@ -87,12 +91,20 @@ def simulate(run, file_list, build, log, env, period_ns):
     return status, time.time() - start
 
 
-def judge(run, log, status, seconds, targets, workload):
-    """Check one run's log against the bench and the targets"""
+def loop_length(package, grade):
+    """Return the schedule's decision loop at a grade, or None without an UPDATE_EXTRA line"""
+    match = re.search(r"\bUPDATE_EXTRA\s*=\s*GRADE_1G2\s*\?\s*(\d+)\s*:\s*(\d+)\s*;", Path(package).read_text())
+    if not match:
+        return None
+    return LOOP_BASE + int(match.group(1) if grade else match.group(2))
+
+
+def judge(run, log, status, seconds, targets, workload, loop_due):
+    """Check one run's log against the bench, the targets and the schedule's loop"""
     text = log.read_text()
     lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
     bench_fail = re.findall(r"^BENCH FAIL .*$", text, re.M)
-    errors = re.findall(r"^.*(?:%Error|^Error|error:).*$", text, re.M)
+    errors = re.findall(r"^.*(?:%Error|^Error|^ERROR|error:).*$", text, re.M)
     verdict = bool(lines) and lines[-1].strip() == "BENCH PASS" and not bench_fail and status == 0
     detail = bench_fail[0] if bench_fail else (errors[0] if errors else (lines[-1] if lines else "empty log"))
     ok = check(verdict, f"{run}: bench checks ({seconds:.0f} s, exit {status})" + ("" if verdict else f": {detail}"))
@@ -109,6 +121,9 @@ def judge(run, log, status, seconds, targets, workload):
         value = float(value)
         good = value >= limit if above else value <= limit
         ok &= check(good, f"{run}: {name} {value:g} {'>=' if above else '<='} {limit:g}")
+    value = figures.get("loop_cycles")
+    ok &= check(value is not None and float(value) == loop_due,
+                f"{run}: loop_cycles {value or 'missing'} == {loop_due} (schedule)")
     return ok
 
 
@@ -185,6 +200,10 @@ def main():
     missing = [str(path) for path in inputs if not path.exists()]
     if not check(not missing, "inputs present" + (f" (missing: {', '.join(missing)})" if missing else "")):
         finish()
+    loop_due = loop_length(package, grade)
+    if not check(loop_due is not None, f"schedule's loop from {package}"
+                 + (f": {loop_due} cycles" if loop_due is not None else ": no UPDATE_EXTRA line")):
+        finish()
 
     # Hold the partition netlist to the lane count
     ok, text = lane_match(args.netlist, args.lanes)
@@ -204,10 +223,17 @@ def main():
     if not check(not problems, f"netlists form the design ({time.time() - start:.0f} s)"
                  + (f": {'; '.join(problems)}" if problems else "")):
         finish()
+
+    # Bind the store and bank checks to the netlists' registers
+    checks, notes, problems = write_netlist_checks(build / "top.v", build / "partition.v", build / "netlist_binds.sv")
+    for note in notes:
+        print(note, flush=True)
+    if not check(not problems, "netlist checks bound" + (f": {'; '.join(problems)}" if problems else "")):
+        finish()
     file_list = build / "files.f"
     # The bench reads its sizes from the package, which the netlists no longer need
-    file_list.write_text("\n".join([*lane_defines(args.lanes, grade), *sources, str(package.resolve()), str(bench.resolve())])
-                         + "\n")
+    file_list.write_text("\n".join([*lane_defines(args.lanes, grade), *sources, *checks, str(package.resolve()),
+                                    str(bench.resolve())]) + "\n")
     print(delays_line(build / "cells.v", sources), flush=True)
 
     # Runs, sharing one build cache
@@ -217,7 +243,7 @@ def main():
         print(f"simulating {run} on the netlists, cores {args.cpus}, {args.threads} threads, log {log}", flush=True)
         status, seconds = simulate(run, file_list, build, log, env, period_ns)
         workload = "case=workload" in run
-        ok = judge(run, log, status, seconds, targets, workload)
+        ok = judge(run, log, status, seconds, targets, workload, loop_due)
         print(f"RUN {'PASS' if ok else 'FAIL'} {run} on the netlists ({seconds:.0f} s)", flush=True)
     print(f"all runs took {time.time() - overall:.0f} s", flush=True)
     finish()

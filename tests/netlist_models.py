@@ -237,3 +237,100 @@ def write_top_sources(top_netlist, partition_netlist, build, top="demap", partit
     ]
     sources = [build / "cells.v", partition_copy, top_copy, SRAM_MODEL]
     return [str(path) for path in sources], notes, problems
+
+
+NETLIST_CHECKS = Path("tb/netlist_checks.sv")
+REGISTER_LINE = re.compile(r"^\s*(\w+)_ASAP7_75t_(?:R|L|SL)\s+\\(\S+)\s+\(")
+STORE_SRAM_LINE = re.compile(r"^\s*fakeram_256x128\s+\\u_estimate_store\.gen_store\[(\d+)\]\.u_sram\.u_macro\s+\(")
+
+
+def register_values(path, prefixes):
+    """Return {register bit: expression of its value} for the flops whose names start with a prefix
+
+    Synthesis keeps each register's name up to a '$' suffix of its own, and the flops drive QN
+    or Q by cell type.
+    """
+    values = {}
+    with open(path) as netlist:
+        for line in netlist:
+            match = REGISTER_LINE.match(line)
+            if not match or not match.group(2).startswith(prefixes):
+                continue
+            cell, instance = match.groups()
+            name = instance.split("$")[0]
+            if cell.startswith(("SDFH", "SDFL", "DFFHQN", "DFFLQN")):
+                values.setdefault(name, []).append(f"~\\{instance} .QN")
+            elif cell.startswith(("DFFHQx", "DFFLQx")):
+                values.setdefault(name, []).append(f"\\{instance} .Q")
+            else:
+                values.setdefault(name, []).append(f"no output pin known for {cell}")
+    return values
+
+
+def write_netlist_checks(top_netlist, partition_netlist, target):
+    """Bind the netlist checks (tb/netlist_checks.sv) to the registers of a top and its partition
+
+    Returns (sources, notes, problems): the checker file and the binds to simulate after the
+    netlists, lines that describe them, and the registers that could not be bound.
+    """
+    problems = []
+    wanted = []
+
+    def take(values, name):
+        found = values.get(name, [])
+        wanted.append(name)
+        if len(found) != 1 or found[0].startswith("no output"):
+            problems.append(f"{name}: {'; '.join(found) or 'no such register'}")
+            return "1'bx"
+        return found[0]
+
+    # Store registers and SRAM enables of the partition
+    with open(partition_netlist) as netlist:
+        macros = sorted(int(match.group(1)) for match in map(STORE_SRAM_LINE.match, netlist) if match)
+    if not macros or macros != list(range(len(macros))):
+        problems.append(f"store SRAMs of {partition_netlist} are numbered {macros}")
+    store = register_values(partition_netlist, ("u_estimate_store.",))
+    entries = [int(name.split("[")[1].rstrip("]")) for name in store if name.startswith("u_estimate_store.u_write_queue.entries[")]
+    width = (max(entries) + 1) // 2 if entries else 0
+    queue = "u_estimate_store.u_write_queue"
+    count = [take(store, f"{queue}.count[{bit}]") for bit in (1, 0)]
+    read_pointer = take(store, f"{queue}.read_pointer")
+
+    # Take each entry's SRAM number from its top four bits, address bits 11 to 8
+    head_macro = [take(store, f"{queue}.entries[{entry * width + bit}]") for entry in (1, 0) for bit in range(width - 1, width - 5, -1)]
+    write_select = [take(store, f"u_estimate_store.write_select[{macro}]") for macro in reversed(macros)]
+    enable = [f"\\u_estimate_store.gen_store[{macro}].u_sram.u_macro .ce_in" for macro in reversed(macros)]
+
+    # Bank select and its copies in the top, with the synchronized core reset
+    banks = register_values(top_netlist, ("u_banks.bank", "u_core_reset.u_sync.q"))
+    groups = sum(1 for name in banks if name.startswith("u_banks.bank_copy["))
+    bank_copy = [take(banks, f"u_banks.bank_copy[{group}]") for group in range(groups - 1, -1, -1)]
+    bank = take(banks, "u_banks.bank")
+    core_reset = take(banks, "u_core_reset.u_sync.q")
+    if groups == 0:
+        problems.append(f"{top_netlist} has no u_banks.bank_copy register")
+
+    def join(values):
+        return "{" + ", ".join(values) + "}"
+
+    text = (
+        "// Netlist check binds\n\n"
+        f"bind antenna store_netlist_checks #(.MACROS({len(macros)})) u_store_checks (\n"
+        "  .clk          (clk_core),\n"
+        "  .rst_n        (rst_n),\n"
+        f"  .count        ({join(count)}),\n"
+        f"  .read_pointer ({read_pointer}),\n"
+        f"  .head_macro   ({join(head_macro)}),\n"
+        f"  .write_select ({join(write_select)}),\n"
+        f"  .enable       ({join(enable)})\n"
+        ");\n\n"
+        f"bind demap bank_netlist_checks #(.GROUPS({groups})) u_bank_checks (\n"
+        "  .clk       (clk_core),\n"
+        f"  .rst_n     ({core_reset}),\n"
+        f"  .bank      ({bank}),\n"
+        f"  .bank_copy ({join(bank_copy)})\n"
+        ");\n"
+    )
+    Path(target).write_text(text)
+    notes = [f"netlist checks on {len(wanted)} register bits and {len(macros)} SRAM enables, binds in {target}"]
+    return [str(NETLIST_CHECKS.resolve()), str(Path(target))], notes, problems

@@ -44,21 +44,22 @@ else
   runs=(
     "+case=workload"
     "+case=gaps"
-    "+case=overflow"
+    "+case=overflow +clear=saturated"
     "+case=config_change"
     "+case=slot_wrap"
     "+case=pilot_some"
-    "+case=seq_error"
+    "+case=seq_error +clear=timing"
     "+case=core_reset"
     "+case=reg_reset"
-    "+test=reset_core"
-    "+test=reset_reg"
+    "+test=reset_core +clear=core_reset"
+    "+test=reset_reg +clear=reg_reset"
     "+test=reset_both"
   )
-  # The sign-off bench takes twelve runs at most, so this two-lane case runs here only
+  # The sign-off bench takes twelve runs at most, so these run here only
   if [ "$lanes" = 2 ]; then
     runs+=("+case=noise_commit")
   fi
+  runs+=("+case=noise_cut" "+test=reset_slot")
 fi
 
 # List the sources, packages first
@@ -96,7 +97,7 @@ run_name() {
 
 if [ "$sims" = verilator ] || [ "$sims" = both ]; then
   echo "verilator: building"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
       --top-module demap_tb -Mdir "$build/verilator" -o demap_tb \
       -f "$build/files.f" > "$build/logs/verilator_build.log" 2>&1; then
     echo "FAIL  verilator build, see $build/logs/verilator_build.log"
