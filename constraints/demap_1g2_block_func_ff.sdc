@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_buffer.rb_data[283]$_DFFE_PP_/CLK, late 286.0318, early 249.5483
-#   clk_reg: u_config_crossing.held[75]$_DFFE_PP_/CLK, late 148.4317, early 127.1258
+#   clk_core: u_buffer.rb_data[781]$_DFFE_PP_/CLK, late 266.9055, early 234.2925
+#   clk_reg: u_config_crossing.held[23]$_DFFE_PP_/CLK, late 117.9472, early 102.3054
 
 # Clocks
 create_clock -name clk_core -period 833 [get_ports clk_core]
@@ -37,27 +37,27 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 666.0318 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 249.5483 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 646.9055 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 234.2925 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 188.9682 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -249.5483 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 761.0318 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 249.5483 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 208.0945 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -234.2925 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 741.9055 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 234.2925 [get_ports {llr_ready}]
 # Register interface
-set_input_delay -clock clk_reg -max 2398.4317 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 127.1258 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -max 2101.5683 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -127.1258 [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay -clock clk_reg -max 2367.9472 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 102.3054 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -max 2132.0528 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -102.3054 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 702.0318 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 249.5483 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 129.9682 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -249.5483 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_reg -max 2648.4317 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 127.1258 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2351.5683 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -127.1258 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -max 682.9055 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 234.2925 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 149.0945 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -234.2925 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_reg -max 2617.9472 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 102.3054 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2382.0528 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -102.3054 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: mf_q[104]$_DFF_P_/CLK, late 476.2497, early 414.1565
-#   clk_reg: u_config_crossing.held[96]$_DFFE_PP_/CLK, late 260.0295, early 218.5883
+#   clk_core: u_banks.config0[26]$_DFFE_PP_/CLK, late 407.2712, early 355.2025
+#   clk_reg: u_registers.copy[77]$_DFFE_PP_/CLK, late 181.9149, early 155.8522
 
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -37,25 +37,25 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample, LLR and core scan ports
-set_input_delay -clock clk_core -max 3476.2497 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 414.1565 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -max 3476.2497 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 414.1565 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -max 3476.2497 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 414.1565 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 2523.7503 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -414.1565 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -max 2523.7503 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -414.1565 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 3407.2712 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 355.2025 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 3407.2712 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 355.2025 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -max 3407.2712 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 355.2025 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 2592.7288 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -355.2025 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -max 2592.7288 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -355.2025 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # Register interface and register scan ports
-set_input_delay -clock clk_reg -max 3260.0295 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 218.5883 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -max 3260.0295 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 218.5883 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2739.9705 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -218.5883 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -max 2739.9705 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -218.5883 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_reg -max 3181.9149 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 155.8522 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -max 3181.9149 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 155.8522 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2818.0851 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -155.8522 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -max 2818.0851 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -155.8522 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: mf_q[51]$_DFF_P_/CLK, late 269.5208, early 236.9684
-#   clk_reg: u_registers.copy[38]$_DFFE_PP_/CLK, late 149.8880, early 130.8082
+#   clk_core: u_buffer.rb_data[430]$_DFFE_PP_/CLK, late 231.7778, early 202.0032
+#   clk_reg: u_registers.reg_ack$_SDFF_PP0_/CLK, late 112.8702, early 98.5207
 
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -37,25 +37,25 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample, LLR and core scan ports
-set_input_delay -clock clk_core -max 3269.5208 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 236.9684 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -max 3269.5208 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 236.9684 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -max 3269.5208 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 236.9684 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 2730.4792 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -236.9684 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -max 2730.4792 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -236.9684 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 3231.7778 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 202.0032 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 3231.7778 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 202.0032 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -max 3231.7778 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 202.0032 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 2768.2222 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -202.0032 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -max 2768.2222 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -202.0032 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # Register interface and register scan ports
-set_input_delay -clock clk_reg -max 3149.8880 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 130.8082 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -max 3149.8880 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 130.8082 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2850.1120 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -130.8082 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -max 2850.1120 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -130.8082 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_reg -max 3112.8702 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 98.5207 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -max 3112.8702 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 98.5207 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2887.1298 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -98.5207 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -max 2887.1298 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -98.5207 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

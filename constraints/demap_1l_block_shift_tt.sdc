@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_dmrs.x2_jump[127]$_DFF_P_/CLK, late 341.6185, early 299.6641
-#   clk_reg: u_registers.reg_rdata[2]$_SDFF_PP0_/CLK, late 196.5597, early 170.6338
+#   clk_core: u_buffer.rb_data[450]$_DFFE_PP_/CLK, late 286.3004, early 248.1016
+#   clk_reg: u_config_crossing.held[107]$_DFFE_PP_/CLK, late 141.1580, early 122.8616
 
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -37,25 +37,25 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample, LLR and core scan ports
-set_input_delay -clock clk_core -max 3341.6185 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 299.6641 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -max 3341.6185 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 299.6641 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -max 3341.6185 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 299.6641 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 2658.3815 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -299.6641 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -max 2658.3815 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -299.6641 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 3286.3004 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 248.1016 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 3286.3004 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 248.1016 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -max 3286.3004 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 248.1016 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 2713.6996 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -248.1016 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -max 2713.6996 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -248.1016 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # Register interface and register scan ports
-set_input_delay -clock clk_reg -max 3196.5597 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 170.6338 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -max 3196.5597 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 170.6338 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2803.4403 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -170.6338 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -max 2803.4403 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -170.6338 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_reg -max 3141.1580 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 122.8616 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -max 3141.1580 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 122.8616 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2858.8420 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -122.8616 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -max 2858.8420 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -122.8616 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_banks.config0[55]$_DFFE_PP_/CLK, late 291.7116, early 255.6177
-#   clk_reg: u_config_crossing.held[25]$_DFFE_PP_/CLK, late 150.6442, early 130.6055
+#   clk_core: line_noise[75]$_DFF_P_/CLK, late 264.4203, early 231.0644
+#   clk_reg: u_config_crossing.held[67]$_DFFE_PP_/CLK, late 150.7796, early 131.3555
 
 # Clocks
 create_clock -name clk_core -period 952 [get_ports clk_core]
@@ -37,27 +37,27 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 671.7116 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 255.6177 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 644.4203 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 231.0644 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 183.2884 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -255.6177 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 766.7116 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 255.6177 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 210.5797 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -231.0644 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 739.4203 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 231.0644 [get_ports {llr_ready}]
 # Register interface
-set_input_delay -clock clk_reg -max 2400.6442 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 130.6055 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -max 2099.3558 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -130.6055 [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay -clock clk_reg -max 2400.7796 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 131.3555 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -max 2099.2204 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -131.3555 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 767.7116 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 255.6177 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 184.2884 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -255.6177 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_reg -max 2650.6442 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 130.6055 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2349.3558 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -130.6055 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -max 740.4203 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 231.0644 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 211.5797 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -231.0644 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_reg -max 2650.7796 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 131.3555 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2349.2204 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -131.3555 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: mf_q[83]$_DFF_P_/CLK, late 286.0460, early 251.1006
-#   clk_reg: u_config_crossing.held[25]$_DFFE_PP_/CLK, late 150.6442, early 130.6055
+#   clk_core: u_buffer.pk_data[434]$_DFFE_PP_/CLK, late 259.9635, early 225.8571
+#   clk_reg: u_registers.copy[78]$_DFFE_PP_/CLK, late 148.3464, early 127.2093
 
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -37,25 +37,25 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample, LLR and core scan ports
-set_input_delay -clock clk_core -max 3286.0460 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 251.1006 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -max 3286.0460 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 251.1006 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -max 3286.0460 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 251.1006 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 2713.9540 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -251.1006 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -max 2713.9540 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -251.1006 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 3259.9635 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 225.8571 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 3259.9635 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 225.8571 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -max 3259.9635 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 225.8571 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 2740.0365 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -225.8571 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -max 2740.0365 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -225.8571 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # Register interface and register scan ports
-set_input_delay -clock clk_reg -max 3150.6442 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 130.6055 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -max 3150.6442 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 130.6055 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2849.3558 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -130.6055 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -max 2849.3558 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -130.6055 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_reg -max 3148.3464 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 127.2093 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -max 3148.3464 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 127.2093 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2851.6536 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -127.2093 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -max 2851.6536 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -127.2093 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that

@@ -7,8 +7,8 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_buffer.i_llr[60]$_DFF_P_/CLK, late 498.7776, early 425.1444
-#   clk_reg: u_config_crossing.held[96]$_DFFE_PP_/CLK, late 265.7441, early 227.8090
+#   clk_core: u_noise.total[91]$_DFFE_PP_/CLK, late 448.8958, early 387.8504
+#   clk_reg: u_registers.copy[68]$_DFFE_PP_/CLK, late 264.0051, early 224.3415
 
 # Clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -37,25 +37,25 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample, LLR and core scan ports
-set_input_delay -clock clk_core -max 3498.7776 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 425.1444 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -max 3498.7776 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 425.1444 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -max 3498.7776 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 425.1444 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 2501.2224 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -425.1444 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -max 2501.2224 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -425.1444 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 3448.8958 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 387.8504 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 3448.8958 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 387.8504 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -max 3448.8958 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 387.8504 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 2551.1042 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -387.8504 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -max 2551.1042 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -387.8504 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # Register interface and register scan ports
-set_input_delay -clock clk_reg -max 3265.7441 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -min 227.8090 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -max 3265.7441 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -min 227.8090 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -max 2734.2559 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -min -227.8090 [get_ports {reg_rdata[*] reg_ack}]
-set_output_delay -clock clk_reg -max 2734.2559 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -min -227.8090 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_reg -max 3264.0051 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -min 224.3415 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -max 3264.0051 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -min 224.3415 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -max 2735.9949 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -min -224.3415 [get_ports {reg_rdata[*] reg_ack}]
+set_output_delay -clock clk_reg -max 2735.9949 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -min -224.3415 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset pin feeds its own domain's synchronizer. Bound the path to one period of that
