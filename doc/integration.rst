@@ -13,12 +13,23 @@ chip-level wire can cross the block. The behaviour is defined in
 interface*. This guide gives what you need to place, clock, power,
 constrain and test the block. The one-lane derivative ``demap_1l``, which
 has the same interface on a smaller outline, and the 1.2 GHz grade
-``demap_1g2`` (release 1.6), which replaces the block in place at a clk_core
-period of 0.833 ns, are described at the end. The grade is signed off in run
-``signoff-09``.
+``demap_1g2`` (from release 1.6), which replaces the block in place at a
+clk_core period of 0.833 ns, are described at the end.
 
-The block is signed off as release 1.5, together with the derivative. In
-run ``signoff-08``, which ``make signoff`` built from an empty build folder,
+The three are signed off as release 1.7 in run ``signoff-10``, one whole
+``make signoff`` in a fresh clone. Release 1.7 lays every level out
+again from RTL that holds release 1.5's counter clear in every product, the
+grade included, carries each transfer's L_N with the transfer, and drops a
+SLOT write that is pending when the register file sees a core reset (see
+Slot counter and Noise estimator in *Adrift-DEMAP specification*). Its
+outlines, pin files, bumps and timing budgets are those of release 1.4 and,
+for the grade, 1.6, and its hand-off SDC is written from the new layouts
+(see Views). It uses no spare cell. Release 1.7's figures are in the README
+and ``runs/signoff-10.rst``. Every other figure below names the run that
+produced it.
+
+Before release 1.7, the block was signed off as release 1.5, together with
+the derivative. In run ``signoff-08``, which ``make signoff`` built from an empty build folder,
 release 1.4's four levels and both release 1.5 tops give SIGNOFF PASS, and
 a release run of each (``signoff run --release``) passed on the same
 layouts. Release 1.4's figures are those of run ``signoff-07``, which the
@@ -114,14 +125,14 @@ master and is asynchronous to clk_core.
 Clock      Period                     Uncertainty  Insertion delay      Pin
                                       setup, hold  SS, TT, FF (ps)
 =========  =========================  ===========  ===================  ===================
-clk_core   0.952 ns (1.05 GHz)        30, 8 ps     494, 365, 292        west, y = 196.524
-clk_reg    5.0 ns (200 MHz)           150, 8 ps    267, 194, 151        west, y = 196.428
+clk_core   0.952 ns (1.05 GHz)        30, 8 ps     450, 332, 264        west, y = 196.524
+clk_reg    5.0 ns (200 MHz)           150, 8 ps    265, 193, 151        west, y = 196.428
 =========  =========================  ===========  ===================  ===================
 
 The insertion delay is the late clock arrival from the pin, with the on-chip
 derate, at the register nearest the mean arrival of the top's registers.
-These are the functional-mode arrivals that the hand-off constraints of run
-``signoff-07`` take (see Views). In shift mode both clocks run at 10 ns with
+These are the functional-mode arrivals that release 1.7's hand-off
+constraints take (see Views). In shift mode both clocks run at 10 ns with
 a setup uncertainty of 30 ps. The configuration and status handshakes
 assume that a clk_reg period is at most 20 clk_core periods.
 
@@ -177,10 +188,11 @@ Ports                                  Clock      Dir       Outside, func   Shif
 settle before the next clock edge whenever the test controller switches
 between shift and capture.
 
-With these budgets the routed top of run ``signoff-07`` leaves 24.1 ps of
-setup at SS and 2.2 ps of hold at FF over all its paths and both modes, as
-timed by ``make block-sdc-check`` with the project's constraints. The sample
-inputs have the least hold of the buses in flat timing (5.5 ps at FF),
+With these budgets release 1.7's routed top leaves 47.8 ps of setup at SS
+and 10.5 ps of hold at FF over all its paths and both modes, as timed by
+``make block-sdc-check`` with the project's constraints. The sample inputs
+had the least hold of the buses in flat timing in run ``signoff-07`` (5.5 ps
+at FF),
 because the minimum input delay of 0 leaves those paths
 only the pin buffer and a short wire. The neighbour must therefore not
 change a sample before the clock edge at the block's registers.
@@ -335,18 +347,19 @@ of the corner you time. ``make block-sdc-check`` times the routed top with
 both sets at every mode and corner, and they must agree on the worst slack
 and the number of endpoints of every path group and port group. Its
 ``BLOCK_SDC_WRITE=1`` writes the hand-off files again after the top is
-routed again. For run ``signoff-07`` the files were written and checked
-this way, and both sets agree on all 39 figures at every mode and corner.
+routed again. For release 1.7 the files were written and checked this way
+on layouts whose netlists are those of run ``signoff-10`` byte for byte, and
+both sets agree on all 39 figures at every mode and corner.
 
 =====  ======  ==========  =========  =========
 Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
 =====  ======  ==========  =========  =========
-func   SS      24.1        30.2       27,310
-func   TT      155.9       23.8       27,310
-func   FF      221.0       6.7        27,310
-shift  SS      6,052.9     40.2       14,073
-shift  TT      6,351.7     26.9       14,073
-shift  FF      6,519.1     2.2        14,073
+func   SS      47.8        29.4       27,552
+func   TT      167.7       24.3       27,552
+func   FF      229.5       14.6       27,552
+shift  SS      6,113.2     38.8       14,008
+shift  TT      6,394.7     26.8       14,008
+shift  FF      6,549.6     10.5       14,008
 =====  ======  ==========  =========  =========
 
 The slacks are the worst of all path groups, and the endpoints are those
@@ -394,8 +407,10 @@ with no cell added, removed, resized or moved and 2 nets rerouted. A real
 fix also changes the RTL, whose synthesis sign-off's equivalence check then
 reads, and is signed off with that configuration.
 
-Release 1.5 is such a fix. It clears SEQ_ERRORS and DROPS with their STATUS
-flags (see Event counters). The RTL change travels as
+Release 1.5 was such a fix, made at commit ``b9f9ea1`` and earlier. From
+release 1.7 the clear is part of the RTL and the layouts use no spare. It
+clears SEQ_ERRORS and DROPS with their STATUS flags (see Event counters).
+The RTL change travels as
 ``eco/release-1.5.patch``, which ``make release15-sources`` applies to a
 copy of the sources in ``build/demap_r15/src``, and ``make
 demap-release15-synth`` synthesizes that copy with release 1.4's settings
@@ -546,26 +561,26 @@ You build and sign off the derivative with the two-lane block in one
 
 The views are those listed in Views, in ``build/lanes1/views``, and the
 hand-off constraints are ``constraints/demap_1l_block_MODE_CORNER.sdc``,
-written and checked on the routed top of run ``signoff-07`` in the same way
-as the two-lane block's. They take these clock arrivals, late at the
+written and checked on release 1.7's routed top in the same way as the
+two-lane block's. They take these clock arrivals, late at the
 register nearest the mean arrival:
 
 =========  ===================
 Clock      SS, TT, FF (ps)
 =========  ===================
-clk_core   470, 344, 272
-clk_reg    277, 198, 152
+clk_core   386, 288, 234
+clk_reg    192, 142, 115
 =========  ===================
 
 =====  ======  ==========  =========  =========
 Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
 =====  ======  ==========  =========  =========
-func   SS      48.1        33.8       20,633
-func   TT      169.3       26.5       20,633
-func   FF      228.7       14.6       20,633
-shift  SS      5,984.2     45.8       13,107
-shift  TT      6,311.6     29.1       13,107
-shift  FF      6,491.2     12.2       13,107
+func   SS      51.9        41.4       20,875
+func   TT      164.6       27.9       20,875
+func   FF      221.2       16.6       20,875
+shift  SS      6,047.2     43.9       13,116
+shift  TT      6,356.3     26.7       13,116
+shift  FF      6,528.2     16.3       13,116
 =====  ======  ==========  =========  =========
 
 1.2 GHz speed grade
@@ -581,9 +596,9 @@ behaviour at the ports are the two-lane block's. What differs for you:
   stay in ns (samples 380 ps, LLRs and ``llr_ready`` 475 ps, register port
   2.25 ns), so the block's side of each port is 119 ps shorter and your side
   keeps what it had. The core scan ports take half the period, 416 ps.
-* The function is release 1.4's. Release 1.5's clear of SEQ_ERRORS and
-  DROPS is not in the grade: a write of 1 to STATUS[5] or STATUS[4] clears
-  only the sticky flag, and the counters clear only on a core reset.
+* From release 1.7 the function is the block's, release 1.5's clear of
+  SEQ_ERRORS and DROPS included. In release 1.6 a write of 1 to STATUS[5] or
+  STATUS[4] cleared only the sticky flag.
 * LOOP_CYCLES reads 23, not 21. The latency from sample to LLR stays 28
   cycles.
 * The block draws more power, and its partitions carry goals of their own
@@ -606,19 +621,19 @@ register nearest the mean arrival:
 =========  ===================
 Clock      SS, TT, FF (ps)
 =========  ===================
-clk_core   477, 356, 286
-clk_reg    260, 190, 148
+clk_core   408, 316, 267
+clk_reg    182, 140, 118
 =========  ===================
 
 =====  ======  ==========  =========  =========
 Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
 =====  ======  ==========  =========  =========
-func   SS      28.1        18.1       27,868
-func   TT      115.6       20.6       27,868
-func   FF      165.4       16.6       27,868
-shift  SS      6,065.4     25.1       14,664
-shift  TT      6,360.0     21.1       14,664
-shift  FF      6,521.8     16.6       14,664
+func   SS      17.8        38.8       28,110
+func   TT      115.9       26.4       28,110
+func   FF      156.1       12.4       28,110
+shift  SS      6,052.2     39.4       14,639
+shift  TT      6,353.1     27.5       14,639
+shift  FF      6,519.3     16.1       14,639
 =====  ======  ==========  =========  =========
 
 The grade draws 443.9 mW at the TT workload (goal 465 mW), each

@@ -34,7 +34,7 @@ Target                Step                                         Result
 ``antenna-abstract``  LEF and Liberty views for the top level      ``abstract/``
 ``LEVEL-early``       constraint check on the synthesized netlist  sign-off report
 ``metal-start``       each level's start of a metal-only change    ``metal_start/``
-``demap-release15``   release 1.5's counter clear on that start    ``demap_r15/final.def``, GDS
+``demap-release15``   release 1.5's change, at commit ``b9f9ea1``  ``demap_r15/final.def``, GDS
 ====================  ===========================================  ========================
 
 ``LEVEL`` is ``antenna`` or ``demap``. The stage logs print their main
