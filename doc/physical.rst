@@ -985,16 +985,19 @@ Copy       Origin (um)       Orientation  Place
 =========  ================  ===========  ===========
 u_ant0     1.296, 66.960     R0           south-west
 u_ant1     1.296, 194.400    R0           north-west
-u_ant2     222.168, 66.960   MY           south-east
-u_ant3     222.168, 194.400  MY           north-east
+u_ant2     222.120, 66.960   MY           south-east
+u_ant3     222.120, 194.400  MY           north-east
 =========  ================  ===========  ===========
 
-The die is 374.544 x 312.120 um (116,901 um2, 1.200:1), the column 69.672 um
-and the south strip 66.960 um. The pins keep the two-lane list and order
-from the west corner at positions of their own. The pin stage places chains
-1 and 3 under their north partitions' sample pins as before, and the south
-row then runs from 87.5 to 332.7 um, so the last LLR pin stands 41.8 um
-inside the die. The committed pin list is ``flow/top_pins_1l.txt``, and the
+The die is 374.544 x 312.120 um (116,901 um2, 1.200:1), the column 69.624 um
+(release 1.7, 69.672 um before) and the south strip 66.960 um. The pins keep
+the two-lane list and order from the west corner at positions of their own.
+The pins of chains 1 and 3 were placed under their north partitions' sample
+pins, and the south row runs from 87.5 to 332.7 um, so the last LLR pin
+stands 41.8 um inside the die. The column's width follows the top's logic,
+so from release 1.7 the pin stage takes each chain's first pin from the
+committed file (``TOP_PINS_KEPT``), as the grade's does, and the east
+partitions' sample pins stand 0.048 um west of theirs. The committed pin list is ``flow/top_pins_1l.txt``, and the
 pin file ``doc/pins_1l.txt``. The grid is built by the same stage as the
 two-lane grid, and it writes 152 bumps, which ``signoff/demap_1l.toml``
 takes as its supply sources.
