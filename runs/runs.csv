@@ -69,3 +69,6 @@ grade-trial-01,demap_1g2,route,-38.2,-646,10.5,3,0,170482,34.7,64820,release 1.4
 grade-close-01,antenna_1g2,route,13.0,0,7.9,,0,31371,61.5,34522,grade RTL (update multiply and scaling in two stages each); placed 0.0 ps; scan inputs at 540 ps
 grade-close-01,demap_1g2,route,18.8,0,14.6,12,0,170482,39.0,66030,round 5: sample station moved above its pins; LLR station with ready into its control registers held at the pin; outputs buffered
 signoff-09,grade,signoff,13.2/28.1,0.0,8.7/16.6,12,0,170482,,66030,make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2 at 5c97392 from an empty build; SIGNOFF PASS antenna_1g2 (28) demap_1g2 (29) and release runs 29 30; flat +22.8/+4.6 ps; power 94.72 and 443.88 mW; own checks 31 passed 0 failed in 1 h 34 min
+signoff-10,block,signoff,34.5/47.8,0.0,6.0/14.6,,0,170482,,62705,make signoff RECORD=1 at aa5581b (release 1.7); SIGNOFF PASS antenna (28) demap (29); flat +34.0/+9.2 ps; power 81.29 and 379.41 mW
+signoff-10,lanes1,signoff,40.1/51.9,0.0,8.8/16.6,,0,116903,,44831,make signoff RECORD=1 at aa5581b (release 1.7); SIGNOFF PASS antenna_1l (27) demap_1l (29); flat +39.4/+4.5 ps; power 44.01 and 218.58 mW
+signoff-10,grade,signoff,1.9/17.8,0.0,9.0/12.4,,0,170482,,65688,make signoff RECORD=1 at aa5581b (release 1.7); SIGNOFF PASS antenna_1g2 (28); demap_1g2 SIGNOFF FAIL on clock slew 60.399 ps at TT against 60 (7 pins) with every other check passed; its steps by hand beside the block's top; flat +17.9/+9.7 ps

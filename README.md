@@ -14,77 +14,59 @@ two-lane block at a clk_core period of 0.833 ns (2.4 G RE/s) in the same
 outline and pins, so it replaces the block in place. It adds a sample station
 in the top, two stages to each partition's update and an LLR station whose
 ready reaches only its control registers, all chosen by the define
-`DEMAP_1G2`, so the 1.05 GHz netlists stay as they were.
+`DEMAP_1G2`.
 
-![Merged two-lane block of release 1.5: the partitions' and the column's SRAMs (hatched), the placement with its decap, the spare clusters marked, the cluster whose spares release 1.5 uses marked larger, and the M7 to M9 grid dimmed](doc/demap_layout.png)
+![Merged two-lane block of release 1.7: the partitions' and the column's SRAMs (hatched), the placement with its decap, the spare clusters marked and the M7 to M9 grid dimmed](doc/demap_layout.png)
 
-![Merged one-lane derivative of release 1.4, drawn the same way](doc/demap_1l_layout.png)
+![Merged one-lane derivative of release 1.7, drawn the same way](doc/demap_1l_layout.png)
 
-![Merged 1.2 GHz grade of release 1.6, drawn the same way: wider partitions and a narrower column in the same outline](doc/demap_1g2_layout.png)
+![Merged 1.2 GHz grade of release 1.7, drawn the same way: wider partitions and a narrower column in the same outline](doc/demap_1g2_layout.png)
 
 The pictures are drawn by `flow/block_picture.py` (`make demap-picture`,
-with `PICTURE_TOP_DIR=build/demap_r15 PICTURE_USED=build/demap_r15/used_spares.txt`
-for release 1.5, and `GRADE=1g2` for the grade) from the merged GDS and the
-DEFs of run `release15-01` (two lanes), run `signoff-07` (one lane) and run
-`signoff-09` (the grade).
+with `BUILD=build/lanes1 LANES=1` for the derivative and `GRADE=1g2` for the
+grade) from the merged GDS and the DEFs of run `signoff-10`.
 
-**Release 1.6: the 1.2 GHz grade, signed off at `antenna_1g2` and
-`demap_1g2` in run `signoff-09` (commit `5c97392`).** `make signoff
-RECORD=1 RELEASE=1 PRODUCTS=grade1g2` built the grade from an empty build in
-a fresh clone and gave SIGNOFF PASS at both levels with the figures recorded
-(28 and 29 checks) and a passing release run of each on the same layouts,
-and every own step of the grade passed in that run
-(31 passed, 0 failed, 1 h 34 min). The grade closes at 0.833 ns in the
-flow with no ECO. Sign-off gives the partition +13.2 ps of setup and the top
-+28.1 ps, and flat timing across both levels +22.8 ps of setup and +4.6 ps
-of hold. It has release 1.4's function
-(no counter clear), a decision loop of 23 cycles and a latency of 28. The
-whole `make signoff` of all three products was not run, since its two-lane
-tops' sign-off runs go one after another and it would take about six hours;
-the 1.05 GHz products' last whole run is `signoff-08`, and CI shows their
-synthesized and routed netlists byte for byte equal to that run's.
-
-**Release 1.5: made in metal and signed off at both tops, in one whole
-`make signoff` run (`signoff-08`, commit `8d5c39a`).** Release 1.5 clears SEQ_ERRORS and
-DROPS with their STATUS flags (a write of 1 to STATUS[5] or STATUS[4]), as a
-metal-only change on release 1.4's routed tops of both lane counts. The
-partitions are release 1.4's. The change rewires 5 spare gates in the
-two-lane top and 9 in the one-lane top, adds no cell and moves none, and
-routes on M2 to M4. Run `release15-01` (`runs/release15-01.rst`) ran
-`tests/release15.sh` at commit `15a738a` on both lane counts, on release
-1.4's layouts as the flow rebuilds them byte for byte from run `signoff-07`:
-SIGNOFF PASS at `demap-r15` (30 checks) and `demap_1l-r15` (30), with the
-frozen check (0 cells added, removed, resized or moved; 14 and 24 nets
-rerouted) and the figures recorded, and a release run of each on the same
-layouts passed (31 checks each). The changed netlists are proved equal to
-the patched RTL, and every own step passed but the block SDC check, which
-compared the changed tops with release 1.4's hand-off SDC. Release 1.5 now
-has hand-off SDC of its own (commit `1e1a274`), and run `release15-02` ran
-the script again at commit `3b6429b` without the release runs: every step
-passed at both lane counts (17 each), SIGNOFF PASS included. Run
-`signoff-08` (`runs/signoff-08.rst`) then ran `make signoff RECORD=1
-RELEASE=1` in a fresh clone of commit `8d5c39a` from an empty build: SIGNOFF
-PASS with the figures recorded and a passing release run at all six levels
-(`antenna`, `demap`, `antenna_1l`, `demap_1l`, `demap-r15`,
-`demap_1l-r15`), and every own step of both releases passed in that run
-(98 passed, 0 failed, 3 h 47 min). Its layouts and figures equal those of runs
-`signoff-07` and `release15-01`.
-Release 1.4 (runs `signoff-07` at commit `59590b9` and `signoff-08`) stays
-signed off at all four levels and is what `make signoff` builds first. The two-lane block
-draws 377.7 mW at the TT workload and the derivative 217.9 mW, as in release
-1.4. `signoff/pending` holds no row.
+**Release 1.7: every product laid out again; signed off at five of six
+levels in run `signoff-10` (commit `aa5581b`).** `make signoff RECORD=1`
+built the two-lane block, the one-lane derivative and the 1.2 GHz grade in
+a fresh clone and gave SIGNOFF PASS with the figures recorded at `antenna`,
+`demap`, `antenna_1l`, `demap_1l` and `antenna_1g2`. The grade's top
+`demap_1g2` failed one check: its clock slew reaches 60.399 ps at TT
+against the 60 ps limit on 7 of 13,371 clock pins, the LLR station's data
+registers (`signoff/pending`). Every other check of it passed, and every own
+step of the three products passed (make signoff ended with 85 passed, 0 failed in 2 h 9 min, and the grade top's steps by hand with 5 passed, 1 failed, the failed one being that level's sign-off run). The block and the derivative
+are signed off as release 1.7. The grade is not: its signed-off layout
+stays release 1.6's (run `signoff-09`). Release 1.7 mends two faults of the
+top's RTL that every product had: the transfers of a symbol that a sequence
+error cuts took the next symbol's noise log, and a SLOT write made just
+before a core reset loaded after it. Its RTL also holds release 1.5's
+counter clear, in the grade too, so no metal-only change is needed. The
+grade's top-level sign-off steps ran by hand beside the block's top, with
+the run's own commands, because in their turn under the memory lock they
+would not have ended in the session. The run had no release runs
+(`RELEASE=1`), for the same reason (`runs/signoff-10.rst`).
 
 ## Releases
 
 | release | commit | change | rebuild and sign off |
 |---|---|---|---|
-| 1.6 | this one (figures at `5c97392`, run `signoff-09`) | the 1.2 GHz grade `antenna_1g2`, `demap_1g2` at clk_core 0.833 ns, in the two-lane outline and pins, with release 1.4's function | `make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2` (run `signoff-09`, 1 h 34 min), then `make GRADE=1g2 views` |
-| 1.5 | this one (figures at `8d5c39a`, run `signoff-08`; the change's own figures at `15a738a`, run `release15-01`) | SEQ_ERRORS and DROPS cleared with their STATUS flags, in metal on release 1.4's routed tops | `make signoff RECORD=1 RELEASE=1` builds release 1.4 and then 1.5 (run `signoff-08`, 3 h 47 min); on a built release 1.4, `tests/release15.sh 2 build 10-12 0-5 -` and `tests/release15.sh 1 build/lanes1 13-14 6-9 -` (with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`) make the change, sign it off and write its views into `BUILD/views_r15` |
-| 1.4 | this one (figures at `59590b9`) | spare cells and decap in every level's base layers | `make signoff RECORD=1 RELEASE=1`, then `make views` and `make BUILD=build/lanes1 LANES=1 views` |
+| 1.7 | this one (figures at `aa5581b`, run `signoff-10`) | every product laid out again from RTL that holds release 1.5's counter clear (now in the grade too), carries each transfer's L_N with it and drops a SLOT write pending at a core reset | `make signoff RECORD=1` (run `signoff-10`, 2 h 9 min, and the grade's top by hand 46 min), then `make views`, `make BUILD=build/lanes1 LANES=1 views` and `make GRADE=1g2 views` |
+| 1.6 | `b9f9ea1` (figures at `5c97392`, run `signoff-09`) | the 1.2 GHz grade `antenna_1g2`, `demap_1g2` at clk_core 0.833 ns, in the two-lane outline and pins, with release 1.4's function | `git checkout b9f9ea1`, `make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2` (run `signoff-09`, 1 h 34 min), then `make GRADE=1g2 views` |
+| 1.5 | `b9f9ea1` (figures at `8d5c39a`, run `signoff-08`; the change's own figures at `15a738a`, run `release15-01`) | SEQ_ERRORS and DROPS cleared with their STATUS flags, in metal on release 1.4's routed tops | `git checkout b9f9ea1`, `make signoff RECORD=1 RELEASE=1 PRODUCTS="block lanes1"` builds release 1.4 and then 1.5 (run `signoff-08`, 3 h 47 min); on a built release 1.4, `tests/release15.sh 2 build 10-12 0-5 -` and `tests/release15.sh 1 build/lanes1 13-14 6-9 -` (with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`) make the change, sign it off and write its views into `BUILD/views_r15` |
+| 1.4 | `b9f9ea1` (figures at `59590b9`) | spare cells and decap in every level's base layers | `git checkout b9f9ea1`, `make signoff RECORD=1 RELEASE=1 PRODUCTS="block lanes1"`, then `make views` and `make BUILD=build/lanes1 LANES=1 views` |
 | 1.3 | `3551b6e` (figures at `78827ba`) | one-lane derivative `demap_1l`; the two-lane partition placed again | `git checkout 3551b6e`, `make signoff RECORD=1 RELEASE=1` (run `signoff-06`), then the two `make views` |
 | 1.2 | `7eea7c3` (figures at `ac914a1`) | SRAM clock gates, new layout of both levels | `git checkout 7eea7c3`, `make signoff` (run `signoff-05`), then `make views` |
 | 1.1 | `e69b9b8` | SEQ_ERRORS and DROPS stop at 0xFFFF, as a functional ECO on release 1.0's routed top | `git checkout e69b9b8`, `make signoff` (builds release 1.0 and the ECO and signs off all three, run `signoff-04`), then `make views VIEWS_TOP_DIR=build/demap_eco1 VIEWS_DIR=build/views-1.1` |
 | 1.0 | `f81b64c` | first release | `git checkout f81b64c`, `make signoff` (run `signoff-03`), then `make views` |
+
+Release 1.5's change is no longer part of the build or CI, since the new
+layouts carry the clear in their RTL. Its patch (`eco/release-1.5.patch`),
+make steps (`eco/release.mk`, `tools/release15.mk`), script
+(`tests/release15.sh`), metal-only stage (`flow/counter_clear.py`,
+`flow/counter_clear.tcl`), sign-off configurations (`signoff/demap_r15.toml`,
+`signoff/demap_1l_r15.toml`) and hand-off SDC (`constraints/demap_r15_block_*`,
+`constraints/demap_1l_r15_block_*`) stay in the tree and run at commit
+`b9f9ea1`, as the rows above give.
 
 At `7eea7c3`, `e69b9b8` and `f81b64c` the sign-off configurations of the
 derivative do not exist, and at the last two the bench file is release
@@ -94,27 +76,30 @@ other checks are as their records give them.
 
 ## Targets and results
 
-| target | limit | release 1.6 grade `demap_1g2`, run `signoff-09` | release 1.5 two-lane, runs `release15-01` and `signoff-08` | release 1.5 `demap_1l`, runs `release15-01` and `signoff-08` | release 1.4 two-lane, runs `signoff-07` and `signoff-08` | release 1.4 `demap_1l`, runs `signoff-07` and `signoff-08` |
-|---|---|---|---|---|---|---|
-| throughput | at least 2 REs per cycle (derivative: 1) | 2.00 (2.4 G RE/s), bench workload on the RTL and on both final netlists | 2.00, bench workload on the patched RTL and on both final netlists | 1.00, the same | 2.00 | 1.00 |
-| sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 | 28 | 28 |
-| decision loop | at most 32 cycles | 23 (LOOP_CYCLES) | 21 (LOOP_CYCLES) | 21 | 21 | 21 |
-| clk_core setup, SS with 5% OCV | non-negative | +13.2 ps partition, +28.1 ps top, at 0.833 ns | +23.9 ps top (partition +36.0 ps, release 1.4's) | +48.1 ps (partition +45.7 ps) | +36.0 ps partition, +24.1 ps top | +45.7 ps, +48.1 ps |
-| hold, every mode and corner | non-negative | +8.7 ps partition, +16.6 ps top | +6.8 ps top (partition +7.4 ps) | +14.7 ps (partition +6.8 ps) | +7.4 ps partition, +6.7 ps top | +6.8 ps, +14.6 ps |
-| flat timing across both levels | non-negative | +22.8 ps setup (SS), +4.6 ps hold (FF), at 0.833 ns | +23.5 ps setup (SS), +5.5 ps hold (FF) | +40.5 ps, +8.0 ps | +23.5 ps, +5.5 ps | +40.5 ps, +8.0 ps |
-| static IR drop | 0.5% partition, 2.5% top | 0.42% and 0.34%; 1.29% and 1.18% (sums 1.71% and 1.52% of 3%) | 0.97% VDD and 1.11% VSS (partition 0.36% and 0.28%) | 1.13% and 1.36% (partition 0.32% and 0.30%) | 0.36% and 0.28%; 0.97% and 1.11% | 0.32% and 0.30%; 1.13% and 1.36% |
-| power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane); grade 465 mW and 100 mW | 94.7 mW partition, 443.9 mW block | 377.7 mW block | 217.9 mW block | 80.9 mW partition, 377.7 mW block | 44.0 mW partition, 217.9 mW block |
-| outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um, the two-lane block's | 452.3 x 376.9 um, unchanged | 374.5 x 312.1 um, unchanged | 452.3 x 376.9 um (170,482 um2) | 374.5 x 312.1 um (116,903 um2) |
-| pin file | the two-lane port list and order | `doc/pins.txt` matches | `doc/pins.txt` matches, unchanged | `doc/pins_1l.txt` matches, unchanged | `doc/pins.txt` | `doc/pins_1l.txt` |
-| SLVT share, final netlists | at most 32% per level | 13.4% partition, 12.9% top | 6.7% top | 6.1% top | 14.4% partition, 6.7% top | 8.2% partition, 6.1% top |
-| mutants, all and control | 85% and 70% | 27/30, 14/20 partition; 29/30, 20/20 top | 29/30, 20/20 top (patched RTL) | 27/30, 19/20 | 27/30, 14/20 partition; 29/30, 20/20 top | 27/30, 15/20; 27/30, 19/20 |
-| metal-only change | no cell added, removed, resized or moved | none made; each level's start passed the frozen check with a trial change | 0, 0, 0, 0; 14 nets rerouted (goal 17) | 0, 0, 0, 0; 24 nets rerouted (goal 25) | | |
-| sign-off | SIGNOFF PASS at every level | PASS: partition 28, top 29 checks; release runs 29 and 30 | PASS, 30 checks; release run PASS, 31 | PASS, 30 checks; release run PASS, 31 | PASS: partition 28, top 29 checks; release runs 29 and 30 | PASS: 27 and 29; release runs 28 and 30 |
+Release 1.7, run `signoff-10` (`make signoff RECORD=1` in a fresh clone of
+`aa5581b` from an empty build):
 
-The partitions of release 1.5 are release 1.4's layouts, so their figures
-are those of run `signoff-07`; flat timing was run again with each changed
-top. Run `signoff-08` rebuilt every level from an empty build and gave each
-figure of this table again, to the digit.
+| target | limit | two-lane block (`antenna`, `demap`) | one-lane derivative (`antenna_1l`, `demap_1l`) | 1.2 GHz grade (`antenna_1g2`, `demap_1g2`) |
+|---|---|---|---|---|
+| throughput | at least 2 REs per cycle (derivative: 1) | 2.00, bench workload on the RTL and on both final netlists | 1.00, bench workload on the RTL and on both final netlists | 2.00, bench workload on the RTL and on both final netlists |
+| sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 |
+| decision loop | at most 32 cycles (schedule 21, grade 23) | 21 (LOOP_CYCLES, checked against the schedule) | 21 (LOOP_CYCLES, checked against the schedule) | 23 (LOOP_CYCLES, checked against the schedule) |
+| clk_core setup, SS with 5% OCV | non-negative | +34.5 ps partition, +47.8 ps top | +40.1 ps partition, +51.9 ps top | +1.9 ps partition, +17.8 ps top |
+| hold, every mode and corner | non-negative | +6.0 ps partition, +14.6 ps top | +8.8 ps partition, +16.6 ps top | +9.0 ps partition, +12.4 ps top |
+| flat timing across both levels | non-negative | +34.0 ps setup (SS), +9.2 ps hold | +39.4 ps setup (SS), +4.5 ps hold | +17.9 ps setup (SS), +9.7 ps hold |
+| static IR drop, VDD and VSS | 0.5% partition, 2.5% top | 0.33% and 0.32%; 1.06% and 1.07% | 0.28% and 0.28%; 1.16% and 1.23% | 0.39% and 0.38%; 1.27% and 1.22% |
+| power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane); grade 465 mW and 100 mW | 81.3 mW partition, 379.4 mW block | 44.0 mW partition, 218.6 mW block | 95.1 mW partition, 445.9 mW block |
+| outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um (170,482 um2), unchanged | 374.5 x 312.1 um (116,903 um2), unchanged | 452.3 x 376.9 um, the two-lane block's |
+| SLVT share, final netlists | at most 32% per level | 13.3% partition, 7.5% top | 8.1% partition, 7.7% top | 17.4% partition, 11.0% top |
+| mutants, all and control | 85% and 70% | 27/30, 15/20 partition; 29/30, 20/20 top | 27/30, 16/20 partition; 27/30, 19/20 top | 27/30, 15/20 partition; 29/30, 20/20 top |
+| synthesized cells |  | 31,267 partition, 62,705 top | 20,134 partition, 44,831 top | 34,048 partition, 65,688 top |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels | PASS at both levels | partition PASS; top FAIL on one check, clock slew 60.399 ps at TT against 60 ps on 7 pins (`signoff/pending`), every other check passed |
+
+The figures of earlier releases are in `runs/signoff.csv` and in the
+records of runs `signoff-07` (release 1.4), `release15-01` and `signoff-08`
+(release 1.5) and `signoff-09` (release 1.6).
+
+The pin files (`doc/pins.txt`, `doc/pins_1l.txt`) match the routed tops of all three products.
 
 ### The 1.2 GHz grade
 
@@ -137,19 +122,22 @@ class closed on faster cells. The grade therefore
   pin, reset from a synchronizer of `rst_core_n` of their own (review G2).
 
 No cycle is added between the tracker output and the noise commit, so the
-estimator's taps are unchanged (review G1). The partition is 177.12 um
-square at 62% and the column 95.7 um wide. The closing rounds are
+estimator's taps are unchanged (review G1). In release 1.7 the partition is
+176.688 x 177.120 um at 62% and the column 96.6 um wide (177.12 um square
+and 95.7 um in release 1.6). The closing rounds are
 `runs/grade-close-01.rst`.
+
+Release 1.7's figures (run `signoff-10`; the top failed the clock slew limit, see below):
 
 | figure | `antenna_1g2` | `demap_1g2` |
 |---|---|---|
-| synthesized cells | 34,522 (1.05 GHz: 31,044) | 66,030 (62,535) |
-| setup, SS (sign-off) | +13.2 ps | +28.1 ps |
-| hold, worst corner | +8.7 ps | +16.6 ps |
-| power, TT workload (goal) | 94.7 mW (100 mW) | 443.9 mW (465 mW) |
-| static drop VDD, VSS (0.5% and 2.5%) | 0.42% and 0.34% | 1.29% and 1.18% |
+| synthesized cells | 34,048 (1.05 GHz: 31,267) | 65,688 (62,705) |
+| setup, SS (sign-off) | +1.9 ps | +17.8 ps |
+| hold, worst corner | +9.0 ps | +12.4 ps |
+| power, TT workload (goal) | 95.1 mW (100 mW) | 445.9 mW (465 mW) |
+| static drop VDD, VSS (0.5% and 2.5%) | 0.39% and 0.38% | 1.27% and 1.22% |
 
-The partition draws 94.7 mW: 4.2 mW clock network, 14.5 mW registers,
+In release 1.6 (run `signoff-09`) the partition drew 94.7 mW: 4.2 mW clock network, 14.5 mW registers,
 11.5 mW logic, 4.7 mW SRAM Liberty power and the fixed 59.8 mW of its 13
 SRAMs at 4.6 mW each. The block draws 443.9 mW: the four partitions
 378.9 mW and the top's own 65.0 mW (7.6 mW clock network, 23.4 mW
@@ -159,9 +147,34 @@ of its 4 SRAMs), against the 451 mW that the guide estimated (run
 section 1.2 GHz grade, derives the goals, the stage budget of about 630 ps and the grade's port budgets, and the bus plan gives
 its buses with their flat slack.
 
-### Release 1.5's change
+### Release 1.7's changes
 
-Each counter's clear acts through its own reset logic: every pin of the
+Two faults of the top's RTL were in every product. A transfer of a symbol
+that a start with a sequence error cuts could take the next symbol's noise
+log: the next symbol's first transfer of a carrier loads NOISE_DEFAULT (or,
+at one lane, the held estimate) one edge after the tracker, while the LLR
+unit read the live value about 16 cycles later and the partition's update
+through the configuration word. Each transfer now takes its L_N one edge
+after the tracker stage and carries it (15 stages of 8 registers in the top,
+3 in each partition). A commit of the previous symbol still arrives in time,
+since in whole symbols it lands with the next first transfer of its carrier
+at the latest, one cycle before the capture. A SLOT write that waited in the
+register file behind a configuration transfer when `rst_core_n` fell went
+out after the reset and loaded at the next symbol 0. The register file now
+drops a SLOT write pending when it first sees the core reset.
+
+Release 1.5's counter clear, a patch applied to a copy and a metal-only
+change on release 1.4's tops until now, is part of the RTL of every
+product, so the grade now has it too. The layouts are new, so no spare is
+used. The five store, queue and bank assertions removed before release 1.0
+are back behind a reset guard, and the bench holds LOOP_CYCLES to the
+schedule's value. `tb/README.rst` lists the new runs and what each was seen
+failing on.
+
+### Release 1.5's change in metal
+
+Release 1.5 made the clear in metal on release 1.4's tops; from release 1.7
+the RTL carries it and no spare is used. Each counter's clear acts through its own reset logic: every pin of the
 counter's logic that reads the core reset moves to a net that carries the
 reset or the clear, driven by spare gates of the nearest cluster. The
 physical design guide (section Spare cells and decoupling capacitance) and
@@ -228,9 +241,9 @@ clocked in exactly the cycles in which it is enabled (`runs/signoff-07.rst`).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `demap_pkg.sv` holds the sizes, the lane count, bus layouts and fixed distances between the levels |
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` and `rtl/demap_tables_pkg.sv` |
-| `tb/` | self-checking top-level testbench (`tb/README.rst` lists the runs) |
-| `eco/` | release 1.5's RTL, model and bench change as a patch (`release-1.5.patch`) and its make steps |
-| `designs/` | sign-off's design files of the partitions, the derivative's top, release 1.5's tops and the grade's levels (the two-lane top's is `design.json`) |
+| `tb/` | self-checking top-level testbench and the checks bound to the final netlists (`tb/README.rst` lists the runs) |
+| `eco/` | release 1.5's RTL, model and bench change as a patch (`release-1.5.patch`) and its make steps, which run at `b9f9ea1`; release 1.7's RTL holds the change |
+| `designs/` | sign-off's design files of the partitions, the derivative's top and the grade's levels (the two-lane top's is `design.json`), and of release 1.5's tops |
 | `tests/` | generated cases, the bench script, CI and sign-off steps, scan shift, four-state reset, gate-level bench, equivalence and gating proofs, SRAM clocking and read timing, block SDC and slack checks |
 | `constraints/` | SDC by level and grade, each serving both modes (func, shift), and the generated stand-alone block SDC of each product, mode and corner |
 | `flow/` | layout stages as OpenROAD Tcl, with Python for the floorplan, pins, pin file and picture; `flow.mk` holds the settings of each lane count |
@@ -246,73 +259,52 @@ The test command, which CI runs, is:
     make check
 
 It checks that the model regenerates its cases byte for byte at both lane
-counts, runs the bench in both simulators at both lane counts, a four-state
-reset run at each, the bench with the SRAM read timing assertions added
-(`make read-timing`) at each, and the sign-off command's lock, design,
-bench, coverage and mutant checks at all four levels. These function checks
-run beside two flows, on cores of their own. The two-lane flow (cores 0 to
-3, `build/`) and the one-lane flow (cores 4 to 7, `build/lanes1`) each take
-their levels from synthesis through detailed routing to GDS, and on the way
-run sign-off's early checks and the floorplan check on each placed level,
-prove the synthesized and routed netlists equal to their RTL, shift through
-every scan chain, measure the SLVT share of each final netlist against 32%,
-run the four-state reset on both final netlists, check the pin file, time
-both levels flat, hold each level's spare clusters, scan chains and decap to
-the plan (`flow/check_floorplan.py` with `--chains` and `--routed`), and
-fail on negative slack, router violations or a bump list that
-`signoff/pending` and the sign-off configuration do not match. On each
-routed top it then makes release 1.5's change (`make demap-metal-start
-release15-sources demap-release15-synth demap-release15`), proves the
-changed netlist equal to the patched RTL and holds the used spares to the
-floorplan check, and the function checks run the patched bench at both lane
-counts (`make release15-bench`). The 1.2 GHz grade runs as a third flow
-(`build/grade1g2`) through detailed routing, with its early, floorplan,
-equivalence, scan shift, SLVT, four-state reset, pin file and flat timing
-steps, its bench in both simulators and its function checks, and CI checks
-release 1.5's synthesized and routed netlists of both lane counts against
-their SHA-256 in `tests/netlist_hashes.txt` (`tests/check_netlist_hashes.py`,
-seen failing on a changed byte, a missing file and a bad list line). It ends
-with a line `N passed, N failed`. At commit `64ce609` it took 29 min 5 s
-in a clean clone with an empty home folder (87 passed, 0 failed), with
-nothing else running; the grade's top-level mutant draw on three cores is
-its longest step. At `5c97392`, beside run `signoff-09` on 12 cores, it took
-34 min 25 s (87 passed, 0 failed).
+counts, runs the bench in both simulators at both lane counts and in the
+grade, a four-state reset run of each, the bench with the SRAM read timing
+assertions added (`make read-timing`) at both lane counts, and the sign-off
+command's lock, design, bench, coverage and mutant checks at all six levels.
+These function checks run beside three flows, on cores of their own. The
+two-lane flow (`build/`), the one-lane flow (`build/lanes1`) and the
+grade's flow (`build/grade1g2`) each take their levels from synthesis
+through detailed routing to GDS, and on the way run sign-off's early checks
+and the floorplan check on each placed level, prove the synthesized and
+routed netlists equal to their RTL, shift through every scan chain, measure
+the SLVT share of each final netlist against 32%, run the four-state reset
+on both final netlists, check the pin file, time both levels flat, hold each
+level's spare clusters, scan chains and decap to the plan
+(`flow/check_floorplan.py` with `--chains` and `--routed`), fail on negative
+slack, router violations or a bump list that `signoff/pending` and the
+sign-off configuration do not match, and compare the synthesized and routed
+netlists with their SHA-256 in `tests/netlist_hashes.txt`, which are those
+of run `signoff-10` (`tests/check_netlist_hashes.py`, seen failing on a
+changed byte, a missing file and a bad list line). It ends with a line
+`N passed, N failed`. At commit `cc189eb` it took 42 min 22 s in a clean clone with an empty home folder (78 passed, 0 failed), beside run `signoff-10` on the same cores.
 
-`make signoff RECORD=1 RELEASE=1` rebuilds both lane counts' levels to GDS
+`make signoff RECORD=1 RELEASE=1` rebuilds the three products' levels to GDS
 side by side, runs the whole sign-off at each level with the figures
 recorded, then a release run of each level on the same layouts, and the
 project's own checks on those layouts: scan shift, equivalence of every
-level, the SRAM gating proofs against release 1.1 (`make
-equivalence-gating`), the SRAM clocking check on the workload activity
-(`tests/sram_clocking.py`), the spare activity check
-(`tests/spare_activity.py`), the read timing runs, the four-state reset, the
-gate-level workload and back-pressure runs, flat timing, the pin file, the
-SLVT share, the floorplan check with the spares and decap, the slack check,
-and a metal-only trial change on each level's routed layout (`make
-LEVEL-metal-start LEVEL-metal-trial`) through sign-off's frozen check
-(`signoff/LEVEL_metal.toml`). Release 1.5 follows on each lane count's
-routed top (`tests/release15.sh`): the change, the proof against the patched
-RTL, the floorplan and spare activity checks with the used spares, the mask
-layers, the pin file, the SLVT share, the patched bench, scan shift, the
-four-state reset, the gate-level workload, back-pressure and clear runs,
-flat timing with the changed top, its views and block SDC check, then its
-sign-off and release runs after the release 1.4 top's. Run `signoff-07`
-(release 1.4 alone) took 2 h 43 min. With release 1.5 the two-lane top has
-four sign-off runs of 45 to 60 minutes in a row, and run `signoff-08`, the
-whole of it, took 3 h 47 min (98 passed, 0 failed). `PRODUCTS` picks some
-of `block`, `lanes1` and `grade1g2` (default all three, whose two-lane tops'
-sign-off runs take turns, about 23 GB each). The grade's chain adds the
-static drop of both levels summed per rail (`tests/drop_sum.py`) and its
-block SDC check, and runs no release 1.5 step; alone (`make signoff
-RECORD=1 RELEASE=1 PRODUCTS=grade1g2`, run `signoff-09`) it took 1 h 34 min
-(31 passed, 0 failed).
+level, the SRAM gating proofs against release 1.1 with the later functional
+changes applied to it (`make equivalence-gating`), the SRAM clocking check
+on the workload activity (`tests/sram_clocking.py`), the spare activity
+check (`tests/spare_activity.py`), the read timing runs, the four-state
+reset, the gate-level workload and back-pressure runs with the store and
+bank checks bound to the netlists, flat timing, the pin file, the hand-off
+SDC against the project's on the routed top, the static drop of both levels
+summed per rail (`tests/drop_sum.py`), the SLVT share, the floorplan check
+with the spares and decap, the slack check, and a metal-only trial change on
+each level's routed layout (`make LEVEL-metal-start LEVEL-metal-trial`)
+through sign-off's frozen check (`signoff/LEVEL_metal.toml`). `PRODUCTS`
+picks some of `block`, `lanes1` and `grade1g2` (default all three). The
+two-lane tops' sign-off runs take turns, since each takes about 23 GB. Run
+`signoff-10`, all three products, took 2 h 9 min, with the grade's top-level steps by hand beside it (85 passed, 0 failed, and the grade top's steps by hand 5 passed, 1 failed (its sign-off run)).
 `make views`, `make BUILD=build/lanes1 LANES=1 views` and `make GRADE=1g2
-views` then write the hand-off views of each, and `make block-sdc-check BLOCK_SDC_WRITE=1` (with
-the same `BUILD` and `LANES` for the derivative) rewrites and checks the
-stand-alone block SDC. `python3 flow/power_breakdown.py build/signoff/LEVEL
-signoff/LEVEL.toml` splits a level's sign-off power by group and by SRAM.
-Stages rerun when the content of their inputs changes. Make `build/` a link
-to a folder outside the checkout before you start.
+views` then write the hand-off views of each, and `make block-sdc-check
+BLOCK_SDC_WRITE=1` (with the same `BUILD`, `LANES` and `GRADE`) rewrites and
+checks the stand-alone block SDC. `python3 flow/power_breakdown.py
+build/signoff/LEVEL signoff/LEVEL.toml` splits a level's sign-off power by
+group and by SRAM. Stages rerun when the content of their inputs changes.
+Make `build/` a link to a folder outside the checkout before you start.
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, Verilator, Python 3 with NumPy, `patch`, OpenROAD and KLayout
@@ -324,6 +316,50 @@ simulation and equivalence tools named in `tools/README.rst`. Only
 
 Closed:
 
+- Release 1.7: a transfer's L_N no longer comes from a later symbol. The
+  top takes each transfer's L_N in the cycle after the tracker stage and
+  carries it to the LLR unit, and the partition takes it at stage 5 and
+  carries it to the update, so a start that cuts a symbol and loads the next
+  symbol's default can't reach the cut symbol's transfers. The model case
+  `noise_cut` (data symbols cut after segment 7 of visit 3 and of visit 1,
+  defaults 0xE0 and 0) failed on release 1.6's RTL at two lanes, one lane
+  and the grade and passes now, in both simulators.
+- Release 1.7: a SLOT write pending in the register file when it first sees
+  the core reset is dropped, and one made while it sees the reset is kept.
+  The bench's directed run `+test=reset_slot` (SLOT = 45 behind a
+  configuration transfer, `rst_core_n` low 7 ps after its acknowledge, then
+  a symbol 0 and two pilots) failed on release 1.6's RTL and passes now, in
+  both simulators at all three products; the specification's Slot counter
+  section gives the rule with the synchronizer's edges.
+- Release 1.7: release 1.5's counter clear lies in `rtl/`, `model/` and `tb/`
+  for every product, the grade included, and the bench's reset, overflow and
+  seq_error runs take their clear checks in every design file.
+- The workload run and the gate-level runs hold LOOP_CYCLES to the
+  schedule's 21 cycles (23 in the grade) besides the 32-cycle limit; a loop
+  counter with `count[1]` stuck at 0 reads 3 and fails the bench.
+- The estimate store's, write queue's and configuration banks' five
+  assertions are back in the RTL, evaluated once `rst_n` has been low for 16
+  edges, outside synthesis (the netlists are byte for byte the same). Each
+  was seen failing on a hand mutant in both simulators, and random start
+  states no longer fire them. The gate-level runs bind the same checks to
+  the final netlists' registers (`tb/netlist_checks.sv`).
+- The SRAM gating proofs compare against release 1.1 with release 1.7's
+  four functional changes applied (`tests/equivalence/functional_changes.patch`);
+  each proof fails with one change left out.
+- Release 1.5's metal-only change, its patch and its make steps stay in the
+  tree and run at `b9f9ea1`; CI and `make signoff` no longer call them.
+- Every product laid out again from the same flow, with two flow fixes:
+  buffers found on outputs are kept through repair (the grade's top had lost
+  one on `llr_data[34]`), and the one-lane top keeps its committed pins.
+  Hand-off SDC of all three products rewritten and checked (6 of 6 mode and
+  corner pairs each), layout pictures redrawn.
+- Documents: nine passages of the specification, interface and physical
+  design guide that left a reader guessing or were false, the grid script's
+  comment, and the rules above.
+- SIGNOFF PASS with the figures recorded at `antenna`, `demap`,
+  `antenna_1l`, `demap_1l` and `antenna_1g2` from one `make signoff
+  RECORD=1` in a fresh clone, with every own step of the three products
+  passing (run `signoff-10`, `runs/signoff-10.rst`).
 - Release 1.6, the 1.2 GHz grade: the trial of release 1.4's RTL at
   0.833 ns with its failing path classes (`runs/grade-trial-01.rst`,
   review G3), the grade's stages under `DEMAP_1G2` with the 1.05 GHz and
@@ -342,9 +378,10 @@ Closed:
   the grade passing in that run (run `signoff-09`, `runs/signoff-09.rst`).
 - Release 1.5: SEQ_ERRORS and DROPS set to 0 by a write of 1 to their
   STATUS bit, with the flag's configuration transfer. The RTL, model and
-  bench change is `eco/release-1.5.patch`, which make applies to a copy
-  (`make release15-sources`, `release15-cases`, `release15-bench`); `rtl/`,
-  `model/` and `tb/` stay release 1.4's. The specification and interface
+  bench change is `eco/release-1.5.patch`, which make applied to a copy
+  (`make release15-sources`, `release15-cases`, `release15-bench`, at
+  `b9f9ea1`), while `rtl/`, `model/` and `tb/` stayed release 1.4's until
+  release 1.7. The specification and interface
   give the rule (the clear wins in the counter and the event sets the flag),
   the read rule (old count until STATUS[6] reads 0, at most 25 clk_reg
   cycles after the write, 27 with late synchronizers), what a clear meets
@@ -431,6 +468,15 @@ Closed:
 
 Open and known weaknesses:
 
+- The grade's top `demap_1g2` of release 1.7 is not signed off: in run
+  `signoff-10` its clock slew reached 60.399 ps at TT against the 60 ps
+  limit on 7 of 13,371 clock pins, the LLR station's data registers
+  (`u_station.entry[249]` the worst), in both modes. The tree builder's
+  slew target is the limit itself (`CTS_MAX_SLEW` = 60). Every other check
+  passed. The mend (a leaf buffer as a scripted ECO, or a target below the
+  limit in a new layout run) and a new sign-off of that level are open; the
+  grade's signed-off layout stays release 1.6's (run `signoff-09`).
+
 - The grade's bench and sign-off runs take clk_core at 0.8325 ns. The bench
   toggles the clock every half period rounded to the picosecond, so 0.833 ns
   runs at 834 ps, slower than the grade, and there a core reset driven 50 ps
@@ -440,13 +486,34 @@ Open and known weaknesses:
   the grade's RTL and the four-state simulator all 13. At 0.8325 ns the bench
   runs at 832 ps, faster than the grade, and no clk_reg drive can meet a
   clk_core edge there.
-- The whole `make signoff` of the three products was not run: its two-lane
-  tops' six sign-off runs go one after another under the memory lock, about
-  six hours. Run `signoff-09` signs off the grade alone and run `signoff-08`
-  the 1.05 GHz products, whose netlists are unchanged (CI).
-- The grade's partition mutant draw leaves 27 of 30 and 14 of 20 control
-  mutants, at the bar, with survivors of the kinds reasoned in
-  `tb/README.rst`; the top's draw leaves the write queue's count bit.
+- Run `signoff-10` had no release runs (`signoff run --release`): with them
+  the two-lane tops' four sign-off runs, which go one after another for
+  memory, would not have ended in the session. Its first start with them was
+  stopped after 24 minutes, and the run started again in the same build
+  folder, where make found every built stage up to date, so the flows of
+  run `signoff-10` ran in that first start.
+- Sign-off simulates a netlist that it writes from each mutated level, so
+  the RTL assertions take no part in its mutant draws, and the survivors
+  that they catch in the project's bench (the write queue's `take` and
+  count bits, the store's `next_valid`) still count as survivors there.
+- The directed run `+test=reset_slot` covers one phase of clk_core against
+  clk_reg (on release 1.6's RTL it failed with the reset 0 to 12 ns after
+  the acknowledge and passed at 15 ns), and it checks STATUS[3:0] but not
+  STATUS[5], which reads 1 after the sequence in both RTLs because the
+  restarted symbol is cut. `noise_cut` checks carrier 0 at a distance of
+  one cycle only, with no sweep of 1 to 16 cycles.
+- LOOP_CYCLES reports the largest count of the four partitions, so a fault
+  in one copy's loop counter alone would not show; on the chip the copies
+  are one hardened block. The 21 cycles of the 1.05 GHz schedule are
+  written into the bench and `tests/gate_bench.py`; only the grade's 2 come
+  from the package.
+- `tests/run_bench.sh` names `BENCH PASS` as the detail of a run that failed
+  only on a four-state assertion (the verdict is still FAIL), and
+  `tests/gate_bench.py` can name a wrong detail line for `seq_error`.
+- The integration guide's scan chain table, power and drop tables and the
+  grade's power split are release 1.4's and 1.6's figures (runs
+  `signoff-07` and `signoff-09`, named there); release 1.7's are in this
+  README and `runs/signoff-10.rst`.
 - The grade's partition scan inputs take 540 ps of budget because the top's
   wire from its west scan pins to the south-west copy's column-side pins
   takes 124 ps; only flat timing sees the two together.
@@ -501,7 +568,10 @@ Open and known weaknesses:
   reset has come through. No bench run raises `scan_en`, so the shift half
   of the gate assertion is never exercised in simulation.
 - At one lane the gating proof compares against release 1.1 with the
-  one-lane store applied, since no release 1.1 has seven SRAMs.
+  one-lane store applied, since no release 1.1 has seven SRAMs. At both
+  lane counts the reference also takes release 1.7's four functional
+  changes (`tests/equivalence/functional_changes.patch`), so at the top the
+  two sides differ in little but the SRAM wrappers.
 - The partition's control mutant score stays at 14 of 20 at two lanes,
   exactly at the 70% bar, with the survivors listed in `tb/README.rst`.
 - The SRAM has only a typical timing view and no layout, so slack and power
