@@ -16,8 +16,11 @@ has the same interface on a smaller outline, and the 1.2 GHz grade
 ``demap_1g2`` (from release 1.6), which replaces the block in place at a
 clk_core period of 0.833 ns, are described at the end.
 
-The three are signed off as release 1.7 in run ``signoff-10``, one whole
-``make signoff`` in a fresh clone. Release 1.7 lays every level out
+The block and the derivative are signed off as release 1.7 in run
+``signoff-10``, one whole ``make signoff`` in a fresh clone. The grade's top
+of release 1.7 passed every check there but the clock slew (60.399 ps at TT
+against 60 ps on 7 pins of its LLR station), so the grade's signed-off
+layout stays release 1.6's (run ``signoff-09``) until that is mended. Release 1.7 lays every level out
 again from RTL that holds release 1.5's counter clear in every product, the
 grade included, carries each transfer's L_N with the transfer, and drops a
 SLOT write that is pending when the register file sees a core reset (see
