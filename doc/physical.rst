@@ -591,7 +591,8 @@ Back end
 
 The top runs the same back-end stages as the partition (``demap-stitch``,
 ``demap-cts``, ``demap-route``, ``demap-finish``) on the partition's views,
-with its own scripts ``flow/top_*.tcl``. ``demap-finish`` merges the
+with its own scripts ``flow/top_*.tcl``, and a clock slew ECO between route
+and fill (``demap-eco``). ``demap-finish`` merges the
 partition's ``final.gds`` into the top's GDS. The demap targets never
 rebuild the partition, so build the partition first and never start a demap
 target while it is being rebuilt.
@@ -604,6 +605,7 @@ Stage          What it does
 ``8_cts``      builds the clk_core and clk_reg trees, hangs the SRAMs and
                partitions on them, buffers the inputs and repairs timing
 ``9_route``    global route, repair, detailed route and extracted timing
+``9_eco``      clock slew ECO on the routed database: find, apply and check
 ``10_finish``  fill, a last route check, final timing and ``final.def``
 =============  ==============================================================
 
@@ -630,6 +632,40 @@ Every input except the clocks and ``scan_en`` gets a buffer of its own, the
 resets into their synchronizers too. An input whose only load is already a
 buffer keeps that buffer. Both kinds are kept from repair, which would
 otherwise take out those that drive a single gate or fold them into logic.
+
+Clock slew ECO
+^^^^^^^^^^^^^^
+
+Sign-off holds every register and SRAM clock pin to a slew of 60 ps at the
+typical corner, and the tree builder's slew aim is that limit itself. A leaf
+whose sinks spread along a row can end a little over it once routed: on the
+grade's top of release 1.7 the leaf buffer ``clkbuf_leaf_214_clk_core``
+(BUFx5, 34 of the LLR station's registers, at the east end of their row)
+gave 60.4 ps on seven pins in sign-off. The stage ``9_eco``
+(``flow/top_eco.tcl``) runs three sessions on the routed database:
+
+- find: the clock pins timed at the typical corner on extracted wires, with
+  sign-off's via values. For each net with a pin over ``ECO_CLOCK_SLEW``
+  (55 ps, 5 ps inside the limit), its driving buffer is stepped up one size
+  at a time until every pin of the net is under it. The list goes to
+  ``eco_cells.txt``.
+- apply: each listed buffer takes the master found, in the place of the
+  nearest decap cell that is as wide, which is taken out; the rows around a
+  leaf buffer are full, and the legaliser moved a wider buffer 215 um. The
+  wires of the buffer's input and output nets are taken off, and only those
+  nets are routed again. With nothing listed, ``9_route.odb`` is copied
+  unchanged.
+- check: the result timed as in find; a pin still over the target stops the
+  stage with an error. It did so on the first try, where the legaliser had
+  moved the buffer (34 pins, worst 271.6 ps).
+
+The check's slew is the flow's own extraction, which read the grade's worst
+pin 2.6 ps above sign-off's (63.0 against 60.4 ps) and the block's worst
+1.4 ps below (51.1 against 52.5 ps). The block's and the one-lane top's
+finds list nothing, and their ``final.def``, ``final.v`` and ``final.gds``
+are byte for byte those of the flow without the stage. The grade's find
+makes the buffer a BUFx8 (worst pin 63.0 to 53.0 ps in find; 46.2 ps in the
+check after routing). The fill stage follows on ``9_eco.odb``.
 
 Hold repair at the top aims at ``TOP_HOLD_MARGIN`` (20 ps), twice the
 partition's margin, because flat timing reads the samples' hold into a

@@ -104,6 +104,10 @@ TOP_HOLD_MARGIN = 20
 # Hold repair at the top leaves at least this much setup slack at the slow corner.
 TOP_HOLD_SETUP_GUARD = 20
 export CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD
+# The top's clock slew ECO, after routing, holds every register and SRAM clock pin under this slew
+# at the typical corner, 5 ps inside sign-off's limit of 60 ps, which is the tree builder's target.
+ECO_CLOCK_SLEW = 55
+export ECO_CLOCK_SLEW
 # The tree builder's own buffer choice went to RVT in the one-lane partition, whose registers then
 # sat 100 ps deeper than the two-lane partition's on SLVT. Every input budget counts from the mean
 # register arrival, so the lane gate's enable, near the root, missed setup by 31 ps. The one-lane

@@ -1,6 +1,6 @@
 # Top-level fill and final views
 
-source $::env(FLOW_DIR)/top_backend.tcl
+source $::env(FLOW_DIR)/top_late.tcl
 
 fill_rows
 check_route

@@ -108,7 +108,7 @@ flow_chain() {
     step scan-shift-demap$suffix python3 tests/scan_shift.py demap --cpus "$cpus" &
     local scan_demap=$!
     step spares-demap$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
-      "$build/demap/6_place.def" --chains "$build/demap/scan_chains.txt" --routed "$build/demap/9_route.def"
+      "$build/demap/6_place.def" --chains "$build/demap/scan_chains.txt" --routed "$build/demap/9_eco.def"
     step equivalence-demap$suffix tests/equivalence.sh demap final --budget 900
     step slvt-demap$suffix python3 flow/cell_report.py "$build/demap/final.v" --slvt-max 32
     step reset-4state-final$suffix python3 tests/reset_4state.py --top-netlist "$build/demap/final.v" \

@@ -106,7 +106,7 @@ chain() {
     # Top to GDS, and its sign-off, after the partition's, beside the own checks
     if step flow-demap$suffix make BUILD="$build" LANES="$lanes" GRADE="$grade" CPUS="$cpus" demap-finish; then
       step floorplan-demap$suffix python3 flow/check_floorplan.py --lef "$build/antenna/abstract/antenna.lef" \
-        "$build/demap/6_place.def" --chains "$build/demap/scan_chains.txt" --routed "$build/demap/9_route.def"
+        "$build/demap/6_place.def" --chains "$build/demap/scan_chains.txt" --routed "$build/demap/9_eco.def"
       wait "$partition_signoff"
       (
         # Take the two-lane tops' lock
