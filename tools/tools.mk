@@ -156,7 +156,20 @@ $(demap_DIR)/8_cts.sum: $(demap_DIR)/7_stitch.odb $(DEMAP_SDC) $(DEMAP_VIEWS) fl
 	$(call stamp,$(filter-out FORCE,$^),THREADS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD)
 $(demap_DIR)/9_route.sum: $(demap_DIR)/8_cts.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_route.tcl flow/spares.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_SETUP_GUARD DECAP_CELLS DECAP_SHARE demap_STATIONS)
-$(demap_DIR)/10_finish.sum: $(demap_DIR)/9_route.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_backend.tcl flow/top_finish.tcl FORCE
+# Clock slew ECO on the routed top (flow/top_eco.tcl), in three sessions: find at the typical
+# corner, apply on the slow and fast corners, and check at the typical corner again
+$(demap_DIR)/9_eco.sum: $(demap_DIR)/9_route.odb $(DEMAP_SDC) $(DEMAP_VIEWS) $(PARTITION_VIEWS)/antenna_tt.lib flow/common.tcl flow/top_late.tcl flow/top_eco.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),THREADS ECO_CLOCK_SLEW)
+$(demap_DIR)/9_eco.odb: $(demap_DIR)/9_eco.sum
+	@echo "layout stage 9_eco: demap"
+	@for step in find apply check; do \
+	  ( cd $(demap_DIR) && LEVEL=demap STAGE=9_eco ECO_STEP=$$step ECO_DB=$$(if [ $$step = find ]; then echo 9_route.odb; else echo 9_eco.odb; fi) \
+	    SDC=$(CURDIR)/$(DEMAP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) \
+	    $(PINNED) $(LAYPNR) -exit $(CURDIR)/flow/top_eco.tcl > 9_eco_$$step.log 2>&1 ) \
+	    || { tail -30 $(demap_DIR)/9_eco_$$step.log; rm -f $@; exit 1; }; \
+	  grep -h "^report:" $(demap_DIR)/9_eco_$$step.log | sed 's/^report: /  /'; \
+	done
+$(demap_DIR)/10_finish.sum: $(demap_DIR)/9_eco.odb $(DEMAP_SDC) $(DEMAP_VIEWS) flow/common.tcl flow/top_late.tcl flow/top_finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),THREADS)
 $(demap_DIR)/scan_chains.txt: $(demap_DIR)/7_stitch.odb ;
 $(demap_DIR)/final.def: $(demap_DIR)/10_finish.odb ;
@@ -179,9 +192,10 @@ $(demap_DIR)/final.gds: $(demap_DIR)/final_gds.sum
 demap-stitch: $(demap_DIR)/7_stitch.odb $(demap_DIR)/scan_chains.txt
 demap-cts: $(demap_DIR)/8_cts.odb
 demap-route: $(demap_DIR)/9_route.odb
+demap-eco: $(demap_DIR)/9_eco.odb
 demap-finish: $(demap_DIR)/final.def $(demap_DIR)/final.gds
 
-.PHONY: demap-stitch demap-cts demap-route demap-finish
+.PHONY: demap-stitch demap-cts demap-route demap-eco demap-finish
 
 # Flat timing of both routed levels, four partition copies in the top
 # The layouts are no prerequisites, so that make never rebuilds a level from here.
