@@ -370,11 +370,24 @@ def noise_cut():
     case.send(case.symbol(4, 12, pilots=ALL))
     case.send(case.symbol(5, 12, count=SEGMENTS + 8))
     case.send(case.symbol(6, 12, count=800))
+
+    # The same cut after segment 7 of visit 1, with the pilot symbol that starts next coming
+    # 4 and then 12 cycles after the cut symbol's last transfer, inside the pipeline's reach
+    case.send(case.symbol(7, 12, pilots=ALL))
+    case.send(case.symbol(8, 12, pilots=ALL))
+    case.send(case.symbol(9, 12, count=SEGMENTS + 8))
+    case.idle(3)
+    case.send(case.symbol(10, 12, pilots=ALL))
+    case.send(case.symbol(11, 12, pilots=ALL))
+    case.send(case.symbol(12, 12, count=SEGMENTS + 8))
+    case.idle(11)
+    case.send(case.symbol(13, 12, pilots=ALL, count=800))
     case.idle(300)
     case.reads([NOISE_LOG, SEQ_ERRORS, STATUS])
     return case, ("data symbols cut after segment 7 of visit 3 and of visit 1 by a symbol "
                   "start in the next cycle that loads a noise default of 0xE0 and then 0 for "
-                  "carrier 0, while the cut symbols' LLRs still take the committed estimate")
+                  "carrier 0, and after visit 1 again with the next start 4 and 12 cycles "
+                  "after the cut, while the cut symbols' LLRs still take the committed estimate")
 
 
 CASES = (workload, gaps, overflow, config_change, slot_wrap, pilot_some, seq_error,
