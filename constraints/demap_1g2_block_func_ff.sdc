@@ -7,7 +7,7 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_buffer.rb_data[781]$_DFFE_PP_/CLK, late 266.9055, early 234.2925
+#   clk_core: u_buffer.byp_data[101]$_DFFE_PP_/CLK, late 267.2239, early 233.9471
 #   clk_reg: u_config_crossing.held[23]$_DFFE_PP_/CLK, late 117.9472, early 102.3054
 
 # Clocks
@@ -37,23 +37,23 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 646.9055 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 234.2925 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 647.2239 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 233.9471 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 208.0945 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -234.2925 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 741.9055 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 234.2925 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 207.7761 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -233.9471 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 742.2239 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 233.9471 [get_ports {llr_ready}]
 # Register interface
 set_input_delay -clock clk_reg -max 2367.9472 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay -clock clk_reg -min 102.3054 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay -clock clk_reg -max 2132.0528 [get_ports {reg_rdata[*] reg_ack}]
 set_output_delay -clock clk_reg -min -102.3054 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 682.9055 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 234.2925 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 149.0945 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -234.2925 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 683.2239 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 233.9471 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 148.7761 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -233.9471 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -clock clk_reg -max 2617.9472 [get_ports {scan_in[8]}]
 set_input_delay -clock clk_reg -min 102.3054 [get_ports {scan_in[8]}]
 set_output_delay -clock clk_reg -max 2382.0528 [get_ports {scan_out[8]}]

@@ -7,7 +7,7 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_buffer.drops[6]$_DFFE_PP_/CLK, late 407.8311, early 353.0757
+#   clk_core: u_llr.high_3[123]$_DFF_P_/CLK, late 407.8636, early 352.9955
 #   clk_reg: u_config_crossing.held[53]$_DFFE_PP_/CLK, late 182.2261, early 156.0764
 
 # Clocks
@@ -37,23 +37,23 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 787.8311 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 353.0757 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 787.8636 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 352.9955 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 67.1689 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -353.0757 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 882.8311 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 353.0757 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 67.1364 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -352.9955 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 882.8636 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 352.9955 [get_ports {llr_ready}]
 # Register interface
 set_input_delay -clock clk_reg -max 2432.2261 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay -clock clk_reg -min 156.0764 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay -clock clk_reg -max 2067.7739 [get_ports {reg_rdata[*] reg_ack}]
 set_output_delay -clock clk_reg -min -156.0764 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 823.8311 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 353.0757 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 8.1689 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -353.0757 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 823.8636 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 352.9955 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 8.1364 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -352.9955 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -clock clk_reg -max 2682.2261 [get_ports {scan_in[8]}]
 set_input_delay -clock clk_reg -min 156.0764 [get_ports {scan_in[8]}]
 set_output_delay -clock clk_reg -max 2317.7739 [get_ports {scan_out[8]}]

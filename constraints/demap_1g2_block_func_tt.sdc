@@ -7,7 +7,7 @@
 # which counts from the mean register clock arrival, plus (inputs) or less (outputs) the clock
 # arrival at the register nearest that mean at this corner: the late arrival for -max and the early
 # one for -min. Time the block with its clocks propagated.
-#   clk_core: u_llr.term_2[36]$_DFF_P_/CLK, late 316.4432, early 275.4205
+#   clk_core: u_combiner.power[14]$_DFF_P_/CLK, late 316.0131, early 275.8203
 #   clk_reg: u_registers.crb3_q[5]$_DFFE_PP_/CLK, late 140.3127, early 121.9993
 
 # Clocks
@@ -37,23 +37,23 @@ set_load 10 [all_outputs]
 
 # Port delays
 # Sample interface
-set_input_delay -clock clk_core -max 696.4432 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
-set_input_delay -clock clk_core -min 275.4205 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -max 696.0131 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
+set_input_delay -clock clk_core -min 275.8203 [get_ports {smp_i0[*] smp_q0[*] smp_i1[*] smp_q1[*] smp_i2[*] smp_q2[*] smp_i3[*] smp_q3[*] smp_tag[*] smp_valid}]
 # LLR interface
-set_output_delay -clock clk_core -max 158.5568 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_output_delay -clock clk_core -min -275.4205 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
-set_input_delay -clock clk_core -max 791.4432 [get_ports {llr_ready}]
-set_input_delay -clock clk_core -min 275.4205 [get_ports {llr_ready}]
+set_output_delay -clock clk_core -max 158.9869 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_output_delay -clock clk_core -min -275.8203 [get_ports {llr_data[*] llr_tag[*] llr_valid}]
+set_input_delay -clock clk_core -max 791.0131 [get_ports {llr_ready}]
+set_input_delay -clock clk_core -min 275.8203 [get_ports {llr_ready}]
 # Register interface
 set_input_delay -clock clk_reg -max 2390.3127 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay -clock clk_reg -min 121.9993 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay -clock clk_reg -max 2109.6873 [get_ports {reg_rdata[*] reg_ack}]
 set_output_delay -clock clk_reg -min -121.9993 [get_ports {reg_rdata[*] reg_ack}]
 # Scan ports, half a period each way
-set_input_delay -clock clk_core -max 732.4432 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 275.4205 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 99.5568 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -275.4205 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_core -max 732.0131 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 275.8203 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 99.9869 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -275.8203 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -clock clk_reg -max 2640.3127 [get_ports {scan_in[8]}]
 set_input_delay -clock clk_reg -min 121.9993 [get_ports {scan_in[8]}]
 set_output_delay -clock clk_reg -max 2359.6873 [get_ports {scan_out[8]}]
