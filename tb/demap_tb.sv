@@ -53,7 +53,6 @@ module demap_tb;
   localparam int SLOT_LOST = 45;
   localparam int SLOT_AFTER = 33;
   localparam int SLOT_IN_RESET = 58;
-  localparam real RESET_AFTER_ACK_NS = 0.007;
   localparam int RESET_SEEN_REG = 6;
 
   // Register clock, offset so that its edges drift against the core clock
@@ -97,6 +96,9 @@ module demap_tb;
 
   // Clocks and pins
   real period_ns = 0.952;
+  // reset_slot: rst_core_n falls this long after the SLOT write's acknowledge (+reset_after_ack_ps)
+  real reset_after_ack_ns = 0.007;
+  int unsigned reset_after_ack_ps;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic rst_core_n = 1'b0;
@@ -1190,7 +1192,7 @@ module demap_tb;
 
     // Write MOD and then SLOT, and reset the core just after the SLOT acknowledge
     $display("phase: SLOT %0d written behind a MOD transfer, core reset %0.0f ps after its acknowledge",
-             SLOT_LOST, RESET_AFTER_ACK_NS * 1000.0);
+             SLOT_LOST, reset_after_ack_ns * 1000.0);
     burst_dont_care = 1'b1;
     start_burst(TRANSFERS_PER_SYMBOL, 4'd1, 4'h0);
     core_edges(1000);
@@ -1198,7 +1200,7 @@ module demap_tb;
     fork
       begin
         @(posedge reg_ack);
-        #(RESET_AFTER_ACK_NS);
+        #(reset_after_ack_ns);
         rst_core_n = 1'b0;
         burst_unlisted = 1'b1;
         resume_symbol = burst_symbol;
@@ -1900,6 +1902,7 @@ module demap_tb;
     else if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if ($value$plusargs("cases=%s", case_root)) case_root = {case_root, "/"};
     void'($value$plusargs("clear=%s", clear_name));
+    if ($value$plusargs("reset_after_ack_ps=%d", reset_after_ack_ps)) reset_after_ack_ns = reset_after_ack_ps / 1000.0;
     if (case_mode) begin
       run_case();
       if (case_name == "overflow" && !failed) counter_saturation();

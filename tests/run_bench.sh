@@ -59,7 +59,11 @@ else
   if [ "$lanes" = 2 ]; then
     runs+=("+case=noise_commit")
   fi
-  runs+=("+case=noise_cut" "+test=reset_slot")
+  # reset_slot at four more distances of the core reset from the SLOT write's acknowledge, across
+  # a clk_core period and up to 11 ns
+  runs+=("+case=noise_cut" "+test=reset_slot" "+test=reset_slot +reset_after_ack_ps=350"
+    "+test=reset_slot +reset_after_ack_ps=700" "+test=reset_slot +reset_after_ack_ps=5000"
+    "+test=reset_slot +reset_after_ack_ps=11000")
 fi
 
 # List the sources, packages first
