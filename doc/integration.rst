@@ -17,18 +17,18 @@ has the same interface on a smaller outline, and the 1.2 GHz grade
 clk_core period of 0.833 ns, are described at the end.
 
 The block and the derivative are signed off as release 1.7 in run
-``signoff-10``, one whole ``make signoff`` in a fresh clone. The grade's top
-of release 1.7 passed every check there but the clock slew (60.399 ps at TT
-against 60 ps on 7 pins of its LLR station), so the grade's signed-off
-layout stays release 1.6's (run ``signoff-09``) until that is mended. Release 1.7 lays every level out
+``signoff-10``, one whole ``make signoff`` in a fresh clone, and the grade
+in run ``signoff-12``, after a clock slew ECO on its routed top that made
+one leaf buffer of the LLR station a BUFx8 (its worst clock pin went from
+60.399 to 47.398 ps at TT, against 60 ps). Release 1.7 lays every level out
 again from RTL that holds release 1.5's counter clear in every product, the
 grade included, carries each transfer's L_N with the transfer, and drops a
 SLOT write that is pending when the register file sees a core reset (see
 Slot counter and Noise estimator in *Adrift-DEMAP specification*). Its
 outlines, pin files, bumps and timing budgets are those of release 1.4 and,
 for the grade, 1.6, and its hand-off SDC is written from the new layouts
-(see Views). It uses no spare cell. Release 1.7's figures are in the README
-and ``runs/signoff-10.rst``. Every other figure below names the run that
+(see Views). It uses no spare cell. Release 1.7's figures are in the README,
+``runs/signoff-10.rst`` and ``runs/signoff-12.rst``. Every other figure below names the run that
 produced it.
 
 Before release 1.7, the block was signed off as release 1.5, together with
@@ -618,7 +618,8 @@ and hand-off constraints the same way as the block's:
 
 The hand-off constraints are ``constraints/demap_1g2_block_MODE_CORNER.sdc``,
 written and checked on the grade's routed top as for the block (39 figures
-agree at each mode and corner). They take these clock arrivals, late at the
+agree at each mode and corner), on the top of run ``signoff-12``, after the
+clock slew ECO. They take these clock arrivals, late at the
 register nearest the mean arrival:
 
 =========  ===================
@@ -631,11 +632,11 @@ clk_reg    182, 140, 118
 =====  ======  ==========  =========  =========
 Mode   Corner  Setup (ps)  Hold (ps)  Endpoints
 =====  ======  ==========  =========  =========
-func   SS      17.8        38.8       28,110
-func   TT      115.9       26.4       28,110
-func   FF      156.1       12.4       28,110
-shift  SS      6,052.2     39.4       14,639
-shift  TT      6,353.1     27.5       14,639
+func   SS      17.3        38.8       28,110
+func   TT      116.0       26.4       28,110
+func   FF      155.8       12.4       28,110
+shift  SS      6,052.2     39.5       14,639
+shift  TT      6,353.1     29.3       14,639
 shift  FF      6,519.3     16.1       14,639
 =====  ======  ==========  =========  =========
 

@@ -665,7 +665,8 @@ pin 2.6 ps above sign-off's (63.0 against 60.4 ps) and the block's worst
 finds list nothing, and their ``final.def``, ``final.v`` and ``final.gds``
 are byte for byte those of the flow without the stage. The grade's find
 makes the buffer a BUFx8 (worst pin 63.0 to 53.0 ps in find; 46.2 ps in the
-check after routing). The fill stage follows on ``9_eco.odb``.
+check after routing; 47.398 ps in sign-off, runs ``signoff-11`` and
+``signoff-12``). The fill stage follows on ``9_eco.odb``.
 
 Hold repair at the top aims at ``TOP_HOLD_MARGIN`` (20 ps), twice the
 partition's margin, because flat timing reads the samples' hold into a

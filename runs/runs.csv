@@ -72,3 +72,6 @@ signoff-09,grade,signoff,13.2/28.1,0.0,8.7/16.6,12,0,170482,,66030,make signoff 
 signoff-10,block,signoff,34.5/47.8,0.0,6.0/14.6,,0,170482,,62705,make signoff RECORD=1 at aa5581b (release 1.7); SIGNOFF PASS antenna (28) demap (29); flat +34.0/+9.2 ps; power 81.29 and 379.41 mW
 signoff-10,lanes1,signoff,40.1/51.9,0.0,8.8/16.6,,0,116903,,44831,make signoff RECORD=1 at aa5581b (release 1.7); SIGNOFF PASS antenna_1l (27) demap_1l (29); flat +39.4/+4.5 ps; power 44.01 and 218.58 mW
 signoff-10,grade,signoff,1.9/17.8,0.0,9.0/12.4,,0,170482,,65688,make signoff RECORD=1 at aa5581b (release 1.7); SIGNOFF PASS antenna_1g2 (28); demap_1g2 SIGNOFF FAIL on clock slew 60.399 ps at TT against 60 (7 pins) with every other check passed; its steps by hand beside the block's top; flat +17.9/+9.7 ps
+grade-eco-01,demap_1g2,eco,14.0,0,13.5,,0,170482,,65688,clock slew ECO stage on signoff-10's routed grade top: clkbuf_leaf_214_clk_core BUFx5 to BUFx8 in place of a DECAPx10 1.35 um away; worst clock pin at TT 63.0 to 46.2 ps by the flow's extraction; 2 nets rerouted with 0 router violations; slack is the fill stage's final SS setup and FF hold; the first version's legaliser moved the buffer 215 um and the stage's check failed at 271.6 ps; block and one-lane tops unchanged byte for byte
+signoff-11,grade,signoff,1.9/17.3,0.0,9.0/12.4,,0,170482,,65688,make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2 at 97980bc on signoff-10's grade layouts after the ECO; SIGNOFF PASS antenna_1g2 (28) and release (29); demap_1g2 clock slew 47.398 ps passed but FAIL on the two pending rows left in the commit; block SDC check failed by up to 2.9 ps until written again; flat +17.3/+9.7 ps; stopped in the top's release run
+signoff-12,grade,signoff,1.9/17.3,0.0,9.0/12.4,,0,170482,,65688,make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2 at e70323e on the grade's layouts after the clock slew ECO (release 1.7); SIGNOFF PASS antenna_1g2 (28) demap_1g2 (29) and release runs 29 30; clock slew 47.398 ps at TT; flat +17.3/+9.7 ps; power 95.14 and 445.93 mW; own checks 31 passed 0 failed in 2 h 4 min

@@ -95,7 +95,7 @@ demap-r15,wire_length_um,670347
 demap_1g2,bench_latency_cycles,28
 demap_1g2,bench_loop_cycles,23
 demap_1g2,bench_res_per_cycle,2
-demap_1g2,cell_area_um2,11972.6
+demap_1g2,cell_area_um2,11972.7
 demap_1g2,core_area_um2,168696
 demap_1g2,die_area_um2,170482
 demap_1g2,excepted_endpoints,1332
@@ -103,11 +103,11 @@ demap_1g2,exceptions,9
 demap_1g2,hold_slack_ns,0.012424
 demap_1g2,max_delays_ns,15.833
 demap_1g2,period_ns,0.833
-demap_1g2,power_mw,445.935
-demap_1g2,setup_slack_ns,0.017768
+demap_1g2,power_mw,445.934
+demap_1g2,setup_slack_ns,0.017309
 demap_1g2,synth_cells,65688
 demap_1g2,timed_endpoints,56220
-demap_1g2,wire_length_um,691902
+demap_1g2,wire_length_um,691908
 demap_1l,bench_latency_cycles,28
 demap_1l,bench_loop_cycles,21
 demap_1l,bench_res_per_cycle,1

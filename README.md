@@ -24,33 +24,37 @@ ready reaches only its control registers, all chosen by the define
 
 The pictures are drawn by `flow/block_picture.py` (`make demap-picture`,
 with `BUILD=build/lanes1 LANES=1` for the derivative and `GRADE=1g2` for the
-grade) from the merged GDS and the DEFs of run `signoff-10`.
+grade) from the merged GDS and the DEFs of runs `signoff-10` (block and
+derivative) and `signoff-12` (grade).
 
-**Release 1.7: every product laid out again; signed off at five of six
-levels in run `signoff-10` (commit `aa5581b`).** `make signoff RECORD=1`
-built the two-lane block, the one-lane derivative and the 1.2 GHz grade in
-a fresh clone and gave SIGNOFF PASS with the figures recorded at `antenna`,
-`demap`, `antenna_1l`, `demap_1l` and `antenna_1g2`. The grade's top
-`demap_1g2` failed one check: its clock slew reaches 60.399 ps at TT
-against the 60 ps limit on 7 of 13,371 clock pins, the LLR station's data
-registers (`signoff/pending`). Every other check of it passed, and every own
-step of the three products passed (make signoff ended with 85 passed, 0 failed in 2 h 9 min, and the grade top's steps by hand with 5 passed, 1 failed, the failed one being that level's sign-off run). The block and the derivative
-are signed off as release 1.7. The grade is not: its signed-off layout
-stays release 1.6's (run `signoff-09`). Release 1.7 mends two faults of the
-top's RTL that every product had: the transfers of a symbol that a sequence
-error cuts took the next symbol's noise log, and a SLOT write made just
-before a core reset loaded after it. Its RTL also holds release 1.5's
-counter clear, in the grade too, so no metal-only change is needed. The
-grade's top-level sign-off steps ran by hand beside the block's top, with
-the run's own commands, because in their turn under the memory lock they
-would not have ended in the session. The run had no release runs
-(`RELEASE=1`), for the same reason (`runs/signoff-10.rst`).
+**Release 1.7: every product laid out again and signed off at all six
+levels.** Run `signoff-10` (`make signoff RECORD=1` in a fresh clone of
+`aa5581b`) built the two-lane block, the one-lane derivative and the
+1.2 GHz grade and gave SIGNOFF PASS with the figures recorded at `antenna`,
+`demap`, `antenna_1l`, `demap_1l` and `antenna_1g2`, with every own step of
+the three products passing. The grade's top `demap_1g2` failed there on one
+check, the clock slew at TT (60.399 ps against 60 ps on 7 pins of the LLR
+station). The top's flow now has a clock slew ECO stage on the routed
+database (`flow/top_eco.tcl`), which made that leaf's buffer a BUFx8; the
+block's and the derivative's tops come out of it byte for byte unchanged.
+Run `signoff-12` (`make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2` in a
+fresh clone of `e70323e`) gave SIGNOFF PASS at `antenna_1g2` and
+`demap_1g2` with a release run of each, and every own step of the grade
+passed (make signoff ended with 31 passed, 0 failed). Of the later commits,
+`c07853d` adds bench runs outside the sign-off bench, and the rest change
+documents and records only. `signoff/pending` is empty. Release 1.7 mends two
+faults of the top's RTL that every product had: the transfers of a symbol
+that a sequence error cuts took the next symbol's noise log, and a SLOT
+write made just before a core reset loaded after it. Its RTL also holds
+release 1.5's counter clear, in the grade too, so no metal-only change is
+needed. The block's and the derivative's levels have had no release run
+(`signoff run --release`) in release 1.7 (`runs/signoff-10.rst`).
 
 ## Releases
 
 | release | commit | change | rebuild and sign off |
 |---|---|---|---|
-| 1.7 | this one (figures at `aa5581b`, run `signoff-10`) | every product laid out again from RTL that holds release 1.5's counter clear (now in the grade too), carries each transfer's L_N with it and drops a SLOT write pending at a core reset | `make signoff RECORD=1` (run `signoff-10`, 2 h 9 min, and the grade's top by hand 46 min), then `make views`, `make BUILD=build/lanes1 LANES=1 views` and `make GRADE=1g2 views` |
+| 1.7 | this one (figures at `aa5581b`, run `signoff-10`, and for the grade at `e70323e`, run `signoff-12`) | every product laid out again from RTL that holds release 1.5's counter clear (now in the grade too), carries each transfer's L_N with it and drops a SLOT write pending at a core reset; a clock slew ECO stage on the routed top | `make signoff RECORD=1 RELEASE=1` (runs `signoff-10`, 2 h 9 min without release runs, and `signoff-12` for the grade, 2 h 4 min), then `make views`, `make BUILD=build/lanes1 LANES=1 views` and `make GRADE=1g2 views` |
 | 1.6 | `b9f9ea1` (figures at `5c97392`, run `signoff-09`) | the 1.2 GHz grade `antenna_1g2`, `demap_1g2` at clk_core 0.833 ns, in the two-lane outline and pins, with release 1.4's function | `git checkout b9f9ea1`, `make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2` (run `signoff-09`, 1 h 34 min), then `make GRADE=1g2 views` |
 | 1.5 | `b9f9ea1` (figures at `8d5c39a`, run `signoff-08`; the change's own figures at `15a738a`, run `release15-01`) | SEQ_ERRORS and DROPS cleared with their STATUS flags, in metal on release 1.4's routed tops | `git checkout b9f9ea1`, `make signoff RECORD=1 RELEASE=1 PRODUCTS="block lanes1"` builds release 1.4 and then 1.5 (run `signoff-08`, 3 h 47 min); on a built release 1.4, `tests/release15.sh 2 build 10-12 0-5 -` and `tests/release15.sh 1 build/lanes1 13-14 6-9 -` (with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`) make the change, sign it off and write its views into `BUILD/views_r15` |
 | 1.4 | `b9f9ea1` (figures at `59590b9`) | spare cells and decap in every level's base layers | `git checkout b9f9ea1`, `make signoff RECORD=1 RELEASE=1 PRODUCTS="block lanes1"`, then `make views` and `make BUILD=build/lanes1 LANES=1 views` |
@@ -77,23 +81,26 @@ other checks are as their records give them.
 ## Targets and results
 
 Release 1.7, run `signoff-10` (`make signoff RECORD=1` in a fresh clone of
-`aa5581b` from an empty build):
+`aa5581b` from an empty build) and, for the grade, run `signoff-12` (`make
+signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2` at `e70323e`, on the
+grade's layouts of run `signoff-10` with the top taken through the clock
+slew ECO):
 
 | target | limit | two-lane block (`antenna`, `demap`) | one-lane derivative (`antenna_1l`, `demap_1l`) | 1.2 GHz grade (`antenna_1g2`, `demap_1g2`) |
 |---|---|---|---|---|
 | throughput | at least 2 REs per cycle (derivative: 1) | 2.00, bench workload on the RTL and on both final netlists | 1.00, bench workload on the RTL and on both final netlists | 2.00, bench workload on the RTL and on both final netlists |
 | sample-in to LLR-out latency | at most 40 cycles | 28 | 28 | 28 |
 | decision loop | at most 32 cycles (schedule 21, grade 23) | 21 (LOOP_CYCLES, checked against the schedule) | 21 (LOOP_CYCLES, checked against the schedule) | 23 (LOOP_CYCLES, checked against the schedule) |
-| clk_core setup, SS with 5% OCV | non-negative | +34.5 ps partition, +47.8 ps top | +40.1 ps partition, +51.9 ps top | +1.9 ps partition, +17.8 ps top |
+| clk_core setup, SS with 5% OCV | non-negative | +34.5 ps partition, +47.8 ps top | +40.1 ps partition, +51.9 ps top | +1.9 ps partition, +17.3 ps top |
 | hold, every mode and corner | non-negative | +6.0 ps partition, +14.6 ps top | +8.8 ps partition, +16.6 ps top | +9.0 ps partition, +12.4 ps top |
-| flat timing across both levels | non-negative | +34.0 ps setup (SS), +9.2 ps hold | +39.4 ps setup (SS), +4.5 ps hold | +17.9 ps setup (SS), +9.7 ps hold |
+| flat timing across both levels | non-negative | +34.0 ps setup (SS), +9.2 ps hold | +39.4 ps setup (SS), +4.5 ps hold | +17.3 ps setup (SS), +9.7 ps hold |
 | static IR drop, VDD and VSS | 0.5% partition, 2.5% top | 0.33% and 0.32%; 1.06% and 1.07% | 0.28% and 0.28%; 1.16% and 1.23% | 0.39% and 0.38%; 1.27% and 1.22% |
 | power, TT workload | goals: 420 mW block, 88.6 mW partition (two-lane); grade 465 mW and 100 mW | 81.3 mW partition, 379.4 mW block | 44.0 mW partition, 218.6 mW block | 95.1 mW partition, 445.9 mW block |
 | outline | two-lane at most 170,500 um2, derivative 120,000 um2; about 1.2:1 | 452.3 x 376.9 um (170,482 um2), unchanged | 374.5 x 312.1 um (116,903 um2), unchanged | 452.3 x 376.9 um, the two-lane block's |
 | SLVT share, final netlists | at most 32% per level | 13.3% partition, 7.5% top | 8.1% partition, 7.7% top | 17.4% partition, 11.0% top |
 | mutants, all and control | 85% and 70% | 27/30, 15/20 partition; 29/30, 20/20 top | 27/30, 16/20 partition; 27/30, 19/20 top | 27/30, 15/20 partition; 29/30, 20/20 top |
 | synthesized cells |  | 31,267 partition, 62,705 top | 20,134 partition, 44,831 top | 34,048 partition, 65,688 top |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels | PASS at both levels | partition PASS; top FAIL on one check, clock slew 60.399 ps at TT against 60 ps on 7 pins (`signoff/pending`), every other check passed |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels | PASS at both levels | PASS at both levels, and a release run of each |
 
 The figures of earlier releases are in `runs/signoff.csv` and in the
 records of runs `signoff-07` (release 1.4), `release15-01` and `signoff-08`
@@ -127,15 +134,16 @@ estimator's taps are unchanged (review G1). In release 1.7 the partition is
 and 95.7 um in release 1.6). The closing rounds are
 `runs/grade-close-01.rst`.
 
-Release 1.7's figures (run `signoff-10`; the top failed the clock slew limit, see below):
+Release 1.7's figures (run `signoff-12`):
 
 | figure | `antenna_1g2` | `demap_1g2` |
 |---|---|---|
 | synthesized cells | 34,048 (1.05 GHz: 31,267) | 65,688 (62,705) |
-| setup, SS (sign-off) | +1.9 ps | +17.8 ps |
+| setup, SS (sign-off) | +1.9 ps | +17.3 ps |
 | hold, worst corner | +9.0 ps | +12.4 ps |
 | power, TT workload (goal) | 95.1 mW (100 mW) | 445.9 mW (465 mW) |
 | static drop VDD, VSS (0.5% and 2.5%) | 0.39% and 0.38% | 1.27% and 1.22% |
+| clock slew at TT (60 ps) | 44.1 ps | 47.4 ps (60.4 ps before the ECO, run `signoff-10`) |
 
 In release 1.6 (run `signoff-09`) the partition drew 94.7 mW: 4.2 mW clock network, 14.5 mW registers,
 11.5 mW logic, 4.7 mW SRAM Liberty power and the fixed 59.8 mW of its 13
@@ -162,6 +170,21 @@ at the latest, one cycle before the capture. A SLOT write that waited in the
 register file behind a configuration transfer when `rst_core_n` fell went
 out after the reset and loaded at the next symbol 0. The register file now
 drops a SLOT write pending when it first sees the core reset.
+
+The top's flow has a clock slew ECO stage between route and fill
+(`9_eco`, `flow/top_eco.tcl`, `make demap-eco`). It times the routed clock
+pins at the typical corner on extracted wires, steps the driver of any leaf
+with a pin over `ECO_CLOCK_SLEW` (55 ps, 5 ps inside sign-off's 60 ps) up in
+size into the place of the nearest decap cell that holds it, routes only the
+buffer's two nets again, and stops with an error if a pin is still over.
+The tree builder's slew aim is the limit itself, and the grade's top had
+ended 0.4 ps over it on one leaf of 34 LLR station registers at the row's
+east end: its BUFx5 became a BUFx8 1.35 um away, in place of a DECAPx10,
+and the worst pin went from 60.4 to 47.4 ps in sign-off. The block's and
+the derivative's tops have nothing over the target (51.1 and 44.3 ps by the
+flow's extraction), and their DEF, netlist and GDS are those of run
+`signoff-10` byte for byte. The physical design guide (Top-level floorplan, Clock slew ECO)
+describes the stage.
 
 Release 1.5's counter clear, a patch applied to a copy and a metal-only
 change on release 1.4's tops until now, is part of the RTL of every
@@ -276,9 +299,9 @@ level's spare clusters, scan chains and decap to the plan
 slack, router violations or a bump list that `signoff/pending` and the
 sign-off configuration do not match, and compare the synthesized and routed
 netlists with their SHA-256 in `tests/netlist_hashes.txt`, which are those
-of run `signoff-10` (`tests/check_netlist_hashes.py`, seen failing on a
+of runs `signoff-10` and, for the grade's top, `signoff-12` (`tests/check_netlist_hashes.py`, seen failing on a
 changed byte, a missing file and a bad list line). It ends with a line
-`N passed, N failed`. At commit `cc189eb` it took 42 min 22 s in a clean clone with an empty home folder (78 passed, 0 failed), beside run `signoff-10` on the same cores.
+`N passed, N failed`. At commit `c07853d` it took 45 min 26 s in a clean clone with an empty home folder (78 passed, 0 failed), beside run `signoff-12` on the same cores.
 
 `make signoff RECORD=1 RELEASE=1` rebuilds the three products' levels to GDS
 side by side, runs the whole sign-off at each level with the figures
@@ -297,7 +320,9 @@ each level's routed layout (`make LEVEL-metal-start LEVEL-metal-trial`)
 through sign-off's frozen check (`signoff/LEVEL_metal.toml`). `PRODUCTS`
 picks some of `block`, `lanes1` and `grade1g2` (default all three). The
 two-lane tops' sign-off runs take turns, since each takes about 23 GB. Run
-`signoff-10`, all three products, took 2 h 9 min, with the grade's top-level steps by hand beside it (85 passed, 0 failed, and the grade top's steps by hand 5 passed, 1 failed (its sign-off run)).
+`signoff-10`, all three products without release runs, took 2 h 9 min, with
+the grade's top-level steps by hand beside it; run `signoff-12`, the grade
+alone with release runs on built layouts, took 2 h 4 min (make signoff ended with 31 passed, 0 failed).
 `make views`, `make BUILD=build/lanes1 LANES=1 views` and `make GRADE=1g2
 views` then write the hand-off views of each, and `make block-sdc-check
 BLOCK_SDC_WRITE=1` (with the same `BUILD`, `LANES` and `GRADE`) rewrites and
@@ -316,6 +341,24 @@ simulation and equivalence tools named in `tools/README.rst`. Only
 
 Closed:
 
+- Release 1.7, the grade's top: a clock slew ECO stage on the routed top
+  (`flow/top_eco.tcl`) brought the grade's worst clock pin from 60.399 to
+  47.398 ps at TT, and `demap_1g2` and `antenna_1g2` gave SIGNOFF PASS with
+  a release run of each and every own step of the grade passing (run
+  `signoff-12`, `runs/signoff-12.rst`; run `signoff-11` before it had
+  passed the slew but failed on the two open-list rows still in its commit,
+  `runs/signoff-11.rst`). The stage's check stopped its first
+  version, whose legaliser moved the wider buffer 215 um (271.6 ps). The
+  block's and the derivative's tops come out of it unchanged byte for byte.
+  The grade's hand-off SDC is written again on the new layout and passes the
+  block SDC check at 6 of 6 mode and corner pairs.
+- `noise_cut` also cuts with the next symbol start 4 and 12 cycles after the
+  cut symbol's last transfer; copies with only those cuts fail on release
+  1.6's RTL at both lane counts and pass on release 1.7's.
+- `+test=reset_slot` also runs with the core reset 350 ps, 700 ps, 5 ns and
+  11 ns after the SLOT write's acknowledge (`+reset_after_ack_ps`); release
+  1.6's RTL fails at every distance in both simulators at all three
+  products, and release 1.7's passes.
 - Release 1.7: a transfer's L_N no longer comes from a later symbol. The
   top takes each transfer's L_N in the cycle after the tracker stage and
   carries it to the LLR unit, and the partition takes it at stage 5 and
@@ -468,14 +511,10 @@ Closed:
 
 Open and known weaknesses:
 
-- The grade's top `demap_1g2` of release 1.7 is not signed off: in run
-  `signoff-10` its clock slew reached 60.399 ps at TT against the 60 ps
-  limit on 7 of 13,371 clock pins, the LLR station's data registers
-  (`u_station.entry[249]` the worst), in both modes. The tree builder's
-  slew target is the limit itself (`CTS_MAX_SLEW` = 60). Every other check
-  passed. The mend (a leaf buffer as a scripted ECO, or a target below the
-  limit in a new layout run) and a new sign-off of that level are open; the
-  grade's signed-off layout stays release 1.6's (run `signoff-09`).
+- The ECO stage's target (55 ps) rests on the flow's extraction, which read
+  the grade's worst pin 2.6 ps above sign-off's and the block's 1.4 ps
+  below it. A buffer that the stage resizes takes a decap cell's place, so
+  each resize removes up to one DECAPx10 (about 1.2 um of row).
 
 - The grade's bench and sign-off runs take clk_core at 0.8325 ns. The bench
   toggles the clock every half period rounded to the picosecond, so 0.833 ns
@@ -486,22 +525,25 @@ Open and known weaknesses:
   the grade's RTL and the four-state simulator all 13. At 0.8325 ns the bench
   runs at 832 ps, faster than the grade, and no clk_reg drive can meet a
   clk_core edge there.
-- Run `signoff-10` had no release runs (`signoff run --release`): with them
-  the two-lane tops' four sign-off runs, which go one after another for
-  memory, would not have ended in the session. Its first start with them was
-  stopped after 24 minutes, and the run started again in the same build
-  folder, where make found every built stage up to date, so the flows of
-  run `signoff-10` ran in that first start.
+- The block's and the derivative's levels of release 1.7 have had no
+  release run (`signoff run --release`): run `signoff-10` had none, because
+  with them the two-lane tops' four sign-off runs, which go one after
+  another for memory, would not have ended in the session. Its first start
+  with them was stopped after 24 minutes, and the run started again in the
+  same build folder, where make found every built stage up to date, so the
+  flows of run `signoff-10` ran in that first start. A whole unattended
+  `make signoff RECORD=1 RELEASE=1` of all three products of release 1.7 has
+  not run; the grade's run `signoff-12` started from its built layouts.
 - Sign-off simulates a netlist that it writes from each mutated level, so
   the RTL assertions take no part in its mutant draws, and the survivors
   that they catch in the project's bench (the write queue's `take` and
   count bits, the store's `next_valid`) still count as survivors there.
-- The directed run `+test=reset_slot` covers one phase of clk_core against
-  clk_reg (on release 1.6's RTL it failed with the reset 0 to 12 ns after
-  the acknowledge and passed at 15 ns), and it checks STATUS[3:0] but not
-  STATUS[5], which reads 1 after the sequence in both RTLs because the
-  restarted symbol is cut. `noise_cut` checks carrier 0 at a distance of
-  one cycle only, with no sweep of 1 to 16 cycles.
+- The directed run `+test=reset_slot` runs with the core reset 7, 350, 700,
+  5,000 and 11,000 ps after the SLOT write's acknowledge (release 1.6's RTL
+  fails at all five, and at 15 ns it passed), not at every phase of clk_core
+  against clk_reg, and it checks STATUS[3:0] but not STATUS[5], which reads
+  1 after the sequence in both RTLs because the restarted symbol is cut. `noise_cut` checks carrier 0 at distances of 1,
+  4 and 12 cycles, not every distance from 1 to 16.
 - LOOP_CYCLES reports the largest count of the four partitions, so a fault
   in one copy's loop counter alone would not show; on the chip the copies
   are one hardened block. The 21 cycles of the 1.05 GHz schedule are
@@ -513,7 +555,7 @@ Open and known weaknesses:
 - The integration guide's scan chain table, power and drop tables and the
   grade's power split are release 1.4's and 1.6's figures (runs
   `signoff-07` and `signoff-09`, named there); release 1.7's are in this
-  README and `runs/signoff-10.rst`.
+  README and `runs/signoff-10.rst` and `runs/signoff-12.rst`.
 - The grade's partition scan inputs take 540 ps of budget because the top's
   wire from its west scan pins to the south-west copy's column-side pins
   takes 124 ps; only flat timing sees the two together.
