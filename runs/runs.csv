@@ -75,3 +75,4 @@ signoff-10,grade,signoff,1.9/17.8,0.0,9.0/12.4,,0,170482,,65688,make signoff REC
 grade-eco-01,demap_1g2,eco,14.0,0,13.5,,0,170482,,65688,clock slew ECO stage on signoff-10's routed grade top: clkbuf_leaf_214_clk_core BUFx5 to BUFx8 in place of a DECAPx10 1.35 um away; worst clock pin at TT 63.0 to 46.2 ps by the flow's extraction; 2 nets rerouted with 0 router violations; slack is the fill stage's final SS setup and FF hold; the first version's legaliser moved the buffer 215 um and the stage's check failed at 271.6 ps; block and one-lane tops unchanged byte for byte
 signoff-11,grade,signoff,1.9/17.3,0.0,9.0/12.4,,0,170482,,65688,make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2 at 97980bc on signoff-10's grade layouts after the ECO; SIGNOFF PASS antenna_1g2 (28) and release (29); demap_1g2 clock slew 47.398 ps passed but FAIL on the two pending rows left in the commit; block SDC check failed by up to 2.9 ps until written again; flat +17.3/+9.7 ps; stopped in the top's release run
 signoff-12,grade,signoff,1.9/17.3,0.0,9.0/12.4,,0,170482,,65688,make signoff RECORD=1 RELEASE=1 PRODUCTS=grade1g2 at e70323e on the grade's layouts after the clock slew ECO (release 1.7); SIGNOFF PASS antenna_1g2 (28) demap_1g2 (29) and release runs 29 30; clock slew 47.398 ps at TT; flat +17.3/+9.7 ps; power 95.14 and 445.93 mW; own checks 31 passed 0 failed in 2 h 4 min
+release17-01,block+lanes1,signoff,,,,,0,,,,signoff run --release on signoff-10's layouts of the block and the derivative (byte for byte) at 5f5094f; SIGNOFF PASS antenna (29) demap (30) antenna_1l (28) demap_1l (30); record checks passed; by hand in two chains of 8 and 7 cores in 1 h 14 min

@@ -47,8 +47,10 @@ faults of the top's RTL that every product had: the transfers of a symbol
 that a sequence error cuts took the next symbol's noise log, and a SLOT
 write made just before a core reset loaded after it. Its RTL also holds
 release 1.5's counter clear, in the grade too, so no metal-only change is
-needed. The block's and the derivative's levels have had no release run
-(`signoff run --release`) in release 1.7 (`runs/signoff-10.rst`).
+needed. The block's and the derivative's four levels passed their release
+runs (`signoff run --release`) on the layouts of run `signoff-10`, run by
+hand afterwards (run `release17-01`, `runs/release17-01.rst`), so every
+level of release 1.7 has passed a release run.
 
 ## Releases
 
@@ -100,7 +102,7 @@ slew ECO):
 | SLVT share, final netlists | at most 32% per level | 13.3% partition, 7.5% top | 8.1% partition, 7.7% top | 17.4% partition, 11.0% top |
 | mutants, all and control | 85% and 70% | 27/30, 15/20 partition; 29/30, 20/20 top | 27/30, 16/20 partition; 27/30, 19/20 top | 27/30, 15/20 partition; 29/30, 20/20 top |
 | synthesized cells |  | 31,267 partition, 62,705 top | 20,134 partition, 44,831 top | 34,048 partition, 65,688 top |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels | PASS at both levels | PASS at both levels, and a release run of each |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels, and a release run of each (`release17-01`) | PASS at both levels, and a release run of each (`release17-01`) | PASS at both levels, and a release run of each |
 
 The figures of earlier releases are in `runs/signoff.csv` and in the
 records of runs `signoff-07` (release 1.4), `release15-01` and `signoff-08`
@@ -525,15 +527,15 @@ Open and known weaknesses:
   the grade's RTL and the four-state simulator all 13. At 0.8325 ns the bench
   runs at 832 ps, faster than the grade, and no clk_reg drive can meet a
   clk_core edge there.
-- The block's and the derivative's levels of release 1.7 have had no
-  release run (`signoff run --release`): run `signoff-10` had none, because
+- A whole unattended `make signoff RECORD=1 RELEASE=1` of all three products
+  of release 1.7 has not run. Run `signoff-10` had no release runs, because
   with them the two-lane tops' four sign-off runs, which go one after
-  another for memory, would not have ended in the session. Its first start
+  another for memory, would not have ended in the session (its first start
   with them was stopped after 24 minutes, and the run started again in the
-  same build folder, where make found every built stage up to date, so the
-  flows of run `signoff-10` ran in that first start. A whole unattended
-  `make signoff RECORD=1 RELEASE=1` of all three products of release 1.7 has
-  not run; the grade's run `signoff-12` started from its built layouts.
+  same build folder, where make found every built stage up to date, so its
+  flows ran in that first start). The block's and the derivative's release
+  runs ran by hand afterwards on the same layouts (`release17-01`), and the
+  grade's run `signoff-12` started from its built layouts.
 - Sign-off simulates a netlist that it writes from each mutated level, so
   the RTL assertions take no part in its mutant draws, and the survivors
   that they catch in the project's bench (the write queue's `take` and
