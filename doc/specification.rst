@@ -108,13 +108,14 @@ slot value written to the SLOT register is pending, that symbol start loads
 it instead and sets the *slot loaded* flag. Values above 79 are ignored on
 write. A core reset clears the counter, the pending value and the slot loaded
 flag, so software must write SLOT after every core reset. The reset reaches
-the register file through a synchronizer on clk_core and then one on clk_reg,
-at a clk_reg edge 2 to 3 clk_core cycles plus 2 to 3 clk_reg cycles after
-``rst_core_n`` falls. A SLOT write acknowledged at that edge or before it is
+the register file at the second clk_reg edge after the second clk_core edge
+after ``rst_core_n`` falls (one edge later on a clock whose synchronizer
+resolves late), so 1 to 3 clk_core cycles plus 1 to 3 clk_reg cycles after
+the fall. A SLOT write whose ``reg_ack`` rises at that edge or before it is
 lost with the reset, as is one whose transfer to the core is under way. A
-SLOT write acknowledged after that edge is kept, and one acknowledged before
-``rst_core_n`` rises loads at the first symbol start with symbol field 0
-after the reset. You should write SLOT once ``rst_core_n`` has risen, and no
+SLOT write whose ``reg_ack`` rises after that edge is kept, and one
+acknowledged before ``rst_core_n`` rises loads at the first symbol start with
+symbol field 0 after the reset. You should write SLOT once ``rst_core_n`` has risen, and no
 earlier than 4 clk_reg cycles after it fell. The slot number of a symbol is
 the counter value after its symbol start has been handled.
 

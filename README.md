@@ -564,47 +564,28 @@ Open and known weaknesses:
 - The trial's named paths into the station from the core reset (review G2)
   had over 60 ps at the trial's top; the grade keeps the reset one register
   from a synchronizer anyway.
-- At one lane the DROPS held bit joins 50.7 um from its nearest pin, 2.7 um
-  beyond the 48 um reach, since no cluster lies within reach of both the
-  register file's corner and the counters. It is a crossing under a 952 ps
-  maximum delay with 316 ps of slack.
-- The change routes again, whole, every net whose pins moved, so its mask
-  cost is M2 to M6 and V1 to V5 (two lanes) and M2 to M7 and V1 to V6 (one
-  lane), although the new wires run on M2 to M4. The router also rerouted 2
-  neighbouring signal nets at two lanes and 4 at one lane, one of them a
-  gated clock leaf; timing and the `llr_ready` paths are unchanged.
-- The counters read the old count until the clear reaches the register
-  side (no mask in metal). The bench's timing sweep measured 18 clk_reg
+- SEQ_ERRORS and DROPS read the old count until the clear reaches the
+  register side (no mask). The bench's timing sweep measured 18 clk_reg
   cycles against the derived 24. The model has no drop counter, so DROPS
-  is checked by the bench's own tests only. (Every check of the patched
-  bench has now been seen failing on a bad input; `tb/README.rst` names
-  them.)
-- The sign-off mutant draws on the patched RTL drew no mutant in the
-  changed counter logic; the hand mutants of `tb/README.rst` stand for it.
-- The plan's check of the change samples random states and is no proof: a
-  first version that left a DROPS reset pin in place passed it, and was
-  caught by sign-off's equivalence and gate-level runs
-  (`runs/release15-01.rst`). The project's own proof of that version ended
-  without an answer, not with a difference.
+  is checked by the bench's own tests only.
 - Sign-off has no view of the decap cells, so their capacitance and leakage
   are simulated figures, and supply droop is not simulated. The decap holds
   about 6% of the charge need in each partition and 37% (two lanes) and 60%
-  (one lane) in the tops.
+  (one lane) in the tops (decap of run `signoff-10` against the need of run
+  `spare-plan-01`).
 - The decap share is 90% of the free sites that can take a decap cell, as
   the insertion counts them. Partial fills leave slivers narrower than the
   smallest decap, so the sites left for fill are mostly those slivers.
-- The two-lane partition's SLVT share rose from 12.3% to 14.4%, since
-  setup repair with its margin swaps more cells (limit 32%).
-- The two-lane top's setup fell from +32.5 to +24.1 ps and its hold from
-  +10.4 to +6.7 ps; its worst path is the LLR port's `llr_ready` into the
-  station. The decap cells carry M1 obstructions, and two decap placements
-  that differed only at region edges moved the top's flow slack by 14 ps.
-- 311 registers of the two-lane partition and 201 of the one-lane one lie
-  outside every region, in SRAM halos and margins under 2 um; they are
-  within 44.8 um and 37.9 um of a cluster.
-- The derivative's top global route ends with 4 gcell edges over the
-  detailed router's share (release 1.3: 3), with free tracks left, and
-  detailed routing ends with 0 violations; the two-lane top has 3 (21).
+- The decap cells carry M1 obstructions, and two decap placements that
+  differed only at region edges moved the two-lane top's flow slack by
+  14 ps (run `spares-01`).
+- 388 registers of the two-lane partition, 132 of the one-lane one and 310
+  of the grade's lie outside every region, in SRAM halos and margins under
+  2 um; they are within 45.0, 38.0 and 43.5 um of a cluster (runs
+  `signoff-10` and `signoff-12`).
+- The tops' global routes end with 3 (two lanes), 18 (one lane) and 31
+  (grade) gcell edges over the detailed router's share, with free tracks
+  left, and detailed routing ends with 0 violations (run `signoff-10`).
 - The proof that an SRAM's read data after a cycle without enable never
   matters stays undecided (`runs/equivalence-gating-01.rst`). The read
   timing assertions live in a patch that `make read-timing` applies to a
@@ -616,8 +597,9 @@ Open and known weaknesses:
   lane counts the reference also takes release 1.7's four functional
   changes (`tests/equivalence/functional_changes.patch`), so at the top the
   two sides differ in little but the SRAM wrappers.
-- The partition's control mutant score stays at 14 of 20 at two lanes,
-  exactly at the 70% bar, with the survivors listed in `tb/README.rst`.
+- The partition's control mutant score is 15 of 20 at two lanes and in the
+  grade and 16 of 20 at one lane, one and two above the 70% bar, with the
+  survivors listed in `tb/README.rst`.
 - The SRAM has only a typical timing view and no layout, so slack and power
   through it are estimates, and the chip must add its layout.
 - `noise_commit` runs in the project's bench and CI only, since the sign-off
